@@ -1,0 +1,148 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work began, by reviewers who had no part in
+writing it and who worked concrete cases through it. A second review of the same plan followed. Each row below is a
+fault that a review could show, with its failing case, its severity, the fix and the test or run that covers it.
+Testbench runs are named by their plusargs (``+test=NAME``) in the top-level testbench.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A scanner visit reads order K in an idle slot between an event's read and write of K and then writes its
+       stale copy back, so the event's update is lost and K later raises false ``MISSING`` alerts.
+     - high
+     - Scanner visits are operations of the same read-modify-write pipeline as events, ordered by the same-bucket
+       bypass.
+     - Murphi pipeline model; run ``bucket`` (a visit beside an event on one bucket).
+   * - 2
+     - The first latency table counted 13 register stages as 12 and placed the inverse permutation in the merge
+       cycle. With three spare stations the alert arrived in cycle 16 or 17.
+     - medium
+     - Recounted with two spare cycles. Event alerts carry the key on the event bus; scanner alerts get two restore
+       stages at the west end.
+     - Run ``latency`` (``FIGURE alert_latency_cycles``, goal at most 15).
+   * - 3
+     - Writing back two cycles after the read makes the next read meet the write on the single-port SRAM, so a burst
+       runs at one event every three cycles.
+     - medium
+     - Read at edge t, write at t+3; reads and writes on alternate edges. The operation two cycles later takes the
+       forwarded bucket.
+     - Run ``bucket`` (burst into one slice, acceptance rate checked); Murphi pipeline model.
+   * - 4
+     - ``axi_rst_n`` alone, or a seed or time-scale write, changes the hash seed and time scale under live orders, so
+       every later event misses its entry and aging mixes units.
+     - high
+     - Configuration and counters are in the ``clk`` domain and reset by ``rst_n`` only. Seed and time scale become
+       active only at the start after ``rst_n``.
+     - Run ``axi`` (``axi_rst_n`` alone in mid-traffic; a seed write while running).
+   * - 5
+     - A bucket with no free way had no outcome. At 2,000 live orders about 70 orders find their bucket full.
+     - medium
+     - A ``NEW`` that finds its bucket full raises ``TABLE_FULL`` and is not tracked.
+     - Run ``bucket`` (a fifth ``NEW`` into a full bucket); reference model tests.
+   * - 6
+     - Six alert buses and the configuration need about 784 east-west wires at the west end of an 18 um spine with
+       about 656 tracks.
+     - high
+     - Two half-strip alert buses joined through stations, and a spine 22 um high.
+     - Global route of the top with no overflow and its congestion map. Not run yet.
+   * - 7
+     - A clock trunk from the centre clocks the end port registers about 150 ps after the centre ones, against 58.8 ps
+       allowed from the mean.
+     - medium
+     - A balanced trunk with equal insertion at every tap, balanced against the slices' insertion.
+     - Sign-off clocks check at both corners and the project's skew report. Not run yet.
+   * - 8
+     - Power straps on M7 take the only layer that top signals have over the slices.
+     - low
+     - M8 straps over the slices' M6 pins, joined by stacked vias. M7 carries only via landings.
+     - Routing check of the top with the layers of each net counted. Not run yet.
+   * - 9
+     - An event accepted just after ``rst_n`` reads a bucket before the table clear reaches it, and the clear later
+       erases the event's update.
+     - high
+     - Both event readies stay low until the start has been written and every slice has finished its clear.
+     - Run ``reset`` (an event offered in the first cycle after ``rst_n``, and ``rst_n`` in mid-traffic).
+   * - 10
+     - The sequence SRAM has no "session seen" state, so from a random start or after ``rst_n`` the first event of each
+       session raises a false gap or duplicate alert.
+     - high
+     - 64 session-valid flops per ingress, cleared by ``rst_n``. The first event sets the baseline. Compares are modulo
+       2\ :sup:`28`.
+     - Run ``sequence`` (first event of each session, wrap from 0xFFFFFFF to 0); sign-off gate simulation from all
+       ones (not run yet).
+   * - 11
+     - A one-cycle pulse on ``clk`` is missed by an ``axi_clk`` counter, and a strobe held for one ``axi_clk`` cycle
+       acts twice in ``clk``.
+     - medium
+     - Counters count in ``clk``. A register write reaches ``clk`` through a toggle flag and acts once.
+     - Run ``axi`` (counters against traffic, ``CLEAR_COUNTERS`` acting once).
+   * - 12
+     - With ``scan_en`` held at 1, OpenSTA passes no edge through an ICG, so shift paths behind clock gates get no hold
+       repair, and chains that change clock tree fail hold at the fast corner.
+     - medium
+     - The flow runs with ``scan_en`` free and sign-off holds it by case analysis. Each chain stays on one clock. The
+       design has no clock gates.
+     - Scan shift simulation through every chain and sign-off hold in ``shift`` at the fast corner. Not built yet.
+   * - 13
+     - A clock gate whose enable is low during reset leaves its registers at their power-up values, so control outputs
+       are unknown after reset.
+     - medium
+     - The design has no clock gates, and every control register has a synchronous reset.
+     - The four-state Icarus run after reset. Not built yet.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 14
+     - The plan applied a new seed and time scale at the table clear after ``rst_n``, but ``rst_n`` also resets the
+       registers that hold them, so a programmed value never took effect.
+     - high
+     - After ``rst_n`` the event readies stay low until software writes ``CONTROL.START``, which copies the seed and
+       time scale into active copies that only ``rst_n`` clears.
+     - Run ``axi`` (seed programmed before the start, checked through table-full keys of the seeded hash).
+   * - 15
+     - An order on which the sides disagree for good (a lost drop copy) was never retired, so its way stayed occupied
+       until ``rst_n``.
+     - high
+     - The scanner retires every old entry with a terminal side once its ``AGED`` alert has been queued.
+     - Run ``aging`` (a one-sided order with a terminal side retired after its alert); reference model tests.
+   * - 16
+     - A single last-update time let a leading side that keeps advancing hide a silent other side from aging.
+     - high
+     - ``stamp`` is set when the sides begin to disagree, kept while only the leading side advances and restarted
+       when the lagging side advances.
+     - Run ``aging`` (gateway partial fills with a silent drop copy); reference model tests.
+   * - 17
+     - In ``shift`` sign-off with ``scan_en`` held at 1, scan flops behind an ICG have no clock and their scan inputs
+       no hold check.
+     - medium
+     - The design uses no clock gates, so no scan flop sits behind one.
+     - A check that no scan flop has an unclocked clock pin in ``shift``. Not built yet.
+   * - 18
+     - Four old one-sided orders in one bucket owe four alerts, but one visit carries one alert, so three were lost
+       or reported thousands of cycles late.
+     - high
+     - A visit reports and marks one way and the bucket is revisited until no such way remains. A visit issues only
+       with room reserved for its alert.
+     - Run ``aging`` (four aged orders in one bucket); Murphi pipeline model (reservation).

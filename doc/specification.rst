@@ -1,0 +1,313 @@
+Specification
+=============
+
+Hintonia-DCR is the drop-copy order-lifecycle reconciler of a market-access surveillance chip. It follows every
+order through two independent reports of its life, the order gateway's own event stream and the exchange's drop
+copy, and raises an alert for compliance whenever the two disagree or either breaks the order lifecycle. The chip
+carries four such blocks, one for each exchange connection group; this document covers one.
+
+The block is built in ASAP7 at 850 MHz as one hardened slice, ``dcr_slice``, placed four times under the top level
+``dcr_top``. Ports, registers, layouts and the behaviour seen at them are specified in the Interface document.
+
+Function
+--------
+
+Each event names an order by its 48-bit key. A keyed permutation of the key selects one of four slices, one of 256
+buckets in that slice and a 38-bit tag. Each bucket holds up to four orders, one in each of four way SRAMs, so the
+table tracks 4,096 live orders. A table entry keeps each side's lifecycle state, the order quantity, each side's
+cumulative fill, the time at which the sides began to disagree, and flags.
+
+Each slice runs one read-modify-write operation at most every second cycle on its table. An operation is either an
+event or a visit of the aging scanner. An event's operation reads the four ways of its bucket, compares their tags,
+moves its side's state machine, checks the other side and writes the bucket back. The scanner walks the buckets in
+turn, raises ``AGED`` for an order whose sides have disagreed for longer than the programmed threshold, and retires
+orders that are closed and old.
+
+Before the table, each stream passes its own ingress, which checks the session sequence number of every event
+against the last one seen in that session. The two streams are then merged into one event bus along the spine,
+which reaches all four slices. Alerts return west on two half-strip buses to a 128-entry alert queue in front of
+the alert port.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 14 14
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - input port, core clock
+     - 1.176 ns
+     - 35 ps
+     - 8 ps
+   * - ``axi_clk``
+     - input port, ``clk`` divided by two in the chip's clock controller
+     - 2.352 ns
+     - 70 ps
+     - 8 ps
+
+Both clocks rise together at time zero, so every path between them is an ordinary synchronous path, timed with the
+tighter of the two edges. There are no asynchronous clocks and no synchronizers between ``clk`` and ``axi_clk``.
+The two reset inputs are asynchronous to the block and are synchronized by two-flop synchronizers, ``rst_n`` at the
+west end in ``clk`` and ``axi_rst_n`` in ``axi_clk``. Every other register has a synchronous reset, because the kit's
+scan flops have no asynchronous one. The core reset is then pipelined along the spine so that every slice and both
+ingress units leave reset in the same cycle.
+
+Configuration registers and counters are in the ``clk`` domain and are reset by ``rst_n`` alone, so ``axi_rst_n`` can
+never change what the datapath uses. The AXI4-Lite slave runs in ``axi_clk``. A register write reaches the ``clk``
+domain through a toggle flag: the slave inverts the flag once per write, and the ``clk`` domain acts on the cycle in
+which it sees the flag change. The flag and its ``clk``-side copy are reset by the core reset, so ``axi_rst_n`` alone
+cannot fake a write. Reads take the ``clk``-domain values directly, which is a timed path of one ``clk`` period.
+
+The hash seed and time scale take effect only at the start that follows ``rst_n``: software programs them after the
+reset and then writes ``CONTROL.START``, which copies them into active registers. The event readies stay low until the
+start has been written and every slice has cleared its table.
+
+The design has no clock gates. The only stateful macros are the SRAMs, whose chip enables are driven from registers.
+
+Modes
+-----
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` the scan clock reaches both clock ports at 10 ns and
+``scan_en`` is held at 1 by case analysis. The flow itself runs with ``scan_en`` free, so that shift paths receive
+hold repair together with the functional paths.
+
+Units and pipeline
+------------------
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Unit
+     - Module
+     - Function
+   * - ingress (x2)
+     - ``dcr_ingress``
+     - accepts one stream, at most one event every two cycles. Checks the session sequence number against a 64x28
+       SRAM (``fakeram7_64x28`` through ``dcr_seq_ram``) and 64 session-valid flops, raises gap and duplicate alerts
+   * - hash
+     - ``dcr_hash``
+     - keyed 48-bit Feistel permutation of the key, four rounds in each of two pipeline stages
+   * - steering
+     - ``dcr_steer``
+     - merges the two ingress outputs into one event bus of at most one event a cycle, keeps eight credits per slice
+       and drives the bus east and west along the spine
+   * - alert station
+     - ``dcr_alert_station``
+     - a registered stage of a half-strip alert bus that lets one local source join it by round-robin arbitration
+   * - key restore
+     - ``dcr_key_restore``
+     - inverse permutation for scanner alerts, two register stages on each half-strip bus at the west end
+   * - alert merge
+     - ``dcr_alert_merge``
+     - merges the two buses into a 128-entry queue of two ``fakeregfile_128x64`` (through ``dcr_alert_ram``), with a
+       bypass when the queue is empty, and drives the alert port
+   * - registers
+     - ``dcr_regs``
+     - AXI4-Lite slave in ``axi_clk``, configuration and counters in ``clk``
+   * - time
+     - ``dcr_time``
+     - captures ``tod`` at the east end and distributes the 16-bit coarse time
+   * - reset synchronizers
+     - ``dcr_reset_sync``
+     - two-flop synchronizers of ``rst_n`` and ``axi_rst_n``
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Unit
+     - Module
+     - Function
+   * - input queue
+     - ``dcr_in_queue``
+     - eight-entry queue of steered events, returns one credit per event taken
+   * - bucket read
+     - ``dcr_bucket_read``
+     - reads the bucket from the way SRAMs (``fakeram_256x128`` through ``dcr_way_ram``), compares the tags and
+       selects the forwarded bucket when the previous operation wrote the same bucket
+   * - transition checker
+     - ``dcr_checker``
+     - one state machine per side, the cross-side checks, the time stamp and the scanner's aging and retirement
+       decisions
+   * - write-back
+     - ``dcr_writeback``
+     - writes the changed bucket back and holds it for the bypass
+   * - aging scanner
+     - ``dcr_scanner``
+     - clears the table after reset, then issues a bucket visit every eight cycles into free operation slots, with
+       priority over events when it falls behind, and revisits a bucket that still owes an alert
+   * - alert queue
+     - ``dcr_alert_queue``
+     - eight-entry queue of the slice's alerts. An operation issues only with room reserved for its alert
+
+The way SRAMs are single-port. An operation reads all ways of its bucket at edge t and writes the bucket back at
+edge t+3, so reads and writes fall on alternate edges and a slice runs one operation every two cycles at most. The
+operation issued two cycles later reads before that write lands; when its bucket is the same, it takes the
+forwarded bucket from the write-back register instead of the SRAM data. An operation four cycles later reads after
+the write, so one bypass source is enough. Because scanner visits travel the same pipeline, the bypass orders them
+against events as well. The SRAM read with its tag compares and the bypass compare and select are single-cycle paths
+by architecture.
+
+Latency
+~~~~~~~
+
+An alert must leave at most 15 cycles after the cycle in which its event was accepted, with no other work queued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - handshake, event captured at the ingress
+   * - 1
+     - sequence SRAM read, first half of the hash
+   * - 2
+     - sequence compare and write-back, second half of the hash
+   * - 3
+     - merge and credit check, event launched on the spine
+   * - 4
+     - spine flight, slice input register
+   * - 5
+     - operation issue
+   * - 6
+     - SRAM read, tag compare, bypass select
+   * - 7
+     - transition checker
+   * - 8
+     - write-back, alert into the slice alert queue
+   * - 9
+     - station of the half-strip alert bus
+   * - 10
+     - spine flight west
+   * - 11
+     - alert merge
+   * - 12
+     - queue bypass, alert output register
+   * - 13
+     - ``alert_valid`` high at the port
+
+This leaves two cycles for slot alignment or a station that the layout may still need.
+
+Throughput
+~~~~~~~~~~
+
+At full load the block takes one event a cycle, each stream one every two cycles, and each slice a quarter of them on
+average. A slice has one operation slot every two cycles, so events use half its slots and the scanner needs one
+visit every eight cycles, a quarter of them, to cover its 256 buckets every 2,048 cycles. With random keys the
+number of events queued in a slice moves like a queue whose arrivals per two-cycle slot are 0, 1 or 2 with
+probabilities 9/16, 6/16 and 1/16 against one departure, so the chance of eight waiting is about (1/9)\ :sup:`8` and
+the eight credits per slice leave the merged bus practically never stalled.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 16 24
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Pins
+   * - ``fakeram_256x128``
+     - way SRAM, slice
+     - 16
+     - 16.72 x 84.0
+     - left edge, M4
+   * - ``fakeram7_64x28``
+     - last sequence number per session
+     - 2
+     - 14.63 x 6.0
+     - left edge, M4
+   * - ``fakeregfile_128x64``
+     - alert queue, two side by side for 128 bits
+     - 2
+     - 8.36 x 33.6
+     - left edge, M4
+
+Each macro is instantiated through a wrapper and simulated by a behavioural model of the project's own, because the
+kit's model of the register file has other ports and the 64x28 SRAM has none. The macro Liberty views are typical
+only, so their timing carries a 10% derate.
+
+Floorplan
+---------
+
+The block is an east-west strip with an aspect ratio of at least 5:1, whose height is set by the order gateway to the
+north and the drop-copy session engine to the south. Slices use M1 to M6, top signals use up to M7 and power uses M8
+and M9. M7 is vertical, so no top signal can run east-west over a slice, and all east-west traffic runs in one band
+along the south edge, the spine, on M2, M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Region
+     - Contents
+     - Size
+   * - west end
+     - alert merge, alert queue SRAMs, registers, reset synchronizers, counters
+     - 35 um wide
+   * - slices 0 to 3
+     - four ``dcr_slice`` instances in one row, all in R0
+     - 131 x 85 um each
+   * - channels
+     - routing only, under a placement blockage
+     - 10 um (at most 12)
+   * - spine
+     - ingress, hash and steering at its centre, the alert stations, time and configuration buses
+     - 22 um high, full length
+   * - east end
+     - time-of-day capture
+     - 8 um wide
+
+The strip is then about 600 um by 108 um (5.5:1). The gateway pins sit at the centre of the north edge and reach the
+gateway ingress through the channel between slices 1 and 2. The drop-copy pins and ``clk`` sit at the centre of the
+south edge, next to the drop-copy ingress. Alerts, AXI4-Lite, ``axi_clk``, the resets and scan are on the west edge
+and ``tod`` on the east edge.
+
+Inside the slice the four way SRAMs stand in two mirrored pairs, each facing a shared channel about 14 um wide (way
+0 in MY and way 1 in R0, way 2 in MY and way 3 in R0). They span the full core height of 312 rows (84.24 um). The
+input queue, checker, scanner and alert queue sit in the central region between the pairs, and all slice pins are
+on the south edge above it, facing the spine. Spare cells for later changes sit in the two pair channels.
+
+Power
+-----
+
+The slice grid uses M1 and M2 rails and M5 and M6 straps that cross the SRAMs' M4 supply stripes; its supply pins are
+on M6. The top's own rows get the same lower grid. The top mesh is on M8 and M9, with its M8 straps over the slices'
+M6 pins, joined by stacked vias, so M7 carries only via landings. The static IR-drop limit of 2% per rail is split into
+0.5% for the slice and 1.5% for the top. For the analysis each macro draws 2.0 mW (256x128), 1.0 mW (128x64) or 0.5 mW
+(64x28).
+
+Test structure
+--------------
+
+Each slice has four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top brings the sixteen slice chains and four
+of its own to ``scan_in[19:0]`` and ``scan_out[19:0]``: three on ``clk`` and one on ``axi_clk``, so no chain changes
+clock. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL, with the outputs low until the
+chains are stitched on the placed database.
+
+Verification
+------------
+
+The top-level testbench is self-checking and is written from the Interface document. Its workload run offers one
+event a cycle with random keys over at least 1,000 live orders for at least 16,000 cycles and reports the accepted
+events per 1,000 cycles; a directed run measures the uncontended alert latency. The order lifecycle and the slice's
+read-modify-write pipeline with its bypass and scanner are model-checked in Murphi, and a transaction-level reference
+model in Python holds the same rules.
