@@ -23,7 +23,6 @@ package dcr_pkg;
   localparam logic [3:0] EV_FILL = 4'd4;
   localparam logic [3:0] EV_CANCEL = 4'd5;
   localparam logic [3:0] EV_REJECT = 4'd6;
-  localparam logic [3:0] EV_CANCEL_ON_DISCONNECT = 4'd8;
 
   // side states
   localparam logic [3:0] ST_NONE = 4'd0;
@@ -33,7 +32,6 @@ package dcr_pkg;
   localparam logic [3:0] ST_FILLED = 4'd4;
   localparam logic [3:0] ST_CANCELED = 4'd5;
   localparam logic [3:0] ST_REJECTED = 4'd6;
-  localparam logic [3:0] ST_CANCELED_ON_DISCONNECT = 4'd7;
 
   // alert codes
   localparam logic [3:0] AL_SEQ_GAP = 4'd1;
@@ -48,7 +46,6 @@ package dcr_pkg;
   localparam logic [3:0] AL_STATE_MISMATCH = 4'd10;
   localparam logic [3:0] AL_FILL_MISMATCH = 4'd11;
   localparam logic [3:0] AL_AGED = 4'd12;
-  localparam logic [3:0] AL_COD_QTY_MISMATCH = 4'd13;
 
   // event fields
   localparam int EV_KEY_LSB = 0;
