@@ -601,8 +601,9 @@ a late event for it finds the entry (``DUPLICATE`` or ``ILLEGAL``). A later even
 ``MISSING``. Whether an event that arrives between the age passing the threshold and the next visit finds the entry is
 free.
 
-The scanner visits one bucket every eight cycles of each slice, so every bucket is visited at least once every 2,048
-cycles at full load. Revisits come in addition. An old entry is therefore flagged at most 2,048 cycles plus the
+Each slice's scanner has a visit due every seven cycles, so a sweep of its 256 buckets takes 1,792 cycles, and every
+bucket is visited at least once every 2,048 cycles at full load, although events take the free slots ahead of the
+scanner until it owes four visits. Revisits come in addition. An old entry is therefore flagged at most 2,048 cycles plus the
 alert's latency after it became old, as long as no more than one old way in a bucket waits. Visits are issued only
 when the slice's alert queue has room reserved for their alert, so a stalled alert port delays aging but loses nothing.
 
@@ -681,7 +682,8 @@ every ``rst_n`` (256 bucket writes in each). Events are accepted once the start 
 finished its clear. ``STATUS.RUNNING`` then reads 1.
 
 A write to ``HASH_SEED_*`` or ``TIME_SCALE`` while running changes the register but not the active setting.
-``AGE_THRESHOLD`` takes effect on visits issued after the write. A start written while running does nothing.
+``AGE_THRESHOLD`` takes effect on visits that issue more than eight cycles after the write reaches the ``clk``
+domain. A start written after the first does nothing until the next ``rst_n``.
 
 Registers
 ---------
@@ -760,17 +762,17 @@ registers are ignored with ``OKAY``.
      - ``SEQ_ALERTS``
      - RO
      - 0
-     - ``SEQ_GAP`` and ``SEQ_DUPLICATE`` alerts raised
+     - ``SEQ_GAP`` and ``SEQ_DUPLICATE`` alerts that reached the alert queue
    * - 0x030
      - ``TABLE_FULL``
      - RO
      - 0
-     - ``TABLE_FULL`` alerts raised
+     - ``TABLE_FULL`` alerts that reached the alert queue
    * - 0x034
      - ``AGED``
      - RO
      - 0
-     - ``AGED`` alerts raised
+     - ``AGED`` alerts that reached the alert queue
    * - 0x038
      - ``RETIRED``
      - RO

@@ -147,8 +147,8 @@ Slice
      - writes the changed bucket back and holds it for the bypass
    * - aging scanner
      - ``dcr_scanner``
-     - clears the table after reset, then issues a bucket visit every eight cycles into free operation slots, with
-       priority over events when it falls behind, and revisits a bucket that still owes an alert
+     - clears the table after reset, then has a bucket visit due every seven cycles, issued into free operation
+       slots, with priority over events once it owes four visits,, and revisits a bucket that still owes an alert
    * - alert queue
      - ``dcr_alert_queue``
      - eight-entry queue of the slice's alerts. An operation issues only with room reserved for its alert
@@ -207,8 +207,9 @@ Throughput
 ~~~~~~~~~~
 
 At full load the block takes one event a cycle, each stream one every two cycles, and each slice a quarter of them on
-average. A slice has one operation slot every two cycles, so events use half its slots and the scanner needs one
-visit every eight cycles, a quarter of them, to cover its 256 buckets every 2,048 cycles. With random keys the
+average. A slice has one operation slot every two cycles, so events use half its slots. The scanner needs one visit
+every eight cycles to cover its 256 buckets every 2,048 cycles; it has one due every seven, so that the slots that
+events take ahead of it never stretch a sweep past 2,048 cycles, and uses 29% of the slots. With random keys the
 number of events queued in a slice moves like a queue whose arrivals per two-cycle slot are 0, 1 or 2 with
 probabilities 9/16, 6/16 and 1/16 against one departure, so the chance of eight waiting is about (1/9)\ :sup:`8` and
 the eight credits per slice leave the merged bus practically never stalled.
