@@ -75,12 +75,18 @@ module dcr_checker
   end
 
   // lowest free way
+  logic [WAYS-1:0] way_valid;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_way_valid
+    assign way_valid[w] = bucket[w][EN_VALID_BIT];
+  end
+
   always_comb begin
     logic taken;
     taken = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
-      free_way[w] = ~bucket[w][EN_VALID_BIT] & ~taken;
-      taken = taken | ~bucket[w][EN_VALID_BIT];
+      free_way[w] = ~way_valid[w] & ~taken;
+      taken = taken | ~way_valid[w];
     end
   end
 

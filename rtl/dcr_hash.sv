@@ -24,7 +24,7 @@ module dcr_hash
     left = x[47:24];
     right = x[23:0];
     for (int i = first; i < first + 4; i++) begin
-      next = left ^ mix(right) ^ (i % 2 == 0 ? s[23:0] : s[47:24]) ^ HASH_ROUND_CONSTANTS[i];
+      next = left ^ mix(right) ^ (i % 2 == 0 ? s[23:0] : s[47:24]) ^ HASH_ROUND_CONSTANTS[i*24 +: 24];
       left = right;
       right = next;
     end

@@ -37,7 +37,7 @@ module dcr_key_restore
     left = x[47:24];
     right = x[23:0];
     for (int i = last; i > last - 4; i--) begin
-      next = right ^ mix(left) ^ (i % 2 == 0 ? s[23:0] : s[47:24]) ^ HASH_ROUND_CONSTANTS[i];
+      next = right ^ mix(left) ^ (i % 2 == 0 ? s[23:0] : s[47:24]) ^ HASH_ROUND_CONSTANTS[i*24 +: 24];
       right = left;
       left = next;
     end

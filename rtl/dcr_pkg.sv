@@ -105,11 +105,11 @@ package dcr_pkg;
   localparam logic [5:0] TIME_SCALE_MAX = 6'd48;
   localparam logic [31:0] GEOMETRY_VALUE = 32'h0041_0004;
 
-  // hash round constants, rounds 0 to 7
+  // hash round constants, round 7 first
   localparam int HASH_ROUNDS = 8;
-  localparam logic [23:0] HASH_ROUND_CONSTANTS [HASH_ROUNDS] = '{
-    24'h3C6EF3, 24'hA54FF5, 24'h510E52, 24'h9B0568,
-    24'h1F83D9, 24'h5BE0CD, 24'h6A09E6, 24'hBB67AE
+  localparam logic [HASH_ROUNDS*24-1:0] HASH_ROUND_CONSTANTS = {
+    24'hBB67AE, 24'h6A09E6, 24'h5BE0CD, 24'h1F83D9,
+    24'h9B0568, 24'h510E52, 24'hA54FF5, 24'h3C6EF3
   };
 
 endpackage

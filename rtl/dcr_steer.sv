@@ -30,6 +30,7 @@ module dcr_steer
   logic                   launch;
   logic [1:0]             launch_slice;
   logic [SLICES-1:0]      spend;
+  logic [KEY_BITS-1:0]    pick_hash;
 
   // stream 0 is the gateway, stream 1 the drop copy
   for (genvar s = 0; s < 2; s++) begin : stream
@@ -43,6 +44,7 @@ module dcr_steer
   assign pick_dc = in_ready[1];
   assign launch = |in_ready;
   assign launch_slice = target[pick_dc];
+  assign pick_hash = in_hash[pick_dc];
 
   for (genvar i = 0; i < SLICES; i++) begin : slice
     assign has_credit[i] = (credit[i] != 4'd0);
@@ -76,8 +78,8 @@ module dcr_steer
     ev_session <= in_session[pick_dc];
     ev_qty <= in_qty[pick_dc];
     ev_key <= in_key[pick_dc];
-    ev_bucket <= in_hash[pick_dc][TAG_BITS +: BUCKET_BITS];
-    ev_tag <= in_hash[pick_dc][TAG_BITS-1:0];
+    ev_bucket <= pick_hash[TAG_BITS +: BUCKET_BITS];
+    ev_tag <= pick_hash[TAG_BITS-1:0];
   end
 
 endmodule
