@@ -30,7 +30,10 @@ module dcr_steer
   logic                   launch;
   logic [1:0]             launch_slice;
   logic [SLICES-1:0]      spend;
+  // the slice bits of the hash go only into ev_valid
+  // verilator lint_off UNUSEDSIGNAL
   logic [KEY_BITS-1:0]    pick_hash;
+  // verilator lint_on UNUSEDSIGNAL
 
   // stream 0 is the gateway, stream 1 the drop copy
   for (genvar s = 0; s < 2; s++) begin : stream
