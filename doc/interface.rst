@@ -564,6 +564,8 @@ After a ``NEW`` on a side whose other side has already seen a ``NEW`` (its state
 quantities are compared, and ``QTY_MISMATCH`` is raised if they differ. The entry keeps the first quantity.
 
 After a ``PARTIAL_FILL`` or ``FILL`` that moved its side, ``FILL_ERROR`` is raised as the table of alert codes states.
+The check compares the side's fill before the event plus the event's ``qty`` in full, with its carry, so an overfill
+that wraps the stored 20-bit fill is still flagged; ``qty_b`` reports the stored fill after the event.
 After any event that leaves both sides terminal, ``STATE_MISMATCH`` or ``FILL_MISMATCH`` is raised as stated there.
 These checks apply only when the event raised none of the alerts ahead of them in the order above.
 

@@ -199,6 +199,7 @@ module dcr_checker
   assign illegal = known & found & ~step_move & ~step_duplicate;
 
   // sides after the event
+  logic [QTY_BITS:0]   fill_total;
   logic [QTY_BITS-1:0] fill_sum;
   logic [3:0]          own_state_after;
   logic [QTY_BITS-1:0] own_fill_after;
@@ -208,7 +209,9 @@ module dcr_checker
   logic [QTY_BITS-1:0] dc_fill_after;
 
   // state codes follow the event type codes, so the new state is the type
-  assign fill_sum = own_fill + ev_qty;
+  // the fill check keeps the carry, so an overfill that wraps the stored fill is still caught
+  assign fill_total = {1'b0, own_fill} + {1'b0, ev_qty};
+  assign fill_sum = fill_total[QTY_BITS-1:0];
   assign own_state_after = moved ? ev_type : own_state;
   assign own_fill_after = (moved & (is_partial | is_fill)) ? fill_sum : own_fill;
   assign gw_state_after = ev_side ? gw_state : own_state_after;
@@ -224,7 +227,7 @@ module dcr_checker
   logic fill_mismatch;
 
   assign qty_mismatch = moved & is_new & (other_state != ST_NONE) & (ev_qty != order_qty);
-  assign fill_error = moved & ((is_partial & (fill_sum >= order_qty)) | (is_fill & (fill_sum != order_qty)));
+  assign fill_error = moved & ((is_partial & (fill_total >= {1'b0, order_qty})) | (is_fill & (fill_total != {1'b0, order_qty})));
   assign both_terminal = found & terminal(gw_state_after) & terminal(dc_state_after);
   assign state_mismatch = both_terminal & (gw_state_after != dc_state_after);
   assign fill_mismatch = both_terminal & (gw_state_after == dc_state_after) & (gw_fill_after != dc_fill_after);

@@ -52,14 +52,14 @@ module dcr_ingress
   logic [KEY_BITS-1:0]     hash;
   logic [EVENT_BITS-1:0]   event_word;
   logic [ALERT_BITS-1:0]   alert_word;
-  logic [EVENT_BITS-1:0]   event_slot [2];
-  logic                    event_head;
-  logic                    event_tail;
+  logic [EVENT_BITS-1:0]   event_slot [3];
+  logic [1:0]              event_head;
+  logic [1:0]              event_tail;
   logic [1:0]              event_count;
   logic [1:0]              event_count_next;
-  logic [ALERT_BITS-1:0]   alert_slot [2];
-  logic                    alert_head;
-  logic                    alert_tail;
+  logic [ALERT_BITS-1:0]   alert_slot [3];
+  logic [1:0]              alert_head;
+  logic [1:0]              alert_tail;
   logic [1:0]              alert_count;
   logic [1:0]              alert_count_next;
   logic                    event_pop;
@@ -142,7 +142,8 @@ module dcr_ingress
     alert_word[AL_EXPECTED_LSB +: 25] = expected;
   end
 
-  // two-entry output buffers, one for events and one for alerts
+  // three-entry output buffers, one for events and one for alerts. The third place lets an
+  // event or alert wait a cycle for steering or the station without holding the stream
   assign out_valid = (event_count != 2'd0);
   assign {out_key, out_type, out_session, out_qty, out_hash} = event_slot[event_head];
   assign al_valid = (alert_count != 2'd0);
@@ -156,32 +157,36 @@ module dcr_ingress
   // past the handshake ever waits. Capture and check together hold at most one event
   assign in_flight_next = accept | capture_valid;
 
+  function automatic logic [1:0] step(input logic [1:0] index);
+    return (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
-      event_head <= 1'b0;
-      event_tail <= 1'b0;
+      event_head <= 2'd0;
+      event_tail <= 2'd0;
       event_count <= 2'd0;
-      alert_head <= 1'b0;
-      alert_tail <= 1'b0;
+      alert_head <= 2'd0;
+      alert_tail <= 2'd0;
       alert_count <= 2'd0;
     end else begin
       in_ready <= accept_enable & ~accept
-                  & ({1'b0, event_count_next} + {2'b0, in_flight_next} < 3'd2)
-                  & ({1'b0, alert_count_next} + {2'b0, in_flight_next} < 3'd2);
+                  & ({1'b0, event_count_next} + {2'b0, in_flight_next} < 3'd3)
+                  & ({1'b0, alert_count_next} + {2'b0, in_flight_next} < 3'd3);
       event_count <= event_count_next;
       alert_count <= alert_count_next;
       if (forward) begin
-        event_tail <= ~event_tail;
+        event_tail <= step(event_tail);
       end
       if (event_pop) begin
-        event_head <= ~event_head;
+        event_head <= step(event_head);
       end
       if (raise) begin
-        alert_tail <= ~alert_tail;
+        alert_tail <= step(alert_tail);
       end
       if (alert_pop) begin
-        alert_head <= ~alert_head;
+        alert_head <= step(alert_head);
       end
     end
   end

@@ -1,0 +1,3080 @@
+module dcr_top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // event types
+  localparam logic [3:0] EV_NEW = 4'd1;
+  localparam logic [3:0] EV_ACK = 4'd2;
+  localparam logic [3:0] EV_PARTIAL_FILL = 4'd3;
+  localparam logic [3:0] EV_FILL = 4'd4;
+  localparam logic [3:0] EV_CANCEL = 4'd5;
+  localparam logic [3:0] EV_REJECT = 4'd6;
+
+  // side states
+  localparam logic [3:0] ST_NONE = 4'd0;
+  localparam logic [3:0] ST_PENDING = 4'd1;
+  localparam logic [3:0] ST_OPEN = 4'd2;
+  localparam logic [3:0] ST_PARTIAL = 4'd3;
+  localparam logic [3:0] ST_FILLED = 4'd4;
+  localparam logic [3:0] ST_CANCELED = 4'd5;
+  localparam logic [3:0] ST_REJECTED = 4'd6;
+
+  // alert codes
+  localparam logic [3:0] AL_SEQ_GAP = 4'd1;
+  localparam logic [3:0] AL_SEQ_DUPLICATE = 4'd2;
+  localparam logic [3:0] AL_TABLE_FULL = 4'd3;
+  localparam logic [3:0] AL_EVENT_UNKNOWN = 4'd4;
+  localparam logic [3:0] AL_MISSING = 4'd5;
+  localparam logic [3:0] AL_DUPLICATE = 4'd6;
+  localparam logic [3:0] AL_ILLEGAL = 4'd7;
+  localparam logic [3:0] AL_QTY_MISMATCH = 4'd8;
+  localparam logic [3:0] AL_FILL_ERROR = 4'd9;
+  localparam logic [3:0] AL_STATE_MISMATCH = 4'd10;
+  localparam logic [3:0] AL_FILL_MISMATCH = 4'd11;
+  localparam logic [3:0] AL_AGED = 4'd12;
+
+  // register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_AGE_THRESHOLD = 12'h00c;
+  localparam logic [11:0] REG_TIME_SCALE = 12'h010;
+  localparam logic [11:0] REG_HASH_SEED_LO = 12'h014;
+  localparam logic [11:0] REG_HASH_SEED_HI = 12'h018;
+  localparam logic [11:0] REG_GEOMETRY = 12'h01c;
+  localparam logic [11:0] REG_GW_EVENTS = 12'h020;
+  localparam logic [11:0] REG_DC_EVENTS = 12'h024;
+  localparam logic [11:0] REG_ALERTS = 12'h028;
+  localparam logic [11:0] REG_SEQ_ALERTS = 12'h02c;
+  localparam logic [11:0] REG_TABLE_FULL = 12'h030;
+  localparam logic [11:0] REG_AGED = 12'h034;
+  localparam logic [11:0] REG_RETIRED = 12'h038;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // checking windows, in clk cycles
+  localparam int STAMP_SLACK = 64;
+  localparam int SCAN_ROUND = 2048;
+  localparam int SCAN_MARGIN = 48;
+  localparam int LATENCY_LIMIT = 15;
+  localparam int COUNTER_LAG = 24;
+
+  // ports
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic gw_valid;
+  logic gw_ready;
+  logic [127:0] gw_data;
+  logic dc_valid;
+  logic dc_ready;
+  logic [127:0] dc_data;
+  logic alert_valid;
+  logic alert_ready = 1'b0;
+  logic [127:0] alert_data;
+  logic [63:0] tod = 64'd0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = 12'd0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = 32'd0;
+  logic [3:0] s_axi_wstrb = 4'd0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = 12'd0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = 20'd0;
+  logic [19:0] scan_out;
+
+  // stream 0 is the gateway, stream 1 the drop copy
+  logic stream_valid [2] = '{1'b0, 1'b0};
+  logic [127:0] stream_data [2] = '{128'd0, 128'd0};
+  assign gw_valid = stream_valid[0];
+  assign gw_data = stream_data[0];
+  assign dc_valid = stream_valid[1];
+  assign dc_data = stream_data[1];
+
+  dcr_top dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .gw_valid(gw_valid),
+    .gw_ready(gw_ready),
+    .gw_data(gw_data),
+    .dc_valid(dc_valid),
+    .dc_ready(dc_ready),
+    .dc_data(dc_data),
+    .alert_valid(alert_valid),
+    .alert_ready(alert_ready),
+    .alert_data(alert_data),
+    .tod(tod),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real period_ns = 1.176;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    forever begin
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // bench random numbers, xorshift64 seeded from +seed
+  longint unsigned rng = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic longint unsigned rand64();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng;
+  endfunction
+
+  function automatic int rand_below(int n);
+    if (n <= 1) return 0;
+    return int'(rand64() % longint'(n));
+  endfunction
+
+  function automatic bit chance(int permille);
+    return rand_below(1000) < permille;
+  endfunction
+
+  // keyed hash
+  localparam logic [23:0] ROUND_C [8] = '{24'h3C6EF3, 24'hA54FF5, 24'h510E52, 24'h9B0568,
+                                          24'h1F83D9, 24'h5BE0CD, 24'h6A09E6, 24'hBB67AE};
+
+  function automatic logic [23:0] rotl24(logic [23:0] x, int n);
+    return (x << n) | (x >> (24 - n));
+  endfunction
+
+  function automatic logic [23:0] round_f(logic [23:0] x);
+    return (rotl24(x, 1) & rotl24(x, 8)) ^ rotl24(x, 2);
+  endfunction
+
+  function automatic logic [23:0] round_k(int i, logic [47:0] seed);
+    return ((i % 2 == 0) ? seed[23:0] : seed[47:24]) ^ ROUND_C[i];
+  endfunction
+
+  function automatic logic [47:0] hash48(logic [47:0] key, logic [47:0] seed);
+    logic [23:0] l = key[47:24];
+    logic [23:0] r = key[23:0];
+    logic [23:0] t;
+    for (int i = 0; i < 8; i++) begin
+      t = r;
+      r = l ^ round_f(r) ^ round_k(i, seed);
+      l = t;
+    end
+    return {l, r};
+  endfunction
+
+  function automatic logic [47:0] unhash48(logic [47:0] h, logic [47:0] seed);
+    logic [23:0] l = h[47:24];
+    logic [23:0] r = h[23:0];
+    logic [23:0] t;
+    for (int i = 7; i >= 0; i--) begin
+      t = l;
+      l = r ^ round_f(l) ^ round_k(i, seed);
+      r = t;
+    end
+    return {l, r};
+  endfunction
+
+  // layouts
+  typedef struct packed {
+    logic [21:0] reserved;
+    logic [19:0] qty;
+    logic [27:0] seq;
+    logic [5:0]  session;
+    logic [3:0]  kind;
+    logic [47:0] key;
+  } event_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        aged;
+    logic [3:0]  gw_state;
+    logic [3:0]  dc_state;
+    logic [19:0] qty;
+    logic [19:0] gw_fill;
+    logic [19:0] dc_fill;
+    logic [63:0] stamp_lo;
+    logic [63:0] stamp_hi;
+    logic [63:0] ready_hi;
+  } entry_t;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [127:0] mask;
+    logic [127:0] alt;
+    bit           has_alt;
+    bit           in_slice;
+    longint       accepted;
+  } expect_t;
+
+  typedef struct {
+    event_t ev;
+    int     id;
+    int     after;
+    int     gap;
+  } send_t;
+
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          id;
+  } axi_req_t;
+
+  // run state
+  string test_name = "";
+  int errors = 0;
+  longint max_cycles = 60000;
+  longint cycle = 0;
+  longint unsigned tod_at [$];
+  longint unsigned tod_step = 1;
+  longint unsigned tod_jump = 0;
+  event tick;
+  event axi_tick;
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 40) $display("BENCH ERROR [%0d] %s", cycle, msg);
+  endfunction
+
+  function automatic void note(string msg);
+    $display("bench [%0d] %s", cycle, msg);
+  endfunction
+
+  // reset tracking
+  int rst_edges = 0;
+  int axi_rst_edges = 0;
+  bit core_armed = 1'b0;
+  bit axi_armed = 1'b0;
+  longint core_release = 0;
+  longint axi_release = 0;
+  longint ready_seen = -1;
+
+  // ingress model
+  bit sess_valid [2][64];
+  logic [27:0] sess_last [2][64];
+
+  // table model
+  entry_t entries [logic [47:0]];
+  entry_t prior [logic [47:0]];
+  longint prior_until [logic [47:0]];
+  int entry_slot [logic [47:0]];
+  entry_t alt_entry [logic [47:0]];
+  logic [47:0] bucket_keys [1024][$];
+  int slot_claims [1024];
+  int claim_slot [logic [47:0]];
+  longint aged_cycles [4][$];
+  int aged_count_of [logic [47:0]];
+  expect_t pending [$];
+
+  // configuration model
+  logic [15:0] reg_thr = 16'h0400;
+  logic [5:0] reg_scale = 6'd10;
+  logic [31:0] reg_seed_lo = 32'd0;
+  logic [15:0] reg_seed_hi = 16'd0;
+  bit started = 1'b0;
+  longint start_cycle = -1;
+  logic [47:0] active_seed = 48'd0;
+  int active_scale = 10;
+  logic [15:0] age_thr = 16'h0400;
+  logic [15:0] age_thr_prev = 16'h0400;
+  longint thr_change = -1000000;
+  bit status_cleared_seen = 1'b0;
+
+  // counter model and its history, one entry a cycle
+  typedef struct packed {
+    int unsigned gw;
+    int unsigned dc;
+    int unsigned xfer;
+    int unsigned seq_seen;
+    int unsigned tf_seen;
+    int unsigned aged;
+    int unsigned retired;
+  } counts_t;
+
+  int unsigned cnt_gw = 0;
+  int unsigned cnt_dc = 0;
+  int unsigned cnt_xfer = 0;
+  int unsigned cnt_seq_pred = 0;
+  int unsigned cnt_seq_seen = 0;
+  int unsigned cnt_tf_pred = 0;
+  int unsigned cnt_tf_seen = 0;
+  int unsigned cnt_aged = 0;
+  int unsigned cnt_retired = 0;
+  longint clear_cycle = 0;
+  counts_t hist [$];
+
+  // statistics and coverage
+  longint accepted_total = 0;
+  longint alerts_total = 0;
+  int pair_count = 0;
+  bit measure_latency = 1'b0;
+  int max_latency = -1;
+  int latency_samples = 0;
+  int latency_of_code [16];
+  bit cov_trans [2][8][8];
+  bit cov_no_entry [2][8];
+  bit cov_unknown [2];
+  bit cov_code [16];
+
+  function automatic int rank(logic [3:0] state);
+    return (state >= 4'd4) ? 4 : int'(state);
+  endfunction
+
+  function automatic bit is_terminal(logic [3:0] state);
+    return state >= 4'd4;
+  endfunction
+
+  function automatic bit agree(entry_t e);
+    return e.gw_state == e.dc_state && e.gw_fill == e.dc_fill;
+  endfunction
+
+  function automatic bit one_terminal(entry_t e);
+    return is_terminal(e.gw_state) || is_terminal(e.dc_state);
+  endfunction
+
+  function automatic bit dc_leads(entry_t e);
+    if (rank(e.dc_state) != rank(e.gw_state)) return rank(e.dc_state) > rank(e.gw_state);
+    return e.dc_fill > e.gw_fill;
+  endfunction
+
+  function automatic int slot_of(logic [47:0] key);
+    logic [47:0] h = hash48(key, active_seed);
+    return int'(h[47:38]);
+  endfunction
+
+  // coarse time from the tod history
+  function automatic int scale_eff();
+    return (active_scale > 48) ? 48 : active_scale;
+  endfunction
+
+  function automatic longint unsigned coarse_at(longint c);
+    int shift;
+    int size;
+    longint unsigned value;
+    shift = scale_eff();
+    size = tod_at.size();
+    if (size == 0) return 0;
+    if (c < 0) c = 0;
+    if (c >= size) c = size - 1;
+    value = tod_at[c];
+    return value >> shift;
+  endfunction
+
+  function automatic bit time_ok(logic [15:0] t, longint from, longint c);
+    longint unsigned lo = coarse_at(from);
+    longint unsigned hi = coarse_at(c);
+    logic [15:0] offset = t - lo[15:0];
+    if (hi - lo >= 65536) return 1'b1;
+    return longint'(offset) <= longint'(hi - lo);
+  endfunction
+
+  // threshold, with both values allowed for a while after a write
+  function automatic longint unsigned thr_low(longint c);
+    if (c < thr_change + 64 && age_thr_prev < age_thr) return age_thr_prev;
+    return age_thr;
+  endfunction
+
+  function automatic longint unsigned thr_high(longint c);
+    if (c < thr_change + 64 && age_thr_prev > age_thr) return age_thr_prev;
+    return age_thr;
+  endfunction
+
+  function automatic entry_t stamped(entry_t e, longint c);
+    e.stamp_lo = (c > 8) ? c - 8 : 0;
+    e.stamp_hi = c + STAMP_SLACK;
+    return e;
+  endfunction
+
+  function automatic bit maybe_old(entry_t e, longint c);
+    return coarse_at(c) > coarse_at(e.stamp_lo) + thr_low(c);
+  endfunction
+
+  function automatic bit surely_old(entry_t e, longint c);
+    if (c < longint'(e.stamp_hi)) return 1'b0;
+    return coarse_at(c - 8) > coarse_at(e.stamp_hi) + thr_high(c);
+  endfunction
+
+  // revisits of a bucket delay the round, so every recent AGED of the slice widens the window
+  function automatic longint revisits(int slice, longint c);
+    longint n = 0;
+    foreach (aged_cycles[slice][i]) if (aged_cycles[slice][i] > c - 6000) n++;
+    return 8 * n;
+  endfunction
+
+  function automatic bit aged_overdue(entry_t e, int slice, longint c);
+    longint back = c - SCAN_ROUND - LATENCY_LIMIT - SCAN_MARGIN - revisits(slice, c);
+    return back >= 0 && surely_old(e, back);
+  endfunction
+
+  // 0 kept, 1 retirement open, 2 retired
+  function automatic int retire_status(logic [47:0] key, longint c);
+    entry_t e = entries[key];
+    longint back;
+    if (!one_terminal(e) || !maybe_old(e, c)) return 0;
+    if (!agree(e) && !e.aged) return 1;
+    back = c - SCAN_ROUND - SCAN_MARGIN - revisits(entry_slot[key] / 256, c);
+    if (back >= longint'(e.ready_hi) && surely_old(e, back)) return 2;
+    return 1;
+  endfunction
+
+  function automatic void drop_entry(logic [47:0] key);
+    int slot = entry_slot[key];
+    for (int i = 0; i < bucket_keys[slot].size(); i++)
+      if (bucket_keys[slot][i] == key) begin
+        bucket_keys[slot].delete(i);
+        break;
+      end
+    entries.delete(key);
+    prior.delete(key);
+    prior_until.delete(key);
+    entry_slot.delete(key);
+    alt_entry.delete(key);
+    cnt_retired++;
+  endfunction
+
+  function automatic void claim(logic [47:0] key, int slot);
+    if (claim_slot.exists(key)) return;
+    claim_slot[key] = slot;
+    slot_claims[slot]++;
+  endfunction
+
+  function automatic void release_claim(logic [47:0] key);
+    if (!claim_slot.exists(key)) return;
+    slot_claims[claim_slot[key]]--;
+    claim_slot.delete(key);
+  endfunction
+
+  function automatic int slot_load(int slot, longint c);
+    int n = slot_claims[slot];
+    foreach (bucket_keys[slot][i]) if (retire_status(bucket_keys[slot][i], c) != 2) n++;
+    return n;
+  endfunction
+
+  function automatic void tidy_slot(int slot, longint c);
+    logic [47:0] keys [$] = bucket_keys[slot];
+    foreach (keys[i]) if (retire_status(keys[i], c) == 2) drop_entry(keys[i]);
+  endfunction
+
+  function automatic bit bucket_full(int slot, longint c);
+    logic [47:0] keys [$] = bucket_keys[slot];
+    int sure = 0;
+    int open = 0;
+    int status;
+    foreach (keys[i]) begin
+      status = retire_status(keys[i], c);
+      if (status == 2) drop_entry(keys[i]);
+      else if (status == 1) open++;
+      else sure++;
+    end
+    if (sure < 4 && sure + open >= 4) fail($sformatf("bench stimulus: NEW into slot %0d while a retirement there is open", slot));
+    return sure >= 4;
+  endfunction
+
+  // expected alerts
+  function automatic string describe(logic [127:0] d);
+    if (d[51:48] == AL_SEQ_GAP || d[51:48] == AL_SEQ_DUPLICATE)
+      return $sformatf("key=%h code=%0d side=%0d session=%0d time=%h seq=%h expected=%h",
+                       d[47:0], d[51:48], d[52], d[58:53], d[74:59], d[102:75], d[127:103]);
+    return $sformatf("key=%h code=%0d side=%0d session=%0d time=%h gw_state=%0d dc_state=%0d qty_a=%0d qty_b=%0d flags=%b",
+                     d[47:0], d[51:48], d[52], d[58:53], d[74:59], d[78:75], d[82:79], d[102:83], d[122:103], d[127:123]);
+  endfunction
+
+  function automatic logic [127:0] order_alert(logic [47:0] key, logic [3:0] code, bit side, logic [5:0] session,
+                                               bit found, entry_t e, logic [19:0] qty_a, logic [19:0] qty_b);
+    logic [127:0] d = '0;
+    d[47:0] = key;
+    d[51:48] = code;
+    d[52] = side;
+    d[58:53] = session;
+    if (found) begin
+      d[78:75] = e.gw_state;
+      d[82:79] = e.dc_state;
+      d[127:123] = {4'b0000, e.aged};
+    end
+    d[102:83] = qty_a;
+    d[122:103] = qty_b;
+    return d;
+  endfunction
+
+  function automatic void expect_alert(logic [127:0] data, bit flags_free, bit in_slice, longint c);
+    expect_t x;
+    x.data = data;
+    x.mask = '1;
+    x.mask[74:59] = '0;
+    if (flags_free) x.mask[123] = 1'b0;
+    x.alt = '0;
+    x.has_alt = 1'b0;
+    x.in_slice = in_slice;
+    x.accepted = c;
+    pending.push_back(x);
+  endfunction
+
+  // ingress: returns 1 when the event goes on to its slice
+  function automatic bit ingress(bit side, event_t ev, longint c);
+    logic [27:0] expected;
+    logic [27:0] distance;
+    logic [127:0] d = '0;
+    if (!sess_valid[side][ev.session]) begin
+      sess_valid[side][ev.session] = 1'b1;
+      sess_last[side][ev.session] = ev.seq;
+      return 1'b1;
+    end
+    expected = sess_last[side][ev.session] + 28'd1;
+    distance = ev.seq - expected;
+    if (distance == 28'd0) begin
+      sess_last[side][ev.session] = ev.seq;
+      return 1'b1;
+    end
+    d[47:0] = ev.key;
+    d[51:48] = (distance < 28'h800_0000) ? AL_SEQ_GAP : AL_SEQ_DUPLICATE;
+    d[52] = side;
+    d[58:53] = ev.session;
+    d[102:75] = ev.seq;
+    d[127:103] = expected[24:0];
+    cnt_seq_pred++;
+    expect_alert(d, 1'b0, 1'b0, c);
+    if (distance < 28'h800_0000) begin
+      sess_last[side][ev.session] = ev.seq;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // outcome 0 moves, 1 MISSING and moves, 2 DUPLICATE, 3 ILLEGAL
+  function automatic int transition(logic [3:0] state, logic [3:0] kind, output logic [3:0] next);
+    next = state;
+    case (kind)
+      EV_NEW: begin
+        if (state == ST_NONE) begin next = ST_PENDING; return 0; end
+        return (state <= ST_PARTIAL) ? 2 : 3;
+      end
+      EV_ACK: begin
+        if (state == ST_NONE) begin next = ST_OPEN; return 1; end
+        if (state == ST_PENDING) begin next = ST_OPEN; return 0; end
+        return (state <= ST_PARTIAL) ? 2 : 3;
+      end
+      EV_PARTIAL_FILL: begin
+        if (state >= ST_FILLED) return 3;
+        next = ST_PARTIAL;
+        return (state <= ST_PENDING) ? 1 : 0;
+      end
+      EV_FILL: begin
+        if (state == ST_FILLED) return 2;
+        if (state > ST_FILLED) return 3;
+        next = ST_FILLED;
+        return (state <= ST_PENDING) ? 1 : 0;
+      end
+      EV_CANCEL: begin
+        if (state == ST_CANCELED) return 2;
+        if (state >= ST_FILLED) return 3;
+        next = ST_CANCELED;
+        return (state == ST_NONE) ? 1 : 0;
+      end
+      EV_REJECT: begin
+        if (state == ST_REJECTED) return 2;
+        if (state == ST_NONE) begin next = ST_REJECTED; return 1; end
+        if (state == ST_PENDING) begin next = ST_REJECTED; return 0; end
+        return 3;
+      end
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic void slice_event(bit side, event_t ev, longint c);
+    logic [47:0] key = ev.key;
+    int slot = slot_of(key);
+    bit found = 1'b0;
+    bit flags_free = 1'b0;
+    entry_t e = '0;
+    entry_t previous;
+    logic [3:0] own;
+    logic [3:0] next;
+    logic [3:0] code = 4'd0;
+    logic [19:0] qty_a = 20'd0;
+    logic [19:0] qty_b = 20'd0;
+    logic [19:0] fill;
+    int outcome;
+    int status;
+
+    if (entries.exists(key)) begin
+      status = retire_status(key, c);
+      if (status == 2) drop_entry(key);
+      else begin
+        if (status == 1) fail($sformatf("bench stimulus: event for key %h while its retirement is open", key));
+        found = 1'b1;
+        e = entries[key];
+        flags_free = !agree(e) && !e.aged && maybe_old(e, c);
+      end
+    end
+
+    // reserved types
+    if (ev.kind == 4'd0 || ev.kind > EV_REJECT) begin
+      cov_unknown[found] = 1'b1;
+      expect_alert(order_alert(key, AL_EVENT_UNKNOWN, side, ev.session, found, e, found ? e.qty : 20'd0, ev.qty),
+                   flags_free, 1'b1, c);
+      return;
+    end
+
+    // no entry
+    if (!found) begin
+      cov_no_entry[side][ev.kind[2:0]] = 1'b1;
+      if (ev.kind != EV_NEW) begin
+        expect_alert(order_alert(key, AL_MISSING, side, ev.session, 1'b0, e, 20'd0, ev.qty), 1'b0, 1'b1, c);
+        return;
+      end
+      if (bucket_full(slot, c)) begin
+        cnt_tf_pred++;
+        expect_alert(order_alert(key, AL_TABLE_FULL, side, ev.session, 1'b0, e, 20'd0, ev.qty), 1'b0, 1'b1, c);
+        return;
+      end
+      e = '0;
+      e.valid = 1'b1;
+      if (side) e.dc_state = ST_PENDING;
+      else e.gw_state = ST_PENDING;
+      e.qty = ev.qty;
+      e = stamped(e, c);
+      e.ready_hi = c + STAMP_SLACK;
+      entries[key] = e;
+      prior[key] = '0;
+      prior_until[key] = c;
+      entry_slot[key] = slot;
+      bucket_keys[slot].push_back(key);
+      release_claim(key);
+      return;
+    end
+
+    own = side ? e.dc_state : e.gw_state;
+    cov_trans[side][own[2:0]][ev.kind[2:0]] = 1'b1;
+    outcome = transition(own, ev.kind, next);
+    if (outcome >= 2) begin
+      expect_alert(order_alert(key, (outcome == 2) ? AL_DUPLICATE : AL_ILLEGAL, side, ev.session, 1'b1, e, e.qty, ev.qty),
+                   flags_free, 1'b1, c);
+      return;
+    end
+
+    previous = e;
+    if (side) e.dc_state = next;
+    else e.gw_state = next;
+    if (ev.kind == EV_PARTIAL_FILL || ev.kind == EV_FILL) begin
+      if (side) e.dc_fill = e.dc_fill + ev.qty;
+      else e.gw_fill = e.gw_fill + ev.qty;
+    end
+    fill = side ? e.dc_fill : e.gw_fill;
+
+    if (outcome == 1) begin
+      code = AL_MISSING;
+      qty_a = e.qty;
+      qty_b = ev.qty;
+    end else if (ev.kind == EV_NEW && ev.qty != e.qty) begin
+      code = AL_QTY_MISMATCH;
+      qty_a = side ? e.qty : ev.qty;
+      qty_b = side ? ev.qty : e.qty;
+    end else if ((ev.kind == EV_PARTIAL_FILL && fill >= e.qty) || (ev.kind == EV_FILL && fill != e.qty)) begin
+      code = AL_FILL_ERROR;
+      qty_a = e.qty;
+      qty_b = fill;
+    end else if (is_terminal(e.gw_state) && is_terminal(e.dc_state) && e.gw_state != e.dc_state) begin
+      code = AL_STATE_MISMATCH;
+      qty_a = e.gw_fill;
+      qty_b = e.dc_fill;
+    end else if (is_terminal(e.gw_state) && is_terminal(e.dc_state) && e.gw_fill != e.dc_fill) begin
+      code = AL_FILL_MISMATCH;
+      qty_a = e.gw_fill;
+      qty_b = e.dc_fill;
+    end
+
+    // stamp and aged flag
+    if (agree(e)) begin
+      e = stamped(e, c);
+      e.aged = 1'b0;
+    end else if (agree(previous) || dc_leads(previous) != side) begin
+      e = stamped(e, c);
+    end
+    e.ready_hi = c + STAMP_SLACK;
+
+    prior[key] = previous;
+    prior_until[key] = c;
+    entries[key] = e;
+    if (code != 4'd0)
+      expect_alert(order_alert(key, code, side, ev.session, 1'b1, e, qty_a, qty_b), flags_free && !agree(e), 1'b1, c);
+  endfunction
+
+  function automatic void model_accept(bit side, event_t ev, longint c);
+    if (side) cnt_dc++;
+    else cnt_gw++;
+    accepted_total++;
+    if (ingress(side, ev, c)) slice_event(side, ev, c);
+  endfunction
+
+  // both streams on one key in one cycle: either order is allowed, so predict both
+  function automatic void model_pair(event_t gw_event, event_t dc_event, longint c);
+    logic [47:0] key = gw_event.key;
+    bit forward_gw;
+    bit forward_dc;
+    bit had;
+    bit had_a;
+    bit had_b;
+    entry_t saved = '0;
+    entry_t saved_prior = '0;
+    longint saved_until = 0;
+    entry_t order_a = '0;
+    entry_t order_b = '0;
+    int slot = slot_of(key);
+    logic [47:0] saved_bucket [$];
+    int saved_tf = cnt_tf_pred;
+    int unsigned saved_retired = cnt_retired;
+    int base = pending.size();
+    expect_t list_a [$];
+    expect_t list_b [$];
+    expect_t x;
+
+    pair_count++;
+    cnt_gw++;
+    cnt_dc++;
+    accepted_total += 2;
+    forward_gw = ingress(1'b0, gw_event, c);
+    forward_dc = ingress(1'b1, dc_event, c);
+    base = pending.size();
+    if (!(forward_gw && forward_dc)) begin
+      if (forward_gw) slice_event(1'b0, gw_event, c);
+      if (forward_dc) slice_event(1'b1, dc_event, c);
+      return;
+    end
+
+    tidy_slot(slot, c);
+    saved_tf = cnt_tf_pred;
+    saved_retired = cnt_retired;
+    had = entries.exists(key);
+    if (had) begin
+      saved = entries[key];
+      saved_prior = prior[key];
+      saved_until = prior_until[key];
+    end
+    saved_bucket = bucket_keys[slot];
+
+    slice_event(1'b0, gw_event, c);
+    slice_event(1'b1, dc_event, c);
+    while (pending.size() > base) list_a.push_back(pending.pop_back());
+    had_a = entries.exists(key);
+    if (had_a) order_a = entries[key];
+
+    if (had) begin
+      entries[key] = saved;
+      prior[key] = saved_prior;
+      prior_until[key] = saved_until;
+      entry_slot[key] = slot;
+    end else begin
+      entries.delete(key);
+      prior.delete(key);
+      prior_until.delete(key);
+      entry_slot.delete(key);
+    end
+    bucket_keys[slot] = saved_bucket;
+    cnt_tf_pred = saved_tf;
+    cnt_retired = saved_retired;
+
+    slice_event(1'b1, dc_event, c);
+    slice_event(1'b0, gw_event, c);
+    while (pending.size() > base) list_b.push_back(pending.pop_back());
+    had_b = entries.exists(key);
+    if (had_b) order_b = entries[key];
+
+    if (had_a != had_b || list_a.size() != list_b.size()) begin
+      fail($sformatf("bench stimulus: same-cycle pair on key %h has outcomes this bench cannot follow", key));
+      return;
+    end
+    if (had_a) entries[key] = order_a;
+    for (int i = list_a.size() - 1; i >= 0; i--) begin
+      x = list_a[i];
+      if (x.data[51:48] != list_b[i].data[51:48]) begin
+        fail($sformatf("bench stimulus: same-cycle pair on key %h raises different codes by order", key));
+        return;
+      end
+      if (x.data != list_b[i].data) begin
+        x.has_alt = 1'b1;
+        x.alt = list_b[i].data;
+        x.mask = x.mask & list_b[i].mask;
+      end
+      pending.push_back(x);
+    end
+    if (had_a && order_a != order_b) alt_entry[key] = order_b;
+  endfunction
+
+  // scanner alerts
+  function automatic void check_aged(logic [127:0] d, longint c);
+    logic [47:0] key = d[47:0];
+    entry_t cand [2];
+    entry_t x;
+    entry_t e;
+    int n;
+    int slice;
+    longint unsigned hi = coarse_at(c);
+    logic [15:0] back = hi[15:0] - d[74:59];
+    longint unsigned visit = hi - longint'(back);
+    logic [127:0] want;
+    logic [127:0] mask = '1;
+
+    mask[74:59] = '0;
+    cnt_aged++;
+    if (!entries.exists(key)) begin
+      fail($sformatf("AGED for a key without a table entry: %s", describe(d)));
+      return;
+    end
+    slice = entry_slot[key] / 256;
+    aged_cycles[slice].push_back(c);
+    cand[0] = entries[key];
+    n = 1;
+    if (prior_until[key] >= c - 64) begin
+      cand[1] = prior[key];
+      n = 2;
+    end
+    for (int i = 0; i < n; i++) begin
+      x = cand[i];
+      if (!x.valid || agree(x) || x.aged) continue;
+      if (!(visit > coarse_at(x.stamp_lo) + thr_low(c))) continue;
+      want = order_alert(key, AL_AGED, dc_leads(x), 6'd0, 1'b1, x, x.gw_fill, x.dc_fill);
+      want[127:123] = 5'b00001;
+      if (((want ^ d) & mask) != '0) continue;
+      if (aged_count_of.exists(key)) aged_count_of[key]++;
+      else aged_count_of[key] = 1;
+      if (one_terminal(x)) drop_entry(key);
+      else begin
+        e = entries[key];
+        if (!agree(e)) e.aged = 1'b1;
+        e.ready_hi = c;
+        entries[key] = e;
+      end
+      return;
+    end
+    x = cand[0];
+    fail($sformatf("AGED not allowed or wrong: seen %s; model gw_state=%0d dc_state=%0d gw_fill=%0d dc_fill=%0d aged=%0d stamp cycles %0d..%0d visit time %0h",
+                   describe(d), x.gw_state, x.dc_state, x.gw_fill, x.dc_fill, x.aged, x.stamp_lo, x.stamp_hi, visit));
+  endfunction
+
+  function automatic void alert_seen(logic [127:0] d, longint first, longint c);
+    logic [3:0] code = d[51:48];
+    logic [47:0] key = d[47:0];
+    int hit = -1;
+    int latency;
+    expect_t x;
+
+    cnt_xfer++;
+    alerts_total++;
+    cov_code[code] = 1'b1;
+    if (code == AL_AGED) begin
+      check_aged(d, c);
+      return;
+    end
+
+    if (code == AL_SEQ_GAP || code == AL_SEQ_DUPLICATE) begin
+      cnt_seq_seen++;
+      for (int i = 0; i < pending.size() && hit < 0; i++)
+        if (!pending[i].in_slice && ((pending[i].data ^ d) & pending[i].mask) == '0) hit = i;
+      for (int i = 0; i < pending.size() && hit < 0; i++)
+        if (!pending[i].in_slice && pending[i].data[51:0] == d[51:0]) hit = i;
+    end else begin
+      if (code == AL_TABLE_FULL) cnt_tf_seen++;
+      for (int i = 0; i < pending.size() && hit < 0; i++)
+        if (pending[i].in_slice && pending[i].data[47:0] == key) hit = i;
+      if (hit >= 0 && pending[hit].data[51:48] != code) begin
+        fail($sformatf("alert %s arrived while %s was the next alert expected for its key",
+                       describe(d), describe(pending[hit].data)));
+        for (int i = hit + 1; i < pending.size(); i++)
+          if (pending[i].in_slice && pending[i].data[51:0] == d[51:0]) begin
+            pending.delete(i);
+            break;
+          end
+        return;
+      end
+    end
+    if (hit < 0) begin
+      fail($sformatf("unexpected alert %s", describe(d)));
+      return;
+    end
+
+    x = pending[hit];
+    pending.delete(hit);
+    if (((x.data ^ d) & x.mask) != '0) begin
+      if (x.has_alt && ((x.alt ^ d) & x.mask) == '0) begin
+        if (alt_entry.exists(key) && entries.exists(key)) entries[key] = alt_entry[key];
+      end else begin
+        fail($sformatf("alert fields differ: expected %s, seen %s", describe(x.data), describe(d)));
+      end
+    end
+    alt_entry.delete(key);
+    if (!time_ok(d[74:59], x.accepted - 8, c))
+      fail($sformatf("alert time %h outside %h..%h: %s", d[74:59], coarse_at(x.accepted - 8) & 64'hffff,
+                     coarse_at(c) & 64'hffff, describe(d)));
+
+    latency = int'(first - x.accepted);
+    if (measure_latency) begin
+      latency_of_code[code] = (latency > latency_of_code[code]) ? latency : latency_of_code[code];
+      latency_samples++;
+      if (latency > max_latency) max_latency = latency;
+      if (latency > LATENCY_LIMIT) fail($sformatf("latency %0d cycles for %s", latency, describe(d)));
+    end
+  endfunction
+
+  // deadlines of the scanner
+  function automatic void aging_watch(longint c);
+    logic [47:0] gone [$];
+    entry_t e;
+    foreach (entries[k]) begin
+      e = entries[k];
+      if (!agree(e) && !e.aged && aged_overdue(e, entry_slot[k] / 256, c)) begin
+        fail($sformatf("no AGED for key %h within its window (stamp cycles %0d..%0d)", k, e.stamp_lo, e.stamp_hi));
+        e.aged = 1'b1;
+        entries[k] = e;
+      end
+      if (retire_status(k, c) == 2) gone.push_back(k);
+    end
+    foreach (gone[i]) drop_entry(gone[i]);
+    for (int s = 0; s < 4; s++)
+      while (aged_cycles[s].size() > 0 && aged_cycles[s][0] < c - 6000) void'(aged_cycles[s].pop_front());
+  endfunction
+
+  function automatic int aging_open(longint c);
+    int n = 0;
+    foreach (entries[k]) if (!agree(entries[k]) && !entries[k].aged && maybe_old(entries[k], c)) n++;
+    return n;
+  endfunction
+
+  function automatic int retire_open(longint c);
+    int n = 0;
+    foreach (entries[k]) if (retire_status(k, c) != 0) n++;
+    return n;
+  endfunction
+
+  function automatic void model_core_reset();
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < 64; i++) begin
+        sess_valid[s][i] = 1'b0;
+        sess_last[s][i] = 28'd0;
+      end
+    entries.delete();
+    prior.delete();
+    prior_until.delete();
+    entry_slot.delete();
+    alt_entry.delete();
+    claim_slot.delete();
+    for (int i = 0; i < 1024; i++) begin
+      bucket_keys[i].delete();
+      slot_claims[i] = 0;
+    end
+    for (int s = 0; s < 4; s++) aged_cycles[s].delete();
+    pending.delete();
+    reg_thr = 16'h0400;
+    reg_scale = 6'd10;
+    reg_seed_lo = 32'd0;
+    reg_seed_hi = 16'd0;
+    started = 1'b0;
+    start_cycle = -1;
+    active_seed = 48'd0;
+    active_scale = 10;
+    age_thr = 16'h0400;
+    age_thr_prev = 16'h0400;
+    thr_change = -1000000;
+    status_cleared_seen = 1'b0;
+    cnt_gw = 0;
+    cnt_dc = 0;
+    cnt_xfer = 0;
+    cnt_seq_pred = 0;
+    cnt_seq_seen = 0;
+    cnt_tf_pred = 0;
+    cnt_tf_seen = 0;
+    cnt_aged = 0;
+    cnt_retired = 0;
+    clear_cycle = cycle;
+  endfunction
+
+  // register model
+  logic [31:0] write_old_value = 32'd0;
+  logic [9:0] write_word = 10'h3ff;
+
+  function automatic logic [31:0] reg_value(logic [9:0] word);
+    case (word)
+      10'd0: return 32'h4443_5231;
+      10'd3: return {16'd0, reg_thr};
+      10'd4: return {26'd0, reg_scale};
+      10'd5: return reg_seed_lo;
+      10'd6: return {16'd0, reg_seed_hi};
+      10'd7: return 32'h0041_0004;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] reg_write_model(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, longint c);
+    logic [9:0] word = addr[11:2];
+    logic [15:0] thr = reg_thr;
+    write_old_value = reg_value(word);
+    write_word = word;
+    case (word)
+      10'd1: begin
+        if (strb[0] && data[1]) begin
+          cnt_gw = 0;
+          cnt_dc = 0;
+          cnt_xfer = 0;
+          cnt_seq_pred = 0;
+          cnt_seq_seen = 0;
+          cnt_tf_pred = 0;
+          cnt_tf_seen = 0;
+          cnt_aged = 0;
+          cnt_retired = 0;
+          clear_cycle = c;
+        end
+        if (strb[0] && data[0] && !started) begin
+          started = 1'b1;
+          start_cycle = c;
+          active_seed = {reg_seed_hi, reg_seed_lo};
+          active_scale = int'(reg_scale);
+        end
+      end
+      10'd3: begin
+        if (strb[0]) thr[7:0] = data[7:0];
+        if (strb[1]) thr[15:8] = data[15:8];
+        if (thr != reg_thr) begin
+          age_thr_prev = age_thr;
+          age_thr = thr;
+          thr_change = c;
+        end
+        reg_thr = thr;
+      end
+      10'd4: if (strb[0]) reg_scale = data[5:0];
+      10'd5: for (int b = 0; b < 4; b++) if (strb[b]) reg_seed_lo[8*b +: 8] = data[8*b +: 8];
+      10'd6: for (int b = 0; b < 2; b++) if (strb[b]) reg_seed_hi[8*b +: 8] = data[8*b +: 8];
+      10'd0, 10'd2, 10'd7, 10'd8, 10'd9, 10'd10, 10'd11, 10'd12, 10'd13, 10'd14: ;
+      default: return RESP_SLVERR;
+    endcase
+    return RESP_OKAY;
+  endfunction
+
+  // AXI4-Lite master, one write and one read at a time
+  axi_req_t write_queue [$];
+  axi_req_t read_queue [$];
+  axi_req_t write_now;
+  axi_req_t read_now;
+  int write_state = 0;
+  int read_state = 0;
+  int write_wait = 0;
+  int read_wait = 0;
+  logic [1:0] write_resp_expected = 2'b00;
+  logic [31:0] read_expected = 32'd0;
+  logic [31:0] read_other = 32'd0;
+  bit read_either = 1'b0;
+  bit read_alt_valid = 1'b0;
+  logic [9:0] read_alt_word = 10'd0;
+  logic [31:0] read_alt_value = 32'd0;
+  bit read_alt_seen = 1'b0;
+  longint read_taken = 0;
+  bit write_done [int];
+  bit read_done [int];
+  logic [31:0] read_result [int];
+  int axi_ids = 0;
+  longint write_taken = -1;
+  int writes_taken = 0;
+  int axi_abandoned = 0;
+  int same_cycle_rw = 0;
+
+  function automatic bit axi_should_take(longint c);
+    return rst_n && axi_rst_n && rst_edges == 0 && c >= core_release + 8 && c >= axi_release + 16;
+  endfunction
+
+  function automatic void check_counter(int word, logic [31:0] got, longint c);
+    longint from = read_taken - COUNTER_LAG;
+    int hist_size = hist.size();
+    counts_t h;
+    longint unsigned low;
+    longint unsigned high;
+    string name;
+    if (from < clear_cycle) from = clear_cycle;
+    if (from >= hist_size) from = hist_size - 1;
+    h = hist[from];
+    case (word)
+      8: begin name = "GW_EVENTS"; low = h.gw; high = cnt_gw; end
+      9: begin name = "DC_EVENTS"; low = h.dc; high = cnt_dc; end
+      10: begin name = "ALERTS"; low = h.xfer; high = cnt_xfer; end
+      11: begin name = "SEQ_ALERTS"; low = h.seq_seen; high = cnt_seq_pred; end
+      12: begin name = "TABLE_FULL"; low = h.tf_seen; high = cnt_tf_pred; end
+      13: begin name = "AGED"; low = h.aged; high = cnt_aged + aging_open(c); end
+      default: begin name = "RETIRED"; low = h.retired; high = cnt_retired + retire_open(c); end
+    endcase
+    if (got < low || got > high) fail($sformatf("%s read %0d, expected %0d..%0d", name, got, low, high));
+    else note($sformatf("%s = %0d (model %0d..%0d)", name, got, low, high));
+  endfunction
+
+  function automatic void check_read(logic [11:0] addr, logic [31:0] got, logic [1:0] resp, longint c);
+    int word = int'(addr[11:2]);
+    if (word > 14) begin
+      if (resp != RESP_SLVERR || got != 32'd0) fail($sformatf("read of unmapped %h gave %h resp %0d", addr, got, resp));
+      return;
+    end
+    if (resp != RESP_OKAY) fail($sformatf("read of %h gave resp %0d", addr, resp));
+    if (word >= 8) begin
+      check_counter(word, got, c);
+      return;
+    end
+    if (word == 2) begin
+      if (got[31:3] != 0 || got[0] != (got[1] & got[2])) fail($sformatf("STATUS reads %h", got));
+      if (!started && got[1]) fail("STATUS.STARTED before the start was written");
+      if (started && read_taken > start_cycle + 24 && !got[1]) fail("STATUS.STARTED missing after the start");
+      if (got[2]) status_cleared_seen = 1'b1;
+      else begin
+        if (status_cleared_seen) fail("STATUS.CLEARED fell without a reset");
+        if (ready_seen >= 0 && ready_seen < read_taken - 8)
+          fail($sformatf("event ready at cycle %0d before the slices had cleared", ready_seen));
+      end
+      return;
+    end
+    if (read_alt_valid && word == int'(read_alt_word) && got == read_alt_value && got != read_expected) begin
+      read_alt_seen = 1'b1;
+      return;
+    end
+    if (got != read_expected && !(read_either && got == read_other))
+      fail($sformatf("read of %h gave %h, expected %h", addr, got, read_expected));
+  endfunction
+
+  function automatic void axi_step(longint c);
+    bit write_go;
+    bit read_go;
+
+    if (!axi_rst_n) begin
+      axi_rst_edges++;
+      if (axi_rst_edges >= 2) begin
+        axi_armed = 1'b1;
+        if (core_armed && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+          fail("AXI ready or valid high during axi_rst_n");
+      end
+      if (write_state != 0) begin
+        write_done[write_now.id] = 1'b1;
+        axi_abandoned++;
+      end
+      if (read_state != 0) begin
+        read_done[read_now.id] = 1'b1;
+        read_result[read_now.id] = 32'hdead_beef;
+        axi_abandoned++;
+      end
+      write_state = 0;
+      read_state = 0;
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_bready <= 1'b0;
+      s_axi_arvalid <= 1'b0;
+      s_axi_rready <= 1'b0;
+      return;
+    end
+    if (axi_rst_edges > 0) axi_release = c;
+    axi_rst_edges = 0;
+    if (!axi_armed || !core_armed) return;
+
+    if (s_axi_awready != s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
+    read_go = read_state == 1 && s_axi_arready;
+    write_go = write_state == 1 && s_axi_awready && s_axi_wready;
+    if ((read_go || write_go) && rst_edges >= 4) fail("AXI transfer taken while rst_n holds the core in reset");
+    if (s_axi_bvalid && write_state != 2) fail("write response without a write");
+    if (s_axi_rvalid && read_state != 2) fail("read data without a read");
+
+    // read first, so a read taken with a write sees the old value
+    if (read_go) begin
+      read_taken = c;
+      read_expected = reg_value(read_now.addr[11:2]);
+      read_either = write_state == 2 && write_word == read_now.addr[11:2];
+      read_other = write_old_value;
+      s_axi_arvalid <= 1'b0;
+      s_axi_rready <= 1'b1;
+      read_state = 2;
+      read_wait = 0;
+    end else if (read_state == 1) begin
+      if (axi_should_take(c)) read_wait++;
+      if (read_wait == 5) fail($sformatf("read address %h not taken within 4 axi_clk cycles of the slave being free", read_now.addr));
+    end else if (read_state == 2) begin
+      read_wait++;
+      if (s_axi_rvalid) begin
+        if (read_wait > 4) fail($sformatf("read data of %h after %0d axi_clk cycles", read_now.addr, read_wait));
+        check_read(read_now.addr, s_axi_rdata, s_axi_rresp, c);
+        read_result[read_now.id] = s_axi_rdata;
+        read_done[read_now.id] = 1'b1;
+        s_axi_rready <= 1'b0;
+        read_state = 0;
+      end else if (read_wait == 5) fail($sformatf("no read data for %h within 4 axi_clk cycles", read_now.addr));
+    end
+
+    if (write_go && read_go) same_cycle_rw++;
+    if (write_go) begin
+      write_taken = c;
+      writes_taken++;
+      write_resp_expected = reg_write_model(write_now.addr, write_now.data, write_now.strb, c);
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_bready <= 1'b1;
+      write_state = 2;
+      write_wait = 0;
+    end else if (write_state == 1) begin
+      if (axi_should_take(c)) write_wait++;
+      if (write_wait == 5) fail($sformatf("write to %h not taken within 4 axi_clk cycles of the slave being free", write_now.addr));
+    end else if (write_state == 2) begin
+      write_wait++;
+      if (s_axi_bvalid) begin
+        if (write_wait > 4) fail($sformatf("write response for %h after %0d axi_clk cycles", write_now.addr, write_wait));
+        if (s_axi_bresp != write_resp_expected)
+          fail($sformatf("write to %h gave resp %0d, expected %0d", write_now.addr, s_axi_bresp, write_resp_expected));
+        write_done[write_now.id] = 1'b1;
+        s_axi_bready <= 1'b0;
+        write_state = 0;
+        write_word = 10'h3ff;
+      end else if (write_wait == 5) fail($sformatf("no write response for %h within 4 axi_clk cycles", write_now.addr));
+    end
+
+    if (read_state == 0 && read_queue.size() > 0) begin
+      read_now = read_queue.pop_front();
+      s_axi_arvalid <= 1'b1;
+      s_axi_araddr <= read_now.addr;
+      read_state = 1;
+      read_wait = 0;
+    end
+    if (write_state == 0 && write_queue.size() > 0) begin
+      write_now = write_queue.pop_front();
+      s_axi_awvalid <= 1'b1;
+      s_axi_awaddr <= write_now.addr;
+      s_axi_wvalid <= 1'b1;
+      s_axi_wdata <= write_now.data;
+      s_axi_wstrb <= write_now.strb;
+      write_state = 1;
+      write_wait = 0;
+    end
+  endfunction
+
+  // directed sends
+  send_t send_queue [2][$];
+  bit offering [2] = '{1'b0, 1'b0};
+  event_t offered [2];
+  int offered_id [2] = '{-1, -1};
+  longint accepted_id [int];
+  int send_ids = 0;
+  int last_send_of_key [logic [47:0]];
+  longint last_accept [2] = '{-10, -10};
+  int dir_session [2] = '{0, 0};
+  logic [27:0] next_seq [2][64];
+  logic [27:0] last_seq [2][64];
+  bit seq_used [2][64];
+
+  function automatic logic [27:0] take_seq(bit side, logic [5:0] session);
+    logic [27:0] seq = next_seq[side][session];
+    next_seq[side][session] = seq + 28'd1;
+    last_seq[side][session] = seq;
+    seq_used[side][session] = 1'b1;
+    return seq;
+  endfunction
+
+  function automatic event_t make_event(bit side, logic [47:0] key, logic [3:0] kind, logic [19:0] qty, int session = -1);
+    event_t ev;
+    ev.reserved = 22'(rand64());
+    ev.qty = qty;
+    ev.kind = kind;
+    ev.key = key;
+    ev.session = (session < 0) ? 6'(dir_session[side]) : 6'(session);
+    ev.seq = take_seq(side, ev.session);
+    return ev;
+  endfunction
+
+  function automatic int send_event(bit side, event_t ev, int gap = 0, bit chain = 1'b1);
+    send_t item;
+    item.ev = ev;
+    item.id = send_ids++;
+    item.gap = gap;
+    item.after = (chain && last_send_of_key.exists(ev.key)) ? last_send_of_key[ev.key] : -1;
+    last_send_of_key[ev.key] = item.id;
+    send_queue[side].push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic int send(bit side, logic [47:0] key, logic [3:0] kind, logic [19:0] qty = 20'd0, int gap = 0);
+    return send_event(side, make_event(side, key, kind, qty), gap);
+  endfunction
+
+  // random traffic: 0 off, 1 order lifecycles, 2 hot keys
+  localparam int MAX_ORDERS = 6000;
+  int gen_mode = 0;
+  bit gen_enable [2] = '{1'b0, 1'b0};
+  int gen_live_target = 1000;
+  int gen_mutation = 20;
+  int gen_abandon_every = 0;
+  int gen_abandon_left = 0;
+  int gen_urgent_ticks = 3000;
+  bit gen_seq_faults = 1'b1;
+  logic [47:0] hot_keys [$];
+  int ord_count = 0;
+  logic [47:0] ord_key [MAX_ORDERS];
+  logic [5:0] ord_session [MAX_ORDERS][2];
+  logic [3:0] ord_kind [MAX_ORDERS][2][8];
+  logic [19:0] ord_qty [MAX_ORDERS][2][8];
+  int ord_len [MAX_ORDERS][2];
+  int ord_pos [MAX_ORDERS][2];
+  bit ord_queued [MAX_ORDERS][2];
+  int live_index [MAX_ORDERS];
+  int live [$];
+  int urgent [2][$];
+  logic [47:0] abandoned_keys [$];
+
+  function automatic void live_remove(int id);
+    int at = live_index[id];
+    int last;
+    if (at < 0) return;
+    last = live[live.size() - 1];
+    live[at] = last;
+    live_index[last] = at;
+    void'(live.pop_back());
+    live_index[id] = -1;
+  endfunction
+
+  function automatic void gen_reset();
+    live.delete();
+    urgent[0].delete();
+    urgent[1].delete();
+    for (int i = 0; i < ord_count; i++) live_index[i] = -1;
+  endfunction
+
+  function automatic void build_script(int id);
+    logic [3:0] kinds [8];
+    logic [19:0] qtys [8];
+    logic [19:0] q = 20'(3 + rand_below(2000));
+    logic [19:0] a;
+    logic [19:0] b;
+    int shape = rand_below(100);
+    int n = 0;
+    int side;
+
+    kinds[n] = EV_NEW;
+    qtys[n++] = q;
+    if (shape < 10) begin
+      kinds[n] = EV_REJECT;
+      qtys[n++] = 0;
+    end else begin
+      kinds[n] = EV_ACK;
+      qtys[n++] = 0;
+      a = 20'(1 + rand_below(int'(q) - 2));
+      b = 20'(1 + rand_below(int'(q - a) - 1));
+      if (shape < 25) begin
+        kinds[n] = EV_CANCEL;
+        qtys[n++] = 0;
+      end else if (shape < 40) begin
+        kinds[n] = EV_PARTIAL_FILL;
+        qtys[n++] = a;
+        kinds[n] = EV_CANCEL;
+        qtys[n++] = 0;
+      end else if (shape < 60) begin
+        kinds[n] = EV_FILL;
+        qtys[n++] = q;
+      end else if (shape < 85) begin
+        kinds[n] = EV_PARTIAL_FILL;
+        qtys[n++] = a;
+        kinds[n] = EV_FILL;
+        qtys[n++] = q - a;
+      end else begin
+        kinds[n] = EV_PARTIAL_FILL;
+        qtys[n++] = a;
+        kinds[n] = EV_PARTIAL_FILL;
+        qtys[n++] = b;
+        kinds[n] = EV_FILL;
+        qtys[n++] = q - a - b;
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < n; i++) begin
+        ord_kind[id][s][i] = kinds[i];
+        ord_qty[id][s][i] = qtys[i];
+      end
+      ord_len[id][s] = n;
+      ord_pos[id][s] = 0;
+      ord_queued[id][s] = 1'b0;
+      ord_session[id][s] = 6'(rand_below(64));
+    end
+
+    // order-level faults: a skipped ACK, a wrong quantity on the drop copy
+    side = rand_below(2);
+    if (chance(gen_mutation) && n > 2 && kinds[1] == EV_ACK) begin
+      for (int i = 1; i < n - 1; i++) begin
+        ord_kind[id][side][i] = ord_kind[id][side][i + 1];
+        ord_qty[id][side][i] = ord_qty[id][side][i + 1];
+      end
+      ord_len[id][side] = n - 1;
+    end
+    if (chance(gen_mutation / 2)) ord_qty[id][1][0] = q + 20'd1;
+    if (chance(gen_mutation / 2) && kinds[n - 1] == EV_FILL) ord_qty[id][1][n - 1] = qtys[n - 1] + 20'd1;
+  endfunction
+
+  function automatic bit gen_safe(logic [47:0] key, longint c);
+    entry_t e;
+    int shift = scale_eff();
+    longint unsigned ahead = ((longint'(512) * tod_step) >> shift) + 1;
+    if (!entries.exists(key)) return 1'b1;
+    e = entries[key];
+    if (agree(e) && !one_terminal(e)) return 1'b1;
+    return !(coarse_at(c) + ahead + 64 > coarse_at(e.stamp_lo) + thr_low(c));
+  endfunction
+
+  function automatic bit gen_usable(int id, int s, longint c);
+    if (live_index[id] < 0 || ord_pos[id][s] >= ord_len[id][s]) return 1'b0;
+    if (offering[1 - s] && offered[1 - s].key == ord_key[id]) return 1'b0;
+    if (!gen_safe(ord_key[id], c)) begin
+      live_remove(id);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic event_t gen_emit(int id, int s);
+    event_t ev;
+    int p = ord_pos[id][s];
+    logic [5:0] session = ord_session[id][s];
+    bit advance = 1'b1;
+    ev.reserved = 22'(rand64());
+    ev.key = ord_key[id];
+    ev.session = session;
+    ev.kind = ord_kind[id][s][p];
+    ev.qty = ord_qty[id][s][p];
+    if (chance(gen_mutation)) begin
+      case (rand_below(4))
+        0: begin
+          ev.kind = 4'(7 + rand_below(9));
+          if (ev.kind == 4'd7 && chance(500)) ev.kind = 4'd0;
+          advance = 1'b0;
+        end
+        1: begin
+          if (p > 0 && (ord_kind[id][s][p - 1] == EV_NEW || ord_kind[id][s][p - 1] == EV_ACK)) begin
+            ev.kind = ord_kind[id][s][p - 1];
+            ev.qty = ord_qty[id][s][p - 1];
+            advance = 1'b0;
+          end
+        end
+        2: begin
+          if (gen_seq_faults && seq_used[s][session]) begin
+            ev.seq = last_seq[s][session] - 28'(rand_below(3));
+            return ev;
+          end
+        end
+        default: if (gen_seq_faults) next_seq[s][session] = next_seq[s][session] + 28'(1 + rand_below(40));
+      endcase
+    end
+    ev.seq = take_seq(s, session);
+    if (advance) ord_pos[id][s] = p + 1;
+    if (ord_pos[id][0] >= ord_len[id][0] && ord_pos[id][1] >= ord_len[id][1]) live_remove(id);
+    return ev;
+  endfunction
+
+  function automatic bit gen_new_order(int s, longint c, output event_t ev);
+    logic [47:0] key;
+    int slot;
+    int id;
+    if (ord_count >= MAX_ORDERS) return 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      key = 48'(rand64());
+      slot = slot_of(key);
+      if (slot_load(slot, c) <= 3) begin
+        id = ord_count++;
+        claim(key, slot);
+        ord_key[id] = key;
+        build_script(id);
+        live_index[id] = live.size();
+        live.push_back(id);
+        ord_pos[id][s] = 0;
+        ev = gen_emit(id, s);
+        if (gen_abandon_left > 0 && gen_abandon_every > 0 && id % gen_abandon_every == 0 && ev.kind == EV_NEW) begin
+          gen_abandon_left--;
+          abandoned_keys.push_back(key);
+          live_remove(id);
+        end
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit gen_next(int s, longint c, output event_t ev);
+    int id;
+    int tries;
+    if (gen_mode == 2) begin
+      for (tries = 0; tries < 16; tries++) begin
+        ev.key = hot_keys[rand_below(hot_keys.size())];
+        if (!(offering[1 - s] && offered[1 - s].key == ev.key)) break;
+      end
+      if (tries == 16) return 1'b0;
+      ev.reserved = 22'(rand64());
+      ev.session = 6'(s * 9 + 1);
+      case (rand_below(20))
+        0, 1, 2: ev.kind = EV_NEW;
+        3, 4, 5: ev.kind = EV_ACK;
+        6, 7, 8, 9, 10, 11: ev.kind = EV_PARTIAL_FILL;
+        12, 13, 14: ev.kind = EV_FILL;
+        15, 16: ev.kind = EV_CANCEL;
+        17: ev.kind = EV_REJECT;
+        default: ev.kind = 4'(7 + rand_below(9));
+      endcase
+      ev.qty = 20'(1 + rand_below(60));
+      ev.seq = take_seq(s, ev.session);
+      return 1'b1;
+    end
+
+    while (urgent[s].size() > 0) begin
+      id = urgent[s].pop_front();
+      ord_queued[id][s] = 1'b0;
+      if (gen_usable(id, s, c)) begin
+        ev = gen_emit(id, s);
+        return 1'b1;
+      end
+    end
+    if (live.size() < gen_live_target && gen_new_order(s, c, ev)) return 1'b1;
+    for (tries = 0; tries < 12 && live.size() > 0; tries++) begin
+      id = live[rand_below(live.size())];
+      if (gen_usable(id, s, c)) begin
+        ev = gen_emit(id, s);
+        return 1'b1;
+      end
+    end
+    return gen_new_order(s, c, ev);
+  endfunction
+
+  // orders lagging for long get their lagging side served first
+  function automatic void gen_scan(longint c);
+    logic [47:0] key;
+    entry_t e;
+    int lag;
+    int id;
+    for (int i = live.size() - 1; i >= 0; i--) begin
+      if (i >= live.size()) continue;
+      id = live[i];
+      key = ord_key[id];
+      if (!entries.exists(key)) continue;
+      e = entries[key];
+      if (agree(e)) continue;
+      if (!gen_safe(key, c)) begin
+        live_remove(id);
+        continue;
+      end
+      if (coarse_at(c) <= coarse_at(e.stamp_lo) + gen_urgent_ticks) continue;
+      lag = dc_leads(e) ? 0 : 1;
+      if (!ord_queued[id][lag] && ord_pos[id][lag] < ord_len[id][lag]) begin
+        ord_queued[id][lag] = 1'b1;
+        urgent[lag].push_back(id);
+      end
+    end
+  endfunction
+
+  function automatic void offer(int s, event_t ev, int id);
+    offering[s] = 1'b1;
+    offered[s] = ev;
+    offered_id[s] = id;
+    stream_valid[s] <= 1'b1;
+    stream_data[s] <= ev;
+  endfunction
+
+  function automatic void drive_streams(longint c);
+    send_t item;
+    event_t ev;
+    for (int s = 0; s < 2; s++) begin
+      if (offering[s]) continue;
+      if (send_queue[s].size() > 0) begin
+        item = send_queue[s][0];
+        if (item.gap > 0) begin
+          send_queue[s][0].gap = item.gap - 1;
+          continue;
+        end
+        if (item.after >= 0 && !accepted_id.exists(item.after)) continue;
+        void'(send_queue[s].pop_front());
+        offer(s, item.ev, item.id);
+      end else if (gen_mode != 0 && gen_enable[s]) begin
+        if (gen_next(s, c, ev)) offer(s, ev, -1);
+      end
+    end
+  endfunction
+
+  // alert port sampling
+  bit alert_head = 1'b0;
+  logic [127:0] alert_head_data = '0;
+  longint alert_head_since = 0;
+  int ready_mode = 0;
+  int ready_permille = 500;
+
+  function automatic void sample_alerts(longint c);
+    if (alert_valid) begin
+      if (!alert_head) begin
+        alert_head = 1'b1;
+        alert_head_data = alert_data;
+        alert_head_since = c;
+      end else if (alert_data != alert_head_data) begin
+        fail($sformatf("alert_data changed while alert_valid waited: %s became %s", describe(alert_head_data), describe(alert_data)));
+        alert_head_data = alert_data;
+      end
+      if (alert_ready) begin
+        alert_seen(alert_data, alert_head_since, c);
+        alert_head = 1'b0;
+      end
+    end else if (alert_head) begin
+      fail($sformatf("alert_valid dropped before the transfer of %s", describe(alert_head_data)));
+      alert_head = 1'b0;
+    end
+  endfunction
+
+  longint stream_idle [2] = '{0, 0};
+  longint stream_wait [2] = '{0, 0};
+
+  function automatic void sample_events(longint c);
+    bit take [2];
+    take[0] = offering[0] && gw_ready;
+    take[1] = offering[1] && dc_ready;
+    for (int s = 0; s < 2; s++) begin
+      if (!offering[s]) stream_idle[s]++;
+      else if (!take[s] && last_accept[s] != c - 1) stream_wait[s]++;
+    end
+    for (int s = 0; s < 2; s++)
+      if (take[s] && (!started || c <= start_cycle))
+        fail($sformatf("stream %0d accepted an event before the start was written", s));
+    if (take[0] && take[1] && offered[0].key == offered[1].key) model_pair(offered[0], offered[1], c);
+    else
+      for (int s = 0; s < 2; s++) if (take[s]) model_accept(s == 1, offered[s], c);
+    for (int s = 0; s < 2; s++)
+      if (take[s]) begin
+        offering[s] = 1'b0;
+        stream_valid[s] <= 1'b0;
+        if (offered_id[s] >= 0) accepted_id[offered_id[s]] = c;
+        last_accept[s] = c;
+      end
+  endfunction
+
+  function automatic void check_core_outputs(longint c);
+    bit ready [2];
+    ready[0] = gw_ready;
+    ready[1] = dc_ready;
+    if (rst_edges >= 2) begin
+      if (ready[0] || ready[1]) fail("event ready high during rst_n");
+      if (alert_valid) fail("alert_valid high during rst_n");
+      return;
+    end
+    if (rst_edges != 0) return;
+    for (int s = 0; s < 2; s++)
+      if (ready[s]) begin
+        if (!started || c <= start_cycle) fail($sformatf("stream %0d ready before the start was written", s));
+        if (last_accept[s] == c - 1) fail($sformatf("stream %0d ready in the cycle after an accepted event", s));
+        if (ready_seen < 0) ready_seen = c;
+      end
+  endfunction
+
+  // central clocked process: every port is sampled and driven here
+  always @(posedge clk) begin
+    longint c;
+    c = tod_at.size();
+    cycle = c;
+    tod_at.push_back(tod);
+
+    if (!rst_n) rst_edges++;
+    else begin
+      if (rst_edges > 0) begin
+        core_release = c;
+        ready_seen = -1;
+      end
+      rst_edges = 0;
+    end
+
+    if (core_armed) begin
+      sample_alerts(c);
+      sample_events(c);
+      check_core_outputs(c);
+    end
+    if (rst_edges == 1) begin
+      model_core_reset();
+      alert_head = 1'b0;
+    end
+    // the first reset comes from an unknown start, so its outputs are judged from the fourth cycle
+    if (rst_edges >= 4 && !core_armed) begin
+      core_armed = 1'b1;
+      check_core_outputs(c);
+    end
+
+    if (axi_clk) begin
+      axi_step(c);
+      -> axi_tick;
+    end
+    if (core_armed && c % 64 == 0) aging_watch(c);
+    if (core_armed && gen_mode == 1 && c % 32 == 0) gen_scan(c);
+    drive_streams(c);
+
+    case (ready_mode)
+      0: alert_ready <= 1'b1;
+      1: alert_ready <= 1'b0;
+      default: alert_ready <= chance(ready_permille);
+    endcase
+
+    hist.push_back('{cnt_gw, cnt_dc, cnt_xfer, cnt_seq_seen, cnt_tf_seen, cnt_aged, cnt_retired});
+    tod <= tod + tod_step + tod_jump;
+    tod_jump = 0;
+    if (c >= max_cycles) begin
+      fail($sformatf("watchdog: %0d cycles", c));
+      finish_bench();
+    end
+    -> tick;
+  end
+
+  function automatic void finish_bench();
+    $display("bench summary: test %s, %0d cycles, %0d events accepted, %0d alerts, %0d same-cycle pairs, %0d errors",
+             test_name, cycle, accepted_total, alerts_total, pair_count, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // test helpers
+  task automatic cycles(int n);
+    repeat (n) @(tick);
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hf);
+    axi_req_t r;
+    int waited = 0;
+    r.addr = addr;
+    r.data = data;
+    r.strb = strb;
+    r.id = axi_ids++;
+    write_queue.push_back(r);
+    while (!write_done.exists(r.id) && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    if (!write_done.exists(r.id)) fail($sformatf("write to %h never completed", addr));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    axi_req_t r;
+    int waited = 0;
+    r.addr = addr;
+    r.data = 32'd0;
+    r.strb = 4'd0;
+    r.id = axi_ids++;
+    read_queue.push_back(r);
+    while (!read_done.exists(r.id) && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    if (!read_done.exists(r.id)) fail($sformatf("read of %h never completed", addr));
+    data = read_done.exists(r.id) ? read_result[r.id] : 32'd0;
+  endtask
+
+  task automatic read_all_counters();
+    logic [31:0] value;
+    for (int a = 12'h020; a <= 12'h038; a += 4) reg_read(12'(a), value);
+  endtask
+
+  task automatic read_all_registers();
+    logic [31:0] value;
+    for (int a = 12'h000; a <= 12'h038; a += 4) reg_read(12'(a), value);
+  endtask
+
+  task automatic configure(logic [47:0] seed, logic [5:0] scale, logic [15:0] thr);
+    reg_write(REG_HASH_SEED_LO, seed[31:0]);
+    reg_write(REG_HASH_SEED_HI, {16'd0, seed[47:32]});
+    reg_write(REG_TIME_SCALE, {26'd0, scale});
+    reg_write(REG_AGE_THRESHOLD, {16'd0, thr});
+  endtask
+
+  task automatic start_block();
+    logic [31:0] status;
+    reg_write(REG_CONTROL, 32'h1);
+    for (int i = 0; i < 100; i++) begin
+      reg_read(REG_STATUS, status);
+      if (status[0]) return;
+      cycles(16);
+    end
+    fail("STATUS.RUNNING never read 1 after the start");
+  endtask
+
+  task automatic release_resets();
+    @(axi_tick);
+    rst_n <= 1'b1;
+    axi_rst_n <= 1'b1;
+    cycles(2);
+  endtask
+
+  task automatic boot(logic [47:0] seed, logic [5:0] scale, logic [15:0] thr);
+    cycles(16);
+    release_resets();
+    configure(seed, scale, thr);
+    start_block();
+  endtask
+
+  task automatic core_reset_pulse(int length = 8);
+    @(tick);
+    rst_n <= 1'b0;
+    cycles(length);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic axi_reset_pulse(int length = 4);
+    @(axi_tick);
+    axi_rst_n <= 1'b0;
+    repeat (length) @(axi_tick);
+    axi_rst_n <= 1'b1;
+  endtask
+
+  function automatic bit traffic_busy();
+    return send_queue[0].size() != 0 || send_queue[1].size() != 0 || offering[0] || offering[1] || pending.size() != 0;
+  endfunction
+
+  task automatic settle(int extra = 40, int limit = 20000);
+    int waited = 0;
+    while (traffic_busy() && waited < limit) begin
+      @(tick);
+      waited++;
+    end
+    if (traffic_busy()) begin
+      fail($sformatf("traffic did not drain: %0d alerts still expected, first %s", pending.size(),
+                     (pending.size() > 0) ? describe(pending[0].data) : "none"));
+      pending.delete();
+    end
+    cycles(extra);
+  endtask
+
+  // waits until no entry can still be flagged or retired by the scanner
+  task automatic scan_quiet(int limit = 8000);
+    int waited = 0;
+    while ((aging_open(cycle) > 0 || retire_open(cycle) > 0) && waited < limit) begin
+      cycles(64);
+      waited += 64;
+    end
+    if (waited >= limit) fail("scanner work still open at the end of the wait");
+  endtask
+
+  task automatic wait_aged(logic [47:0] key, int count = 1, int limit = 4000);
+    int waited = 0;
+    while (!(aged_count_of.exists(key) && aged_count_of[key] >= count) && waited < limit) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("no AGED for key %h after %0d cycles", key, limit));
+  endtask
+
+  task automatic wait_retired(logic [47:0] key, int limit = 4000);
+    int waited = 0;
+    while (entries.exists(key) && retire_status(key, cycle) != 2 && waited < limit) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("key %h not surely retired after %0d cycles", key, limit));
+  endtask
+
+  function automatic logic [47:0] fresh_key();
+    logic [47:0] key;
+    int slot;
+    for (int i = 0; i < 1000; i++) begin
+      key = 48'(rand64());
+      slot = slot_of(key);
+      if (slot_load(slot, cycle) <= 3 && !entries.exists(key)) begin
+        claim(key, slot);
+        return key;
+      end
+    end
+    fail("bench: no free slot for a fresh key");
+    return key;
+  endfunction
+
+  function automatic logic [47:0] fresh_key_in_slice(int slice);
+    logic [47:0] key;
+    int slot;
+    for (int i = 0; i < 1000; i++) begin
+      slot = slice * 256 + rand_below(256);
+      if (slot_load(slot, cycle) <= 3) begin
+        key = key_in_slot(slot, active_seed);
+        claim(key, slot);
+        return key;
+      end
+    end
+    fail("bench: no free slot in the slice");
+    return key;
+  endfunction
+
+  function automatic int empty_slot(int slice = -1);
+    int slot;
+    for (int i = 0; i < 4000; i++) begin
+      slot = rand_below(1024);
+      if (slice >= 0) slot = slice * 256 + (slot % 256);
+      if (slot_load(slot, cycle) == 0) return slot;
+    end
+    fail("bench: no empty slot");
+    return 0;
+  endfunction
+
+  // keys of one slot from the inverse hash under a given seed
+  function automatic logic [47:0] key_in_slot(int slot, logic [47:0] seed);
+    logic [47:0] h;
+    h[47:38] = 10'(slot);
+    h[37:0] = 38'(rand64());
+    return unhash48(h, seed);
+  endfunction
+
+  function automatic logic [19:0] prep_side(bit side, logic [47:0] key, logic [3:0] state, logic [19:0] q);
+    if (state == ST_NONE) return 20'd0;
+    void'(send(side, key, EV_NEW, q));
+    case (state)
+      ST_OPEN: void'(send(side, key, EV_ACK));
+      ST_PARTIAL: begin
+        void'(send(side, key, EV_ACK));
+        void'(send(side, key, EV_PARTIAL_FILL, 20'd10));
+        return 20'd10;
+      end
+      ST_FILLED: begin
+        void'(send(side, key, EV_ACK));
+        void'(send(side, key, EV_FILL, q));
+        return q;
+      end
+      ST_CANCELED: begin
+        void'(send(side, key, EV_ACK));
+        void'(send(side, key, EV_CANCEL));
+      end
+      ST_REJECTED: void'(send(side, key, EV_REJECT));
+      default: ;
+    endcase
+    return 20'd0;
+  endfunction
+
+  function automatic void print_figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  // runs
+  task automatic run_latency();
+    logic [47:0] key;
+    bit side;
+    boot(48'(rand64()), 6'd10, 16'h0400);
+    dir_session = '{3, 3};
+    settle(64);
+    measure_latency = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      key = fresh_key();
+      side = i[0];
+      cycles(i % 8);
+      case ((i / 2) % 6)
+        0: void'(send(side, key, EV_ACK, 20'd5));
+        1: void'(send(side, key, 4'(7 + (i % 9)), 20'd5));
+        2: begin
+          void'(send(side, key, EV_NEW, 20'd10));
+          settle(24);
+          void'(send(side, key, EV_NEW, 20'd10));
+        end
+        3: begin
+          void'(send(side, key, EV_NEW, 20'd10));
+          settle(24);
+          void'(send(!side, key, EV_NEW, 20'd12));
+        end
+        4: begin
+          next_seq[side][3] = next_seq[side][3] + 28'd3;
+          void'(send(side, key, EV_NEW, 20'd10));
+        end
+        default: begin
+          next_seq[side][3] = next_seq[side][3] + 28'd7;
+          void'(send(side, key, EV_FILL, 20'd10));
+        end
+      endcase
+      settle(24);
+    end
+    measure_latency = 1'b0;
+    note($sformatf("%0d alerts measured, largest latency %0d cycles", latency_samples, max_latency));
+    for (int code = 1; code < 16; code++)
+      if (latency_of_code[code] >= 0) note($sformatf("largest latency of code %0d: %0d cycles", code, latency_of_code[code]));
+    if (latency_samples < 48) fail("too few latency samples");
+    read_all_counters();
+    print_figure("alert_latency_cycles", max_latency);
+  endtask
+
+  task automatic run_lifecycle();
+    logic [47:0] key;
+    logic [47:0] keys [$];
+    logic [47:0] full_keys [5];
+    logic [19:0] fill;
+    logic [19:0] q = 20'd100;
+    logic [19:0] probe;
+    logic [3:0] state;
+    logic [3:0] other;
+    event_t ev;
+    int slot;
+
+    boot(48'(rand64()), 6'd10, 16'h4000);
+    dir_session = '{5, 9};
+
+    // every event type in every state of each side
+    for (int side = 0; side < 2; side++)
+      for (int variant = 0; variant < 8; variant++)
+        for (int kind = 1; kind <= 6; kind++) begin
+          key = fresh_key();
+          keys.push_back(key);
+          fill = 20'd0;
+          state = (variant < 2) ? ST_NONE : 4'(variant - 1);
+          if (variant == 1) void'(send(side == 0, key, EV_NEW, q));
+          if (variant >= 2) begin
+            other = 4'(rand_below(7));
+            if (chance(500)) begin
+              void'(prep_side(side == 0, key, other, q));
+              fill = prep_side(side == 1, key, state, q);
+            end else begin
+              fill = prep_side(side == 1, key, state, q);
+              void'(prep_side(side == 0, key, other, q));
+            end
+          end
+          case (kind)
+            1: probe = q;
+            3: probe = chance(300) ? q - fill : 20'd5;
+            4: probe = chance(300) ? 20'd7 : q - fill;
+            default: probe = 20'd0;
+          endcase
+          void'(send(side == 1, key, 4'(kind), probe));
+        end
+
+    // reserved types, with and without an entry
+    for (int code = 0; code < 16; code++) begin
+      if (code >= 1 && code <= 6) continue;
+      for (int side = 0; side < 2; side++) begin
+        key = fresh_key();
+        keys.push_back(key);
+        if ((code + side) % 2 == 1) void'(prep_side(side == 1, key, 4'(1 + rand_below(6)), q));
+        void'(send(side == 1, key, 4'(code), 20'd33));
+      end
+    end
+
+    // quantity checks
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(1, key, EV_NEW, 90));
+    key = fresh_key();
+    void'(send(1, key, EV_NEW, 100));
+    void'(send(0, key, EV_NEW, 90));
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(0, key, EV_ACK));
+    void'(send(0, key, EV_PARTIAL_FILL, 60));
+    void'(send(0, key, EV_PARTIAL_FILL, 40));
+    key = fresh_key();
+    void'(send(1, key, EV_NEW, 100));
+    void'(send(1, key, EV_ACK));
+    void'(send(1, key, EV_PARTIAL_FILL, 150));
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(0, key, EV_ACK));
+    void'(send(0, key, EV_PARTIAL_FILL, 30));
+    void'(send(0, key, EV_FILL, 50));
+    key = fresh_key();
+    void'(send(1, key, EV_NEW, 100));
+    void'(send(1, key, EV_ACK));
+    void'(send(1, key, EV_FILL, 120));
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(1, key, EV_NEW, 100));
+    void'(send(0, key, EV_ACK));
+    void'(send(1, key, EV_ACK));
+    void'(send(0, key, EV_PARTIAL_FILL, 30));
+    void'(send(1, key, EV_PARTIAL_FILL, 30));
+    void'(send(0, key, EV_FILL, 70));
+    void'(send(1, key, EV_FILL, 70));
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(0, key, EV_ACK));
+    void'(send(0, key, EV_FILL, 100));
+    void'(send(1, key, EV_NEW, 100));
+    void'(send(1, key, EV_ACK));
+    void'(send(1, key, EV_CANCEL));
+    key = fresh_key();
+    void'(send(1, key, EV_NEW, 100));
+    void'(send(1, key, EV_REJECT));
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(0, key, EV_ACK));
+    void'(send(0, key, EV_CANCEL));
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(0, key, EV_ACK));
+    void'(send(0, key, EV_FILL, 90));
+    void'(send(1, key, EV_NEW, 100));
+    void'(send(1, key, EV_ACK));
+    void'(send(1, key, EV_FILL, 100));
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(0, key, EV_ACK));
+    void'(send(0, key, EV_PARTIAL_FILL, 10));
+    void'(send(0, key, EV_CANCEL));
+    void'(send(1, key, EV_NEW, 100));
+    void'(send(1, key, EV_ACK));
+    void'(send(1, key, EV_PARTIAL_FILL, 20));
+    void'(send(1, key, EV_CANCEL));
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(0, key, EV_ACK));
+    void'(send(0, key, EV_FILL, 100));
+    void'(send(1, key, EV_NEW, 100));
+    void'(send(1, key, EV_FILL, 100));
+    void'(send(1, key, EV_FILL, 100));
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(0, key, EV_ACK));
+    void'(send(0, key, EV_FILL, 100));
+    void'(send(1, key, EV_CANCEL));
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 100));
+    void'(send(0, key, EV_REJECT));
+    void'(send(1, key, EV_NEW, 90));
+
+    // table full
+    slot = empty_slot();
+    for (int i = 0; i < 5; i++) begin
+      full_keys[i] = key_in_slot(slot, active_seed);
+      claim(full_keys[i], slot);
+    end
+    for (int i = 0; i < 4; i++) void'(send(i % 2 == 1, full_keys[i], EV_NEW, 20'(10 + i)));
+    settle(16);
+    void'(send(0, full_keys[4], EV_NEW, 20'd44));
+    void'(send(1, full_keys[4], EV_ACK));
+
+    // sequence alerts
+    key = fresh_key();
+    next_seq[0][5] = next_seq[0][5] + 28'd4;
+    void'(send(0, key, EV_NEW, 20'd10));
+    ev = make_event(1, key, EV_NEW, 20'd10);
+    ev.seq = last_seq[1][9] - 28'd1;
+    void'(send_event(1, ev));
+    settle(40);
+
+    for (int side = 0; side < 2; side++) begin
+      for (int st = 0; st < 7; st++)
+        for (int kind = 1; kind <= 6; kind++)
+          if (!cov_trans[side][st][kind]) fail($sformatf("transition not exercised: side %0d state %0d type %0d", side, st, kind));
+      for (int kind = 1; kind <= 6; kind++)
+        if (!cov_no_entry[side][kind]) fail($sformatf("type %0d without entry not exercised on side %0d", kind, side));
+    end
+    if (!cov_unknown[0] || !cov_unknown[1]) fail("reserved type not exercised with and without entry");
+    for (int code = 1; code <= 11; code++) if (!cov_code[code]) fail($sformatf("alert code %0d not raised", code));
+
+    // lower the threshold and jump the clock: every disagreeing entry ages, closed ones retire
+    reg_write(REG_AGE_THRESHOLD, 32'd16);
+    settle(80);
+    tod_jump = 64'd20 << 10;
+    cycles(200);
+    scan_quiet(12000);
+    if (!cov_code[AL_AGED]) fail("alert code 12 not raised");
+    for (int i = 0; i < 40; i++) void'(send(i % 2 == 1, keys[rand_below(keys.size())], EV_ACK));
+    settle(40);
+    read_all_counters();
+  endtask
+
+  task automatic run_bucket();
+    logic [47:0] key;
+    logic [47:0] keys [$];
+    logic [47:0] group [5];
+    logic [47:0] full_keys [5];
+    logic [47:0] a_key;
+    logic [47:0] b_key;
+    logic [47:0] c_key;
+    logic [47:0] d_key;
+    logic [47:0] e_key;
+    int slot;
+    int first_id;
+    int last_id;
+    int fills;
+    longint span;
+    int waited;
+
+    boot(48'(rand64()), 6'd0, 16'h7000);
+    dir_session = '{11, 12};
+
+    // random events on the four ways of one bucket, one a cycle
+    slot = empty_slot();
+    for (int i = 0; i < 4; i++) begin
+      key = key_in_slot(slot, active_seed);
+      claim(key, slot);
+      hot_keys.push_back(key);
+    end
+    gen_mode = 2;
+    gen_enable = '{1'b1, 1'b1};
+    cycles(800);
+    gen_enable = '{1'b0, 1'b0};
+    settle(40);
+    gen_mode = 0;
+
+    // back to back on one key, alternating streams
+    for (int i = 0; i < 6; i++) begin
+      key = fresh_key();
+      void'(send(0, key, EV_NEW, 50));
+      void'(send(1, key, EV_NEW, (i == 3) ? 20'd40 : 20'd50));
+      void'(send(0, key, EV_ACK));
+      void'(send(1, key, EV_ACK));
+      void'(send(0, key, EV_PARTIAL_FILL, (i == 4) ? 20'd50 : 20'd20));
+      void'(send(1, key, EV_PARTIAL_FILL, 20));
+      void'(send(0, key, EV_FILL, 30));
+      void'(send(1, key, EV_FILL, 30));
+    end
+    settle(20);
+
+    // back to back on three keys of one bucket
+    slot = empty_slot();
+    for (int i = 0; i < 3; i++) begin
+      group[i] = key_in_slot(slot, active_seed);
+      claim(group[i], slot);
+    end
+    for (int i = 0; i < 3; i++) void'(send(0, group[i], EV_NEW, 20'(30 + i)));
+    for (int i = 0; i < 3; i++) void'(send(1, group[i], EV_NEW, 20'(30 + i)));
+    for (int i = 0; i < 3; i++) void'(send(0, group[i], EV_ACK));
+    for (int i = 0; i < 3; i++) void'(send(1, group[i], EV_ACK));
+    for (int i = 0; i < 3; i++) void'(send(0, group[i], EV_FILL, 20'(30 + i)));
+    for (int i = 0; i < 3; i++) void'(send(1, group[i], EV_FILL, 20'(31 - i)));
+    settle(20);
+
+    // both streams into one bucket in the same cycles, on two keys
+    slot = empty_slot();
+    group[0] = key_in_slot(slot, active_seed);
+    group[1] = key_in_slot(slot, active_seed);
+    claim(group[0], slot);
+    claim(group[1], slot);
+    void'(send(0, group[0], EV_NEW, 500));
+    void'(send(1, group[1], EV_NEW, 500));
+    void'(send(0, group[0], EV_ACK));
+    void'(send(1, group[1], EV_ACK));
+    for (int i = 0; i < 8; i++) begin
+      void'(send(0, group[0], EV_PARTIAL_FILL, 20'(1 + i)));
+      void'(send(1, group[1], EV_PARTIAL_FILL, 20'(1 + i)));
+    end
+    void'(send(0, group[1], EV_NEW, 500));
+    void'(send(1, group[0], EV_NEW, 500));
+    settle(20);
+
+    // both streams on one key in one cycle: the order between them is free
+    key = fresh_key();
+    void'(send_event(0, make_event(0, key, EV_NEW, 100), 0, 1'b0));
+    void'(send_event(1, make_event(1, key, EV_NEW, 90), 0, 1'b0));
+    settle(20);
+    void'(send(0, key, EV_ACK));
+    void'(send(0, key, EV_FILL, 100));
+    void'(send(1, key, EV_ACK));
+    void'(send(1, key, EV_FILL, 90));
+    settle(20);
+    key = fresh_key();
+    void'(send_event(0, make_event(0, key, EV_NEW, 70), 0, 1'b0));
+    void'(send_event(1, make_event(1, key, EV_NEW, 70), 0, 1'b0));
+    settle(20);
+    void'(send_event(0, make_event(0, key, EV_ACK, 0), 0, 1'b0));
+    void'(send_event(1, make_event(1, key, EV_ACK, 0), 0, 1'b0));
+    settle(20);
+    void'(send_event(0, make_event(0, key, EV_FILL, 70), 0, 1'b0));
+    void'(send_event(1, make_event(1, key, EV_FILL, 70), 0, 1'b0));
+    settle(20);
+    note($sformatf("%0d same-cycle pairs on one key", pair_count));
+
+    // a burst at one event every two cycles into slice 2
+    keys.delete();
+    while (keys.size() < 96) keys.push_back(fresh_key_in_slice(2));
+    first_id = send(0, keys[0], EV_NEW, 5);
+    for (int i = 1; i < 96; i++) last_id = send(0, keys[i], EV_NEW, 5);
+    settle(20);
+    span = accepted_id[last_id] - accepted_id[first_id];
+    note($sformatf("burst of 96 events into one slice accepted in %0d cycles", span));
+    if (span * 3 > 95 * 8) fail($sformatf("one-slice burst too slow: 96 events took %0d cycles", span));
+
+    // both streams into slice 1, one event a cycle offered
+    keys.delete();
+    while (keys.size() < 128) keys.push_back(fresh_key_in_slice(1));
+    first_id = send(0, keys[0], EV_NEW, 6);
+    for (int i = 1; i < 128; i++) last_id = send(i % 2 == 1, keys[i], EV_NEW, 6);
+    settle(20);
+    note($sformatf("128 events from both streams into one slice accepted in %0d cycles",
+                   accepted_id[last_id] - accepted_id[first_id]));
+
+    // a fifth NEW into a full bucket
+    slot = empty_slot();
+    for (int i = 0; i < 5; i++) begin
+      full_keys[i] = key_in_slot(slot, active_seed);
+      claim(full_keys[i], slot);
+    end
+    for (int i = 0; i < 4; i++) void'(send(i % 2 == 1, full_keys[i], EV_NEW, 20'd10));
+    settle(16);
+    void'(send(0, full_keys[4], EV_NEW, 20'd11));
+    void'(send(1, full_keys[4], EV_NEW, 20'd12));
+    void'(send(0, full_keys[4], EV_ACK));
+    settle(16);
+    void'(send(1, full_keys[0], EV_NEW, 10));
+    void'(send(0, full_keys[0], EV_ACK));
+    void'(send(1, full_keys[0], EV_ACK));
+    void'(send(0, full_keys[0], EV_FILL, 10));
+    void'(send(1, full_keys[0], EV_FILL, 10));
+    settle(16);
+
+    // scanner visits beside events on one bucket
+    reg_write(REG_AGE_THRESHOLD, 32'h100);
+    slot = empty_slot();
+    a_key = key_in_slot(slot, active_seed);
+    b_key = key_in_slot(slot, active_seed);
+    c_key = key_in_slot(slot, active_seed);
+    d_key = key_in_slot(slot, active_seed);
+    e_key = key_in_slot(slot, active_seed);
+    claim(a_key, slot);
+    claim(b_key, slot);
+    claim(c_key, slot);
+    claim(d_key, slot);
+    void'(send(0, a_key, EV_NEW, 10));
+    void'(send(0, c_key, EV_NEW, 10));
+    void'(send(1, c_key, EV_NEW, 10));
+    void'(send(0, c_key, EV_ACK));
+    void'(send(1, c_key, EV_ACK));
+    void'(send(0, c_key, EV_FILL, 10));
+    void'(send(1, c_key, EV_FILL, 10));
+    void'(send(0, d_key, EV_NEW, 20));
+    void'(send(1, d_key, EV_NEW, 20));
+    void'(send(0, d_key, EV_ACK));
+    void'(send(1, d_key, EV_ACK));
+    void'(send(0, b_key, EV_NEW, 20'hfffff));
+    void'(send(1, b_key, EV_NEW, 20'hfffff));
+    void'(send(0, b_key, EV_ACK));
+    void'(send(1, b_key, EV_ACK));
+    settle(16);
+    fills = 0;
+    waited = 0;
+    while (waited < 8000 && !(aged_count_of.exists(a_key) && !entries.exists(c_key) && !entries.exists(full_keys[0]))) begin
+      if (send_queue[0].size() < 2) begin
+        void'(send(0, b_key, EV_PARTIAL_FILL, 1));
+        void'(send(1, b_key, EV_PARTIAL_FILL, 1));
+        fills++;
+      end
+      @(tick);
+      waited++;
+      if (waited % 64 == 0) begin
+        if (entries.exists(c_key) && retire_status(c_key, cycle) == 2) drop_entry(c_key);
+        if (entries.exists(full_keys[0]) && retire_status(full_keys[0], cycle) == 2) drop_entry(full_keys[0]);
+      end
+    end
+    if (waited >= 8000) fail("bucket visit case did not complete");
+    settle(16);
+    note($sformatf("%0d partial fills on each side beside the visits", fills));
+    void'(send(0, b_key, EV_FILL, 20'hfffff - 20'(fills)));
+    void'(send(1, b_key, EV_FILL, 20'hfffff - 20'(fills)));
+    void'(send(0, d_key, EV_PARTIAL_FILL, 5));
+    void'(send(1, d_key, EV_PARTIAL_FILL, 5));
+    void'(send(1, a_key, EV_NEW, 10));
+    void'(send(0, c_key, EV_CANCEL));
+    void'(send(0, e_key, EV_NEW, 10));
+    void'(send(0, full_keys[4], EV_NEW, 13));
+    settle(40);
+    read_all_counters();
+  endtask
+
+  task automatic run_aging();
+    logic [47:0] one_gw;
+    logic [47:0] one_dc;
+    logic [47:0] runner;
+    logic [47:0] rejected;
+    logic [47:0] filled;
+    logic [47:0] matched;
+    logic [47:0] aged_open;
+    logic [47:0] split;
+    logic [47:0] partial;
+    logic [47:0] late;
+    logic [47:0] rule_lag;
+    logic [47:0] rule_lead;
+    logic [47:0] rule_split;
+    logic [47:0] quad [4];
+    logic [47:0] watch [$];
+    int slot;
+    int runner_fills = 0;
+    bit runner_on = 1'b0;
+
+    boot(48'(rand64()), 6'd0, 16'd512);
+    dir_session = '{20, 21};
+
+    // one-sided and lagging orders
+    one_gw = fresh_key();
+    void'(send(0, one_gw, EV_NEW, 10));
+    one_dc = fresh_key();
+    void'(send(1, one_dc, EV_NEW, 20));
+    void'(send(1, one_dc, EV_ACK));
+    runner = fresh_key();
+    void'(send(0, runner, EV_NEW, 1000));
+    void'(send(0, runner, EV_ACK));
+    void'(send(0, runner, EV_PARTIAL_FILL, 1));
+    slot = empty_slot();
+    for (int i = 0; i < 4; i++) begin
+      quad[i] = key_in_slot(slot, active_seed);
+      claim(quad[i], slot);
+    end
+    void'(send(0, quad[0], EV_NEW, 1));
+    void'(send(1, quad[1], EV_NEW, 2));
+    void'(send(0, quad[2], EV_NEW, 3));
+    void'(send(0, quad[2], EV_ACK));
+    void'(send(1, quad[3], EV_NEW, 4));
+    void'(send(1, quad[3], EV_REJECT));
+    rejected = fresh_key();
+    void'(send(0, rejected, EV_NEW, 10));
+    void'(send(0, rejected, EV_REJECT));
+    filled = fresh_key();
+    void'(send(1, filled, EV_NEW, 30));
+    void'(send(1, filled, EV_ACK));
+    void'(send(1, filled, EV_FILL, 30));
+    matched = fresh_key();
+    void'(send(0, matched, EV_NEW, 40));
+    void'(send(1, matched, EV_NEW, 40));
+    void'(send(0, matched, EV_ACK));
+    void'(send(1, matched, EV_ACK));
+    void'(send(0, matched, EV_FILL, 40));
+    void'(send(1, matched, EV_FILL, 40));
+    aged_open = fresh_key();
+    void'(send(0, aged_open, EV_NEW, 50));
+    void'(send(0, aged_open, EV_ACK));
+    split = fresh_key();
+    void'(send(0, split, EV_NEW, 60));
+    void'(send(0, split, EV_REJECT));
+    void'(send(1, split, EV_NEW, 60));
+    void'(send(1, split, EV_CANCEL));
+    partial = fresh_key();
+    void'(send(0, partial, EV_NEW, 100));
+    void'(send(0, partial, EV_ACK));
+    void'(send(0, partial, EV_PARTIAL_FILL, 30));
+    void'(send(1, partial, EV_NEW, 100));
+    void'(send(1, partial, EV_ACK));
+    void'(send(1, partial, EV_PARTIAL_FILL, 20));
+    settle(80);
+
+    // a closed order is still found before it is old
+    void'(send(0, matched, EV_FILL, 40));
+    settle(80);
+
+    // the gateway keeps filling while the drop copy stays silent, and tod runs at its own pace,
+    // so a stamp moved by the leading side would hold the order back past its window
+    runner_on = 1'b1;
+    fork
+      while (runner_on) begin
+        cycles(100);
+        if (runner_on) begin
+          void'(send(0, runner, EV_PARTIAL_FILL, 1));
+          runner_fills++;
+        end
+      end
+    join_none
+    watch = '{one_gw, one_dc, runner, quad[0], quad[1], quad[2], quad[3], rejected, filled, aged_open, split, partial};
+    foreach (watch[i]) wait_aged(watch[i], 1, 3500);
+    cycles(200);
+    runner_on = 1'b0;
+    wait_retired(matched, 3500);
+    settle(80);
+    note($sformatf("%0d partial fills on the silent order", runner_fills));
+
+    // stamp rules with tod held: only the order whose leader moved may age
+    tod_step = 0;
+    rule_lag = fresh_key();
+    void'(send(0, rule_lag, EV_NEW, 10));
+    void'(send(0, rule_lag, EV_ACK));
+    void'(send(0, rule_lag, EV_PARTIAL_FILL, 5));
+    void'(send(1, rule_lag, EV_NEW, 10));
+    rule_lead = fresh_key();
+    void'(send(0, rule_lead, EV_NEW, 10));
+    rule_split = fresh_key();
+    void'(send(0, rule_split, EV_NEW, 10));
+    void'(send(1, rule_split, EV_NEW, 10));
+    settle(80);
+    tod_jump = 64'd400;
+    cycles(4);
+    void'(send(1, rule_lag, EV_ACK));
+    void'(send(0, rule_lead, EV_ACK));
+    void'(send(0, rule_split, EV_ACK));
+    settle(80);
+    tod_jump = 64'd200;
+    cycles(4);
+    wait_aged(rule_lead, 1, 2600);
+    cycles(SCAN_ROUND);
+    if (aged_count_of.exists(rule_lag) || aged_count_of.exists(rule_split)) fail("AGED for an order whose stamp had moved");
+    tod_step = 1;
+
+    // retired orders answer MISSING, an aged open order retires once terminal, agreement clears the flag
+    void'(send(0, aged_open, EV_CANCEL));
+    void'(send(1, one_gw, EV_NEW, 10));
+    void'(send(1, one_gw, EV_ACK));
+    void'(send(0, matched, EV_CANCEL));
+    void'(send(1, rejected, EV_ACK));
+    void'(send(0, filled, EV_ACK));
+    void'(send(0, quad[3], EV_ACK));
+    void'(send(1, split, EV_ACK));
+    void'(send(0, runner, EV_PARTIAL_FILL, 1));
+    settle(80);
+    tod_jump = 64'd520;
+    wait_aged(one_gw, 2, 3500);
+    wait_retired(aged_open, 3500);
+    settle(80);
+    void'(send(1, aged_open, EV_ACK));
+    settle(40);
+
+    // a threshold written while running applies to later visits
+    reg_write(REG_AGE_THRESHOLD, 32'h7000);
+    late = fresh_key();
+    void'(send(1, late, EV_NEW, 7));
+    settle(80);
+    tod_jump = 64'h1000;
+    cycles(600);
+    if (aged_count_of.exists(late)) fail("AGED raised below the threshold");
+    reg_write(REG_AGE_THRESHOLD, 32'h0400);
+    wait_aged(late, 1, 3000);
+    settle(40);
+    read_all_counters();
+  endtask
+
+  function automatic event_t raw_event(logic [47:0] key, logic [3:0] kind, logic [19:0] qty, int session, logic [27:0] seq);
+    event_t ev;
+    ev.reserved = 22'(rand64());
+    ev.qty = qty;
+    ev.kind = kind;
+    ev.key = key;
+    ev.session = 6'(session);
+    ev.seq = seq;
+    return ev;
+  endfunction
+
+  task automatic run_sequence();
+    logic [27:0] last [2][64];
+    logic [27:0] seq;
+    logic [27:0] distance;
+    logic [47:0] key;
+    int session;
+    bit side;
+
+    boot(48'(rand64()), 6'd10, 16'h0400);
+
+    // first event of every session on both streams, then the next in order
+    for (int s = 0; s < 64; s++)
+      for (int k = 0; k < 2; k++) begin
+        case (s % 4)
+          0: seq = 28'hfff_ffff;
+          1: seq = 28'h000_0000;
+          2: seq = 28'h800_0000;
+          default: seq = 28'(rand64());
+        endcase
+        last[k][s] = seq;
+        void'(send_event(k == 1, raw_event(fresh_key(), EV_NEW, 20'd10, s, seq)));
+      end
+    for (int s = 0; s < 64; s++)
+      for (int k = 0; k < 2; k++) begin
+        last[k][s] = last[k][s] + 28'd1;
+        void'(send_event(k == 1, raw_event(fresh_key(), EV_NEW, 20'd10, s, last[k][s])));
+      end
+    settle(20);
+
+    // gaps, duplicates and the wrap on session 7 of each stream
+    for (int k = 0; k < 2; k++) begin
+      side = k == 1;
+      last[k][7] = last[k][7] + 28'd2;
+      void'(send_event(side, raw_event(fresh_key(), EV_NEW, 20'd10, 7, last[k][7])));
+      last[k][7] = last[k][7] + 28'h800_0000;
+      void'(send_event(side, raw_event(fresh_key(), EV_NEW, 20'd10, 7, last[k][7])));
+      key = fresh_key();
+      void'(send_event(side, raw_event(key, EV_NEW, 20'd10, 7, last[k][7] + 28'h800_0001)));
+      void'(send_event(side, raw_event(key, EV_ACK, 20'd0, 7, last[k][7] + 28'd1)));
+      last[k][7] = last[k][7] + 28'd1;
+      void'(send_event(side, raw_event(fresh_key(), EV_NEW, 20'd10, 7, last[k][7])));
+      void'(send_event(side, raw_event(fresh_key(), EV_NEW, 20'd10, 7, last[k][7] - 28'd5)));
+      last[k][7] = 28'hfff_fffe;
+      void'(send_event(side, raw_event(fresh_key(), EV_NEW, 20'd10, 7, last[k][7])));
+      for (int i = 0; i < 3; i++) begin
+        last[k][7] = last[k][7] + 28'd1;
+        void'(send_event(side, raw_event(fresh_key(), EV_NEW, 20'd10, 7, last[k][7])));
+      end
+      last[k][7] = 28'habc_def0;
+      key = fresh_key();
+      void'(send_event(side, raw_event(key, EV_NEW, 20'd10, 7, last[k][7])));
+      last[k][7] = last[k][7] + 28'd1;
+      void'(send_event(side, raw_event(key, EV_ACK, 20'd0, 7, last[k][7])));
+      void'(send_event(side, raw_event(key, EV_ACK, 20'd0, 7, last[k][7])));
+    end
+    settle(20);
+
+    // random perturbations, both streams on the same few sessions at full rate
+    for (int i = 0; i < 400; i++) begin
+      side = i[0];
+      session = rand_below(4);
+      case (rand_below(12))
+        0: distance = 28'(1 + rand_below(1000));
+        1: distance = 28'h7ff_ffff - 28'(rand_below(2));
+        2: distance = 28'h800_0000 + 28'(rand_below(2));
+        3: distance = 28'hfff_ffff - 28'(rand_below(20));
+        default: distance = 28'd0;
+      endcase
+      seq = last[side][session] + 28'd1 + distance;
+      if (distance < 28'h800_0000) last[side][session] = seq;
+      void'(send_event(side, raw_event(fresh_key(), chance(100) ? EV_ACK : EV_NEW, 20'd10, session, seq)));
+    end
+    settle(20);
+    read_all_counters();
+
+    // after rst_n every session starts again, whatever its number
+    core_reset_pulse(8);
+    cycles(4);
+    configure(48'(rand64()), 6'd10, 16'h0400);
+    start_block();
+    for (int s = 0; s < 64; s++)
+      for (int k = 0; k < 2; k++)
+        void'(send_event(k == 1, raw_event(fresh_key(), EV_NEW, 20'd10, s, last[k][s])));
+    for (int s = 0; s < 64; s += 9)
+      for (int k = 0; k < 2; k++)
+        void'(send_event(k == 1, raw_event(fresh_key(), EV_NEW, 20'd10, s, last[k][s] + 28'd9)));
+    settle(20);
+    read_all_counters();
+  endtask
+
+  task automatic table_full_case(logic [47:0] seed, bit expect_full);
+    logic [47:0] keys [5];
+    int slot = empty_slot();
+    for (int i = 0; i < 5; i++) begin
+      keys[i] = key_in_slot(slot, seed);
+      if (slot_of(keys[i]) == slot) claim(keys[i], slot);
+    end
+    for (int i = 0; i < 4; i++) void'(send(i % 2 == 1, keys[i], EV_NEW, 20'(20 + i)));
+    settle(16);
+    void'(send(0, keys[4], EV_NEW, 20'd25));
+    settle(16);
+    if (expect_full && cov_code[AL_TABLE_FULL] == 1'b0) fail("no TABLE_FULL for a fifth key of one bucket");
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [47:0] seed_a = 48'(rand64());
+    logic [47:0] seed_b = 48'(rand64());
+    logic [47:0] key;
+    logic [11:0] unmapped [8] = '{12'h03c, 12'h040, 12'h07c, 12'h100, 12'h400, 12'h800, 12'hffc, 12'hfff};
+    logic [11:0] read_only [10] = '{REG_ID, REG_STATUS, REG_GEOMETRY, REG_GW_EVENTS, REG_DC_EVENTS, REG_ALERTS,
+                                     REG_SEQ_ALERTS, REG_TABLE_FULL, REG_AGED, REG_RETIRED};
+    axi_req_t r;
+    int id;
+    int tf_before;
+    logic [15:0] thr_old;
+
+    cycles(16);
+    release_resets();
+
+    // reset values and access
+    read_all_registers();
+    reg_write(REG_AGE_THRESHOLD, 32'hffff_ffff);
+    reg_write(REG_TIME_SCALE, 32'hffff_ffff);
+    reg_write(REG_HASH_SEED_LO, 32'hffff_ffff);
+    reg_write(REG_HASH_SEED_HI, 32'hffff_ffff);
+    read_all_registers();
+    foreach (read_only[i]) reg_write(read_only[i], 32'hffff_ffff);
+    reg_write(REG_CONTROL, 32'h0);
+    read_all_registers();
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'h0000_0001);
+      reg_read(unmapped[i], value);
+    end
+    read_all_registers();
+
+    // address bits 1:0 are ignored
+    reg_read(12'h001, value);
+    reg_read(12'h002, value);
+    reg_read(12'h003, value);
+    reg_write(12'h00e, 32'h0000_0777);
+    reg_read(REG_AGE_THRESHOLD, value);
+
+    // byte strobes
+    reg_write(REG_HASH_SEED_LO, 32'h0, 4'hf);
+    reg_write(REG_HASH_SEED_LO, 32'h1122_3344, 4'b0001);
+    reg_read(REG_HASH_SEED_LO, value);
+    reg_write(REG_HASH_SEED_LO, 32'h5566_7788, 4'b0110);
+    reg_read(REG_HASH_SEED_LO, value);
+    reg_write(REG_HASH_SEED_LO, 32'h99aa_bbcc, 4'b1000);
+    reg_read(REG_HASH_SEED_LO, value);
+    reg_write(REG_AGE_THRESHOLD, 32'h0000_ab00, 4'b0010);
+    reg_read(REG_AGE_THRESHOLD, value);
+    reg_write(REG_AGE_THRESHOLD, 32'h00cd_00ef, 4'b0100);
+    reg_read(REG_AGE_THRESHOLD, value);
+    reg_write(REG_TIME_SCALE, 32'h0000_0300, 4'b1110);
+    reg_read(REG_TIME_SCALE, value);
+    reg_write(REG_HASH_SEED_HI, 32'h5566_7788, 4'b0011);
+    reg_write(REG_HASH_SEED_HI, 32'hffff_0000, 4'b1100);
+    reg_read(REG_HASH_SEED_HI, value);
+    reg_write(REG_CONTROL, 32'hffff_fffc);
+    reg_read(REG_STATUS, value);
+
+    // a seed programmed before the start takes effect
+    configure(seed_a, 6'd0, 16'h7000);
+    start_block();
+    read_all_registers();
+    table_full_case(seed_a, 1'b1);
+    table_full_case(48'd0, 1'b0);
+
+    // seed and time scale written while running stay inactive
+    reg_write(REG_HASH_SEED_LO, seed_b[31:0]);
+    reg_write(REG_HASH_SEED_HI, {16'd0, seed_b[47:32]});
+    reg_write(REG_TIME_SCALE, 32'd7);
+    read_all_registers();
+    tf_before = cnt_tf_pred;
+    table_full_case(seed_a, 1'b1);
+    if (cnt_tf_pred == tf_before) fail("bench: table full case under the active seed produced no TABLE_FULL");
+    for (int i = 0; i < 8; i++) void'(send(i % 2 == 1, fresh_key(), EV_CANCEL));
+    settle(16);
+
+    // a start written while running does nothing
+    key = fresh_key();
+    void'(send(0, key, EV_NEW, 9));
+    settle(16);
+    reg_write(REG_CONTROL, 32'h1);
+    reg_read(REG_STATUS, value);
+    void'(send(0, key, EV_NEW, 9));
+    settle(16);
+
+    // counters against traffic, read while it runs
+    gen_mode = 1;
+    gen_live_target = 200;
+    gen_mutation = 100;
+    gen_enable = '{1'b1, 1'b1};
+    cycles(600);
+    read_all_counters();
+
+    // a read and a write taken in one cycle: the read sees the old value
+    @(axi_tick);
+    r.addr = REG_AGE_THRESHOLD;
+    r.data = 32'h0000_6000;
+    r.strb = 4'hf;
+    r.id = axi_ids++;
+    write_queue.push_back(r);
+    id = axi_ids++;
+    read_queue.push_back('{REG_AGE_THRESHOLD, 32'd0, 4'd0, id});
+    while (!read_done.exists(id) || !write_done.exists(r.id)) @(tick);
+    if (same_cycle_rw == 0) fail("bench: the read and the write were not taken in one cycle");
+
+    // axi_rst_n alone during a read and during a write, with traffic running
+    id = axi_ids++;
+    read_queue.push_back('{REG_GW_EVENTS, 32'd0, 4'd0, id});
+    while (read_state != 2 && !read_done.exists(id)) @(tick);
+    axi_reset_pulse(4);
+    cycles(8);
+    thr_old = reg_thr;
+    r.addr = REG_AGE_THRESHOLD;
+    r.data = 32'h0000_5000;
+    r.id = axi_ids++;
+    write_queue.push_back(r);
+    while (write_state != 2 && !write_done.exists(r.id)) @(tick);
+    axi_reset_pulse(4);
+    cycles(8);
+    read_alt_valid = 1'b1;
+    read_alt_word = REG_AGE_THRESHOLD[11:2];
+    read_alt_value = {16'd0, thr_old};
+    read_alt_seen = 1'b0;
+    reg_read(REG_AGE_THRESHOLD, value);
+    read_alt_valid = 1'b0;
+    if (read_alt_seen) begin
+      note("write abandoned by axi_rst_n did not act");
+      reg_thr = thr_old;
+      age_thr = thr_old;
+    end
+    read_all_registers();
+    cycles(400);
+    gen_enable = '{1'b0, 1'b0};
+    settle(40);
+    gen_mode = 0;
+    read_all_counters();
+
+    // CLEAR_COUNTERS clears once, then counting goes on
+    reg_write(REG_CONTROL, 32'h2);
+    read_all_counters();
+    for (int i = 0; i < 6; i++) void'(send(i % 2 == 1, fresh_key(), (i < 3) ? EV_ACK : EV_NEW, 20'd4));
+    settle(16);
+    read_all_counters();
+    reg_write(REG_CONTROL, 32'h3);
+    read_all_counters();
+
+    // a time scale above 48 acts as 48, after a fresh start with a new seed
+    core_reset_pulse(8);
+    cycles(4);
+    tod_jump = 64'h0123 << 48;
+    read_all_registers();
+    reg_write(REG_TIME_SCALE, 32'd63);
+    reg_write(REG_HASH_SEED_LO, seed_b[31:0]);
+    reg_write(REG_HASH_SEED_HI, {16'd0, seed_b[47:32]});
+    start_block();
+    read_all_registers();
+    for (int i = 0; i < 6; i++) void'(send(i % 2 == 1, fresh_key(), EV_PARTIAL_FILL, 20'd4));
+    table_full_case(seed_b, 1'b1);
+    settle(16);
+    read_all_counters();
+  endtask
+
+  // the drop copy starts one cycle after the gateway, so the streams interleave
+  task automatic traffic(int live_target, int mutation, int length);
+    gen_mode = 1;
+    gen_live_target = live_target;
+    gen_mutation = mutation;
+    gen_enable[0] = 1'b1;
+    @(tick);
+    gen_enable[1] = 1'b1;
+    cycles(length - 1);
+  endtask
+
+  task automatic traffic_stop();
+    gen_enable = '{1'b0, 1'b0};
+    settle(40);
+    gen_mode = 0;
+  endtask
+
+  task automatic run_reset();
+    logic [31:0] value;
+    axi_req_t r;
+    int previous;
+
+    // an access in the first cycle after both resets end
+    cycles(16);
+    @(axi_tick);
+    rst_n <= 1'b1;
+    axi_rst_n <= 1'b1;
+    read_queue.push_back('{REG_ID, 32'd0, 4'd0, axi_ids++});
+    void'(send(0, fresh_key(), EV_NEW, 20'd5));
+    void'(send(1, fresh_key(), EV_NEW, 20'd6));
+    cycles(40);
+    configure(48'(rand64()), 6'd0, 16'h7000);
+    reg_write(REG_CONTROL, 32'h1);
+    for (int i = 0; i < 200; i++) begin
+      reg_read(REG_STATUS, value);
+      if (value[0]) break;
+    end
+    settle(20);
+
+    // rst_n alone in mid-traffic, with reads waiting during the reset
+    traffic(300, 50, 700);
+    gen_enable = '{1'b0, 1'b0};
+    fork
+      core_reset_pulse(8);
+      begin
+        cycles(3);
+        read_queue.push_back('{REG_ID, 32'd0, 4'd0, axi_ids++});
+        read_queue.push_back('{REG_GEOMETRY, 32'd0, 4'd0, axi_ids++});
+      end
+    join
+    cycles(30);
+    gen_reset();
+    read_all_registers();
+    configure(48'(rand64()), 6'd0, 16'h7000);
+    start_block();
+    traffic(300, 50, 600);
+    traffic_stop();
+    read_all_counters();
+
+    // both resets together at their minimum lengths, a write in flight
+    traffic(300, 50, 500);
+    gen_enable = '{1'b0, 1'b0};
+    r.addr = REG_AGE_THRESHOLD;
+    r.data = 32'h0000_0123;
+    r.strb = 4'hf;
+    r.id = axi_ids++;
+    write_queue.push_back(r);
+    @(axi_tick);
+    rst_n <= 1'b0;
+    axi_rst_n <= 1'b0;
+    repeat (4) @(axi_tick);
+    rst_n <= 1'b1;
+    axi_rst_n <= 1'b1;
+    read_queue.push_back('{REG_AGE_THRESHOLD, 32'd0, 4'd0, axi_ids++});
+    cycles(30);
+    gen_reset();
+    read_all_registers();
+
+    // rst_n in each cycle of a write's crossing into clk
+    for (int k = 0; k < 12; k++) begin
+      previous = writes_taken;
+      r.data = 32'h0000_1000 + k;
+      r.id = axi_ids++;
+      write_queue.push_back(r);
+      while (writes_taken == previous) @(tick);
+      cycles(k);
+      rst_n <= 1'b0;
+      cycles(8);
+      rst_n <= 1'b1;
+      while (!write_done.exists(r.id)) @(tick);
+      cycles(12);
+      read_alt_valid = 1'b1;
+      read_alt_word = REG_AGE_THRESHOLD[11:2];
+      read_alt_value = r.data;
+      read_alt_seen = 1'b0;
+      reg_read(REG_AGE_THRESHOLD, value);
+      read_alt_valid = 1'b0;
+      if (read_alt_seen) begin
+        note($sformatf("write crossing at offset %0d acted after the reset", k));
+        reg_thr = r.data[15:0];
+        age_thr = r.data[15:0];
+      end
+    end
+
+    // axi_rst_n in each cycle of a write's crossing
+    for (int k = 0; k < 6; k++) begin
+      previous = writes_taken;
+      value = {16'd0, reg_thr};
+      r.data = 32'h0000_2000 + k;
+      r.id = axi_ids++;
+      write_queue.push_back(r);
+      while (writes_taken == previous) @(tick);
+      repeat (k) @(axi_tick);
+      axi_rst_n <= 1'b0;
+      repeat (4) @(axi_tick);
+      axi_rst_n <= 1'b1;
+      cycles(12);
+      read_alt_valid = 1'b1;
+      read_alt_word = REG_AGE_THRESHOLD[11:2];
+      read_alt_value = value;
+      read_alt_seen = 1'b0;
+      reg_read(REG_AGE_THRESHOLD, value);
+      read_alt_valid = 1'b0;
+      if (read_alt_seen) begin
+        note($sformatf("write abandoned at axi offset %0d did not act", k));
+        reg_thr = read_alt_value[15:0];
+        age_thr = read_alt_value[15:0];
+      end
+    end
+
+    // the block runs again
+    configure(48'(rand64()), 6'd0, 16'h7000);
+    start_block();
+    traffic(300, 50, 600);
+    traffic_stop();
+    read_all_counters();
+  endtask
+
+  task automatic run_backpressure();
+    longint accepted_mark;
+    longint stall_start;
+    boot(48'(rand64()), 6'd10, 16'h0400);
+    traffic(300, 500, 300);
+    for (int round = 0; round < 2; round++) begin
+      ready_mode = 1;
+      stall_start = accepted_total;
+      cycles(1700);
+      accepted_mark = accepted_total;
+      cycles(300);
+      note($sformatf("stall %0d: %0d events accepted, %0d in its last 300 cycles", round,
+                     accepted_total - stall_start, accepted_total - accepted_mark));
+      if (accepted_total != accepted_mark) fail("events still accepted after a long alert stall");
+      ready_mode = 2;
+      ready_permille = (round == 0) ? 500 : 150;
+      cycles(600);
+    end
+    ready_mode = 0;
+    traffic_stop();
+    read_all_counters();
+  endtask
+
+  task automatic run_workload();
+    longint window_start;
+    longint window_end;
+    longint window_events;
+    longint figure;
+    int live_at_start;
+    boot(48'(rand64()), 6'd0, 16'd8000);
+    gen_urgent_ticks = 3000;
+    gen_abandon_every = 91;
+    gen_abandon_left = 12;
+    gen_seq_faults = 1'b1;
+    traffic(1100, 20, 1500);
+    live_at_start = live.size();
+    window_start = accepted_total;
+    window_end = cycle + 16384;
+    cycles(5000);
+    read_all_counters();
+    while (cycle < window_end) @(tick);
+    window_events = accepted_total - window_start;
+    note($sformatf("streams idle %0d/%0d cycles, held beyond the cycle after a transfer %0d/%0d cycles over the run", stream_idle[0], stream_idle[1],
+                   stream_wait[0], stream_wait[1]));
+    figure = (window_events * 1000 + 8192) / 16384;
+    note($sformatf("%0d live orders at the window start, %0d orders in all, %0d events in 16384 cycles",
+                   live_at_start, ord_count, window_events));
+    tod_step = 0;
+    traffic_stop();
+    cycles(SCAN_ROUND + 400);
+    foreach (abandoned_keys[i])
+      if (!aged_count_of.exists(abandoned_keys[i])) fail($sformatf("abandoned order %h never flagged", abandoned_keys[i]));
+    note($sformatf("%0d abandoned orders flagged", abandoned_keys.size()));
+    read_all_counters();
+    print_figure("events_per_kcycle", figure);
+  endtask
+
+  // test selection
+  longint unsigned run_seed = 1;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
+    rng = (run_seed + 64'd1) * 64'h9e37_79b9_7f4a_7c15;
+    if (rng == 0) rng = 64'd1;
+    case (test_name)
+      "workload": max_cycles = 40000;
+      "latency": max_cycles = 12000;
+      default: max_cycles = 30000;
+    endcase
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < 64; i++) begin
+        next_seq[s][i] = 28'(rand64());
+        last_seq[s][i] = 28'd0;
+        seq_used[s][i] = 1'b0;
+      end
+    for (int s = 0; s < 2; s++) begin
+      cov_unknown[s] = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        cov_no_entry[s][i] = 1'b0;
+        for (int j = 0; j < 8; j++) cov_trans[s][i][j] = 1'b0;
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      cov_code[i] = 1'b0;
+      latency_of_code[i] = -1;
+    end
+    for (int i = 0; i < MAX_ORDERS; i++) live_index[i] = -1;
+    @(tick);
+    tod_jump = rand64() >> 8;
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, run_seed, period_ns));
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "lifecycle": run_lifecycle();
+      "bucket": run_bucket();
+      "aging": run_aging();
+      "sequence": run_sequence();
+      "axi": run_axi();
+      "reset": run_reset();
+      "backpressure": run_backpressure();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (pending.size() != 0) fail($sformatf("%0d alerts never arrived", pending.size()));
+    finish_bench();
+  end
+
+endmodule
