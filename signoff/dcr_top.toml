@@ -1,0 +1,40 @@
+include = "signoff/dcr_top.limits.toml"
+design = "designs/dcr_top.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/results/asap7/dcr_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/dcr_top/base/6_final.odb"
+gds = "build/flow/results/asap7/dcr_top/base/6_final.gds"
+
+[[macro]]
+name = "dcr_slice"
+lef = "build/dcr_slice/dcr_slice.lef"
+gds = "build/flow/results/asap7/dcr_slice/base/6_final.gds"
+lib = { slow = "build/dcr_slice/dcr_slice_slow.lib", fast = "build/dcr_slice/dcr_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/dcr_top/dcr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/dcr_top/dcr_top.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside pins, each synchronized at the west end in its own clock domain"
