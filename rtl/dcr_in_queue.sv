@@ -13,16 +13,18 @@ module dcr_in_queue
   output logic             credit
 );
 
-  logic [WIDTH-1:0] slot [SLICE_CREDITS];
-  logic [2:0]       write_ptr;
-  logic [2:0]       read_ptr;
-  logic [3:0]       count;
+  localparam int PTR_BITS = $clog2(SLICE_CREDITS);
+
+  logic [WIDTH-1:0]    slot [SLICE_CREDITS];
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] read_ptr;
+  logic [PTR_BITS:0]   count;
   logic             stored;
   logic             store;
   logic             unload;
 
   // an empty queue passes the pushed event straight to the head
-  assign stored = (count != 4'd0);
+  assign stored = (count != '0);
   assign head_valid = stored | push;
   assign head_data = stored ? slot[read_ptr] : push_data;
   assign store = push & (stored | ~pop);
@@ -30,19 +32,19 @@ module dcr_in_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 3'd0;
-      read_ptr <= 3'd0;
-      count <= 4'd0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
       credit <= 1'b0;
     end else begin
       credit <= pop;
       if (store) begin
-        write_ptr <= write_ptr + 3'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (unload) begin
-        read_ptr <= read_ptr + 3'd1;
+        read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + {3'd0, store} - {3'd0, unload};
+      count <= count + (PTR_BITS+1)'(store) - (PTR_BITS+1)'(unload);
     end
   end
 

@@ -21,7 +21,8 @@ module dcr_ingress
   output logic                    al_valid,
   input  logic                    al_ready,
   output logic [ALERT_BITS-1:0]   al_data,
-  output logic                    accepted
+  output logic                    accepted,
+  output logic                    queued
 );
 
   localparam int EVENT_BITS = KEY_BITS + 4 + SESSION_BITS + QTY_BITS + KEY_BITS;
@@ -113,6 +114,7 @@ module dcr_ingress
   assign behind = distance[SEQ_BITS-1];
   assign discard = check_seen & behind;
   assign forward = check_valid & ~discard;
+  assign queued = forward;
   assign raise = check_valid & check_seen & ~in_order;
 
   always_ff @(posedge clk) begin

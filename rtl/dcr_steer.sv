@@ -4,6 +4,7 @@ module dcr_steer
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic [1:0]                   in_valid,
+  input  logic [1:0]                   in_queued,
   output logic [1:0]                   in_ready,
   input  logic [1:0][KEY_BITS-1:0]     in_key,
   input  logic [1:0][3:0]              in_type,
@@ -21,11 +22,12 @@ module dcr_steer
   output logic [TAG_BITS-1:0]          ev_tag
 );
 
-  logic [SLICES-1:0][3:0] credit;
+  localparam int CREDIT_BITS = $clog2(SLICE_CREDITS + 1);
+
+  logic [SLICES-1:0][CREDIT_BITS-1:0] credit;
   logic [SLICES-1:0]      has_credit;
   logic [1:0][1:0]        target;
   logic [1:0]             eligible;
-  logic                   last_dc;
   logic                   pick_dc;
   logic                   launch;
   logic [1:0]             launch_slice;
@@ -41,35 +43,63 @@ module dcr_steer
     assign eligible[s] = in_valid[s] & has_credit[target[s]];
   end
 
-  // alternate when both streams can go
-  assign in_ready[0] = eligible[0] & (~eligible[1] | last_dc);
-  assign in_ready[1] = eligible[1] & ~in_ready[0];
-  assign pick_dc = in_ready[1];
+  // merged order: the side of every event queued in an ingress buffer, oldest first. Both
+  // ingress pipelines take the same number of cycles, so queueing order is acceptance order,
+  // and a pair queued in one cycle goes gateway first
+  logic [7:0] order;
+  logic [2:0] order_head;
+  logic [2:0] order_tail;
+  logic [3:0] order_count;
+  logic       order_valid;
+  logic [1:0] pushes;
+
+  assign order_valid = (order_count != 4'd0);
+  assign pick_dc = order[order_head];
+  assign in_ready[0] = order_valid & ~pick_dc & eligible[0];
+  assign in_ready[1] = order_valid & pick_dc & eligible[1];
+  assign pushes = {1'b0, in_queued[0]} + {1'b0, in_queued[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_head <= 3'd0;
+      order_tail <= 3'd0;
+      order_count <= 4'd0;
+    end else begin
+      order_head <= order_head + {2'd0, launch};
+      order_tail <= order_tail + {1'b0, pushes};
+      order_count <= order_count + {2'd0, pushes} - {3'd0, launch};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_queued[0]) begin
+      order[order_tail] <= 1'b0;
+    end
+    if (in_queued[1]) begin
+      order[order_tail + {2'd0, in_queued[0]}] <= 1'b1;
+    end
+  end
   assign launch = |in_ready;
   assign launch_slice = target[pick_dc];
   assign pick_hash = in_hash[pick_dc];
 
   for (genvar i = 0; i < SLICES; i++) begin : slice
-    assign has_credit[i] = (credit[i] != 4'd0);
+    assign has_credit[i] = (credit[i] != '0);
     assign spend[i] = launch & (launch_slice == 2'(i));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit[i] <= 4'(SLICE_CREDITS);
+        credit[i] <= CREDIT_BITS'(SLICE_CREDITS);
       end else begin
-        credit[i] <= credit[i] - {3'd0, spend[i]} + {3'd0, ev_credit[i]};
+        credit[i] <= credit[i] - CREDIT_BITS'(spend[i]) + CREDIT_BITS'(ev_credit[i]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_dc <= 1'b0;
       ev_valid <= '0;
     end else begin
-      if (launch) begin
-        last_dc <= pick_dc;
-      end
       ev_valid <= spend;
     end
   end

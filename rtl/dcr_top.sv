@@ -58,6 +58,7 @@ module dcr_top
   logic [TIME_BITS-1:0]               time_now;
 
   logic [1:0]                         event_valid;
+  logic [1:0]                         event_queued;
   logic [1:0]                         event_ready;
   logic [1:0][KEY_BITS-1:0]           event_key;
   logic [1:0][3:0]                    event_type;
@@ -205,7 +206,8 @@ module dcr_top
     .al_valid      (ingress_al_valid[0]),
     .al_ready      (ingress_al_ready[0]),
     .al_data       (ingress_al_data[0]),
-    .accepted      (gw_accepted)
+    .accepted      (gw_accepted),
+    .queued        (event_queued[0])
   );
 
   dcr_ingress #(.SIDE(1'b1)) dc_ingress (
@@ -227,7 +229,8 @@ module dcr_top
     .al_valid      (ingress_al_valid[1]),
     .al_ready      (ingress_al_ready[1]),
     .al_data       (ingress_al_data[1]),
-    .accepted      (dc_accepted)
+    .accepted      (dc_accepted),
+    .queued        (event_queued[1])
   );
 
   // steering and the event bus
@@ -235,6 +238,7 @@ module dcr_top
     .clk        (clk),
     .rst_n      (rst_spine_n),
     .in_valid   (event_valid),
+    .in_queued  (event_queued),
     .in_ready   (event_ready),
     .in_key     (event_key),
     .in_type    (event_type),
