@@ -878,7 +878,7 @@ bus.
    * - ``ev_credit``
      - out
      - 1
-     - high for one cycle for each event that leaves the slice's input queue. The slice starts with eight credits
+     - high for one cycle for each event that leaves the slice's input queue. The top starts with sixteen credits per slice
    * - ``time_now``
      - in
      - 16
@@ -928,7 +928,7 @@ bus.
      - 4
      - scan chain outputs, low in the RTL until chains are stitched
 
-The top sends at most eight events to a slice beyond those it has had credits back for. A slice takes at most one
+The top sends at most sixteen events to a slice beyond those it has had credits back for. A slice takes at most one
 operation every two cycles, so a burst of events one cycle apart queues in the slice. Its alert interface keeps the
 rules of the alert port.
 

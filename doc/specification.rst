@@ -99,7 +99,7 @@ Top
      - keyed 48-bit Feistel permutation of the key, four rounds in each of two pipeline stages
    * - steering
      - ``dcr_steer``
-     - merges the two ingress outputs into one event bus of at most one event a cycle, keeps eight credits per slice
+     - merges the two ingress outputs into one event bus of at most one event a cycle, keeps sixteen credits per slice
        and drives the bus east and west along the spine
    * - alert station
      - ``dcr_alert_station``
@@ -133,7 +133,7 @@ Slice
      - Function
    * - input queue
      - ``dcr_in_queue``
-     - eight-entry queue of steered events, returns one credit per event taken
+     - sixteen-entry queue of steered events, returns one credit per event taken
    * - bucket read
      - ``dcr_bucket_read``
      - reads the bucket from the way SRAMs (``fakeram_256x128`` through ``dcr_way_ram``), compares the tags and
@@ -210,9 +210,11 @@ At full load the block takes one event a cycle, each stream one every two cycles
 average. A slice has one operation slot every two cycles, so events use half its slots. The scanner needs one visit
 every eight cycles to cover its 256 buckets every 2,048 cycles; it has one due every seven, so that the slots that
 events take ahead of it never stretch a sweep past 2,048 cycles, and uses 29% of the slots. With random keys the
-number of events queued in a slice moves like a queue whose arrivals per two-cycle slot are 0, 1 or 2 with
-probabilities 9/16, 6/16 and 1/16 against one departure, so the chance of eight waiting is about (1/9)\ :sup:`8` and
-the eight credits per slice leave the merged bus practically never stalled.
+number of events waiting in a slice moves like a queue whose arrivals per two-cycle slot are 0, 1 or 2 with
+probabilities 9/16, 6/16 and 1/16 against one departure, so long queues are rare, but the credit loop (launch, slice
+input register, queue, credit register and back) holds about four credits in flight. With eight credits per slice the
+testbench's workload run (``+test=workload``, seeds 1 to 5) lost 9 to 13 cycles in 16,384 on two of five seeds (999 events per 1,000 cycles); with sixteen it lost none
+on eight seeds. Each slice therefore has sixteen credits and a sixteen-entry input queue.
 
 Memories
 --------

@@ -11,7 +11,7 @@ package dcr_pkg;
   localparam int SEQ_BITS = 28;
   localparam int SESSION_BITS = 6;
   localparam int SESSIONS = 64;
-  localparam int SLICE_CREDITS = 8;
+  localparam int SLICE_CREDITS = 16;
   localparam int ENTRY_BITS = 128;
   localparam int ALERT_BITS = 128;
   localparam int SLICE_ALERT_DEPTH = 8;
