@@ -605,7 +605,8 @@ free.
 
 Each slice's scanner has a visit due every seven cycles, so a sweep of its 256 buckets takes 1,792 cycles, and every
 bucket is visited at least once every 2,048 cycles at full load, although events take the free slots ahead of the
-scanner until it owes four visits. Revisits come in addition. An old entry is therefore flagged at most 2,048 cycles plus the
+scanner until it owes four visits. Revisits come in addition: a revisit does not count as one of the visits due, so
+a bucket's own bound holds while other buckets are revisited. An old entry is therefore flagged at most 2,048 cycles plus the
 alert's latency after it became old, as long as no more than one old way in a bucket waits. Visits are issued only
 when the slice's alert queue has room reserved for their alert, so a stalled alert port delays aging but loses nothing.
 

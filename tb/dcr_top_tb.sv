@@ -174,6 +174,16 @@ module dcr_top_tb;
     return rand_below(1000) < permille;
   endfunction
 
+  // AXI payload noise outside a transfer, from its own generator so the runs keep their stimulus
+  longint unsigned noise = 64'h6a09_e667_f3bc_c909;
+
+  function automatic longint unsigned noise64();
+    noise = noise ^ (noise << 13);
+    noise = noise ^ (noise >> 7);
+    noise = noise ^ (noise << 17);
+    return noise;
+  endfunction
+
   // keyed hash
   localparam logic [23:0] ROUND_C [8] = '{24'h3C6EF3, 24'hA54FF5, 24'h510E52, 24'h9B0568,
                                           24'h1F83D9, 24'h5BE0CD, 24'h6A09E6, 24'hBB67AE};
@@ -304,6 +314,8 @@ module dcr_top_tb;
   int claim_slot [logic [47:0]];
   longint aged_cycles [4][$];
   int aged_count_of [logic [47:0]];
+  longint aged_at [logic [47:0]];
+  logic [127:0] seen_of [logic [47:0]][$];
   expect_t pending [$];
 
   // configuration model
@@ -633,6 +645,7 @@ module dcr_top_tb;
     logic [19:0] qty_a = 20'd0;
     logic [19:0] qty_b = 20'd0;
     logic [19:0] fill;
+    logic [20:0] total = 21'd0;
     int outcome;
     int status;
 
@@ -695,9 +708,11 @@ module dcr_top_tb;
     previous = e;
     if (side) e.dc_state = next;
     else e.gw_state = next;
+    // the stored fill wraps at 20 bits, but FILL_ERROR compares the sum with its carry
     if (ev.kind == EV_PARTIAL_FILL || ev.kind == EV_FILL) begin
-      if (side) e.dc_fill = e.dc_fill + ev.qty;
-      else e.gw_fill = e.gw_fill + ev.qty;
+      total = {1'b0, side ? e.dc_fill : e.gw_fill} + {1'b0, ev.qty};
+      if (side) e.dc_fill = total[19:0];
+      else e.gw_fill = total[19:0];
     end
     fill = side ? e.dc_fill : e.gw_fill;
 
@@ -709,7 +724,7 @@ module dcr_top_tb;
       code = AL_QTY_MISMATCH;
       qty_a = side ? e.qty : ev.qty;
       qty_b = side ? ev.qty : e.qty;
-    end else if ((ev.kind == EV_PARTIAL_FILL && fill >= e.qty) || (ev.kind == EV_FILL && fill != e.qty)) begin
+    end else if ((ev.kind == EV_PARTIAL_FILL && total >= {1'b0, e.qty}) || (ev.kind == EV_FILL && total != {1'b0, e.qty})) begin
       code = AL_FILL_ERROR;
       qty_a = e.qty;
       qty_b = fill;
@@ -877,6 +892,7 @@ module dcr_top_tb;
       if (((want ^ d) & mask) != '0) continue;
       if (aged_count_of.exists(key)) aged_count_of[key]++;
       else aged_count_of[key] = 1;
+      aged_at[key] = c;
       if (one_terminal(x)) drop_entry(key);
       else begin
         e = entries[key];
@@ -901,6 +917,7 @@ module dcr_top_tb;
     cnt_xfer++;
     alerts_total++;
     cov_code[code] = 1'b1;
+    seen_of[key].push_back(d);
     if (code == AL_AGED) begin
       check_aged(d, c);
       return;
@@ -1003,6 +1020,7 @@ module dcr_top_tb;
     end
     for (int s = 0; s < 4; s++) aged_cycles[s].delete();
     pending.delete();
+    seen_of.delete();
     reg_thr = 16'h0400;
     reg_scale = 6'd10;
     reg_seed_lo = 32'd0;
@@ -1281,6 +1299,14 @@ module dcr_top_tb;
       write_state = 1;
       write_wait = 0;
     end
+
+    // address and data are free once the handshake is done, so the slave must have taken them
+    if (read_state != 1) s_axi_araddr <= 12'(noise64());
+    if (write_state != 1) begin
+      s_axi_awaddr <= 12'(noise64());
+      s_axi_wdata <= 32'(noise64());
+      s_axi_wstrb <= 4'(noise64());
+    end
   endfunction
 
   // directed sends
@@ -1316,12 +1342,12 @@ module dcr_top_tb;
     return ev;
   endfunction
 
-  function automatic int send_event(bit side, event_t ev, int gap = 0, bit chain = 1'b1);
+  function automatic int send_event(bit side, event_t ev, int gap = 0, bit chain = 1'b1, int behind = -1);
     send_t item;
     item.ev = ev;
     item.id = send_ids++;
     item.gap = gap;
-    item.after = (chain && last_send_of_key.exists(ev.key)) ? last_send_of_key[ev.key] : -1;
+    item.after = (chain && last_send_of_key.exists(ev.key)) ? last_send_of_key[ev.key] : behind;
     last_send_of_key[ev.key] = item.id;
     send_queue[side].push_back(item);
     return item.id;
@@ -1948,6 +1974,32 @@ module dcr_top_tb;
     return unhash48(h, seed);
   endfunction
 
+  // both streams at full rate into one slice, ACKs of unknown keys and NEWs of the hot keys
+  logic [47:0] flood_hot [$];
+  int flood_count = 0;
+
+  function automatic logic [47:0] unknown_key(int slice);
+    logic [47:0] key;
+    do key = key_in_slot(slice * 256 + rand_below(256), active_seed);
+    while (entries.exists(key) || claim_slot.exists(key));
+    return key;
+  endfunction
+
+  task automatic flood(int slice, int length, int hot_permille = 0);
+    logic [47:0] key;
+    bit hot;
+    repeat (length) begin
+      for (int s = 0; s < 2; s++)
+        if (send_queue[s].size() < 2) begin
+          hot = flood_hot.size() > 0 && chance(hot_permille);
+          key = hot ? flood_hot[rand_below(flood_hot.size())] : unknown_key(slice);
+          flood_count++;
+          void'(send(s == 1, key, hot ? EV_NEW : EV_ACK, 20'(flood_count)));
+        end
+      @(tick);
+    end
+  endtask
+
   function automatic logic [19:0] prep_side(bit side, logic [47:0] key, logic [3:0] state, logic [19:0] q);
     if (state == ST_NONE) return 20'd0;
     void'(send(side, key, EV_NEW, q));
@@ -1971,6 +2023,29 @@ module dcr_top_tb;
       default: ;
     endcase
     return 20'd0;
+  endfunction
+
+  // alerts of one key as seen at the port, in order
+  function automatic int seen_count(logic [47:0] key);
+    return seen_of.exists(key) ? seen_of[key].size() : 0;
+  endfunction
+
+  function automatic void check_seen(logic [47:0] key, int index, logic [3:0] code, bit side, logic [3:0] gw_state,
+                                     logic [3:0] dc_state, logic [19:0] qty_a, logic [19:0] qty_b);
+    logic [127:0] d;
+    if (seen_count(key) <= index) begin
+      fail($sformatf("key %h: alert %0d (code %0d) not seen", key, index, code));
+      return;
+    end
+    d = seen_of[key][index];
+    if (d[51:48] != code || d[52] != side || d[78:75] != gw_state || d[82:79] != dc_state || d[102:83] != qty_a ||
+        d[122:103] != qty_b)
+      fail($sformatf("key %h alert %0d: seen %s, expected code=%0d side=%0d gw_state=%0d dc_state=%0d qty_a=%0d qty_b=%0d",
+                     key, index, describe(d), code, side, gw_state, dc_state, qty_a, qty_b));
+  endfunction
+
+  function automatic void check_seen_count(logic [47:0] key, int count);
+    if (seen_count(key) != count) fail($sformatf("key %h: %0d alerts seen, expected %0d", key, seen_count(key), count));
   endfunction
 
   function automatic void print_figure(string name, longint value);
@@ -2031,6 +2106,10 @@ module dcr_top_tb;
     logic [19:0] probe;
     logic [3:0] state;
     logic [3:0] other;
+    logic [47:0] carry_key;
+    logic [47:0] wrap_key;
+    logic [47:0] zero_key;
+    logic [47:0] hidden;
     event_t ev;
     int slot;
 
@@ -2156,6 +2235,37 @@ module dcr_top_tb;
     void'(send(0, key, EV_REJECT));
     void'(send(1, key, EV_NEW, 90));
 
+    // fill carry: 999 + 1048076 is stored as 499 but still overfills
+    carry_key = fresh_key();
+    void'(send(0, carry_key, EV_NEW, 1000));
+    void'(send(0, carry_key, EV_ACK));
+    void'(send(0, carry_key, EV_PARTIAL_FILL, 999));
+    void'(send(0, carry_key, EV_PARTIAL_FILL, 20'd1048076));
+    void'(send(0, carry_key, EV_FILL, 501));
+    void'(send(1, carry_key, EV_NEW, 1000));
+    void'(send(1, carry_key, EV_ACK));
+    void'(send(1, carry_key, EV_PARTIAL_FILL, 999));
+    void'(send(1, carry_key, EV_FILL, 1));
+
+    // a FILL whose sum wraps to exactly the order quantity
+    wrap_key = fresh_key();
+    void'(send(1, wrap_key, EV_NEW, 1000));
+    void'(send(1, wrap_key, EV_ACK));
+    void'(send(1, wrap_key, EV_PARTIAL_FILL, 999));
+    void'(send(1, wrap_key, EV_PARTIAL_FILL, 2));
+    void'(send(1, wrap_key, EV_FILL, 20'hfffff));
+    zero_key = fresh_key();
+    void'(send(0, zero_key, EV_NEW, 0));
+    void'(send(0, zero_key, EV_ACK));
+    void'(send(0, zero_key, EV_PARTIAL_FILL, 1));
+    void'(send(0, zero_key, EV_FILL, 20'hfffff));
+
+    // both sides FILLED with fills 0 and 1, but MISSING comes first
+    hidden = fresh_key();
+    void'(send(0, hidden, EV_NEW, 0));
+    void'(send(0, hidden, EV_FILL, 0));
+    void'(send(1, hidden, EV_FILL, 1));
+
     // table full
     slot = empty_slot();
     for (int i = 0; i < 5; i++) begin
@@ -2186,15 +2296,47 @@ module dcr_top_tb;
     if (!cov_unknown[0] || !cov_unknown[1]) fail("reserved type not exercised with and without entry");
     for (int code = 1; code <= 11; code++) if (!cov_code[code]) fail($sformatf("alert code %0d not raised", code));
 
+    check_seen_count(carry_key, 1);
+    check_seen(carry_key, 0, AL_FILL_ERROR, 0, ST_PARTIAL, ST_NONE, 20'd1000, 20'd499);
+    check_seen_count(wrap_key, 2);
+    check_seen(wrap_key, 0, AL_FILL_ERROR, 1, ST_NONE, ST_PARTIAL, 20'd1000, 20'd1001);
+    check_seen(wrap_key, 1, AL_FILL_ERROR, 1, ST_NONE, ST_FILLED, 20'd1000, 20'd1000);
+    check_seen_count(zero_key, 2);
+    check_seen(zero_key, 0, AL_FILL_ERROR, 0, ST_PARTIAL, ST_NONE, 20'd0, 20'd1);
+    check_seen(zero_key, 1, AL_FILL_ERROR, 0, ST_FILLED, ST_NONE, 20'd0, 20'd0);
+    check_seen_count(hidden, 2);
+    check_seen(hidden, 0, AL_MISSING, 0, ST_FILLED, ST_NONE, 20'd0, 20'd0);
+    check_seen(hidden, 1, AL_MISSING, 1, ST_FILLED, ST_FILLED, 20'd0, 20'd1);
+
     // lower the threshold and jump the clock: every disagreeing entry ages, closed ones retire
     reg_write(REG_AGE_THRESHOLD, 32'd16);
     settle(80);
     tod_jump = 64'd20 << 10;
+
+    // the visit that flags the hidden mismatch also retires it, so a drop-copy event right after finds no entry.
+    // It goes on its own session because the duplicate above left a gap on session 9.
+    fork
+      begin
+        wait_aged(hidden, 1, 6000);
+        void'(send_event(1, make_event(1, hidden, EV_ACK, 20'd0, 4)));
+      end
+    join_none
     cycles(200);
     scan_quiet(12000);
     if (!cov_code[AL_AGED]) fail("alert code 12 not raised");
     for (int i = 0; i < 40; i++) void'(send(i % 2 == 1, keys[rand_below(keys.size())], EV_ACK));
     settle(40);
+
+    check_seen_count(carry_key, 1);
+    check_seen_count(wrap_key, 3);
+    check_seen(wrap_key, 2, AL_AGED, 1, ST_NONE, ST_FILLED, 20'd0, 20'd1000);
+    check_seen_count(zero_key, 3);
+    check_seen(zero_key, 2, AL_AGED, 0, ST_FILLED, ST_NONE, 20'd0, 20'd0);
+    check_seen_count(hidden, 4);
+    check_seen(hidden, 2, AL_AGED, 1, ST_FILLED, ST_FILLED, 20'd0, 20'd1);
+    check_seen(hidden, 3, AL_MISSING, 1, ST_NONE, ST_NONE, 20'd0, 20'd0);
+    if (seen_count(hidden) > 2 && (seen_of[hidden][2][58:53] != 6'd0 || seen_of[hidden][2][127:123] != 5'b00001))
+      fail($sformatf("AGED of the hidden mismatch has session or flags wrong: %s", describe(seen_of[hidden][2])));
     read_all_counters();
   endtask
 
@@ -2208,7 +2350,11 @@ module dcr_top_tb;
     logic [47:0] c_key;
     logic [47:0] d_key;
     logic [47:0] e_key;
+    logic [47:0] bucket_a [5];
+    logic [47:0] bucket_b [5];
+    logic [19:0] q;
     int slot;
+    int other;
     int first_id;
     int last_id;
     int fills;
@@ -2243,6 +2389,16 @@ module dcr_top_tb;
       void'(send(1, key, EV_PARTIAL_FILL, 20));
       void'(send(0, key, EV_FILL, 30));
       void'(send(1, key, EV_FILL, 30));
+    end
+    settle(20);
+
+    // pairs on one key, the second stream one cycle behind the first, into one slice faster than it drains.
+    // Each ACK raises MISSING with the other side's state, which shows whether the NEW came first.
+    keys.delete();
+    while (keys.size() < 48) keys.push_back(fresh_key_in_slice(3));
+    for (int i = 0; i < 48; i++) begin
+      void'(send(i % 2 == 1, keys[i], EV_NEW, 20'(40 + i)));
+      void'(send(i % 2 == 0, keys[i], EV_ACK));
     end
     settle(20);
 
@@ -2338,6 +2494,91 @@ module dcr_top_tb;
     void'(send(1, full_keys[0], EV_FILL, 10));
     settle(16);
 
+    // drop-copy NEW then gateway NEW of one key, one to three cycles apart at the ports
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      slot = empty_slot();
+      key = key_in_slot(slot, active_seed);
+      claim(key, slot);
+      q = 20'(60 + spacing);
+      first_id = send(1, key, EV_NEW, q);
+      if (spacing == 1) last_id = send(0, key, EV_NEW, q);
+      else begin
+        while (!accepted_id.exists(first_id)) @(tick);
+        last_id = send_event(0, make_event(0, key, EV_NEW, q), spacing - 2, 1'b0);
+      end
+      settle(16);
+      if (accepted_id[last_id] - accepted_id[first_id] != longint'(spacing))
+        fail($sformatf("bench stimulus: NEWs of key %h accepted %0d cycles apart, not %0d", key,
+                       accepted_id[last_id] - accepted_id[first_id], spacing));
+      void'(send(0, key, EV_NEW, 7));
+      void'(send(1, key, EV_ACK));
+      void'(send(0, key, EV_ACK));
+      void'(send(1, key, EV_NEW, 8));
+      for (int i = 0; i < 3; i++) begin
+        group[i] = key_in_slot(slot, active_seed);
+        claim(group[i], slot);
+        void'(send(i % 2 == 1, group[i], EV_NEW, 20'd5));
+      end
+      settle(16);
+      check_seen_count(key, 2);
+      check_seen(key, 0, AL_DUPLICATE, 0, ST_PENDING, ST_PENDING, q, 20'd7);
+      check_seen(key, 1, AL_DUPLICATE, 1, ST_OPEN, ST_OPEN, q, 20'd8);
+      for (int i = 0; i < 3; i++) check_seen_count(group[i], 0);
+    end
+
+    // a NEW in bucket A with events on bucket B of the same slice right behind it
+    slot = empty_slot();
+    other = empty_slot(slot / 256);
+    while (other == slot) other = empty_slot(slot / 256);
+    for (int i = 0; i < 5; i++) begin
+      bucket_a[i] = key_in_slot(slot, active_seed);
+      bucket_b[i] = key_in_slot(other, active_seed);
+      claim(bucket_a[i], slot);
+      claim(bucket_b[i], other);
+    end
+    for (int step = 0; step < 4; step++) begin
+      case (step)
+        0: begin
+          first_id = send(0, bucket_a[0], EV_NEW, 11);
+          last_id = send(0, bucket_b[0], EV_NEW, 21);
+        end
+        1: begin
+          first_id = send(0, bucket_a[1], EV_NEW, 12);
+          last_id = send(0, bucket_b[0], EV_ACK);
+        end
+        2: begin
+          first_id = send(0, bucket_a[2], EV_NEW, 13);
+          last_id = send_event(1, make_event(1, bucket_b[1], EV_NEW, 22), 0, 1'b1, first_id);
+        end
+        default: begin
+          first_id = send(1, bucket_a[3], EV_NEW, 14);
+          last_id = send_event(0, make_event(0, bucket_b[2], EV_NEW, 23), 0, 1'b1, first_id);
+        end
+      endcase
+      settle(16);
+      if (accepted_id[last_id] - accepted_id[first_id] != ((step < 2) ? 2 : 1))
+        fail($sformatf("bench stimulus: bucket A and B events accepted %0d cycles apart in step %0d",
+                       accepted_id[last_id] - accepted_id[first_id], step));
+    end
+    void'(send(1, bucket_b[3], EV_NEW, 24));
+    void'(send(0, bucket_b[0], EV_NEW, 25));
+    void'(send(1, bucket_b[1], EV_NEW, 26));
+    settle(16);
+    void'(send(0, bucket_b[4], EV_NEW, 27));
+    void'(send(1, bucket_a[4], EV_NEW, 15));
+    settle(16);
+    check_seen_count(bucket_b[0], 1);
+    check_seen(bucket_b[0], 0, AL_DUPLICATE, 0, ST_OPEN, ST_NONE, 20'd21, 20'd25);
+    check_seen_count(bucket_b[1], 1);
+    check_seen(bucket_b[1], 0, AL_DUPLICATE, 1, ST_NONE, ST_PENDING, 20'd22, 20'd26);
+    check_seen_count(bucket_b[2], 0);
+    check_seen_count(bucket_b[3], 0);
+    check_seen_count(bucket_b[4], 1);
+    check_seen(bucket_b[4], 0, AL_TABLE_FULL, 0, ST_NONE, ST_NONE, 20'd0, 20'd27);
+    for (int i = 0; i < 4; i++) check_seen_count(bucket_a[i], 0);
+    check_seen_count(bucket_a[4], 1);
+    check_seen(bucket_a[4], 0, AL_TABLE_FULL, 1, ST_NONE, ST_NONE, 20'd0, 20'd15);
+
     // scanner visits beside events on one bucket
     reg_write(REG_AGE_THRESHOLD, 32'h100);
     slot = empty_slot();
@@ -2411,7 +2652,13 @@ module dcr_top_tb;
     logic [47:0] rule_lead;
     logic [47:0] rule_split;
     logic [47:0] quad [4];
+    logic [47:0] held_quad [4];
+    logic [47:0] fill_lag [2];
+    logic [47:0] closed [3];
+    logic [47:0] reuse [5];
     logic [47:0] watch [$];
+    longint first_aged;
+    longint last_aged;
     int slot;
     int runner_fills = 0;
     bit runner_on = 1'b0;
@@ -2507,23 +2754,98 @@ module dcr_top_tb;
     rule_split = fresh_key();
     void'(send(0, rule_split, EV_NEW, 10));
     void'(send(1, rule_split, EV_NEW, 10));
+
+    // both sides PARTIAL with fills of 130 and 100, then the lagging side moves and restarts the stamp
+    for (int side = 0; side < 2; side++) begin
+      fill_lag[side] = fresh_key();
+      void'(send(0, fill_lag[side], EV_NEW, 1000));
+      void'(send(1, fill_lag[side], EV_NEW, 1000));
+      void'(send(0, fill_lag[side], EV_ACK));
+      void'(send(1, fill_lag[side], EV_ACK));
+      void'(send(side == 0, fill_lag[side], EV_PARTIAL_FILL, 130));
+      void'(send(side == 1, fill_lag[side], EV_PARTIAL_FILL, 100));
+    end
     settle(80);
     tod_jump = 64'd400;
     cycles(4);
     void'(send(1, rule_lag, EV_ACK));
     void'(send(0, rule_lead, EV_ACK));
     void'(send(0, rule_split, EV_ACK));
+    for (int side = 0; side < 2; side++) void'(send(side == 1, fill_lag[side], EV_PARTIAL_FILL, 5));
     settle(80);
     tod_jump = 64'd200;
     cycles(4);
     wait_aged(rule_lead, 1, 2600);
     cycles(SCAN_ROUND);
     if (aged_count_of.exists(rule_lag) || aged_count_of.exists(rule_split)) fail("AGED for an order whose stamp had moved");
+    foreach (fill_lag[side])
+      if (aged_count_of.exists(fill_lag[side])) fail($sformatf("AGED for key %h although its lagging side moved", fill_lag[side]));
+
+    // four orders of one bucket become old at one instant, so revisits report them before the scanner moves on
+    slot = empty_slot();
+    for (int i = 0; i < 4; i++) begin
+      held_quad[i] = key_in_slot(slot, active_seed);
+      claim(held_quad[i], slot);
+      void'(send(i % 2 == 1, held_quad[i], EV_NEW, 20'(5 + i)));
+    end
+
+    // three closed one-sided orders of another bucket: each is flagged before it is retired
+    slot = empty_slot();
+    for (int i = 0; i < 3; i++) begin
+      closed[i] = key_in_slot(slot, active_seed);
+      claim(closed[i], slot);
+    end
+    void'(send(0, closed[0], EV_NEW, 31));
+    void'(send(0, closed[0], EV_CANCEL));
+    void'(send(1, closed[1], EV_NEW, 32));
+    void'(send(1, closed[1], EV_REJECT));
+    void'(send(0, closed[2], EV_NEW, 33));
+    void'(send(0, closed[2], EV_ACK));
+    void'(send(0, closed[2], EV_FILL, 33));
+    settle(80);
+    tod_jump = 64'd600;
+    foreach (held_quad[i]) wait_aged(held_quad[i], 1, 2600);
+    foreach (closed[i]) wait_aged(closed[i], 1, 2600);
+    foreach (closed[i]) if (entries.exists(closed[i])) fail($sformatf("closed order %h still held after its AGED", closed[i]));
+    cycles(16);
+
+    // the retired ways keep their tags, yet only a new order may take them, and the bucket still holds four
+    void'(send(1, closed[0], EV_ACK));
+    void'(send(0, closed[1], EV_PARTIAL_FILL, 3));
+    void'(send(0, closed[0], EV_NEW, 41));
+    settle(40);
+    reuse[0] = closed[0];
+    for (int i = 1; i < 5; i++) begin
+      reuse[i] = key_in_slot(slot, active_seed);
+      claim(reuse[i], slot);
+    end
+    for (int i = 1; i < 4; i++) void'(send(i % 2 == 1, reuse[i], EV_NEW, 20'(41 + i)));
+    settle(40);
+    void'(send(1, reuse[4], EV_NEW, 45));
+    void'(send(0, closed[2], EV_FILL, 33));
+    settle(40);
+    check_seen(closed[0], 1, AL_MISSING, 1, ST_NONE, ST_NONE, 20'd0, 20'd0);
+    check_seen(closed[1], 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd3);
+    check_seen(closed[2], 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd33);
+    check_seen_count(closed[0], 2);
+    check_seen_count(reuse[4], 1);
+    check_seen(reuse[4], 0, AL_TABLE_FULL, 1, ST_NONE, ST_NONE, 20'd0, 20'd45);
+    first_aged = cycle;
+    last_aged = 0;
+    foreach (held_quad[i])
+      if (aged_at.exists(held_quad[i])) begin
+        if (aged_at[held_quad[i]] < first_aged) first_aged = aged_at[held_quad[i]];
+        if (aged_at[held_quad[i]] > last_aged) last_aged = aged_at[held_quad[i]];
+      end
+    note($sformatf("four AGED alerts of one bucket within %0d cycles", last_aged - first_aged));
+    if (last_aged - first_aged > longint'(SCAN_ROUND / 8))
+      fail($sformatf("four old orders of one bucket flagged over %0d cycles, not by revisits", last_aged - first_aged));
     tod_step = 1;
 
     // retired orders answer MISSING, an aged open order retires once terminal, agreement clears the flag
     void'(send(0, aged_open, EV_CANCEL));
     void'(send(1, one_gw, EV_NEW, 10));
+    void'(send(0, one_gw, EV_NEW, 12));
     void'(send(1, one_gw, EV_ACK));
     void'(send(0, matched, EV_CANCEL));
     void'(send(1, rejected, EV_ACK));
@@ -2550,7 +2872,65 @@ module dcr_top_tb;
     reg_write(REG_AGE_THRESHOLD, 32'h0400);
     wait_aged(late, 1, 3000);
     settle(40);
+    sweep_case();
     read_all_counters();
+  endtask
+
+  // one sweep under full event load after an alert stall, with two old ways in many buckets.
+  // Revisits come on top of the visits due, so an order alone in its bucket keeps its bound.
+  task automatic sweep_case();
+    int slice = rand_below(4);
+    int slot;
+    logic [47:0] key;
+    logic [47:0] singles [$];
+    longint jump_at;
+    longint worst = 0;
+    longint bound = SCAN_ROUND + LATENCY_LIMIT + 8 + 16;
+    bit all_seen;
+    bit flooding;
+
+    tod_step = 0;
+    for (int i = 0; i < 150; i++) begin
+      slot = empty_slot(slice);
+      key = key_in_slot(slot, active_seed);
+      claim(key, slot);
+      void'(send(i % 2 == 1, key, EV_NEW, 20'(100 + i)));
+      if (i < 90) begin
+        key = key_in_slot(slot, active_seed);
+        claim(key, slot);
+        void'(send(i % 2 == 0, key, EV_NEW, 20'(300 + i)));
+      end else singles.push_back(key);
+    end
+    settle(80);
+
+    flooding = 1'b1;
+    fork
+      begin
+        flood(slice, 2900);
+        flooding = 1'b0;
+      end
+    join_none
+    cycles(100);
+    ready_mode = 1;
+    cycles(200);
+    ready_mode = 0;
+    tod_jump = 64'(age_thr) + 64'd2;
+    jump_at = cycle;
+    for (int waited = 0; waited < 2400; waited += 8) begin
+      all_seen = 1'b1;
+      foreach (singles[i]) if (!aged_at.exists(singles[i])) all_seen = 1'b0;
+      if (all_seen) break;
+      cycles(8);
+    end
+    while (flooding) @(tick);
+    settle(80);
+    foreach (singles[i]) begin
+      if (!aged_at.exists(singles[i])) fail($sformatf("order %h alone in its bucket never flagged", singles[i]));
+      else if (aged_at[singles[i]] - jump_at > worst) worst = aged_at[singles[i]] - jump_at;
+    end
+    note($sformatf("slice %0d under full load: last lone order flagged %0d cycles after it became old", slice, worst));
+    if (worst > bound) fail($sformatf("lone old order flagged %0d cycles after it became old, more than %0d", worst, bound));
+    tod_step = 1;
   endtask
 
   function automatic event_t raw_event(logic [47:0] key, logic [3:0] kind, logic [19:0] qty, int session, logic [27:0] seq);
@@ -2570,6 +2950,12 @@ module dcr_top_tb;
     logic [27:0] distance;
     logic [47:0] key;
     int session;
+    int window_sessions [2] = '{8, 10};
+    logic [27:0] window_base [$];
+    logic [47:0] window_dup [$];
+    logic [47:0] window_gap [$];
+    bit gap_seen;
+    bit missing_seen;
     bit side;
 
     boot(48'(rand64()), 6'd10, 16'h0400);
@@ -2620,6 +3006,47 @@ module dcr_top_tb;
       void'(send_event(side, raw_event(key, EV_ACK, 20'd0, 7, last[k][7])));
     end
     settle(20);
+
+    // the window edge from one accepted number n: n + 1 + 2^27 is discarded, n + 2^27 is forwarded.
+    // ACKs of unknown keys show which of them reached the table. Session 10 puts the edge across the wrap.
+    for (int k = 0; k < 2; k++) begin
+      side = k == 1;
+      foreach (window_sessions[i]) begin
+        session = window_sessions[i];
+        last[k][session] = last[k][session] + 28'd1;
+        window_base.push_back(last[k][session]);
+        void'(send_event(side, raw_event(fresh_key(), EV_NEW, 20'd10, session, last[k][session])));
+        window_dup.push_back(fresh_key());
+        void'(send_event(side, raw_event(window_dup[$], EV_ACK, 20'd3, session, last[k][session] + 28'h800_0001)));
+        window_gap.push_back(fresh_key());
+        void'(send_event(side, raw_event(window_gap[$], EV_ACK, 20'd4, session, last[k][session] + 28'h800_0000)));
+        last[k][session] = last[k][session] + 28'h800_0000;
+        last[k][session] = last[k][session] + 28'd1;
+        void'(send_event(side, raw_event(fresh_key(), EV_ACK, 20'd5, session, last[k][session])));
+      end
+    end
+    settle(20);
+    foreach (window_dup[i]) begin
+      seq = window_base[i] + 28'd1;
+      check_seen_count(window_dup[i], 1);
+      if (seen_count(window_dup[i]) > 0 && (seen_of[window_dup[i]][0][51:48] != AL_SEQ_DUPLICATE ||
+          seen_of[window_dup[i]][0][102:75] != seq + 28'h800_0000 || seen_of[window_dup[i]][0][127:103] != seq[24:0]))
+        fail($sformatf("n + 1 + 2^27 after n = %h: seen %s", window_base[i], describe(seen_of[window_dup[i]][0])));
+      check_seen_count(window_gap[i], 2);
+      if (seen_count(window_gap[i]) == 2) begin
+        key = window_gap[i];
+        gap_seen = 1'b0;
+        missing_seen = 1'b0;
+        for (int j = 0; j < 2; j++) begin
+          if (seen_of[key][j][51:48] == AL_SEQ_GAP && seen_of[key][j][102:75] == seq + 28'h7ff_ffff &&
+              seen_of[key][j][127:103] == seq[24:0]) gap_seen = 1'b1;
+          if (seen_of[key][j][51:48] == AL_MISSING) missing_seen = 1'b1;
+        end
+        if (!gap_seen || !missing_seen)
+          fail($sformatf("n + 2^27 after n = %h: seen %s and %s", window_base[i], describe(seen_of[key][0]),
+                         describe(seen_of[key][1])));
+      end
+    end
 
     // random perturbations, both streams on the same few sessions at full rate
     for (int i = 0; i < 400; i++) begin
@@ -2850,8 +3277,12 @@ module dcr_top_tb;
 
   task automatic run_reset();
     logic [31:0] value;
+    logic [47:0] early [2];
+    logic [47:0] key;
+    logic [47:0] seed;
     axi_req_t r;
     int previous;
+    int id;
 
     // an access in the first cycle after both resets end
     cycles(16);
@@ -2859,8 +3290,10 @@ module dcr_top_tb;
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
     read_queue.push_back('{REG_ID, 32'd0, 4'd0, axi_ids++});
-    void'(send(0, fresh_key(), EV_NEW, 20'd5));
-    void'(send(1, fresh_key(), EV_NEW, 20'd6));
+    early[0] = fresh_key();
+    early[1] = fresh_key();
+    void'(send(0, early[0], EV_NEW, 20'd5));
+    void'(send(1, early[1], EV_NEW, 20'd6));
     cycles(40);
     configure(48'(rand64()), 6'd0, 16'h7000);
     reg_write(REG_CONTROL, 32'h1);
@@ -2870,7 +3303,14 @@ module dcr_top_tb;
     end
     settle(20);
 
-    // rst_n alone in mid-traffic, with reads waiting during the reset
+    // the first entries were written after the table clear, so their ACKs find them
+    void'(send(0, early[0], EV_ACK));
+    void'(send(1, early[1], EV_ACK));
+    settle(20);
+    check_seen_count(early[0], 0);
+    check_seen_count(early[1], 0);
+
+    // rst_n alone in mid-traffic, with reads and events waiting during the reset
     traffic(300, 50, 700);
     gen_enable = '{1'b0, 1'b0};
     fork
@@ -2879,6 +3319,10 @@ module dcr_top_tb;
         cycles(3);
         read_queue.push_back('{REG_ID, 32'd0, 4'd0, axi_ids++});
         read_queue.push_back('{REG_GEOMETRY, 32'd0, 4'd0, axi_ids++});
+        early[0] = fresh_key();
+        early[1] = fresh_key();
+        void'(send(0, early[0], EV_NEW, 20'd7));
+        void'(send(1, early[1], EV_NEW, 20'd8));
       end
     join
     cycles(30);
@@ -2888,6 +3332,11 @@ module dcr_top_tb;
     start_block();
     traffic(300, 50, 600);
     traffic_stop();
+    void'(send(0, early[0], EV_ACK));
+    void'(send(1, early[1], EV_ACK));
+    settle(20);
+    check_seen_count(early[0], 0);
+    check_seen_count(early[1], 0);
     read_all_counters();
 
     // both resets together at their minimum lengths, a write in flight
@@ -2961,6 +3410,32 @@ module dcr_top_tb;
       end
     end
 
+    // rst_n k cycles after an event is taken meets it at each stage on its way. Neither the event
+    // nor its alert may come back after the reset
+    for (int k = 0; k < 10; k++) begin
+      seed = 48'(rand64());
+      configure(seed, 6'd0, 16'h7000);
+      start_block();
+      traffic(200, 50, 150);
+      gen_enable = '{1'b0, 1'b0};
+      key = fresh_key();
+      id = send(k % 2 == 1, key, (k < 5) ? EV_ACK : EV_NEW, 20'(k + 1));
+      while (!accepted_id.exists(id)) @(tick);
+      cycles(k);
+      core_reset_pulse(8);
+      cycles(30);
+      gen_reset();
+      configure(seed, 6'd0, 16'h7000);
+      start_block();
+      void'(send(k % 2 == 0, key, EV_ACK, 20'(k + 1)));
+      settle(20);
+      check_seen_count(key, 1);
+      check_seen(key, 0, AL_MISSING, k % 2 == 0, ST_NONE, ST_NONE, 20'd0, 20'(k + 1));
+      core_reset_pulse(8);
+      cycles(30);
+      gen_reset();
+    end
+
     // the block runs again
     configure(48'(rand64()), 6'd0, 16'h7000);
     start_block();
@@ -2969,9 +3444,43 @@ module dcr_top_tb;
     read_all_counters();
   endtask
 
+  // ACKs of unknown keys into one slice from the gateway while alert_ready is low
+  task automatic missing_stall(int slice, int count, output int taken);
+    logic [47:0] key;
+    logic [31:0] value;
+    longint base;
+    longint mark;
+    reg_write(REG_CONTROL, 32'h2);
+    ready_mode = 1;
+    cycles(4);
+    base = accepted_total;
+    for (int i = 0; i < count; i++) begin
+      do key = key_in_slot(slice * 256 + rand_below(256), active_seed);
+      while (entries.exists(key));
+      void'(send(0, key, EV_ACK, 20'(i)));
+    end
+    cycles(1000);
+    mark = accepted_total;
+    cycles(400);
+    taken = int'(accepted_total - base);
+    note($sformatf("alert stall on slice %0d: %0d of %0d events taken", slice, taken, count));
+    if (accepted_total != mark) fail("events still taken 1000 cycles into an alert stall");
+    if (taken >= count || !offering[0] || gw_ready)
+      fail($sformatf("alert stall: %0d of %0d MISSING events taken, the block did not stop", taken, count));
+    ready_mode = 0;
+    settle(40);
+    reg_read(REG_ALERTS, value);
+    if (value != 32'(count)) fail($sformatf("ALERTS reads %0d after %0d MISSING events", value, count));
+    reg_read(REG_GW_EVENTS, value);
+    if (value != 32'(count)) fail($sformatf("GW_EVENTS reads %0d after %0d events", value, count));
+  endtask
+
   task automatic run_backpressure();
     longint accepted_mark;
     longint stall_start;
+    int slice;
+    int held;
+    int taken;
     boot(48'(rand64()), 6'd10, 16'h0400);
     traffic(300, 500, 300);
     for (int round = 0; round < 2; round++) begin
@@ -2989,6 +3498,36 @@ module dcr_top_tb;
     end
     ready_mode = 0;
     traffic_stop();
+    read_all_counters();
+
+    // random alert_ready against one slice at full rate, repeated DUPLICATEs on a few keys keep their order
+    slice = rand_below(4);
+    flood_hot.delete();
+    for (int i = 0; i < 3; i++) begin
+      flood_hot.push_back(fresh_key_in_slice(slice));
+      void'(send(0, flood_hot[i], EV_NEW, 20'd50));
+      void'(send(1, flood_hot[i], EV_NEW, 20'd50));
+    end
+    settle(40);
+
+    // a stall long enough to fill the merge queue, so random ready reaches the slice queue
+    for (int round = 0; round < 3; round++) begin
+      ready_mode = 1;
+      flood(slice, 400, 400);
+      ready_mode = 2;
+      ready_permille = 350 + 150 * round;
+      flood(slice, 600, 400);
+    end
+    ready_mode = 0;
+    settle(40);
+    flood_hot.delete();
+    read_all_counters();
+
+    // the first stall finds how many events one slice holds, the second sends one more than that
+    slice = rand_below(4);
+    missing_stall(slice, 256, held);
+    missing_stall(slice, held + 1, taken);
+    if (taken != held) note($sformatf("second stall took %0d events, the first %0d", taken, held));
     read_all_counters();
   endtask
 
