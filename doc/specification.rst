@@ -314,3 +314,28 @@ event a cycle with random keys over at least 1,000 live orders for at least 16,0
 events per 1,000 cycles; a directed run measures the uncontended alert latency. The order lifecycle and the slice's
 read-modify-write pipeline with its bypass and scanner are model-checked in Murphi, and a transaction-level reference
 model in Python holds the same rules.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models (``make model``) were checked with Rumur before the units they cover were frozen. The lifecycle
+model holds one order with both sides, the sequence check and aging reduced to an ``old`` bit; the pipeline model
+follows one slice edge by edge with two buckets of two ways, three keys, the single bypass, scanner visits and a
+two-entry alert queue with reservation. Their sizes, run times and what they leave out are listed beside them in
+model/README.rst.
+
+The lifecycle model found that the fill check lost its carry: an overfill that wrapped the stored 20-bit fill back
+below the order quantity raised no ``FILL_ERROR``. The check now keeps the carry, as the Interface states. The other
+points that the models had to settle are now rules of the Interface:
+
+- An event changes an entry, and so updates ``stamp`` and ``aged``, whenever it moves its side, also when it
+  raises an alert or adds a zero quantity. A lagging side can therefore keep an entry from aging with zero-quantity
+  fills.
+- A ``NEW`` with ``qty`` 0 is accepted. A ``FILL`` of 0 completes it, and any ``PARTIAL_FILL`` raises
+  ``FILL_ERROR``.
+- Every operation reserves room for its alert at issue, and a visit decides which ways are old when its checker
+  runs. The scanner waits for the result of a visit before it issues the next one, because a revisit depends on it.
+
+Each counterexample is a directed test of the testbench: the fill carry and the hidden fill mismatch in the
+``lifecycle`` run, the sequence window edge in ``sequence``, back-to-back events on one bucket and on a neighbouring
+bucket in ``bucket``, and the alert stall in ``backpressure``.
