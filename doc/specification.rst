@@ -321,8 +321,8 @@ Model checking
 Two Murphi models (``make model``) were checked with Rumur before the units they cover were frozen. The lifecycle
 model holds one order with both sides, the sequence check and aging reduced to an ``old`` bit; the pipeline model
 follows one slice edge by edge with two buckets of two ways, three keys, the single bypass, scanner visits and a
-two-entry alert queue with reservation. Their sizes, run times and what they leave out are listed beside them in
-model/README.rst.
+two-entry alert queue with reservation. Their sizes, run times and what they leave out are listed in the
+Models document, section Results.
 
 The lifecycle model found that the fill check lost its carry: an overfill that wrapped the stored 20-bit fill back
 below the order quantity raised no ``FILL_ERROR``. The check now keeps the carry, as the Interface states. The other

@@ -11,7 +11,7 @@ gds = "build/flow/results/asap7/dcr_top/base/6_final.gds"
 name = "dcr_slice"
 lef = "build/dcr_slice/dcr_slice.lef"
 gds = "build/flow/results/asap7/dcr_slice/base/6_final.gds"
-lib = { slow = "build/dcr_slice/dcr_slice_slow.lib", fast = "build/dcr_slice/dcr_slice_fast.lib" }
+lib = { slow = "build/dcr_slice/dcr_slice_slow.lib", typical = "build/dcr_slice/dcr_slice_typical.lib", fast = "build/dcr_slice/dcr_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
