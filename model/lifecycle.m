@@ -78,7 +78,7 @@ var
   session: array [Side] of Session;
   script: Script;
 
--- state helpers
+-- state functions
 
 function Terminal(s: State): boolean;
 begin

@@ -68,7 +68,7 @@ var
   scan_bucket: BucketIndex;
   scan_busy: boolean;
 
--- helpers
+-- functions
 
 -- every key hashes to bucket 0, and bucket 1 sees only visits
 function BucketOf(key: Key): BucketIndex;

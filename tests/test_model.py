@@ -111,7 +111,7 @@ def test_seed_changes_hash():
     assert dcr.hash_key(KEY, SEED) != dcr.hash_key(KEY, SEED ^ (1 << 24))
 
 
-def test_key_helpers():
+def test_key_finding():
     keys = dcr.keys_in_bucket(SEED, 3, 0xFE, 6, first_tag=40)
     assert len(set(keys)) == 6
     for offset, key in enumerate(keys):

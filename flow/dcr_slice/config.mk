@@ -1,0 +1,38 @@
+export PLATFORM = asap7
+export DESIGN_NAME = dcr_slice
+export DESIGN_NICKNAME = dcr_slice
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# synthesis
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SDC_FILE = $(PROJECT_DIR)/flow/dcr_slice/dcr_slice.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib
+
+# floorplan
+export CORE_WIDTH ?= 148.5
+export CORE_ROWS = 312
+export CORE_MARGIN_X = 0.54
+export CORE_MARGIN_Y = 0.54
+export CHANNEL_WIDTH = 14.04
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macro_place.tcl
+export MACRO_PLACE_HALO = 1.08 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_slice.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.70
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_connect.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# timing repair
+export HOLD_SLACK_MARGIN = 30
+
+include $(PROJECT_DIR)/flow/common.mk

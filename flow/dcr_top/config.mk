@@ -1,0 +1,48 @@
+export PLATFORM = asap7
+export DESIGN_NAME = dcr_top
+export DESIGN_NICKNAME = dcr_top
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_VIEWS = $(PROJECT_DIR)/build/dcr_slice
+
+# synthesis; the slice is a black box with the views of its placed layout, so its rtl is left out
+SLICE_UNITS = $(filter-out %_pkg.sv,$(shell $(READ_FILES) $(PROJECT_DIR)/designs/dcr_slice.json))
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(filter-out $(SLICE_UNITS),$(DESIGN_FILES)))
+export SDC_FILE = $(PROJECT_DIR)/flow/dcr_top/dcr_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/dcr_slice.lef
+MACRO_LIBS = $(LIB_DIR)/fakeram7_64x28.lib $(LIB_DIR)/fakeregfile_128x64.lib
+SLOW_VIEWS = $(SLICE_VIEWS)/dcr_slice_slow.lib
+FAST_VIEWS = $(SLICE_VIEWS)/dcr_slice_fast.lib
+TYPICAL_VIEWS = $(SLICE_VIEWS)/dcr_slice_typical.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan: a strip with the slices in one row over the spine
+export CORE_WIDTH ?= 672.462
+export CORE_ROWS = 400
+export CORE_MARGIN_X = 0.54
+export CORE_MARGIN_Y = 0.54
+export WEST_WIDTH = 35.3
+export SPINE_HEIGHT = 22.14
+export CHANNEL_WIDTH = 10.368
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macro_place_top.tcl
+export MACRO_PLACE_HALO = 1.08 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_top.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.60
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place_top.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_connect.tcl
+# the gateway pins sit 86 um above the spine, and their port buffers are legalized there
+export DETAIL_PLACEMENT_ARGS = -max_displacement {150 100}
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# timing repair
+export HOLD_SLACK_MARGIN = 30
+
+include $(PROJECT_DIR)/flow/common.mk

@@ -1,0 +1,2 @@
+# cells added since the grid was built need their supplies
+global_connect

@@ -1,0 +1,107 @@
+Runs
+====
+
+Setup WNS and TNS are at the slow corner, hold at the fast corner, all with ideal clocks and parasitics estimated
+from placement. Overflow is that of a trial global route where one was run, else global placement's own estimate
+of overflowed tiles. No run has reached routing, so the DRC column counts placement violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 10 10 10 18 10 22
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - Slice stand-in 1
+     - detailed placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - stand-in logic
+   * - Slice synthesis 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2969 um2 of cells
+   * - Slice placement 1
+     - detailed placement
+     - +69.7
+     - 0
+     - -5.3
+     - 0 (trial route), 7.9% of tiles estimated
+     - 0
+     - 2894 um2, 52.6%
+   * - Top synthesis 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3084 um2 of cells
+   * - Top placement 1
+     - detailed placement
+     - +65.4
+     - 0
+     - -5.5
+     - 0 (trial route), 68% of tiles estimated
+     - 0
+     - 3536 um2, 18.5% with the slices
+   * - Slice placement 2
+     - detailed placement, views
+     - +117.2
+     - 0
+     - -5.4
+     - not routed
+     - 0
+     - 2903 um2, 52.8%
+   * - Top placement 2
+     - detailed placement
+     - +50.0
+     - 0
+     - -5.5
+     - not routed, 68% of tiles estimated
+     - 0
+     - 3530 um2, 18.5% with the slices
+   * - CI flow check 1
+     - detailed placement, checks
+     - +117.2
+     - 0
+     - -5.4
+     - not routed
+     - 0
+     - 2903 um2, 52.8%
+   * - Slice synthesis 2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3660 um2 of cells
+   * - Slice placement 3
+     - detailed placement, views
+     - +103.4
+     - 0
+     - -5.5
+     - 0 (trial route)
+     - 0
+     - 3576 um2, 52.8%
+   * - Top placement 3
+     - detailed placement
+     - +53.3
+     - 0
+     - -5.5
+     - 0 after 42 repair iterations (trial route), 69% of tiles estimated
+     - 0
+     - 3565 um2, 17.5% with the slices

@@ -1,0 +1,5 @@
+# picture of a placed or routed level: openroad -exit -no_init scripts/layout_picture.tcl
+# with DCR_DB (the database) and DCR_PNG (the picture), run with QT_QPA_PLATFORM=offscreen
+read_db $::env(DCR_DB)
+set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+save_image -resolution [expr {$width / 1300.0}] $::env(DCR_PNG)

@@ -1,0 +1,76 @@
+# verification targets, included by the Makefile
+
+PYTHON ?= /usr/bin/python3
+SIGNOFF_JOBS ?= 6
+RTL_TOP_FILES = rtl/dcr_pkg.sv $(filter-out rtl/dcr_pkg.sv,$(wildcard rtl/dcr_*.sv)) $(wildcard rtl/macros/*.v)
+
+.PHONY: model test-model xcheck bench mutants ci
+
+# Murphi models, outside CI
+model:
+	bash model/run_models.sh
+
+# reference model tests
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# four-state run in Icarus: no unknown control output after reset
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/rtl.vvp -I rtl $(RTL_TOP_FILES) tb/dcr_xcheck_tb.sv -s dcr_xcheck_tb 2> build/xcheck/compile.log || (cat build/xcheck/compile.log; exit 1)
+	vvp -n build/xcheck/rtl.vvp | tee build/xcheck/run.log
+	grep -q "^XCHECK PASS" build/xcheck/run.log
+
+# signoff's lock, design and bench checks at both levels, side by side
+bench:
+	mkdir -p build/ci
+	( signoff run signoff/dcr_slice.toml --only lock,design,bench --out build/signoff/bench_slice -j 4 > build/ci/bench_slice.log 2>&1; echo $$? > build/ci/bench_slice.status ) & \
+	( signoff run signoff/dcr_top.toml --only lock,design,bench --out build/signoff/bench_top -j 4 > build/ci/bench_top.log 2>&1; echo $$? > build/ci/bench_top.status ) & \
+	wait
+	cat build/ci/bench_slice.log build/ci/bench_top.log
+	test "$$(cat build/ci/bench_slice.status)" = 0 && test "$$(cat build/ci/bench_top.status)" = 0
+
+# mutants of both levels
+mutants:
+	signoff run signoff/dcr_slice.toml --only mutants --out build/signoff/mutants_slice -j $(SIGNOFF_JOBS)
+	signoff run signoff/dcr_top.toml --only mutants --out build/signoff/mutants_top -j $(SIGNOFF_JOBS)
+
+# the test command: quick checks, the benches, then the mutants beside the slice flow and the early runs
+ci: test-model xcheck bench
+	( $(MAKE) --no-print-directory mutants > build/ci/mutants.log 2>&1; echo $$? > build/ci/mutants.status ) & \
+	( $(MAKE) --no-print-directory ci-flow check-floorplan ci-early > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.status ) & \
+	wait
+	cat build/ci/mutants.log
+	tail -n 60 build/ci/flow.log
+	test "$$(cat build/ci/mutants.status)" = 0 && test "$$(cat build/ci/flow.status)" = 0
+	@echo "ci: 8 passed, 0 failed"
+
+# floorplan rules on the placed slice, and once on a slice with a turned way SRAM, which must fail
+FLOORPLAN_CHECK = openroad -exit -no_init scripts/check_floorplan.tcl
+SLICE_PLACED = build/flow/results/asap7/dcr_slice/base/3_place.odb
+TOP_PLACED = build/flow/results/asap7/dcr_top/base/3_place.odb
+
+.PHONY: check-floorplan check-floorplan-top
+check-floorplan:
+	mkdir -p build/ci
+	DCR_LEVEL=dcr_slice DCR_DB=$(SLICE_PLACED) DCR_CONFIG=flow/dcr_slice/config.mk $(FLOORPLAN_CHECK)
+	DCR_DB=$(SLICE_PLACED) DCR_BAD_DB=build/ci/bad_slice.odb openroad -exit -no_init tests/cases/floorplan_fault.tcl > build/ci/floorplan_fault.log 2>&1
+	if DCR_LEVEL=dcr_slice DCR_DB=build/ci/bad_slice.odb DCR_CONFIG=flow/dcr_slice/config.mk $(FLOORPLAN_CHECK) > build/ci/floorplan_bad.log 2>&1; then \
+	  echo "FAIL the floorplan check passed a turned way SRAM"; exit 1; \
+	else grep "^FAIL macro_orientation" build/ci/floorplan_bad.log; fi
+
+check-floorplan-top:
+	DCR_LEVEL=dcr_top DCR_DB=$(TOP_PLACED) DCR_CONFIG=flow/dcr_top/config.mk $(FLOORPLAN_CHECK)
+
+# layout pictures of the placed levels, for the documents
+.PHONY: pictures
+pictures:
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DCR_DB=$(SLICE_PLACED) DCR_PNG=doc/images/dcr_slice_placed.png openroad -exit -no_init scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DCR_DB=$(TOP_PLACED) DCR_PNG=doc/images/dcr_top_placed.png openroad -exit -no_init scripts/layout_picture.tcl
+
+# signoff's early run of each level: the slice on its placed database, the top on its netlist
+.PHONY: ci-early
+ci-early: synth-top
+	signoff run signoff/dcr_slice.toml --early $(SLICE_PLACED) --out build/signoff/early_slice
+	signoff run signoff/dcr_top.toml --early build/flow/results/asap7/dcr_top/base/1_2_yosys.v --out build/signoff/early_top

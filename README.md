@@ -1,0 +1,63 @@
+# Hintonia-DCR
+
+Hintonia-DCR is the drop-copy order-lifecycle reconciler of a market-access surveillance chip. It follows each
+order through the order gateway's own event stream and the exchange's drop copy, and raises an alert for compliance
+whenever the two disagree or either breaks the order lifecycle. It is built in ASAP7 at 850 MHz as one hardened
+slice (`dcr_slice`, a quarter of a 4,096-order hashed table in four way SRAMs) placed four times under the top level
+`dcr_top`, with 20 SRAM macros in all.
+
+![placed top level](doc/images/dcr_top_placed.png)
+
+The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and behaviour in
+[doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and the
+notes for chip integration in [doc/integration.rst](doc/integration.rst).
+
+## Status
+
+The RTL, testbench, models, constraints and the flow through placement of both levels are in place. Clock trees,
+routing, GDS and the full sign-off have not been run yet, so the design is **not signed off**. Open items stand in
+[signoff/pending](signoff/pending).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1` in signoff's bench check |
+| Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2` in signoff's bench check |
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns | slice +103 ps, top +53 ps of setup slack after placement, ideal clocks, no scan | runs/slice-place-3.rst, runs/top-place-3.rst |
+| Hold at FF | met | not run: no clock tree yet | |
+| Slice size | about 22,000 cells | 26,501 logic cells at synthesis | runs/slice-synth-2.rst |
+| Top size | about 12,000 cells | 24,389 logic cells at synthesis | runs/top-place-3.rst |
+| Slice utilization | 54% at RTL freeze | 52.8% placed (RTL not frozen) | runs/slice-place-3.rst |
+| Channels between slices | at most 12 um | 10.26 um | runs/top-place-3.rst |
+| Strip aspect ratio | at least 5:1 | 6.2:1 (673.54 x 109.08 um) | runs/top-place-3.rst |
+| SLVT share | at most 35% of cells | slice 7.3%, top 12.3% placed | runs/slice-place-3.rst, runs/top-place-3.rst |
+| Static IR drop | 0.5% slice, 1.5% top | not run | |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice passes; top 80% of 30 (open) | signoff mutants check |
+
+The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins on the south edge):
+
+![placed slice](doc/images/dcr_slice_placed.png)
+
+Known weaknesses, each listed in the records:
+
+- The latency run reads exactly 15 cycles, the limit, for an event that meets a scanner slot in slice 3.
+- Both levels are larger than planned: the slice by 20% since its input queue grew to sixteen entries for throughput,
+  the top by a factor of two, mostly in the ingress units and alert stations.
+- A trial global route of the placed top detoured the steering credit nets and read -1,044 ps of setup slack; the
+  spine is short of east-west tracks at the centre (runs/top-place-3.rst). Placement alone meets timing.
+- The top's own rows have no M6 straps, unlike the specification's power section, because pdngen could not
+  repair the channels between them.
+
+## Tools
+
+The build needs Yosys (with its built-in slang reader), OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator,
+Icarus Verilog, KLayout, Rumur and Python 3 with pytest, and the machine's `signoff` command, which is the project's
+sign-off. Only a `signoff run` that ends in `SIGNOFF PASS` counts as signed off.
+
+## Use
+
+    make ci           # the test command: what CI runs (about 25 minutes)
+    make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
+    make place-slice  # the slice through placement
+    make place-top    # the top through placement, on the slice's views
+
+`build/` holds every generated file and may be a link to a cache folder.
