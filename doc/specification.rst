@@ -304,7 +304,8 @@ Test structure
 Each slice has four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top brings the sixteen slice chains and four
 of its own to ``scan_in[19:0]`` and ``scan_out[19:0]``: three on ``clk`` and one on ``axi_clk``, so no chain changes
 clock. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL, with the outputs low until the
-chains are stitched on the placed database.
+chains are stitched on the placed database. Because the design has no clock gates, every scan flop has its clock in
+``shift`` as in ``func``, and the scan insertion must fail if any scan flop's clock pin is unclocked in either mode.
 
 Verification
 ------------

@@ -1787,7 +1787,7 @@ module dcr_top_tb;
     $finish;
   endfunction
 
-  // test helpers
+  // test utilities
   task automatic cycles(int n);
     repeat (n) @(tick);
   endtask
@@ -2638,25 +2638,27 @@ module dcr_top_tb;
   endtask
 
   task automatic run_aging();
-    logic [47:0] one_gw;
-    logic [47:0] one_dc;
-    logic [47:0] runner;
-    logic [47:0] rejected;
-    logic [47:0] filled;
-    logic [47:0] matched;
-    logic [47:0] aged_open;
-    logic [47:0] split;
-    logic [47:0] partial;
-    logic [47:0] late;
-    logic [47:0] rule_lag;
-    logic [47:0] rule_lead;
-    logic [47:0] rule_split;
-    logic [47:0] quad [4];
-    logic [47:0] held_quad [4];
-    logic [47:0] fill_lag [2];
-    logic [47:0] closed [3];
-    logic [47:0] reuse [5];
+    logic [47:0] one_gw [4];
+    logic [47:0] one_dc [4];
+    logic [47:0] runner [4];
+    logic [47:0] rejected [4];
+    logic [47:0] filled [4];
+    logic [47:0] matched [4];
+    logic [47:0] agreed [4];
+    logic [47:0] aged_open [4];
+    logic [47:0] split [4];
+    logic [47:0] partial [4];
+    logic [47:0] late [4];
+    logic [47:0] rule_lag [4];
+    logic [47:0] rule_lead [4];
+    logic [47:0] rule_split [4];
+    logic [47:0] quad [4][4];
+    logic [47:0] held_quad [4][4];
+    logic [47:0] fill_lag [4][2];
+    logic [47:0] closed [4][3];
+    logic [47:0] reuse [4][5];
     logic [47:0] watch [$];
+    logic [127:0] d;
     longint first_aged;
     longint last_aged;
     int slot;
@@ -2666,60 +2668,65 @@ module dcr_top_tb;
     boot(48'(rand64()), 6'd0, 16'd512);
     dir_session = '{20, 21};
 
-    // one-sided and lagging orders
-    one_gw = fresh_key();
-    void'(send(0, one_gw, EV_NEW, 10));
-    one_dc = fresh_key();
-    void'(send(1, one_dc, EV_NEW, 20));
-    void'(send(1, one_dc, EV_ACK));
-    runner = fresh_key();
-    void'(send(0, runner, EV_NEW, 1000));
-    void'(send(0, runner, EV_ACK));
-    void'(send(0, runner, EV_PARTIAL_FILL, 1));
-    slot = empty_slot();
-    for (int i = 0; i < 4; i++) begin
-      quad[i] = key_in_slot(slot, active_seed);
-      claim(quad[i], slot);
+    // one-sided and lagging orders, the same set in every slice
+    for (int s = 0; s < 4; s++) begin
+      one_gw[s] = fresh_key_in_slice(s);
+      void'(send(0, one_gw[s], EV_NEW, 10));
+      one_dc[s] = fresh_key_in_slice(s);
+      void'(send(1, one_dc[s], EV_NEW, 20));
+      void'(send(1, one_dc[s], EV_ACK));
+      runner[s] = fresh_key_in_slice(s);
+      void'(send(0, runner[s], EV_NEW, 1000));
+      void'(send(0, runner[s], EV_ACK));
+      void'(send(0, runner[s], EV_PARTIAL_FILL, 1));
+      slot = empty_slot(s);
+      for (int i = 0; i < 4; i++) begin
+        quad[s][i] = key_in_slot(slot, active_seed);
+        claim(quad[s][i], slot);
+      end
+      void'(send(0, quad[s][0], EV_NEW, 1));
+      void'(send(1, quad[s][1], EV_NEW, 2));
+      void'(send(0, quad[s][2], EV_NEW, 3));
+      void'(send(0, quad[s][2], EV_ACK));
+      void'(send(1, quad[s][3], EV_NEW, 4));
+      void'(send(1, quad[s][3], EV_REJECT));
+      rejected[s] = fresh_key_in_slice(s);
+      void'(send(0, rejected[s], EV_NEW, 10));
+      void'(send(0, rejected[s], EV_REJECT));
+      filled[s] = fresh_key_in_slice(s);
+      void'(send(1, filled[s], EV_NEW, 30));
+      void'(send(1, filled[s], EV_ACK));
+      void'(send(1, filled[s], EV_FILL, 30));
+      matched[s] = fresh_key_in_slice(s);
+      void'(send(0, matched[s], EV_NEW, 40));
+      void'(send(1, matched[s], EV_NEW, 40));
+      void'(send(0, matched[s], EV_ACK));
+      void'(send(1, matched[s], EV_ACK));
+      void'(send(0, matched[s], EV_FILL, 40));
+      void'(send(1, matched[s], EV_FILL, 40));
+      agreed[s] = fresh_key_in_slice(s);
+      void'(send(1, agreed[s], EV_NEW, 15));
+      void'(send(0, agreed[s], EV_NEW, 15));
+      aged_open[s] = fresh_key_in_slice(s);
+      void'(send(0, aged_open[s], EV_NEW, 50));
+      void'(send(0, aged_open[s], EV_ACK));
+      split[s] = fresh_key_in_slice(s);
+      void'(send(0, split[s], EV_NEW, 60));
+      void'(send(0, split[s], EV_REJECT));
+      void'(send(1, split[s], EV_NEW, 60));
+      void'(send(1, split[s], EV_CANCEL));
+      partial[s] = fresh_key_in_slice(s);
+      void'(send(0, partial[s], EV_NEW, 100));
+      void'(send(0, partial[s], EV_ACK));
+      void'(send(0, partial[s], EV_PARTIAL_FILL, 30));
+      void'(send(1, partial[s], EV_NEW, 100));
+      void'(send(1, partial[s], EV_ACK));
+      void'(send(1, partial[s], EV_PARTIAL_FILL, 20));
     end
-    void'(send(0, quad[0], EV_NEW, 1));
-    void'(send(1, quad[1], EV_NEW, 2));
-    void'(send(0, quad[2], EV_NEW, 3));
-    void'(send(0, quad[2], EV_ACK));
-    void'(send(1, quad[3], EV_NEW, 4));
-    void'(send(1, quad[3], EV_REJECT));
-    rejected = fresh_key();
-    void'(send(0, rejected, EV_NEW, 10));
-    void'(send(0, rejected, EV_REJECT));
-    filled = fresh_key();
-    void'(send(1, filled, EV_NEW, 30));
-    void'(send(1, filled, EV_ACK));
-    void'(send(1, filled, EV_FILL, 30));
-    matched = fresh_key();
-    void'(send(0, matched, EV_NEW, 40));
-    void'(send(1, matched, EV_NEW, 40));
-    void'(send(0, matched, EV_ACK));
-    void'(send(1, matched, EV_ACK));
-    void'(send(0, matched, EV_FILL, 40));
-    void'(send(1, matched, EV_FILL, 40));
-    aged_open = fresh_key();
-    void'(send(0, aged_open, EV_NEW, 50));
-    void'(send(0, aged_open, EV_ACK));
-    split = fresh_key();
-    void'(send(0, split, EV_NEW, 60));
-    void'(send(0, split, EV_REJECT));
-    void'(send(1, split, EV_NEW, 60));
-    void'(send(1, split, EV_CANCEL));
-    partial = fresh_key();
-    void'(send(0, partial, EV_NEW, 100));
-    void'(send(0, partial, EV_ACK));
-    void'(send(0, partial, EV_PARTIAL_FILL, 30));
-    void'(send(1, partial, EV_NEW, 100));
-    void'(send(1, partial, EV_ACK));
-    void'(send(1, partial, EV_PARTIAL_FILL, 20));
     settle(80);
 
     // a closed order is still found before it is old
-    void'(send(0, matched, EV_FILL, 40));
+    for (int s = 0; s < 4; s++) void'(send(0, matched[s], EV_FILL, 40));
     settle(80);
 
     // the gateway keeps filling while the drop copy stays silent, and tod runs at its own pace,
@@ -2729,148 +2736,192 @@ module dcr_top_tb;
       while (runner_on) begin
         cycles(100);
         if (runner_on) begin
-          void'(send(0, runner, EV_PARTIAL_FILL, 1));
+          for (int s = 0; s < 4; s++) void'(send(0, runner[s], EV_PARTIAL_FILL, 1));
           runner_fills++;
         end
       end
     join_none
-    watch = '{one_gw, one_dc, runner, quad[0], quad[1], quad[2], quad[3], rejected, filled, aged_open, split, partial};
-    foreach (watch[i]) wait_aged(watch[i], 1, 3500);
+    for (int s = 0; s < 4; s++) begin
+      watch = '{one_gw[s], one_dc[s], runner[s], quad[s][0], quad[s][1], quad[s][2], quad[s][3], rejected[s], filled[s],
+                aged_open[s], split[s], partial[s]};
+      foreach (watch[i]) wait_aged(watch[i], 1, 3500);
+    end
     cycles(200);
     runner_on = 1'b0;
-    wait_retired(matched, 3500);
+    for (int s = 0; s < 4; s++) wait_retired(matched[s], 3500);
     settle(80);
-    note($sformatf("%0d partial fills on the silent order", runner_fills));
+    note($sformatf("%0d partial fills on each silent order", runner_fills));
 
     // stamp rules with tod held: only the order whose leader moved may age
     tod_step = 0;
-    rule_lag = fresh_key();
-    void'(send(0, rule_lag, EV_NEW, 10));
-    void'(send(0, rule_lag, EV_ACK));
-    void'(send(0, rule_lag, EV_PARTIAL_FILL, 5));
-    void'(send(1, rule_lag, EV_NEW, 10));
-    rule_lead = fresh_key();
-    void'(send(0, rule_lead, EV_NEW, 10));
-    rule_split = fresh_key();
-    void'(send(0, rule_split, EV_NEW, 10));
-    void'(send(1, rule_split, EV_NEW, 10));
+    for (int s = 0; s < 4; s++) begin
+      rule_lag[s] = fresh_key_in_slice(s);
+      void'(send(0, rule_lag[s], EV_NEW, 10));
+      void'(send(0, rule_lag[s], EV_ACK));
+      void'(send(0, rule_lag[s], EV_PARTIAL_FILL, 5));
+      void'(send(1, rule_lag[s], EV_NEW, 10));
+      rule_lead[s] = fresh_key_in_slice(s);
+      void'(send(0, rule_lead[s], EV_NEW, 10));
+      rule_split[s] = fresh_key_in_slice(s);
+      void'(send(0, rule_split[s], EV_NEW, 10));
+      void'(send(1, rule_split[s], EV_NEW, 10));
 
-    // both sides PARTIAL with fills of 130 and 100, then the lagging side moves and restarts the stamp
-    for (int side = 0; side < 2; side++) begin
-      fill_lag[side] = fresh_key();
-      void'(send(0, fill_lag[side], EV_NEW, 1000));
-      void'(send(1, fill_lag[side], EV_NEW, 1000));
-      void'(send(0, fill_lag[side], EV_ACK));
-      void'(send(1, fill_lag[side], EV_ACK));
-      void'(send(side == 0, fill_lag[side], EV_PARTIAL_FILL, 130));
-      void'(send(side == 1, fill_lag[side], EV_PARTIAL_FILL, 100));
+      // both sides PARTIAL with fills of 130 and 100, then the lagging side moves and restarts the stamp
+      for (int side = 0; side < 2; side++) begin
+        fill_lag[s][side] = fresh_key_in_slice(s);
+        void'(send(0, fill_lag[s][side], EV_NEW, 1000));
+        void'(send(1, fill_lag[s][side], EV_NEW, 1000));
+        void'(send(0, fill_lag[s][side], EV_ACK));
+        void'(send(1, fill_lag[s][side], EV_ACK));
+        void'(send(side == 0, fill_lag[s][side], EV_PARTIAL_FILL, 130));
+        void'(send(side == 1, fill_lag[s][side], EV_PARTIAL_FILL, 100));
+      end
     end
     settle(80);
     tod_jump = 64'd400;
     cycles(4);
-    void'(send(1, rule_lag, EV_ACK));
-    void'(send(0, rule_lead, EV_ACK));
-    void'(send(0, rule_split, EV_ACK));
-    for (int side = 0; side < 2; side++) void'(send(side == 1, fill_lag[side], EV_PARTIAL_FILL, 5));
+    for (int s = 0; s < 4; s++) begin
+      void'(send(1, rule_lag[s], EV_ACK));
+      void'(send(0, rule_lead[s], EV_ACK));
+      void'(send(0, rule_split[s], EV_ACK));
+      for (int side = 0; side < 2; side++) void'(send(side == 1, fill_lag[s][side], EV_PARTIAL_FILL, 5));
+    end
     settle(80);
     tod_jump = 64'd200;
     cycles(4);
-    wait_aged(rule_lead, 1, 2600);
+    for (int s = 0; s < 4; s++) wait_aged(rule_lead[s], 1, 2600);
     cycles(SCAN_ROUND);
-    if (aged_count_of.exists(rule_lag) || aged_count_of.exists(rule_split)) fail("AGED for an order whose stamp had moved");
-    foreach (fill_lag[side])
-      if (aged_count_of.exists(fill_lag[side])) fail($sformatf("AGED for key %h although its lagging side moved", fill_lag[side]));
-
-    // four orders of one bucket become old at one instant, so revisits report them before the scanner moves on
-    slot = empty_slot();
-    for (int i = 0; i < 4; i++) begin
-      held_quad[i] = key_in_slot(slot, active_seed);
-      claim(held_quad[i], slot);
-      void'(send(i % 2 == 1, held_quad[i], EV_NEW, 20'(5 + i)));
+    for (int s = 0; s < 4; s++) begin
+      if (aged_count_of.exists(rule_lag[s]) || aged_count_of.exists(rule_split[s]))
+        fail($sformatf("AGED in slice %0d for an order whose stamp had moved", s));
+      for (int side = 0; side < 2; side++)
+        if (aged_count_of.exists(fill_lag[s][side]))
+          fail($sformatf("AGED for key %h although its lagging side moved", fill_lag[s][side]));
     end
 
-    // three closed one-sided orders of another bucket: each is flagged before it is retired
-    slot = empty_slot();
-    for (int i = 0; i < 3; i++) begin
-      closed[i] = key_in_slot(slot, active_seed);
-      claim(closed[i], slot);
+    // in every slice, four orders of one bucket become old at one instant, so revisits report them
+    // before the scanner moves on, and three closed one-sided orders of another bucket are each flagged
+    // before they are retired
+    for (int s = 0; s < 4; s++) begin
+      slot = empty_slot(s);
+      for (int i = 0; i < 4; i++) begin
+        held_quad[s][i] = key_in_slot(slot, active_seed);
+        claim(held_quad[s][i], slot);
+        void'(send(i % 2 == 1, held_quad[s][i], EV_NEW, 20'(5 + i)));
+      end
+      slot = empty_slot(s);
+      for (int i = 0; i < 3; i++) begin
+        closed[s][i] = key_in_slot(slot, active_seed);
+        claim(closed[s][i], slot);
+      end
+      void'(send(0, closed[s][0], EV_NEW, 31));
+      void'(send(0, closed[s][0], EV_CANCEL));
+      void'(send(1, closed[s][1], EV_NEW, 32));
+      void'(send(1, closed[s][1], EV_REJECT));
+      void'(send(0, closed[s][2], EV_NEW, 33));
+      void'(send(0, closed[s][2], EV_ACK));
+      void'(send(0, closed[s][2], EV_FILL, 33));
     end
-    void'(send(0, closed[0], EV_NEW, 31));
-    void'(send(0, closed[0], EV_CANCEL));
-    void'(send(1, closed[1], EV_NEW, 32));
-    void'(send(1, closed[1], EV_REJECT));
-    void'(send(0, closed[2], EV_NEW, 33));
-    void'(send(0, closed[2], EV_ACK));
-    void'(send(0, closed[2], EV_FILL, 33));
     settle(80);
     tod_jump = 64'd600;
-    foreach (held_quad[i]) wait_aged(held_quad[i], 1, 2600);
-    foreach (closed[i]) wait_aged(closed[i], 1, 2600);
-    foreach (closed[i]) if (entries.exists(closed[i])) fail($sformatf("closed order %h still held after its AGED", closed[i]));
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 4; i++) wait_aged(held_quad[s][i], 1, 2600);
+      for (int i = 0; i < 3; i++) wait_aged(closed[s][i], 1, 2600);
+    end
+    foreach (closed[s, i])
+      if (entries.exists(closed[s][i])) fail($sformatf("closed order %h still held after its AGED", closed[s][i]));
     cycles(16);
 
     // the retired ways keep their tags, yet only a new order may take them, and the bucket still holds four
-    void'(send(1, closed[0], EV_ACK));
-    void'(send(0, closed[1], EV_PARTIAL_FILL, 3));
-    void'(send(0, closed[0], EV_NEW, 41));
-    settle(40);
-    reuse[0] = closed[0];
-    for (int i = 1; i < 5; i++) begin
-      reuse[i] = key_in_slot(slot, active_seed);
-      claim(reuse[i], slot);
+    for (int s = 0; s < 4; s++) begin
+      void'(send(1, closed[s][0], EV_ACK));
+      void'(send(0, closed[s][1], EV_PARTIAL_FILL, 3));
+      void'(send(0, closed[s][0], EV_NEW, 41));
     end
-    for (int i = 1; i < 4; i++) void'(send(i % 2 == 1, reuse[i], EV_NEW, 20'(41 + i)));
     settle(40);
-    void'(send(1, reuse[4], EV_NEW, 45));
-    void'(send(0, closed[2], EV_FILL, 33));
-    settle(40);
-    check_seen(closed[0], 1, AL_MISSING, 1, ST_NONE, ST_NONE, 20'd0, 20'd0);
-    check_seen(closed[1], 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd3);
-    check_seen(closed[2], 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd33);
-    check_seen_count(closed[0], 2);
-    check_seen_count(reuse[4], 1);
-    check_seen(reuse[4], 0, AL_TABLE_FULL, 1, ST_NONE, ST_NONE, 20'd0, 20'd45);
-    first_aged = cycle;
-    last_aged = 0;
-    foreach (held_quad[i])
-      if (aged_at.exists(held_quad[i])) begin
-        if (aged_at[held_quad[i]] < first_aged) first_aged = aged_at[held_quad[i]];
-        if (aged_at[held_quad[i]] > last_aged) last_aged = aged_at[held_quad[i]];
+    for (int s = 0; s < 4; s++) begin
+      slot = slot_of(closed[s][0]);
+      reuse[s][0] = closed[s][0];
+      for (int i = 1; i < 5; i++) begin
+        reuse[s][i] = key_in_slot(slot, active_seed);
+        claim(reuse[s][i], slot);
       end
-    note($sformatf("four AGED alerts of one bucket within %0d cycles", last_aged - first_aged));
-    if (last_aged - first_aged > longint'(SCAN_ROUND / 8))
-      fail($sformatf("four old orders of one bucket flagged over %0d cycles, not by revisits", last_aged - first_aged));
+      for (int i = 1; i < 4; i++) void'(send(i % 2 == 1, reuse[s][i], EV_NEW, 20'(41 + i)));
+    end
+    settle(40);
+    for (int s = 0; s < 4; s++) begin
+      void'(send(1, reuse[s][4], EV_NEW, 45));
+      void'(send(0, closed[s][2], EV_FILL, 33));
+    end
+    settle(40);
+    for (int s = 0; s < 4; s++) begin
+      check_seen(closed[s][0], 1, AL_MISSING, 1, ST_NONE, ST_NONE, 20'd0, 20'd0);
+      check_seen(closed[s][1], 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd3);
+      check_seen(closed[s][2], 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd33);
+      check_seen_count(closed[s][0], 2);
+      check_seen_count(reuse[s][4], 1);
+      check_seen(reuse[s][4], 0, AL_TABLE_FULL, 1, ST_NONE, ST_NONE, 20'd0, 20'd45);
+      first_aged = cycle;
+      last_aged = 0;
+      for (int i = 0; i < 4; i++)
+        if (aged_at.exists(held_quad[s][i])) begin
+          if (aged_at[held_quad[s][i]] < first_aged) first_aged = aged_at[held_quad[s][i]];
+          if (aged_at[held_quad[s][i]] > last_aged) last_aged = aged_at[held_quad[s][i]];
+        end
+      note($sformatf("slice %0d: four AGED alerts of one bucket within %0d cycles", s, last_aged - first_aged));
+      if (last_aged - first_aged > longint'(SCAN_ROUND / 8))
+        fail($sformatf("four old orders of one bucket in slice %0d flagged over %0d cycles, not by revisits", s,
+                       last_aged - first_aged));
+    end
     tod_step = 1;
 
-    // retired orders answer MISSING, an aged open order retires once terminal, agreement clears the flag
-    void'(send(0, aged_open, EV_CANCEL));
-    void'(send(1, one_gw, EV_NEW, 10));
-    void'(send(0, one_gw, EV_NEW, 12));
-    void'(send(1, one_gw, EV_ACK));
-    void'(send(0, matched, EV_CANCEL));
-    void'(send(1, rejected, EV_ACK));
-    void'(send(0, filled, EV_ACK));
-    void'(send(0, quad[3], EV_ACK));
-    void'(send(1, split, EV_ACK));
-    void'(send(0, runner, EV_PARTIAL_FILL, 1));
+    // retired orders answer MISSING, an aged open order retires once terminal. Agreement in PENDING clears
+    // the flag, which the DUPLICATE shows, and the next disagreement is flagged again
+    for (int s = 0; s < 4; s++) begin
+      void'(send(0, aged_open[s], EV_CANCEL));
+      void'(send(1, one_gw[s], EV_NEW, 10));
+      void'(send(0, one_gw[s], EV_NEW, 12));
+      void'(send(1, one_gw[s], EV_ACK));
+      void'(send(0, matched[s], EV_CANCEL));
+      void'(send(1, rejected[s], EV_ACK));
+      void'(send(0, filled[s], EV_ACK));
+      void'(send(0, quad[s][3], EV_ACK));
+      void'(send(1, split[s], EV_ACK));
+      void'(send(0, runner[s], EV_PARTIAL_FILL, 1));
+    end
     settle(80);
     tod_jump = 64'd520;
-    wait_aged(one_gw, 2, 3500);
-    wait_retired(aged_open, 3500);
+    for (int s = 0; s < 4; s++) wait_aged(one_gw[s], 2, 3500);
+    for (int s = 0; s < 4; s++) wait_retired(aged_open[s], 3500);
     settle(80);
-    void'(send(1, aged_open, EV_ACK));
+    for (int s = 0; s < 4; s++) begin
+      check_seen_count(one_gw[s], 3);
+      check_seen(one_gw[s], 0, AL_AGED, 0, ST_PENDING, ST_NONE, 20'd0, 20'd0);
+      check_seen(one_gw[s], 1, AL_DUPLICATE, 0, ST_PENDING, ST_PENDING, 20'd10, 20'd12);
+      check_seen(one_gw[s], 2, AL_AGED, 1, ST_PENDING, ST_OPEN, 20'd0, 20'd0);
+      if (seen_count(one_gw[s]) == 3) begin
+        d = seen_of[one_gw[s]][1];
+        if (d[127:123] != 5'd0) fail($sformatf("slice %0d: flags after agreement should be clear: %s", s, describe(d)));
+        d = seen_of[one_gw[s]][2];
+        if (d[127:123] != 5'b00001) fail($sformatf("slice %0d: second AGED flags wrong: %s", s, describe(d)));
+      end
+      if (aged_count_of.exists(agreed[s])) fail($sformatf("slice %0d: AGED for an order agreeing in PENDING", s));
+      void'(send(1, aged_open[s], EV_ACK));
+    end
     settle(40);
 
     // a threshold written while running applies to later visits
     reg_write(REG_AGE_THRESHOLD, 32'h7000);
-    late = fresh_key();
-    void'(send(1, late, EV_NEW, 7));
+    for (int s = 0; s < 4; s++) begin
+      late[s] = fresh_key_in_slice(s);
+      void'(send(1, late[s], EV_NEW, 7));
+    end
     settle(80);
     tod_jump = 64'h1000;
     cycles(600);
-    if (aged_count_of.exists(late)) fail("AGED raised below the threshold");
+    foreach (late[s]) if (aged_count_of.exists(late[s])) fail("AGED raised below the threshold");
     reg_write(REG_AGE_THRESHOLD, 32'h0400);
-    wait_aged(late, 1, 3000);
+    foreach (late[s]) wait_aged(late[s], 1, 3000);
     settle(40);
     sweep_case();
     read_all_counters();
