@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-WORK_HOME = $(CURDIR)/build/flow
+WORK_HOME ?= $(CURDIR)/build/flow
 
 # the platform overwrites DONT_USE_CELLS, so it is given here; DFFHQx4 has no scan twin
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
