@@ -9,10 +9,6 @@ module dcr_hash
 
   logic [KEY_BITS-1:0] half;
 
-  function automatic logic [23:0] mix(input logic [23:0] x);
-    return ({x[22:0], x[23]} & {x[15:0], x[23:16]}) ^ {x[21:0], x[23:22]};
-  endfunction
-
   function automatic logic [KEY_BITS-1:0] rounds(
     input logic [KEY_BITS-1:0] x,
     input logic [KEY_BITS-1:0] s,
@@ -24,7 +20,7 @@ module dcr_hash
     left = x[47:24];
     right = x[23:0];
     for (int i = first; i < first + 4; i++) begin
-      next = left ^ mix(right) ^ (i % 2 == 0 ? s[23:0] : s[47:24]) ^ HASH_ROUND_CONSTANTS[i*24 +: 24];
+      next = left ^ hash_mix(right) ^ hash_round_key(s, i);
       left = right;
       right = next;
     end

@@ -22,10 +22,6 @@ module dcr_key_restore
   logic                  store;
   logic                  hold_leave;
 
-  function automatic logic [23:0] mix(input logic [23:0] x);
-    return ({x[22:0], x[23]} & {x[15:0], x[23:16]}) ^ {x[21:0], x[23:22]};
-  endfunction
-
   function automatic logic [KEY_BITS-1:0] unrounds(
     input logic [KEY_BITS-1:0] x,
     input logic [KEY_BITS-1:0] s,
@@ -37,7 +33,7 @@ module dcr_key_restore
     left = x[47:24];
     right = x[23:0];
     for (int i = last; i > last - 4; i--) begin
-      next = right ^ mix(left) ^ (i % 2 == 0 ? s[23:0] : s[47:24]) ^ HASH_ROUND_CONSTANTS[i*24 +: 24];
+      next = right ^ hash_mix(left) ^ hash_round_key(s, i);
       right = left;
       left = next;
     end

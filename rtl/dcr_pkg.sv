@@ -112,4 +112,13 @@ package dcr_pkg;
     24'h9B0568, 24'h510E52, 24'hA54FF5, 24'h3C6EF3
   };
 
+  // round function and round key of the keyed hash, shared by the hash and its inverse
+  function automatic logic [23:0] hash_mix(input logic [23:0] x);
+    return ({x[22:0], x[23]} & {x[15:0], x[23:16]}) ^ {x[21:0], x[23:22]};
+  endfunction
+
+  function automatic logic [23:0] hash_round_key(input logic [KEY_BITS-1:0] seed, input int round);
+    return (round % 2 == 0 ? seed[23:0] : seed[47:24]) ^ HASH_ROUND_CONSTANTS[round*24 +: 24];
+  endfunction
+
 endpackage
