@@ -74,3 +74,29 @@ pictures:
 ci-early: synth-top
 	signoff run signoff/dcr_slice.toml --early $(SLICE_PLACED) --out build/signoff/early_slice
 	signoff run signoff/dcr_top.toml --early build/flow/results/asap7/dcr_top/base/1_2_yosys.v --out build/signoff/early_top
+
+# scan shift through every chain of the placed slice, outside CI
+SCAN_CHAINS = $(SLICE_RESULTS)/scan_chains.tsv
+SCAN_DB ?= $(SLICE_RESULTS)/3_place.odb
+SCAN_DIR ?= build/scan/shift
+SCAN_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MODELS = rtl/macros/fakeram_256x128.v $(SCAN_CELLS)/empty.v $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*_RVT_TT_*.v)
+
+.PHONY: scan-shift-slice scan-shift-slice-fault
+# every flavour shares the RVT models, which have the same function
+scan-shift-slice:
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/run.log
+	DCR_DB=$(SCAN_DB) DCR_NETLIST=$(SCAN_DIR)/dcr_slice.v openroad -exit -no_init scripts/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || (cat $(SCAN_DIR)/netlist.log; exit 1)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_DIR)/dcr_slice.v > $(SCAN_DIR)/dcr_slice_rvt.v
+	iverilog -g2012 -o $(SCAN_DIR)/shift.vvp -s dcr_scan_tb tb/dcr_scan_tb.sv $(SCAN_DIR)/dcr_slice_rvt.v $(SCAN_MODELS) 2> $(SCAN_DIR)/compile.log || (cat $(SCAN_DIR)/compile.log; exit 1)
+	vvp -n $(SCAN_DIR)/shift.vvp $$(awk -F'\t' 'NR > 1 {n[$$1]++} END {for (c in n) printf "+length%d=%d +invert%d=%d ", c, n[c], c, n[c] % 2}' $(SCAN_CHAINS)) | tee $(SCAN_DIR)/run.log
+	grep -q "^[0-9]* passed, 0 failed$$" $(SCAN_DIR)/run.log
+
+# the same on a copy with two scan inputs exchanged, which must fail
+scan-shift-slice-fault:
+	mkdir -p build/scan/fault
+	DCR_DB=$(SCAN_DB) DCR_CHAINS=$(SCAN_CHAINS) DCR_BAD_DB=build/scan/fault/bad_slice.odb openroad -exit -no_init tests/cases/scan_fault.tcl > build/scan/fault/fault.log 2>&1 || (cat build/scan/fault/fault.log; exit 1)
+	if $(MAKE) --no-print-directory scan-shift-slice SCAN_DB=build/scan/fault/bad_slice.odb SCAN_DIR=build/scan/fault > build/scan/fault/shift.log 2>&1; then \
+	  cat build/scan/fault/shift.log; echo "FAIL the shift simulation passed two exchanged scan inputs"; exit 1; \
+	else grep "^chain" build/scan/fault/run.log && grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" build/scan/fault/run.log; fi

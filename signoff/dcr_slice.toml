@@ -60,3 +60,10 @@ output_pct = [0, 30]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# scan flops and chains go in on the placed database, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flops after floorplan and stitched into four chains after global placement, so the synthesized netlist has neither"

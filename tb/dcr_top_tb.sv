@@ -3529,6 +3529,7 @@ module dcr_top_tb;
   task automatic run_backpressure();
     longint accepted_mark;
     longint stall_start;
+    longint released;
     int slice;
     int held;
     int taken;
@@ -3579,6 +3580,19 @@ module dcr_top_tb;
     missing_stall(slice, 256, held);
     missing_stall(slice, held + 1, taken);
     if (taken != held) note($sformatf("second stall took %0d events, the first %0d", taken, held));
+    read_all_counters();
+
+    // a short stall on each slice in turn leaves its alerts waiting behind its station, and every one
+    // of them must leave once alert_ready is high again
+    for (slice = 0; slice < 4; slice++) begin
+      ready_mode = 1;
+      for (int i = 0; i < 24; i++) void'(send(i % 2 == 1, unknown_key(slice), EV_ACK, 20'(i)));
+      cycles(160);
+      ready_mode = 0;
+      released = cycle;
+      settle(0, 400);
+      note($sformatf("slice %0d: alerts of a stall drained %0d cycles after alert_ready rose", slice, cycle - released));
+    end
     read_all_counters();
   endtask
 
