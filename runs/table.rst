@@ -105,3 +105,11 @@ of overflowed tiles. No run has reached routing, so the DRC column counts placem
      - 0 after 42 repair iterations (trial route), 69% of tiles estimated
      - 0
      - 3565 um2, 17.5% with the slices
+   * - `slice-place-4 <slice-place-4.rst>`_
+     - detailed placement, scan stitched
+     - +126.4
+     - 0
+     - -0.8
+     - not routed
+     - 0
+     - 3955 um2, 54.0%

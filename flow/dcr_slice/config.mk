@@ -12,7 +12,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib
 
 # floorplan
-export CORE_WIDTH ?= 148.5
+# 54% of the core less the SRAMs with scan flops in: (3953 + 64) / 0.54 + 5618 um2 over 84.24 um
+export CORE_WIDTH ?= 155.034
 export CORE_ROWS = 312
 export CORE_MARGIN_X = 0.54
 export CORE_MARGIN_Y = 0.54
@@ -22,9 +23,11 @@ export MACRO_PLACE_HALO = 1.08 0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_slice.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_insert.tcl
 
 # placement
 export PLACE_DENSITY ?= 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_connect.tcl
 export MIN_ROUTING_LAYER = M2
