@@ -14,22 +14,23 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL, testbench, models, constraints and the flow through placement of both levels are in place. Clock trees,
-routing, GDS and the full sign-off have not been run yet, so the design is **not signed off**. Open items stand in
+The RTL, testbench, models, constraints and the flow through placement of both levels are in place, and the slice
+has its four scan chains with a shift simulation through each. The top's own chains, clock trees, routing, GDS and
+the full sign-off have not been run yet, so the design is **not signed off**. Open items stand in
 [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1` in signoff's bench check |
 | Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2` in signoff's bench check |
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns | slice +103 ps, top +53 ps of setup slack after placement, ideal clocks, no scan | runs/slice-place-3.rst, runs/top-place-3.rst |
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns | slice +126 ps with scan, top +53 ps without, setup slack after placement with ideal clocks | runs/slice-place-4.rst, runs/top-place-3.rst |
 | Hold at FF | met | not run: no clock tree yet | |
 | Slice size | about 22,000 cells | 26,501 logic cells at synthesis | runs/slice-synth-2.rst |
 | Top size | about 12,000 cells | 24,389 logic cells at synthesis | runs/top-place-3.rst |
-| Slice utilization | 54% at RTL freeze | 52.8% placed (RTL not frozen) | runs/slice-place-3.rst |
+| Slice utilization | 54% at RTL freeze | 54.0% placed with scan (RTL not frozen yet) | runs/slice-place-4.rst |
 | Channels between slices | at most 12 um | 10.26 um | runs/top-place-3.rst |
-| Strip aspect ratio | at least 5:1 | 6.2:1 (673.54 x 109.08 um) | runs/top-place-3.rst |
-| SLVT share | at most 35% of cells | slice 7.3%, top 12.3% placed | runs/slice-place-3.rst, runs/top-place-3.rst |
+| Strip aspect ratio | at least 5:1 | 6.2:1 (673.54 x 109.08 um, on the 148.5 um slices of slice run 3) | runs/top-place-3.rst |
+| SLVT share | at most 35% of cells | slice 7.2%, top 12.3% placed | runs/slice-place-4.rst, runs/top-place-3.rst |
 | Static IR drop | 0.5% slice, 1.5% top | not run | |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | slice passes; top 80% of 30 (open) | signoff mutants check |
 
@@ -44,6 +45,8 @@ Known weaknesses, each listed in the records:
   the top by a factor of two, mostly in the ingress units and alert stations.
 - A trial global route of the placed top detoured the steering credit nets and read -1,044 ps of setup slack; the
   spine is short of east-west tracks at the centre (runs/top-place-3.rst). Placement alone meets timing.
+- The slice grew to 155.0 um for scan at 54%; the top has not yet been placed on that outline and will widen by
+  about 26 um.
 - The top's own rows have no M6 straps, unlike the specification's power section, because pdngen could not
   repair the channels between them.
 
