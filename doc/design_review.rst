@@ -94,7 +94,8 @@ Plan review
      - medium
      - The flow runs with ``scan_en`` free and sign-off holds it by case analysis. Each chain stays on one clock. The
        design has no clock gates.
-     - Scan shift simulation through every chain and sign-off hold in ``shift`` at the fast corner. Not built yet.
+     - Scan shift simulation through every chain of the slice (``make scan-shift-slice``, four chains pass). The top's
+       chains and sign-off hold in ``shift`` at the fast corner are not run yet.
    * - 13
      - A clock gate whose enable is low during reset leaves its registers at their power-up values, so control outputs
        are unknown after reset.
@@ -138,7 +139,8 @@ Second review
        no hold check.
      - medium
      - The design uses no clock gates, so no scan flop sits behind one.
-     - A check that no scan flop has an unclocked clock pin in ``shift``. Not built yet.
+     - The slice's scan stitching stops the flow if any scan flop is unclocked in ``func`` or with ``scan_en`` held
+       at 1. Sign-off of ``shift`` hold is not run yet.
    * - 18
      - Four old one-sided orders in one bucket owe four alerts, but one visit carries one alert, so three were lost
        or reported thousands of cycles late.

@@ -58,9 +58,11 @@ sign-off. Only a `signoff run` that ends in `SIGNOFF PASS` counts as signed off.
 
 ## Use
 
-    make ci           # the test command: what CI runs (about 25 minutes)
+    make ci           # the test command: what CI runs (23 minutes on this machine)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
     make place-slice  # the slice through placement
     make place-top    # the top through placement, on the slice's views
+    make scan-shift-slice  # shift through every scan chain of the placed slice
+    make check-floorplan   # floorplan rules of the placed slice, and their failure on a bad copy
 
 `build/` holds every generated file and may be a link to a cache folder.
