@@ -16,8 +16,7 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 The RTL, testbench, models, constraints and the flow through placement of both levels are in place, and the slice
 has its four scan chains with a shift simulation through each. The top's own chains, clock trees, routing, GDS and
-the full sign-off have not been run yet, so the design is **not signed off**. Open items stand in
-[signoff/pending](signoff/pending).
+the full sign-off have not been run yet, so the design is **not signed off**. Nothing that CI runs is open; the checks that have not run yet are listed below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -32,13 +31,22 @@ the full sign-off have not been run yet, so the design is **not signed off**. Op
 | Strip aspect ratio | at least 5:1 | 6.2:1 (673.54 x 109.08 um, on the 148.5 um slices of slice run 3) | runs/top-place-3.rst |
 | SLVT share | at most 35% of cells | slice 7.2%, top 12.3% placed | runs/slice-place-4.rst, runs/top-place-3.rst |
 | Static IR drop | 0.5% slice, 1.5% top | not run | |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | slice passes; top 80% of 30 (open) | signoff mutants check |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice passes; top 26 of 30 and 17 of 20 | signoff mutants check, CI |
 
 The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins on the south edge):
 
 ![placed slice](doc/images/dcr_slice_placed.png)
 
+Not run yet: gate simulation, coverage, equivalence, structure, crossings, clock trees, routing, antennas, power,
+IR drop, DRC, LVS and sign-off timing at either level, flat timing across the levels, and the top's scan chains.
+
 Known weaknesses, each listed in the records:
+
+- Four of the top's thirty mutants survive the bench: the reset of a slice's input-register valid (the shared
+  reset also empties everything it feeds), bit 2 of the scanner's pace counter (the count still reaches its end
+  in the same number of steps), the ingress station's round-robin pointer (the order between different events is
+  free), and the aged bit written back by a visit in slice 3, which hand-built copies of the mutant do not show and
+  which still needs a test.
 
 - The latency run reads exactly 15 cycles, the limit, for an event that meets a scanner slot in slice 3.
 - Both levels are larger than planned: the slice by 20% since its input queue grew to sixteen entries for throughput,
