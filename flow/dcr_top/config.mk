@@ -18,7 +18,8 @@ TYPICAL_VIEWS = $(SLICE_VIEWS)/dcr_slice_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan: a strip with the slices in one row over the spine
-export CORE_WIDTH ?= 672.462
+# west end 35.3 um, four slices of 156.114 um at a pitch of 166.32 um, east end 8.05 um
+export CORE_WIDTH ?= 698.436
 export CORE_ROWS = 400
 export CORE_MARGIN_X = 0.54
 export CORE_MARGIN_Y = 0.54
