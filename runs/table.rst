@@ -113,3 +113,11 @@ of overflowed tiles. No run has reached routing, so the DRC column counts placem
      - not routed
      - 0
      - 3955 um2, 54.0%
+   * - `top-route-1 <top-route-1.rst>`_
+     - trial global route
+     - +29.8 (routed), +52.4 (placed)
+     - 0
+     - -5.4
+     - 0 after 3 repair iterations (trial route), 7 in the first pass
+     - 0
+     - 3734 um2, 18.3% with the slices

@@ -35,6 +35,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_top.tcl
 # placement
 export PLACE_DENSITY ?= 0.60
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place_top.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/slice_buffers_top.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_connect.tcl
 # the gateway pins sit 86 um above the spine, and their port buffers are legalized there
 export DETAIL_PLACEMENT_ARGS = -max_displacement {150 100}
@@ -42,6 +43,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_top.tcl
 
 # timing repair
 export HOLD_SLACK_MARGIN = 30
