@@ -56,7 +56,8 @@ Plan review
        about 656 tracks.
      - high
      - Two half-strip alert buses joined through stations, and a spine 22 um high.
-     - Global route of the top with no overflow and its congestion map. Not run yet.
+     - Trial global route of the placed top: no overflow after 3 iterations (top-route-1), once the slice inputs
+       were buffered into the spine. Detailed routing not run yet.
    * - 7
      - A clock trunk from the centre clocks the end port registers about 150 ps after the centre ones, against 58.8 ps
        allowed from the mean.

@@ -27,6 +27,7 @@ the full sign-off have not been run yet, so the design is **not signed off**. No
 | Slice size | about 22,000 cells | 26,501 logic cells at synthesis | runs/slice-synth-2.rst |
 | Top size | about 12,000 cells | 24,389 logic cells at synthesis | runs/top-place-3.rst |
 | Slice utilization | 54% at RTL freeze | 54.0% placed with scan (RTL not frozen yet) | runs/slice-place-4.rst |
+| Top global route | no overflow | 0 overflow after 3 iterations, setup +29.8 ps with its parasitics | runs/top-route-1.rst |
 | Channels between slices | at most 12 um | 10.26 um | runs/top-place-3.rst |
 | Strip aspect ratio | at least 5:1 | 6.2:1 (673.54 x 109.08 um, on the 148.5 um slices of slice run 3) | runs/top-place-3.rst |
 | SLVT share | at most 35% of cells | slice 7.2%, top 12.3% placed | runs/slice-place-4.rst, runs/top-place-3.rst |
@@ -51,8 +52,10 @@ Known weaknesses, each listed in the records:
 - The latency run reads exactly 15 cycles, the limit, for an event that meets a scanner slot in slice 3.
 - Both levels are larger than planned: the slice by 20% since its input queue grew to sixteen entries for throughput,
   the top by a factor of two, mostly in the ingress units and alert stations.
-- A trial global route of the placed top detoured the steering credit nets and read -1,044 ps of setup slack; the
-  spine is short of east-west tracks at the centre (runs/top-place-3.rst). Placement alone meets timing.
+- The top's trial global route first read -1,044 ps of setup slack: nets between slice pins ran along the routing
+  row cut by the slice edge and then over the slices. A buffer under every slice input and a 10% layer reserve on
+  M4 to M7 brought it to no overflow and +29.8 ps (runs/top-route-1.rst, on the 148.5 um slices). Detailed
+  routing with that reserve has not been tried.
 - The slice grew to 155.0 um for scan at 54%; the top has not yet been placed on that outline and will widen by
   about 26 um.
 - The top's own rows have no M6 straps, unlike the specification's power section, because pdngen could not
