@@ -35,14 +35,11 @@ mutants:
 	signoff run signoff/dcr_slice.toml --only mutants --out build/signoff/mutants_slice -j $(SIGNOFF_JOBS)
 	signoff run signoff/dcr_top.toml --only mutants --out build/signoff/mutants_top -j $(SIGNOFF_JOBS)
 
-# the test command: quick checks, the benches, then the mutants beside the slice flow and the early runs
+# the test command: quick checks and the benches, the slice flow with its checks and the early runs, then the
+# mutants alone on the machine, so that their proofs finish within their time
 ci: test-model xcheck bench
-	( $(MAKE) --no-print-directory mutants > build/ci/mutants.log 2>&1; echo $$? > build/ci/mutants.status ) & \
-	( $(MAKE) --no-print-directory ci-flow check-floorplan ci-early > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.status ) & \
-	wait
-	cat build/ci/mutants.log
-	tail -n 60 build/ci/flow.log
-	test "$$(cat build/ci/mutants.status)" = 0 && test "$$(cat build/ci/flow.status)" = 0
+	$(MAKE) --no-print-directory ci-flow check-floorplan ci-early
+	$(MAKE) --no-print-directory mutants SIGNOFF_JOBS=12
 	@echo "ci: 8 passed, 0 failed"
 
 # floorplan rules on the placed slice, and once on a slice with a turned way SRAM, which must fail

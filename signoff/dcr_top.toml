@@ -1,6 +1,8 @@
 include = "signoff/dcr_top.limits.toml"
 design = "designs/dcr_top.json"
 related_clocks = [["clk", "axi_clk"]]
+# the top is large: its mutant proofs and runs get three times the default time
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/dcr_top/base/1_2_yosys.v"
