@@ -47,7 +47,9 @@ Known weaknesses, each listed in the records:
   reset also empties everything it feeds), bit 2 of the scanner's pace counter (the count still reaches its end
   in the same number of steps), the ingress station's round-robin pointer (the order between different events is
   free), and the aged bit written back by a visit in slice 3, which hand-built copies of the mutant do not show and
-  which still needs a test.
+  which still needs a test. A fifth, in slice 3's alert station, is proved equivalent only when its proof has the
+  machine to itself: run beside the slice flow it was left undecided and counted as a survivor (25 of 30), so CI
+  runs the mutants alone with three times the default time.
 
 - The latency run reads exactly 15 cycles, the limit, for an event that meets a scanner slot in slice 3.
 - Both levels are larger than planned: the slice by 20% since its input queue grew to sixteen entries for throughput,
