@@ -71,7 +71,7 @@ sign-off. Only a `signoff run` that ends in `SIGNOFF PASS` counts as signed off.
 
 ## Use
 
-    make ci           # the test command: what CI runs (23 minutes on this machine)
+    make ci           # the test command: what CI runs (47 minutes on this machine)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
     make place-slice  # the slice through placement
     make place-top    # the top through placement, on the slice's views
