@@ -121,3 +121,11 @@ of overflowed tiles. No run has reached routing, so the DRC column counts placem
      - 0 after 3 repair iterations (trial route), 7 in the first pass
      - 0
      - 3734 um2, 18.3% with the slices
+   * - `top-place-4 <top-place-4.rst>`_
+     - detailed placement, trial global route
+     - -158.2 (placed), -131.9 (routed)
+     - -223.5 (placed), -163.7 (routed)
+     - -5.7
+     - 0 (trial route)
+     - 0
+     - 3729 um2, 17.8% with the slices

@@ -22,14 +22,14 @@ the full sign-off have not been run yet, so the design is **not signed off**. No
 |---|---|---|---|
 | Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1` in signoff's bench check |
 | Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2` in signoff's bench check |
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns | slice +126 ps with scan, top +53 ps without, setup slack after placement with ideal clocks | runs/slice-place-4.rst, runs/top-place-3.rst |
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns | slice +126 ps with scan; top -158 ps on the scan slice (only `scan_en` into slices 2 and 3 fails), +53 ps before scan; setup slack after placement, ideal clocks | runs/slice-place-4.rst, runs/top-place-4.rst, runs/top-place-3.rst |
 | Hold at FF | met | not run: no clock tree yet | |
 | Slice size | about 22,000 cells | 26,501 logic cells at synthesis | runs/slice-synth-2.rst |
 | Top size | about 12,000 cells | 24,389 logic cells at synthesis | runs/top-place-3.rst |
 | Slice utilization | 54% at RTL freeze | 54.0% placed with scan (RTL not frozen yet) | runs/slice-place-4.rst |
-| Top global route | no overflow | 0 overflow after 3 iterations, setup +29.8 ps with its parasitics | runs/top-route-1.rst |
-| Channels between slices | at most 12 um | 10.26 um | runs/top-place-3.rst |
-| Strip aspect ratio | at least 5:1 | 6.2:1 (673.54 x 109.08 um, on the 148.5 um slices of slice run 3) | runs/top-place-3.rst |
+| Top global route | no overflow | 0 overflow on the scan slice outline, -131.9 ps (`scan_en` only); +29.8 ps before scan | runs/top-place-4.rst, runs/top-route-1.rst |
+| Channels between slices | at most 12 um | 10.21 um (pitch 166.32 um) | runs/top-place-4.rst |
+| Strip aspect ratio | at least 5:1 | 6.4:1 (699.5 x 109.1 um) | runs/top-place-4.rst |
 | SLVT share | at most 35% of cells | slice 7.2%, top 12.3% placed | runs/slice-place-4.rst, runs/top-place-3.rst |
 | Static IR drop | 0.5% slice, 1.5% top | not run | |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | slice passes; top 26 of 30 and 17 of 20 | signoff mutants check, CI |
@@ -58,8 +58,9 @@ Known weaknesses, each listed in the records:
   row cut by the slice edge and then over the slices. A buffer under every slice input and a 10% layer reserve on
   M4 to M7 brought it to no overflow and +29.8 ps (runs/top-route-1.rst, on the 148.5 um slices). Detailed
   routing with that reserve has not been tried.
-- The slice grew to 155.0 um for scan at 54%; the top has not yet been placed on that outline and will widen by
-  about 26 um.
+- With scan in the slice, `scan_en` (30% of the period in `func`) misses setup into the far slices by 158 ps: the
+  slice's view asks 453 ps at its `scan_en` pin, which reaches 4,810 scan flops through placement buffers only
+  (runs/top-place-4.rst).
 - The top's own rows have no M6 straps, unlike the specification's power section, because pdngen could not
   repair the channels between them.
 
