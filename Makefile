@@ -12,13 +12,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # a stand-in slice may be given as SLICE_RTL="files"
 SLICE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcr_slice/config.mk $(if $(SLICE_RTL),VERILOG_FILES="$(abspath $(SLICE_RTL))")
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcr_top/config.mk
+SLICE_VIEWS ?= build/dcr_slice
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcr_top/config.mk SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
 
 SLICE_RESULTS = $(WORK_HOME)/results/asap7/dcr_slice/base
 TOP_RESULTS = $(WORK_HOME)/results/asap7/dcr_top/base
-SLICE_VIEWS = build/dcr_slice
 
-.PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top ci-flow early
+# the top is built on views of the finished slice, or of the placed one for a quick trial
+SLICE_VIEW_SOURCE ?= 6_final
+
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top ci-flow early
 
 # slice
 synth-slice:
@@ -30,17 +34,27 @@ floorplan-slice: synth-slice
 place-slice: floorplan-slice
 	$(SLICE) place
 
-# views of the placed slice, one corner a session
-abstract-slice: place-slice
+cts-slice: place-slice
+	$(SLICE) cts
+
+route-slice: cts-slice
+	$(SLICE) route
+
+final-slice: route-slice
+	$(SLICE) finish
+
+# views of the slice, one corner a session
+abstract-slice: $(if $(filter 3_place,$(SLICE_VIEW_SOURCE)),place-slice,final-slice)
 	$(MAKE) $(SLICE_VIEWS)/dcr_slice.lef
 
-$(SLICE_VIEWS)/dcr_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/dcr_slice/dcr_slice.sdc flow/scripts/abstract.tcl
+$(SLICE_VIEWS)/dcr_slice.lef: $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb flow/dcr_slice/dcr_slice.sdc flow/scripts/abstract.tcl
 	mkdir -p $(SLICE_VIEWS)
-	$(SLICE) CORNERS=slow ABSTRACT_SOURCE=3_place do-abstract
-	$(SLICE) CORNERS=fast ABSTRACT_SOURCE=3_place do-abstract
-	$(SLICE) CORNERS=typical ABSTRACT_SOURCE=3_place do-abstract
+	$(SLICE) CORNERS=slow ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) do-abstract
+	$(SLICE) CORNERS=fast ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) do-abstract
+	$(SLICE) CORNERS=typical ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) do-abstract
 	cp $(SLICE_RESULTS)/dcr_slice_slow.lib $(SLICE_RESULTS)/dcr_slice_fast.lib $(SLICE_RESULTS)/dcr_slice_typical.lib $(SLICE_VIEWS)/
 	cp $(SLICE_RESULTS)/dcr_slice.lef $(SLICE_VIEWS)/
+	if [ -f $(SLICE_RESULTS)/6_final.gds ]; then cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/dcr_slice.gds; fi
 
 # top, on the slice's views
 synth-top: abstract-slice
@@ -51,6 +65,15 @@ floorplan-top: synth-top
 
 place-top: floorplan-top
 	$(TOP) place
+
+cts-top: place-top
+	$(TOP) cts
+
+route-top: cts-top
+	$(TOP) route
+
+final-top: route-top
+	$(TOP) finish
 
 # checks
 ci-flow: place-slice

@@ -38,7 +38,7 @@ mutants:
 # the test command: quick checks and the benches, the slice flow with its checks and the early runs, then the
 # mutants alone on the machine, so that their proofs finish within their time
 ci: test-model xcheck bench
-	$(MAKE) --no-print-directory ci-flow check-floorplan ci-early
+	$(MAKE) --no-print-directory ci-flow check-floorplan ci-early SLICE_VIEW_SOURCE=3_place
 	$(MAKE) --no-print-directory mutants SIGNOFF_JOBS=12
 	@echo "ci: 8 passed, 0 failed"
 
@@ -97,3 +97,33 @@ scan-shift-slice-fault:
 	if $(MAKE) --no-print-directory scan-shift-slice SCAN_DB=build/scan/fault/bad_slice.odb SCAN_DIR=build/scan/fault > build/scan/fault/shift.log 2>&1; then \
 	  cat build/scan/fault/shift.log; echo "FAIL the shift simulation passed two exchanged scan inputs"; exit 1; \
 	else grep "^chain" build/scan/fault/run.log && grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" build/scan/fault/run.log; fi
+
+# scan shift through all twenty chains of the placed top, with the slice netlist from SCAN_DB, outside CI
+TOP_SCAN_RESULTS ?= $(TOP_RESULTS)
+TOP_SCAN_DB ?= $(TOP_SCAN_RESULTS)/3_place.odb
+TOP_SCAN_CHAINS = $(TOP_SCAN_RESULTS)/scan_chains.tsv
+TOP_SCAN_DIR ?= build/scan/top_shift
+TOP_SCAN_MODELS = $(wildcard rtl/macros/*.v) $(SCAN_CELLS)/empty.v $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*_RVT_TT_*.v)
+
+.PHONY: scan-shift-top scan-shift-top-fault
+# chain 4i+j of the top is chain j of slice i
+scan-shift-top:
+	mkdir -p $(TOP_SCAN_DIR)
+	rm -f $(TOP_SCAN_DIR)/run.log
+	DCR_DB=$(SCAN_DB) DCR_NETLIST=$(TOP_SCAN_DIR)/dcr_slice.v openroad -exit -no_init scripts/scan_netlist.tcl > $(TOP_SCAN_DIR)/netlist.log 2>&1 || (cat $(TOP_SCAN_DIR)/netlist.log; exit 1)
+	DCR_DB=$(TOP_SCAN_DB) DCR_NETLIST=$(TOP_SCAN_DIR)/dcr_top.v openroad -exit -no_init scripts/scan_netlist.tcl >> $(TOP_SCAN_DIR)/netlist.log 2>&1 || (cat $(TOP_SCAN_DIR)/netlist.log; exit 1)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(TOP_SCAN_DIR)/dcr_slice.v $(TOP_SCAN_DIR)/dcr_top.v > $(TOP_SCAN_DIR)/dcr_top_rvt.v
+	iverilog -g2012 -o $(TOP_SCAN_DIR)/shift.vvp -s dcr_top_scan_tb tb/dcr_top_scan_tb.sv $(TOP_SCAN_DIR)/dcr_top_rvt.v $(TOP_SCAN_MODELS) 2> $(TOP_SCAN_DIR)/compile.log || (cat $(TOP_SCAN_DIR)/compile.log; exit 1)
+	vvp -n $(TOP_SCAN_DIR)/shift.vvp $$(awk -F'\t' 'FNR == 1 {file++; next} file == 1 {slice[$$1]++} file == 2 {top[$$1]++} \
+	  END {for (c in slice) for (s = 0; s < 4; s++) top[4 * s + c] = slice[c]; \
+	  for (c in top) printf "+length%d=%d +invert%d=%d ", c, top[c], c, top[c] % 2}' $(SCAN_CHAINS) $(TOP_SCAN_CHAINS)) | tee $(TOP_SCAN_DIR)/run.log
+	grep -q "^20 passed, 0 failed$$" $(TOP_SCAN_DIR)/run.log
+
+# the same on a copy with the scan inputs of two top flops exchanged, which must fail
+TOP_SCAN_FAULT_DIR ?= build/scan/top_fault
+scan-shift-top-fault:
+	mkdir -p $(TOP_SCAN_FAULT_DIR)
+	DCR_DB=$(TOP_SCAN_DB) DCR_CHAINS=$(TOP_SCAN_CHAINS) DCR_BAD_DB=$(TOP_SCAN_FAULT_DIR)/bad_top.odb openroad -exit -no_init tests/cases/scan_fault_top.tcl > $(TOP_SCAN_FAULT_DIR)/fault.log 2>&1 || (cat $(TOP_SCAN_FAULT_DIR)/fault.log; exit 1)
+	if $(MAKE) --no-print-directory scan-shift-top TOP_SCAN_DB=$(TOP_SCAN_FAULT_DIR)/bad_top.odb TOP_SCAN_DIR=$(TOP_SCAN_FAULT_DIR) > $(TOP_SCAN_FAULT_DIR)/shift.log 2>&1; then \
+	  cat $(TOP_SCAN_FAULT_DIR)/shift.log; echo "FAIL the shift simulation passed two exchanged scan inputs"; exit 1; \
+	else grep "^chain" $(TOP_SCAN_FAULT_DIR)/run.log && grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" $(TOP_SCAN_FAULT_DIR)/run.log; fi

@@ -307,6 +307,10 @@ clock. No chain ends on a synchronizer's first stage. The scan ports stand in th
 chains are stitched on the placed database. Because the design has no clock gates, every scan flop has its clock in
 ``shift`` as in ``func``, and the scan insertion must fail if any scan flop's clock pin is unclocked in either mode.
 
+The four flops of the reset synchronizers (``core_reset`` and ``axi_reset``) have an asynchronous reset, which no scan
+flop of the kit has, so they stay outside the chains. Every other flop is replaced by its scan twin, and the scan
+insertion must fail on any flop without a twin that is not one of these four.
+
 Verification
 ------------
 

@@ -34,3 +34,6 @@ do-abstract:
 do-check:
 	mkdir -p $(LOG_DIR)
 	$(OPENROAD_CMD) $(or $(CHECK_TCL),$(PROJECT_DIR)/flow/scripts/check_place.tcl) 2>&1 | tee $(LOG_DIR)/check_$(CHECK_SOURCE).log
+
+# the project's own hook scripts
+export DCR_SCRIPTS = $(PROJECT_DIR)/flow/scripts

@@ -1,10 +1,14 @@
 include = "signoff/dcr_slice.limits.toml"
 design = "designs/dcr_slice.json"
 
+# the flow's work folder; a trial run gives its own with -D work=FOLDER
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/dcr_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dcr_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/dcr_slice/base/6_final.gds"
+synth = "$work/results/asap7/dcr_slice/base/1_2_yosys.v"
+odb = "$work/results/asap7/dcr_slice/base/6_final.odb"
+gds = "$work/results/asap7/dcr_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -4,15 +4,19 @@ related_clocks = [["clk", "axi_clk"]]
 # the top is large: its mutant proofs and runs get three times the default time
 patience = 3
 
+# the flow's work folder; a trial run gives its own with -D work=FOLDER
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/dcr_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dcr_top/base/6_final.odb"
-gds = "build/flow/results/asap7/dcr_top/base/6_final.gds"
+synth = "$work/results/asap7/dcr_top/base/1_2_yosys.v"
+odb = "$work/results/asap7/dcr_top/base/6_final.odb"
+gds = "$work/results/asap7/dcr_top/base/6_final.gds"
 
 [[macro]]
 name = "dcr_slice"
 lef = "build/dcr_slice/dcr_slice.lef"
-gds = "build/flow/results/asap7/dcr_slice/base/6_final.gds"
+gds = "build/dcr_slice/dcr_slice.gds"
 lib = { slow = "build/dcr_slice/dcr_slice_slow.lib", typical = "build/dcr_slice/dcr_slice_typical.lib", fast = "build/dcr_slice/dcr_slice_fast.lib" }
 
 [[macro]]

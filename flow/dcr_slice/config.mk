@@ -29,6 +29,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_insert.tcl
 export PLACE_DENSITY ?= 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_connect.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -36,6 +37,16 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # timing repair
-export HOLD_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree; timing is repaired in the post-tree hook, after the constraints are read again
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DCR_SDC = $(SDC_FILE)
+
+# finish; the way SRAMs have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
 
 include $(PROJECT_DIR)/flow/common.mk

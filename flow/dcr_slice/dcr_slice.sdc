@@ -70,9 +70,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 700 $alert_outputs
 
   # scan
-  set scan_inputs [get_ports {scan_en scan_in[*]}]
-  set_input_delay {*}$outside -min 0 $scan_inputs
-  set_input_delay {*}$outside -max [expr {0.30 * $period}] $scan_inputs
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+  set_input_delay {*}$outside -max [expr {0.30 * $period}] [get_ports {scan_in[*]}]
+  # scan_en comes unregistered from the top's west pin, so the strip takes 447 ps of its period after the
+  # pin's 353 ps, and the slice's own enable tree gets what is left
+  set_input_delay {*}$outside -max 800 [get_ports scan_en]
   set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -max [expr {0.30 * $period}] [get_ports {scan_out[*]}]
 }

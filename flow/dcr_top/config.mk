@@ -3,7 +3,7 @@ export DESIGN_NAME = dcr_top
 export DESIGN_NICKNAME = dcr_top
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-SLICE_VIEWS = $(PROJECT_DIR)/build/dcr_slice
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/dcr_slice
 
 # synthesis; the slice is a black box with the views of its placed layout, so its rtl is left out
 SLICE_UNITS = $(filter-out %_pkg.sv,$(shell $(READ_FILES) $(PROJECT_DIR)/designs/dcr_slice.json))
@@ -31,10 +31,13 @@ export MACRO_PLACE_HALO = 1.08 0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_top.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_insert_top.tcl
 
 # placement
 export PLACE_DENSITY ?= 0.60
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place_top.tcl
+# the chains are stitched once pins and cells are placed, so that they follow the spine's final order
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch_top.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/slice_buffers_top.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_connect.tcl
 # the gateway pins sit 86 um above the spine, and their port buffers are legalized there
@@ -48,6 +51,19 @@ export IO_PLACER_V = M5 M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_top.tcl
 
 # timing repair
-export HOLD_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 15
+
+# clock tree for the top's own registers, with taps of its own for the slices; timing is repaired in the post-tree
+# hook, after the constraints are read again
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DCR_SDC = $(SDC_FILE)
+export DCR_SLICE_SLOW_LIB = $(SLOW_VIEWS)
+
+# finish: the slices' own layout goes into the stream, and M8 and M9 get resistances for the drop analysis
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/dcr_slice.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_rc_top.tcl
 
 include $(PROJECT_DIR)/flow/common.mk

@@ -46,9 +46,19 @@ set axi_outside [at_mean_arrival axi_clk]
 set event_inputs [get_ports {gw_valid gw_data[*] dc_valid dc_data[*]}]
 set event_outputs [get_ports {gw_ready dc_ready}]
 set alert_outputs [get_ports {alert_valid alert_data[*]}]
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# chain 19 runs on axi_clk, so its ports are budgeted against that clock
+set clk_scan_inputs {scan_en}
+set clk_scan_outputs {}
+for {set bit 0} {$bit < 19} {incr bit} {
+  lappend clk_scan_inputs "scan_in\[$bit\]"
+  lappend clk_scan_outputs "scan_out\[$bit\]"
+}
+set scan_inputs [get_ports $clk_scan_inputs]
+set scan_outputs [get_ports $clk_scan_outputs]
+set axi_scan_inputs [get_ports {scan_in[19]}]
+set axi_scan_outputs [get_ports {scan_out[19]}]
 set clk_inputs [concat $event_inputs [get_ports {alert_ready tod[*]}] $scan_inputs]
-set clk_outputs [concat $event_outputs $alert_outputs [get_ports {scan_out[*]}]]
+set clk_outputs [concat $event_outputs $alert_outputs $scan_outputs]
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 
@@ -68,6 +78,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$axi_outside -max 3000 $axi_inputs
   set_output_delay {*}$axi_outside -min 0 $axi_outputs
   set_output_delay {*}$axi_outside -max 3000 $axi_outputs
+  set_input_delay {*}$axi_outside -min 0 $axi_scan_inputs
+  set_input_delay {*}$axi_outside -max 3000 $axi_scan_inputs
+  set_output_delay {*}$axi_outside -min 0 $axi_scan_outputs
+  set_output_delay {*}$axi_outside -max 3000 $axi_scan_outputs
 } else {
   # clk: gateway and drop-copy event streams
   set_input_delay {*}$outside -min 0 $event_inputs
@@ -88,8 +102,14 @@ if {$mode eq "shift"} {
   # clk: scan
   set_input_delay {*}$outside -min 0 $scan_inputs
   set_input_delay {*}$outside -max 353 $scan_inputs
-  set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-  set_output_delay {*}$outside -max 353 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0 $scan_outputs
+  set_output_delay {*}$outside -max 353 $scan_outputs
+
+  # axi_clk: scan
+  set_input_delay {*}$axi_outside -min 0 $axi_scan_inputs
+  set_input_delay {*}$axi_outside -max 706 $axi_scan_inputs
+  set_output_delay {*}$axi_outside -min 0 $axi_scan_outputs
+  set_output_delay {*}$axi_outside -max 706 $axi_scan_outputs
 
   # axi_clk: AXI4-Lite
   set_input_delay {*}$axi_outside -min 0 $axi_inputs

@@ -2,9 +2,23 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# once the tree is built its insertion goes into the arcs, and a routed level is extracted
+set built [string match {[456]_*} $::env(ABSTRACT_SOURCE)]
+if {$built} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+if {[string match {[56]_*} $::env(ABSTRACT_SOURCE)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 set corner $::env(CORNERS)
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib

@@ -1,0 +1,138 @@
+# clock taps of the slices: a buffered line from the clk pin to each slice's clock pin, padded so that every
+# slice's registers are clocked with the top's own, which means the pin must see the top's mean register arrival
+# less the slice's insertion delay from its view
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set line_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set step_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set spacing [expr {60 * $dbu}]
+
+# midway between the earliest and the latest rising arrival at the slice's registers
+proc slice_insertion {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set found [expr {$start < 0 ? -1 : [string first $type $text $start]}]
+    if {$found < 0 || ![regexp -start $found {values\("([-0-9.eE]+)"\)} $text -> value]} {
+      error "taps: no $type on clk in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc pin_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "taps: no timing pin for [[$iterm getInst] getName]"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "taps: no registers on $clock"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc add_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# every load of a net moves to a chain of step buffers placed at x y
+proc insert_steps {net count prefix x y} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  set output $net
+  for {set index 0} {$index < $count} {incr index} {
+    set output [add_buffer $::step_master ${prefix}_$index $output $x $y]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+set insertion [slice_insertion $::env(DCR_SLICE_SLOW_LIB)]
+set root [[$block findBTerm clk] getNet]
+set root_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+
+# buffered lines, one buffer every 60 um and the last 3 um below the pin
+set ends {}
+set index 0
+foreach {iterm name} $::slice_clock_pins {
+  if {[$block findNet $name] ne $root} {
+    error "taps: [[$iterm getInst] getName] was clocked by $name, not by the clk pin"
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMin] - 3 * $dbu}]
+  set buffers [expr {max(1, int(ceil((abs($x - $root_x) + abs($y - $root_y)) / double($spacing))))}]
+  set net $root
+  for {set buffer 1} {$buffer <= $buffers} {incr buffer} {
+    set net [add_buffer $line_master slice_tap_${index}_$buffer $net \
+      [expr {$root_x + ($x - $root_x) * $buffer / $buffers}] [expr {$root_y + ($y - $root_y) * $buffer / $buffers}]]
+  }
+  $iterm connect $net
+  lappend ends $iterm $net $x $y
+  incr index
+}
+
+# pad every line to the latest one, then add to the lines or hold back the top's own tree until they agree
+set step 18.0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set target [expr {[register_mean clk] - $insertion}]
+  set arrivals [lmap {iterm net x y} $ends {pin_arrival $iterm}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts [format "taps: round %d, registers %.1f ps, slice insertion %.1f ps, pins wanted at %.1f ps, at %s ps" $round \
+    [register_mean clk] $insertion $target [join [lmap value $arrivals {format %.1f $value}] " "]]
+  if {$latest > $target + $step / 2} {
+    set hold_back [expr {int(round(($latest - $target) / $step))}]
+    set top_loads [lmap iterm [$root getITerms] {expr {[string match slice_tap_* [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+    set output $root
+    for {set count 0} {$count < $hold_back} {incr count} {
+      set output [add_buffer $step_master clk_hold_${round}_$count $output $root_x [expr {$root_y + 2 * $dbu}]]
+    }
+    foreach iterm $top_loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts "taps: the top's tree held back by $hold_back buffers"
+    continue
+  }
+  set changed 0
+  foreach {iterm net x y} $ends arrival $arrivals {
+    set count [expr {int(round(($target - $arrival) / $step))}]
+    if {$count > 0} {
+      insert_steps $net $count slice_step_${round}_[lsearch -exact $ends $iterm] $x $y
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
