@@ -298,6 +298,33 @@ M6 pins, joined by stacked vias, so M7 carries only via landings. The static IR-
 0.5% for the slice and 1.5% for the top. For the analysis each macro draws 2.0 mW (256x128), 1.0 mW (128x64) or 0.5 mW
 (64x28).
 
+Clock trees
+-----------
+
+Both levels build their trees from BUFx12 in LVT, estimated with the resistance of M5, on which clock wires run.
+The SRAMs' clock pins are taken off the clock before the tree is built, and each is then driven by a leaf buffer of
+its own beside its pins, fed from the net that feeds the nearest register leaf. An SRAM is thus clocked with the
+registers around it, where the tree builder alone would put it on a macro tree of its own, well ahead of them.
+
+In the slice, one tree from ``clk`` reaches every register. The slice's insertion delay, taken midway between its
+earliest and its latest register, is written into its timing views as the clock pin's clock-tree path.
+
+At the top, the tree from ``clk`` at the centre of the south edge reaches the top's own registers along the whole
+strip, so the port registers at the centre and at both ends share one balanced tree. The slices are not sinks of
+that tree. Each slice's ``clk`` pin has a tap of its own, a line of BUFx12 every 60 um along the spine from the
+``clk`` pin, padded with BUFx4 steps until the pin sees the top's mean register arrival less the slice's insertion
+delay. Where even the shortest line is later than that, the top's own tree is held back by BUFx4 steps at its root
+instead. Every slice's registers are then clocked with the top's own, which flat timing across the levels shows.
+``axi_clk`` clocks only top registers at the west end.
+
+Spare cells
+-----------
+
+Each pair channel of the slice holds four groups of twelve spare cells (two NAND2, two NOR2, two INV, AOI22,
+OAI22, AO22, XOR2, BUFx4 and a flop), spread over the channel's height. Every group has its own tie-low cell, which
+drives all of its inputs, and the gates and ties are marked dont_touch. The flops are left free and clocked, so that
+the tree builder keeps them on the tree and a change can use them without a new branch.
+
 Test structure
 --------------
 
@@ -306,6 +333,10 @@ of its own to ``scan_in[19:0]`` and ``scan_out[19:0]``: three on ``clk`` and one
 clock. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL, with the outputs low until the
 chains are stitched on the placed database. Because the design has no clock gates, every scan flop has its clock in
 ``shift`` as in ``func``, and the scan insertion must fail if any scan flop's clock pin is unclocked in either mode.
+
+``scan_en`` reaches every scan flop of both levels without a register, and the limits time it in ``func`` at 30% of
+the period (353 ps) at the top's west pin. The strip to the far slice gets 447 ps of the rest, so the slice takes
+``scan_en`` at 800 ps and must spread it to its 4,810 scan flops within what is left of the period.
 
 The four flops of the reset synchronizers (``core_reset`` and ``axi_reset``) have an asynchronous reset, which no scan
 flop of the kit has, so they stay outside the chains. Every other flop is replaced by its scan twin, and the scan

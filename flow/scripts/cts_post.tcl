@@ -1,5 +1,6 @@
-# SRAM clock pins back on the tree: each joins the leaf net whose buffer stands nearest its pin, on the net it
-# left, through buffers only so that the edge keeps its sense
+# SRAM clock pins back on the tree: each gets a leaf buffer of its own beside its pin, fed from the net that feeds
+# the nearest leaf buffer, so that it is clocked with the registers around it. Only buffers are followed, so that
+# the edge keeps its sense.
 proc clock_leaves {net} {
   set leaves {}
   set flops 0
@@ -19,12 +20,15 @@ proc clock_leaves {net} {
   }
   set driver [$net getFirstOutput]
   if {$flops && $driver ne "NULL"} {
-    lappend leaves [list $net [$driver getInst]]
+    lappend leaves [$driver getInst]
   }
   return $leaves
 }
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set count 0
 foreach {iterm name} $::sram_clock_pins {
   set leaves [clock_leaves [$block findNet $name]]
   if {![llength $leaves]} {
@@ -35,16 +39,29 @@ foreach {iterm name} $::sram_clock_pins {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
   foreach leaf $leaves {
-    lassign [[lindex $leaf 1] getLocation] bx by
+    lassign [$leaf getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance {*}$leaf]
+      set best [list $distance $leaf]
     }
   }
-  lassign $best distance net driver
+  lassign $best distance leaf
+  set feed [[$leaf findITerm A] getNet]
+
+  # beside the pin, outside the SRAM, on the side its pins face
+  set macro [[$iterm getInst] getBBox]
+  set side [expr {abs($x - [$macro xMin]) < abs($x - [$macro xMax]) ? -1 : 1}]
+  set buffer [odb::dbInst_create $block $leaf_master sram_clock_$count]
+  set net [odb::dbNet_create $block sram_clock_${count}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts [format "cts: %s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
-    [expr {$distance / double([$block getDbUnitsPerMicron])}] [$driver getName]]
+  $buffer setLocation [expr {$x + $side * 3 * $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on its own buffer, fed from %s beside %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$feed getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+  incr count
 }
 
 if {[llength $::slice_clock_pins]} {

@@ -3,8 +3,8 @@
 # less the slice's insertion delay from its view
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set line_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set step_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::line_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::step_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set spacing [expr {60 * $dbu}]
 
 # midway between the earliest and the latest rising arrival at the slice's registers
@@ -36,7 +36,7 @@ proc register_mean {clock} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
@@ -93,7 +93,7 @@ foreach {iterm name} $::slice_clock_pins {
   set buffers [expr {max(1, int(ceil((abs($x - $root_x) + abs($y - $root_y)) / double($spacing))))}]
   set net $root
   for {set buffer 1} {$buffer <= $buffers} {incr buffer} {
-    set net [add_buffer $line_master slice_tap_${index}_$buffer $net \
+    set net [add_buffer $::line_master slice_tap_${index}_$buffer $net \
       [expr {$root_x + ($x - $root_x) * $buffer / $buffers}] [expr {$root_y + ($y - $root_y) * $buffer / $buffers}]]
   }
   $iterm connect $net
@@ -101,38 +101,68 @@ foreach {iterm name} $::slice_clock_pins {
   incr index
 }
 
-# pad every line to the latest one, then add to the lines or hold back the top's own tree until they agree
-set step 18.0
-for {set round 0} {$round < 3} {incr round} {
+# pad every line to the latest one, then add to all lines or hold back the top's own tree until they agree. A step
+# buffer's delay depends on its place in the line, so each line keeps the step it was last measured to give.
+proc measure {ends insertion} {
   estimate_parasitics -placement
-  set target [expr {[register_mean clk] - $insertion}]
+  set registers [register_mean clk]
   set arrivals [lmap {iterm net x y} $ends {pin_arrival $iterm}]
+  puts [format "taps: registers at %.1f ps, slice insertion %.1f ps, slice pins wanted at %.1f ps, at %s ps" \
+    $registers $insertion [expr {$registers - $insertion}] [join [lmap value $arrivals {format %.1f $value}] " "]]
+  return [list [expr {$registers - $insertion}] $arrivals]
+}
+
+set steps [lrepeat [expr {[llength $ends] / 4}] 25.0]
+set root_step 25.0
+set added [lrepeat [expr {[llength $ends] / 4}] 0]
+lassign [measure $ends $insertion] target arrivals
+for {set round 0} {$round < 6} {incr round} {
   set latest [tcl::mathfunc::max {*}$arrivals]
-  puts [format "taps: round %d, registers %.1f ps, slice insertion %.1f ps, pins wanted at %.1f ps, at %s ps" $round \
-    [register_mean clk] $insertion $target [join [lmap value $arrivals {format %.1f $value}] " "]]
-  if {$latest > $target + $step / 2} {
-    set hold_back [expr {int(round(($latest - $target) / $step))}]
-    set top_loads [lmap iterm [$root getITerms] {expr {[string match slice_tap_* [[$iterm getInst] getName]] ? [continue] : $iterm}}]
-    set output $root
-    for {set count 0} {$count < $hold_back} {incr count} {
-      set output [add_buffer $step_master clk_hold_${round}_$count $output $root_x [expr {$root_y + 2 * $dbu}]]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set counts {}
+  foreach arrival $arrivals step $steps {
+    set goal [expr {$latest - $earliest > 15 ? $latest : max($latest, $target)}]
+    lappend counts [expr {max(0, int(round(($goal - $arrival) / $step)))}]
+  }
+  if {[tcl::mathfunc::max {*}$counts] > 0} {
+    set index 0
+    foreach {iterm net x y} $ends count $counts {
+      if {$count > 0} {
+        insert_steps $net $count slice_step_${round}_$index $x $y
+      }
+      lset added $index $count
+      incr index
     }
-    foreach iterm $top_loads {
-      $iterm disconnect
-      $iterm connect $output
+    set before $arrivals
+    lassign [measure $ends $insertion] target arrivals
+    set index 0
+    foreach old $before new $arrivals count $added {
+      if {$count > 0 && $new > $old} {
+        lset steps $index [expr {($new - $old) / $count}]
+      }
+      incr index
     }
-    puts "taps: the top's tree held back by $hold_back buffers"
     continue
   }
-  set changed 0
-  foreach {iterm net x y} $ends arrival $arrivals {
-    set count [expr {int(round(($target - $arrival) / $step))}]
-    if {$count > 0} {
-      insert_steps $net $count slice_step_${round}_[lsearch -exact $ends $iterm] $x $y
-      incr changed
-    }
-  }
-  if {!$changed} {
+  set hold_back [expr {int(round(($latest - $target) / $root_step))}]
+  if {$hold_back <= 0} {
     break
   }
+  set top_loads [lmap iterm [$root getITerms] {expr {[string match slice_tap_* [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+  set output $root
+  for {set count 0} {$count < $hold_back} {incr count} {
+    set output [add_buffer $::step_master clk_hold_${round}_$count $output $root_x [expr {$root_y + 2 * $dbu}]]
+  }
+  foreach iterm $top_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "taps: the top's tree held back by $hold_back buffers"
+  set before $target
+  lassign [measure $ends $insertion] target arrivals
+  if {$target > $before} {
+    set root_step [expr {($target - $before) / $hold_back}]
+  }
 }
+set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $target)}}]]
+puts [format "taps: slices' registers within %.1f ps of the top's mean arrival" $worst]

@@ -46,7 +46,7 @@ foreach {west east} {0 1 2 3} {
       set inst [odb::dbInst_create $block $master ${name}_$member]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
         if {[$mterm getName] eq "CLK"} {
