@@ -2655,8 +2655,9 @@ module dcr_top_tb;
     logic [47:0] quad [4][4];
     logic [47:0] held_quad [4][4];
     logic [47:0] fill_lag [4][2];
-    logic [47:0] closed [4][3];
+    logic [47:0] closed [4][4];
     logic [47:0] reuse [4][5];
+    logic [47:0] beside [4][2];
     logic [47:0] watch [$];
     logic [127:0] d;
     longint first_aged;
@@ -2800,7 +2801,7 @@ module dcr_top_tb;
     end
 
     // in every slice, four orders of one bucket become old at one instant, so revisits report them
-    // before the scanner moves on, and three closed one-sided orders of another bucket are each flagged
+    // before the scanner moves on, and four closed one-sided orders of another bucket are each flagged
     // before they are retired
     for (int s = 0; s < 4; s++) begin
       slot = empty_slot(s);
@@ -2810,7 +2811,7 @@ module dcr_top_tb;
         void'(send(i % 2 == 1, held_quad[s][i], EV_NEW, 20'(5 + i)));
       end
       slot = empty_slot(s);
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 4; i++) begin
         closed[s][i] = key_in_slot(slot, active_seed);
         claim(closed[s][i], slot);
       end
@@ -2821,21 +2822,48 @@ module dcr_top_tb;
       void'(send(0, closed[s][2], EV_NEW, 33));
       void'(send(0, closed[s][2], EV_ACK));
       void'(send(0, closed[s][2], EV_FILL, 33));
+      void'(send(1, closed[s][3], EV_NEW, 36));
+      void'(send(1, closed[s][3], EV_ACK));
+      void'(send(1, closed[s][3], EV_CANCEL));
+
+      // way 0 agrees and way 1 does not, so the visit that flags way 1 writes the bucket with way 0 in it
+      slot = empty_slot(s);
+      for (int i = 0; i < 2; i++) begin
+        beside[s][i] = key_in_slot(slot, active_seed);
+        claim(beside[s][i], slot);
+      end
+      void'(send(0, beside[s][0], EV_NEW, 34));
+      void'(send(1, beside[s][0], EV_NEW, 34));
+      void'(send(0, beside[s][1], EV_NEW, 35));
     end
     settle(80);
     tod_jump = 64'd600;
     for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < 4; i++) wait_aged(held_quad[s][i], 1, 2600);
-      for (int i = 0; i < 3; i++) wait_aged(closed[s][i], 1, 2600);
+      for (int i = 0; i < 4; i++) wait_aged(closed[s][i], 1, 2600);
+      wait_aged(beside[s][1], 1, 2600);
+    end
+
+    // the agreeing way keeps its aged flag clear, which its DUPLICATE shows
+    for (int s = 0; s < 4; s++) void'(send(0, beside[s][0], EV_NEW, 34));
+    settle(40);
+    for (int s = 0; s < 4; s++) begin
+      check_seen_count(beside[s][0], 1);
+      check_seen(beside[s][0], 0, AL_DUPLICATE, 0, ST_PENDING, ST_PENDING, 20'd34, 20'd34);
+      if (seen_count(beside[s][0]) == 1 && seen_of[beside[s][0]][0][127:123] != 5'd0)
+        fail($sformatf("slice %0d: way 0 flagged aged by the visit of way 1: %s", s, describe(seen_of[beside[s][0]][0])));
     end
     foreach (closed[s, i])
       if (entries.exists(closed[s][i])) fail($sformatf("closed order %h still held after its AGED", closed[s][i]));
     cycles(16);
 
-    // the retired ways keep their tags, yet only a new order may take them, and the bucket still holds four
+    // the retired ways keep their tags, yet none of them is found, only a new order may take them, and the
+    // bucket still holds four
     for (int s = 0; s < 4; s++) begin
       void'(send(1, closed[s][0], EV_ACK));
       void'(send(0, closed[s][1], EV_PARTIAL_FILL, 3));
+      void'(send(0, closed[s][2], EV_ACK));
+      void'(send(0, closed[s][3], EV_CANCEL));
       void'(send(0, closed[s][0], EV_NEW, 41));
     end
     settle(40);
@@ -2857,7 +2885,10 @@ module dcr_top_tb;
     for (int s = 0; s < 4; s++) begin
       check_seen(closed[s][0], 1, AL_MISSING, 1, ST_NONE, ST_NONE, 20'd0, 20'd0);
       check_seen(closed[s][1], 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd3);
-      check_seen(closed[s][2], 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd33);
+      check_seen(closed[s][2], 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd0);
+      check_seen(closed[s][2], 2, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd33);
+      check_seen_count(closed[s][3], 2);
+      check_seen(closed[s][3], 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd0);
       check_seen_count(closed[s][0], 2);
       check_seen_count(reuse[s][4], 1);
       check_seen(reuse[s][4], 0, AL_TABLE_FULL, 1, ST_NONE, ST_NONE, 20'd0, 20'd45);
@@ -2888,10 +2919,12 @@ module dcr_top_tb;
       void'(send(0, quad[s][3], EV_ACK));
       void'(send(1, split[s], EV_ACK));
       void'(send(0, runner[s], EV_PARTIAL_FILL, 1));
+      void'(send(0, beside[s][0], EV_ACK));
     end
     settle(80);
     tod_jump = 64'd520;
     for (int s = 0; s < 4; s++) wait_aged(one_gw[s], 2, 3500);
+    for (int s = 0; s < 4; s++) wait_aged(beside[s][0], 1, 3500);
     for (int s = 0; s < 4; s++) wait_retired(aged_open[s], 3500);
     settle(80);
     for (int s = 0; s < 4; s++) begin
@@ -2899,6 +2932,8 @@ module dcr_top_tb;
       check_seen(one_gw[s], 0, AL_AGED, 0, ST_PENDING, ST_NONE, 20'd0, 20'd0);
       check_seen(one_gw[s], 1, AL_DUPLICATE, 0, ST_PENDING, ST_PENDING, 20'd10, 20'd12);
       check_seen(one_gw[s], 2, AL_AGED, 1, ST_PENDING, ST_OPEN, 20'd0, 20'd0);
+      check_seen_count(beside[s][0], 2);
+      check_seen(beside[s][0], 1, AL_AGED, 0, ST_OPEN, ST_PENDING, 20'd0, 20'd0);
       if (seen_count(one_gw[s]) == 3) begin
         d = seen_of[one_gw[s]][1];
         if (d[127:123] != 5'd0) fail($sformatf("slice %0d: flags after agreement should be clear: %s", s, describe(d)));
