@@ -92,4 +92,22 @@ slice-%:
 top-%:
 	$(TOP) $*
 
+# every level to GDS, then signoff's full run of each and the project's own checks, outside CI; every step runs, and
+# the target fails at the end if any of them failed
+SIGNOFF_STEPS = scan-shift-slice scan-shift-slice-fault scan-shift-top scan-shift-top-fault xcheck \
+	own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault
+
+.PHONY: signoff
+signoff: final-top
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/dcr_slice.toml --out build/signoff/dcr_slice -j 4 || status=1; \
+	signoff run signoff/dcr_top.toml --out build/signoff/dcr_top -j 4 || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step SCAN_DB=$(SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb \
+	    || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	exit $$status
+
 include verify.mk
+include signoff.mk

@@ -21,11 +21,11 @@ xcheck:
 	vvp -n build/xcheck/rtl.vvp | tee build/xcheck/run.log
 	grep -q "^XCHECK PASS" build/xcheck/run.log
 
-# signoff's lock, design and bench checks at both levels, side by side
+# signoff's lock, design, bench and coverage checks at both levels, side by side
 bench:
 	mkdir -p build/ci
-	( signoff run signoff/dcr_slice.toml --only lock,design,bench --out build/signoff/bench_slice -j 4 > build/ci/bench_slice.log 2>&1; echo $$? > build/ci/bench_slice.status ) & \
-	( signoff run signoff/dcr_top.toml --only lock,design,bench --out build/signoff/bench_top -j 4 > build/ci/bench_top.log 2>&1; echo $$? > build/ci/bench_top.status ) & \
+	( signoff run signoff/dcr_slice.toml --only lock,design,bench,coverage --out build/signoff/bench_slice -j 4 > build/ci/bench_slice.log 2>&1; echo $$? > build/ci/bench_slice.status ) & \
+	( signoff run signoff/dcr_top.toml --only lock,design,bench,coverage --out build/signoff/bench_top -j 4 > build/ci/bench_top.log 2>&1; echo $$? > build/ci/bench_top.status ) & \
 	wait
 	cat build/ci/bench_slice.log build/ci/bench_top.log
 	test "$$(cat build/ci/bench_slice.status)" = 0 && test "$$(cat build/ci/bench_top.status)" = 0
@@ -39,7 +39,7 @@ mutants:
 # mutants alone on the machine, so that their proofs finish within their time
 ci: test-model xcheck bench
 	$(MAKE) --no-print-directory ci-flow check-floorplan ci-early SLICE_VIEW_SOURCE=3_place
-	$(MAKE) --no-print-directory mutants SIGNOFF_JOBS=12
+	$(MAKE) --no-print-directory mutants SIGNOFF_JOBS=8
 	@echo "ci: 8 passed, 0 failed"
 
 # floorplan rules on the placed slice, and once on a slice with a turned way SRAM, which must fail

@@ -28,6 +28,52 @@ proc clock_leaves {net} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# a net that feeds leaf buffers from far away, such as one whose leaves sit in a pair channel beyond an SRAM while
+# the tree placed its driver on the other side, is routed long on lower metal and clocks those leaves late: it
+# gets a buffer at the centre of its leaves, so that only one load hangs on the long wire
+set count 0
+foreach driver [lsort -unique [clock_leaves [[$block findBTerm clk] getNet]]] {
+  set feed [[$driver findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent eq "NULL"} {
+    continue
+  }
+  set parent [$parent getInst]
+  set leaves [lmap iterm [$feed getITerms] {expr {[$iterm getInst] ne $parent && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}}]
+  if {[llength $leaves] < 2} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    incr x $lx
+    incr y $ly
+  }
+  set x [expr {$x / [llength $leaves]}]
+  set y [expr {$y / [llength $leaves]}]
+  lassign [$parent getLocation] px py
+  if {abs($px - $x) + abs($py - $y) < 20 * $dbu} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clock_relay_$count]
+  set net [odb::dbNet_create $block clock_relay_${count}_clk]
+  $net setSigType CLOCK
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %d leaves of %s relayed from %.1f um away" [llength $leaves] [$feed getName] \
+    [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]]
+  incr count
+}
+
 set count 0
 foreach {iterm name} $::sram_clock_pins {
   set leaves [clock_leaves [$block findNet $name]]

@@ -166,3 +166,24 @@ for {set round 0} {$round < 6} {incr round} {
 }
 set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $target)}}]]
 puts [format "taps: slices' registers within %.1f ps of the top's mean arrival" $worst]
+
+# axi_clk is clk divided by two and rises with it, so its registers must be clocked with clk's: its own tree is
+# held back at its root until both mean arrivals agree
+set axi_root [[$block findBTerm axi_clk] getNet]
+set axi_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set axi_step 25.0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set gap [expr {[register_mean clk] - [register_mean axi_clk]}]
+  set count [expr {int(round($gap / $axi_step))}]
+  puts [format "taps: axi_clk registers %.1f ps ahead of clk's" $gap]
+  if {$count <= 0} {
+    break
+  }
+  insert_steps $axi_root $count axi_hold_$round [expr {[$axi_box xMax] + 2 * $dbu}] [$axi_box yMin]
+  estimate_parasitics -placement
+  set after [expr {[register_mean clk] - [register_mean axi_clk]}]
+  if {$after < $gap} {
+    set axi_step [expr {($gap - $after) / $count}]
+  }
+}

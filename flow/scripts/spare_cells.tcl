@@ -19,6 +19,18 @@ set group {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 AOI22x1 OAI22x1 AO22x1 XOR2
 set flavour L
 set tie [$db findMaster TIELOx1_ASAP7_75t_$flavour]
 set clock [[$block findBTerm clk] getNet]
+
+# dont_touch cells are skipped by later global connections, so their supplies are joined here
+proc connect_supplies {inst} {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER"} {
+      $iterm connect [[ord::get_db_block] findNet VDD]
+    } elseif {$type eq "GROUND"} {
+      $iterm connect [[ord::get_db_block] findNet VSS]
+    }
+  }
+}
 set groups_per_channel 4
 set count 0
 
@@ -36,6 +48,7 @@ foreach {west east} {0 1 2 3} {
     [$tie_inst findITerm L] connect $tie_net
     $tie_inst setLocation $x $y
     $tie_inst setPlacementStatus PLACED
+    connect_supplies $tie_inst
     $tie_inst setDoNotTouch 1
     set member 0
     foreach cell $group {
@@ -57,6 +70,7 @@ foreach {west east} {0 1 2 3} {
       }
       $inst setLocation $x [expr {$y + $member * 270 / 4}]
       $inst setPlacementStatus PLACED
+      connect_supplies $inst
       if {![string match DFF* $cell]} {
         $inst setDoNotTouch 1
       }
