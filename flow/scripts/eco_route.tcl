@@ -22,10 +22,33 @@ eco_extract 5_3_eco_before
 # the global router follows every swap, so it is told that an incremental change is under way
 global_route -start_incremental
 
-# setup: threshold swaps only
+# setup: threshold swaps of gates only, since a faster flop would also launch its scan neighbour's hold path sooner;
+# a swap that leaves hold worse than before is taken back
 if {[sta::worst_slack_cmd max] < 0} {
+  set hold_before [sta::worst_slack_cmd min]
+  set masters [dict create]
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters $inst [$inst getMaster]
+    if {[$inst isDoNotTouch] == 0 && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend flops $inst
+    }
+  }
   repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -setup_margin 0 -verbose
+  foreach inst $flops {
+    $inst setDoNotTouch 0
+  }
+  set swaps [lmap inst [dict keys $masters] {expr {[$inst getMaster] ne [dict get $masters $inst] ? $inst : [continue]}}]
+  foreach inst $swaps {
+    if {[sta::worst_slack_cmd min] >= min(0, $hold_before)} {
+      break
+    }
+    $inst swapMaster [dict get $masters $inst]
+    puts "eco: [$inst getName] taken back for hold"
+  }
+  puts "eco: [llength $swaps] cells moved to a faster flavour"
 }
 
 global_route -end_incremental
