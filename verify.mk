@@ -86,7 +86,7 @@ scan-shift-slice:
 	rm -f $(SCAN_DIR)/run.log
 	DCR_DB=$(SCAN_DB) DCR_NETLIST=$(SCAN_DIR)/dcr_slice.v openroad -exit -no_init scripts/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || (cat $(SCAN_DIR)/netlist.log; exit 1)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_DIR)/dcr_slice.v > $(SCAN_DIR)/dcr_slice_rvt.v
-	iverilog -g2012 -o $(SCAN_DIR)/shift.vvp -s dcr_scan_tb tb/dcr_scan_tb.sv $(SCAN_DIR)/dcr_slice_rvt.v $(SCAN_MODELS) 2> $(SCAN_DIR)/compile.log || (cat $(SCAN_DIR)/compile.log; exit 1)
+	iverilog -g2012 -I tb -o $(SCAN_DIR)/shift.vvp -s dcr_scan_tb tb/dcr_scan_tb.sv $(SCAN_DIR)/dcr_slice_rvt.v $(SCAN_MODELS) 2> $(SCAN_DIR)/compile.log || (cat $(SCAN_DIR)/compile.log; exit 1)
 	vvp -n $(SCAN_DIR)/shift.vvp $$(awk -F'\t' 'NR > 1 {n[$$1]++} END {for (c in n) printf "+length%d=%d +invert%d=%d ", c, n[c], c, n[c] % 2}' $(SCAN_CHAINS)) | tee $(SCAN_DIR)/run.log
 	grep -q "^[0-9]* passed, 0 failed$$" $(SCAN_DIR)/run.log
 
@@ -113,7 +113,7 @@ scan-shift-top:
 	DCR_DB=$(SCAN_DB) DCR_NETLIST=$(TOP_SCAN_DIR)/dcr_slice.v openroad -exit -no_init scripts/scan_netlist.tcl > $(TOP_SCAN_DIR)/netlist.log 2>&1 || (cat $(TOP_SCAN_DIR)/netlist.log; exit 1)
 	DCR_DB=$(TOP_SCAN_DB) DCR_NETLIST=$(TOP_SCAN_DIR)/dcr_top.v openroad -exit -no_init scripts/scan_netlist.tcl >> $(TOP_SCAN_DIR)/netlist.log 2>&1 || (cat $(TOP_SCAN_DIR)/netlist.log; exit 1)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(TOP_SCAN_DIR)/dcr_slice.v $(TOP_SCAN_DIR)/dcr_top.v > $(TOP_SCAN_DIR)/dcr_top_rvt.v
-	iverilog -g2012 -o $(TOP_SCAN_DIR)/shift.vvp -s dcr_top_scan_tb tb/dcr_top_scan_tb.sv $(TOP_SCAN_DIR)/dcr_top_rvt.v $(TOP_SCAN_MODELS) 2> $(TOP_SCAN_DIR)/compile.log || (cat $(TOP_SCAN_DIR)/compile.log; exit 1)
+	iverilog -g2012 -I tb -o $(TOP_SCAN_DIR)/shift.vvp -s dcr_top_scan_tb tb/dcr_top_scan_tb.sv $(TOP_SCAN_DIR)/dcr_top_rvt.v $(TOP_SCAN_MODELS) 2> $(TOP_SCAN_DIR)/compile.log || (cat $(TOP_SCAN_DIR)/compile.log; exit 1)
 	vvp -n $(TOP_SCAN_DIR)/shift.vvp $$(awk -F'\t' 'FNR == 1 {file++; next} file == 1 {slice[$$1]++} file == 2 {top[$$1]++} \
 	  END {for (c in slice) for (s = 0; s < 4; s++) top[4 * s + c] = slice[c]; \
 	  for (c in top) printf "+length%d=%d +invert%d=%d ", c, top[c], c, top[c] % 2}' $(SCAN_CHAINS) $(TOP_SCAN_CHAINS)) | tee $(TOP_SCAN_DIR)/run.log
