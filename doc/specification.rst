@@ -268,10 +268,10 @@ along the south edge, the spine, on M2, M4 and M6.
      - 35 um wide
    * - slices 0 to 3
      - four ``dcr_slice`` instances in one row, all in R0
-     - 131 x 85 um each
+     - 156.1 x 85.3 um each
    * - channels
      - routing only, under a placement blockage
-     - 10 um (at most 12)
+     - 10.2 um (at most 12)
    * - spine
      - ingress, hash and steering at its centre, the alert stations, time and configuration buses
      - 22 um high, full length
@@ -279,8 +279,8 @@ along the south edge, the spine, on M2, M4 and M6.
      - time-of-day capture
      - 8 um wide
 
-The strip is then about 600 um by 108 um (5.5:1). The gateway pins sit at the centre of the north edge and reach the
-gateway ingress through the channel between slices 1 and 2. The drop-copy pins and ``clk`` sit at the centre of the
+The strip is then 699.5 um by 109.1 um (6.4:1), with the slices at a pitch of 166.32 um. The gateway pins sit at the
+centre of the north edge and reach the gateway ingress through the channel between slices 1 and 2. The drop-copy pins and ``clk`` sit at the centre of the
 south edge, next to the drop-copy ingress. Alerts, AXI4-Lite, ``axi_clk``, the resets and scan are on the west edge
 and ``tod`` on the east edge.
 
@@ -336,9 +336,11 @@ chains are stitched on the placed database. Because the design has no clock gate
 
 ``scan_en`` reaches every scan flop of both levels without a register, and the limits time it in ``func`` at 30% of
 the period (353 ps) at the top's west pin. The strip to the far slice gets 447 ps of the rest, so the slice takes
-``scan_en`` at 800 ps and must spread it to its 4,810 scan flops within what is left of the period. At each level the
+``scan_en`` at 800 ps and must spread it to its 4,810 scan flops within what is left of the period. In the slice the
 enable is distributed by a tree built after global placement: a BUFx6f for the scan flops of every 8 um bin, fed by a
-BUFx12 for every 32 um region, in place of the buffers that placement strings on the net.
+BUFx12 for every 32 um region, in place of the buffers that placement strings on the net. At the top the same tree
+would hang its region buffers on one net along the whole strip (-321 ps after placement), so the top's enable is
+left to the flow's buffering, which met timing with 159 ps to spare in a trial global route.
 
 The four flops of the reset synchronizers (``core_reset`` and ``axi_reset``) have an asynchronous reset, which no scan
 flop of the kit has, so they stay outside the chains. Every other flop is replaced by its scan twin, and the scan
