@@ -336,11 +336,8 @@ chains are stitched on the placed database. Because the design has no clock gate
 
 ``scan_en`` reaches every scan flop of both levels without a register, and the limits time it in ``func`` at 30% of
 the period (353 ps) at the top's west pin. The strip to the far slice gets 447 ps of the rest, so the slice takes
-``scan_en`` at 800 ps and must spread it to its 4,810 scan flops within what is left of the period. In the slice the
-enable is distributed by a tree built after global placement: a BUFx6f for the scan flops of every 8 um bin, fed by a
-BUFx12 for every 32 um region, in place of the buffers that placement strings on the net. At the top the same tree
-would hang its region buffers on one net along the whole strip (-321 ps after placement), so the top's enable is
-left to the flow's buffering, which met timing with 159 ps to spare in a trial global route.
+``scan_en`` at 800 ps and must spread it to its 4,810 scan flops within what is left of the period. The flow's repair
+buffers the enable at both levels.
 
 The four flops of the reset synchronizers (``core_reset`` and ``axi_reset``) have an asynchronous reset, which no scan
 flop of the kit has, so they stay outside the chains. Every other flop is replaced by its scan twin, and the scan

@@ -1,9 +1,11 @@
 Runs
 ====
 
-Setup WNS and TNS are at the slow corner, hold at the fast corner, all with ideal clocks and parasitics estimated
-from placement. Overflow is that of a trial global route where one was run, else global placement's own estimate
-of overflowed tiles. No run has reached routing, so the DRC column counts placement violations.
+Setup WNS and TNS are at the slow corner and hold is the worst over the corners. Placement runs use ideal clocks and
+parasitics estimated from placement; routed runs give sign-off's figures, with extracted parasitics and propagated
+clocks, where sign-off was run. Overflow is that of global routing, or of a trial global route, else global
+placement's own estimate of overflowed tiles. The DRC column counts the router's markers for routed runs and
+placement violations otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +131,43 @@ of overflowed tiles. No run has reached routing, so the DRC column counts placem
      - 0 (trial route)
      - 0
      - 3729 um2, 17.8% with the slices
+   * - `slice-route-1 <slice-route-1.rst>`_
+     - GDS, full sign-off
+     - -18.3
+     - -429.3
+     - -19.5
+     - 0
+     - 0
+     - 4255 um2 of cells, 76.1% with the SRAMs
+   * - `top-trial-1 <top-trial-1.rst>`_
+     - global route, on views from slice route 1's clock tree
+     - -29.9 (global route)
+     - -1785
+     - -6.3 (clock tree stage)
+     - 0
+     - not routed
+     - not recorded
+   * - `slice-route-3 <slice-route-3.rst>`_
+     - routed, ECO, stopped before GDS
+     - -32.6 (flow, extracted)
+     - not recorded
+     - +1.5 (flow, extracted)
+     - 0
+     - 0
+     - not recorded
+   * - `slice-route-4 <slice-route-4.rst>`_
+     - GDS, sign-off timing only
+     - +32.7
+     - 0
+     - -8.2
+     - 0
+     - 0
+     - not recorded
+   * - `slice-route-5 <slice-route-5.rst>`_
+     - GDS, sign-off timing only
+     - +25.0
+     - 0
+     - -14.4
+     - 0
+     - 0
+     - not recorded

@@ -36,9 +36,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_insert_top.tcl
 # placement
 export PLACE_DENSITY ?= 0.60
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place_top.tcl
-# the chains are stitched and the scan enable tree built once pins and cells are placed, so that they follow the
-# spine's final order
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_place_top.tcl
+# the chains are stitched once pins and cells are placed, so that they follow the spine's final order
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch_top.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/slice_buffers_top.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_connect.tcl
 # the gateway pins sit 86 um above the spine, and their port buffers are legalized there

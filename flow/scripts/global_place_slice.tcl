@@ -1,3 +1,0 @@
-# after global placement: the spare cells, then the scan enable tree
-source $::env(DCR_SCRIPTS)/spare_cells.tcl
-source $::env(DCR_SCRIPTS)/scan_enable_tree.tcl
