@@ -292,6 +292,9 @@ on the south edge above it, facing the spine. Spare cells for later changes sit 
 Power
 -----
 
+Cells come in three threshold flavours: LVT for the clock trees and flops, RVT where timing allows and SLVT where it
+must, for at most 35% of the cells of each level.
+
 The slice grid uses M1 and M2 rails and M5 and M6 straps that cross the SRAMs' M4 supply stripes; its supply pins are
 on M6. The top's own rows get the same lower grid. The top mesh is on M8 and M9, with its M8 straps over the slices'
 M6 pins, joined by stacked vias, so M7 carries only via landings. The static IR-drop limit of 2% per rail is split into

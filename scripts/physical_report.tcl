@@ -122,10 +122,11 @@ if {$level eq "dcr_slice"} {
     [format "%.2f x %.2f um, %.2f:1 (at least 5:1)" $width $height [expr {$width / $height}]]
 }
 
-# threshold flavour: the specification gives no bar, so it is reported only
-result "slvt_cells $level" 1 [format "%.1f%%, %d of %d cells without taps (report only, no bar in the specification)" \
-  [expr {100.0 * $slvt_count / $logic_count}] $slvt_count $logic_count]
-result "slvt_area $level" 1 [format "%.1f%%, %.0f of %.0f um2 (report only, no bar in the specification)" \
+# threshold flavour: at most 35% of the cells in SLVT; the area share is reported only
+set slvt_share [expr {100.0 * $slvt_count / $logic_count}]
+result "slvt_cells $level" [expr {$slvt_share <= 35.0}] [format "%.1f%%, %d of %d cells without taps (at most 35%%)" \
+  $slvt_share $slvt_count $logic_count]
+result "slvt_area $level" 1 [format "%.1f%%, %.0f of %.0f um2 (report only)" \
   [expr {100.0 * $slvt_area / $logic_area}] $slvt_area $logic_area]
 
 puts "physical report $level: [expr {$failures ? "FAIL" : "PASS"}]"
