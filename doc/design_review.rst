@@ -63,7 +63,9 @@ Plan review
        allowed from the mean.
      - medium
      - A balanced trunk with equal insertion at every tap, balanced against the slices' insertion.
-     - Sign-off clocks check at both corners and the project's skew report. Not run yet.
+     - Sign-off clocks check at both corners: the slice passes (slice-route-4, port registers within 47.8 ps).
+       The top's taps put every slice's registers within 6.4 ps of the top's mean arrival at the slow corner
+       (top-route-1), and flat timing is the check across the levels.
    * - 8
      - Power straps on M7 take the only layer that top signals have over the slices.
      - low
@@ -95,8 +97,10 @@ Plan review
      - medium
      - The flow runs with ``scan_en`` free and sign-off holds it by case analysis. Each chain stays on one clock. The
        design has no clock gates.
-     - Scan shift simulation through every chain of the slice (``make scan-shift-slice``, four chains pass). The top's
-       chains and sign-off hold in ``shift`` at the fast corner are not run yet.
+     - Scan shift simulation through every chain of the slice (``make scan-shift-slice``, four chains pass) and of
+       the placed top (``make scan-shift-top``, twenty chains pass, and a copy with two scan inputs exchanged fails).
+       Sign-off hold in ``shift`` at the fast corner on the routed slice misses only on ``scan_en`` itself
+       (slice-route-4).
    * - 13
      - A clock gate whose enable is low during reset leaves its registers at their power-up values, so control outputs
        are unknown after reset.
@@ -140,8 +144,9 @@ Second review
        no hold check.
      - medium
      - The design uses no clock gates, so no scan flop sits behind one.
-     - The slice's scan stitching stops the flow if any scan flop is unclocked in ``func`` or with ``scan_en`` held
-       at 1. Sign-off of ``shift`` hold is not run yet.
+     - The scan stitching of both levels stops the flow if any scan flop is unclocked in ``func`` or with ``scan_en``
+       held at 1. Sign-off of ``shift`` hold ran on the routed slice (slice-route-1 and 4): every scan input has its
+       hold check there.
    * - 18
      - Four old one-sided orders in one bucket owe four alerts, but one visit carries one alert, so three were lost
        or reported thousands of cycles late.

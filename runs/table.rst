@@ -156,13 +156,13 @@ placement violations otherwise.
      - 0
      - not recorded
    * - `slice-route-4 <slice-route-4.rst>`_
-     - GDS, sign-off timing only
-     - +32.7
+     - GDS, full sign-off
+     - -28.0
+     - -734.2
+     - met
      - 0
-     - -8.2
      - 0
-     - 0
-     - not recorded
+     - see the record
    * - `slice-route-5 <slice-route-5.rst>`_
      - GDS, sign-off timing only
      - +25.0

@@ -49,9 +49,6 @@ export DCR_SDC = $(SDC_FILE)
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_slice.tcl
 
-# threshold swaps on the routed database ahead of fill
-export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/eco_route.tcl
-
 # finish; the way SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -62,9 +62,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export DCR_SDC = $(SDC_FILE)
 export DCR_SLICE_SLOW_LIB = $(SLOW_VIEWS)
 
-# threshold swaps on the routed database ahead of fill
-export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/eco_route.tcl
-
 # finish: the slices' own layout goes into the stream, and M8 and M9 get resistances for the drop analysis
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/dcr_slice.gds
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_rc_top.tcl
