@@ -59,12 +59,15 @@ check-floorplan:
 check-floorplan-top:
 	DCR_LEVEL=dcr_top DCR_DB=$(TOP_PLACED) DCR_CONFIG=flow/dcr_top/config.mk $(FLOORPLAN_CHECK)
 
-# layout pictures of the placed levels, for the documents
+# layout pictures of the routed levels, for the documents
+SLICE_FINAL ?= build/flow/results/asap7/dcr_slice/base/6_final.odb
+TOP_FINAL ?= build/flow/results/asap7/dcr_top/base/6_final.odb
+
 .PHONY: pictures
 pictures:
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DCR_DB=$(SLICE_PLACED) DCR_PNG=doc/images/dcr_slice_placed.png openroad -exit -no_init scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DCR_DB=$(TOP_PLACED) DCR_PNG=doc/images/dcr_top_placed.png openroad -exit -no_init scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DCR_DB=$(SLICE_FINAL) DCR_PNG=doc/images/dcr_slice_routed.png openroad -exit -no_init scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DCR_DB=$(TOP_FINAL) DCR_PNG=doc/images/dcr_top_routed.png openroad -exit -no_init scripts/layout_picture.tcl
 
 # signoff's early run of each level: the slice on its placed database, the top on its netlist
 .PHONY: ci-early

@@ -284,6 +284,10 @@ centre of the north edge and reach the gateway ingress through the channel betwe
 south edge, next to the drop-copy ingress. Alerts, AXI4-Lite, ``axi_clk``, the resets and scan are on the west edge
 and ``tod`` on the east edge.
 
+The slice's outline is set by 54% utilization (standard cells and taps over the core less the SRAMs) with its scan
+flops in, at RTL freeze: a core of 155.034 x 84.24 um (312 rows) in a die of 156.114 x 85.32 um, which the placed
+slice fills to 54.2%.
+
 Inside the slice the four way SRAMs stand in two mirrored pairs, each facing a shared channel about 14 um wide (way
 0 in MY and way 1 in R0, way 2 in MY and way 3 in R0). They span the full core height of 312 rows (84.24 um). The
 input queue, checker, scanner and alert queue sit in the central region between the pairs, and all slice pins are

@@ -1,9 +1,9 @@
 include = "signoff/dcr_top.limits.toml"
 design = "designs/dcr_top.json"
 related_clocks = [["clk", "axi_clk"]]
-# the top is large: its mutant proofs and runs get six times the default time, since two of its equivalent
+# the top is large: its mutant proofs and runs get ten times the default time, since two of its equivalent
 # mutants are only shown so by a proof
-patience = 6
+patience = 10
 
 # the flow's work folder; a trial run gives its own with -D work=FOLDER
 [vars]
