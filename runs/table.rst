@@ -171,3 +171,11 @@ placement violations otherwise.
      - 0
      - 0
      - not recorded
+   * - `top-route-2 <top-route-2.rst>`_
+     - GDS, own reports; sign-off running
+     - -47.7 (flow), -131.5 (flat)
+     - -269.8 (flow), -73,486 (flat)
+     - +5.0 (flat, FF)
+     - 0
+     - 0
+     - 21.4% of the core less the slices and SRAMs

@@ -1,0 +1,43 @@
+Top route 2
+===========
+
+The top through synthesis, floorplan, placement, clock tree, routing, fill and GDS on slice route 4's views and
+layout (6 threads to placement, 8 after), with its own four chains, the slices' clock taps and ``axi_clk`` held back
+to ``clk``. The views were those written before slice route 4's ECO was taken out; the LEF is the same, and the
+Liberty differs only in the two swapped enable buffers. Then ``signoff run signoff/dcr_top.toml -D
+work=build/top-route-1 --record``, the project's own reports and the shift simulation.
+
+The taps, at the slow corner with placement parasitics:
+
+.. code-block:: text
+
+   taps: registers at 495.7 ps, slice insertion 143.1 ps, slice pins wanted at 352.6 ps, at 352.2 359.0 357.3 348.7 ps
+   taps: slices' registers within 6.4 ps of the top's mean arrival
+   taps: axi_clk registers -11.3 ps ahead of clk's
+
+Placement read -88.2 ps, the clock tree stage +6.0 ps setup and +15.0 ps hold (2,354 hold buffers), and global route
+met setup with no overflow (M2 30.0%, M4 33.8%, M7 0.8%). Detailed routing ended with no violation. The flow's own
+final report, with one SPEF for both corners, reads -47.7 ps setup.
+
+The project's reports on the routed top with the slices linked flat (``make own-clocks own-physical
+own-flat-timing``):
+
+.. code-block:: text
+
+   PASS channels dcr_top: 10.21, 10.21, 10.21 um between slices 0 to 3 (at most 12)
+   PASS aspect dcr_top: 699.52 x 109.08 um, 6.41:1 (at least 5:1)
+   PASS slvt_cells dcr_top: 12.5%, 4075 of 32611 cells without taps (at most 35%)
+   PASS port_insertion clk func slow: 472.8 to 599.1 ps, mean 522.5 ps over 451 registers
+   PASS slice_clock func slow: slice[0].core 382.3 ps, slice[1].core 383.1 ps, slice[2].core 370.0 ps,
+        slice[3].core 373.3 ps, spread 13.1 ps
+   FAIL setup func slow: WNS -131.5 ps, TNS -73485.8 ps, worst endpoint regs.increment[32]$_SDFF_PN0_/D
+   PASS hold func slow: WNS 28.6 ps
+
+``make scan-shift-top`` on the routed top and slice passes all twenty chains (256 bits each), and the copy with two
+scan inputs exchanged fails.
+
+The flat setup miss comes from the slices' clocks. The taps balance each slice pin against the clock-tree path in
+the slice's view (143 ps at the slow corner), but the slice's registers sit about 200 ps behind its pin in sign-off's
+extraction, so in flat timing the slices' registers are clocked about 60 ps after the top's, and the port registers
+spread over 126 ps. The slice's views must carry the insertion that sign-off measures, or the taps must use it, before
+the top's interface paths can close flat.

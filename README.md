@@ -6,7 +6,7 @@ whenever the two disagree or either breaks the order lifecycle. It is built in A
 slice (`dcr_slice`, a quarter of a 4,096-order hashed table in four way SRAMs) placed four times under the top level
 `dcr_top`, with 20 SRAM macros in all.
 
-![placed top level](doc/images/dcr_top_placed.png)
+![routed top level](doc/images/dcr_top_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and behaviour in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and the
@@ -14,53 +14,63 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL, testbench, models, constraints and the flow through placement of both levels are in place, and the slice
-has its four scan chains with a shift simulation through each. The top's own chains, clock trees, routing, GDS and
-the full sign-off have not been run yet, so the design is **not signed off**. Nothing that CI runs is open; the checks that have not run yet are listed below.
+Both levels are built through clock tree, routing and GDS by `make signoff` from committed files (slice route 4 and
+top route 2 in runs/), and the design is **not signed off**. `signoff run` was started in full on both levels: on
+the slice, lock, design, size, placement, grid, structure, LVS, routing, crossings, macros and equivalence pass, and
+its timing misses only on the scan enable's last net (runs/slice-route-4.rst); the rest of the slice's run and the
+top's run had not ended when this was written. Flat timing across both levels misses setup by 131.5 ps, because the
+slices' registers are clocked about 60 ps after the top's (below). The failing items stand in `signoff/pending`
+with their figures. The RTL is frozen (tag `rtl-freeze`) with the slice placed at 54.2%.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1` in signoff's bench check |
-| Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2` in signoff's bench check |
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns | slice +126 ps with scan; top -158 ps on the scan slice (only `scan_en` into slices 2 and 3 fails), +53 ps before scan; setup slack after placement, ideal clocks | runs/slice-place-4.rst, runs/top-place-4.rst, runs/top-place-3.rst |
-| Hold at FF | met | not run: no clock tree yet | |
+| Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1`, signoff bench check |
+| Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2`, signoff bench check |
+| Slice setup at SS, 1.176 ns | met | -28.0 ps on `scan_en` only (48 SE pins); register paths met | signoff on slice-route-4 |
+| Slice hold | met | met at every corner and mode | signoff on slice-route-4 |
+| Slice slew | Liberty's 320 ps | 398 ps on the enable's last net (49 pins); elsewhere met | signoff on slice-route-4 |
+| Top setup at SS | met | -47.7 ps in the flow's final report (one SPEF for both corners); sign-off's timing of this run is in runs/top-route-2.rst once it ends | runs/top-route-2.rst |
+| Top hold | met | +15.0 ps after the clock tree in the flow; flat hold below | runs/top-route-2.rst |
+| Flat timing across both levels | met | setup -131.5 ps at SS and +97.6 ps at FF, hold +28.6 and +5.0 ps (`func`) | `make own-flat-timing`, runs/top-route-2.rst |
+| Port registers' clock spread | within 5% of the period of the mean | slice 47.8 ps (sign-off); top with slices flat 126.3 ps at SS, not met | signoff clocks check, `make own-clocks` |
 | Slice size | about 22,000 cells | 26,501 logic cells at synthesis | runs/slice-synth-2.rst |
 | Top size | about 12,000 cells | 24,389 logic cells at synthesis | runs/top-place-3.rst |
-| Slice utilization | 54% at RTL freeze | 54.0% placed with scan (RTL not frozen yet) | runs/slice-place-4.rst |
-| Top global route | no overflow | 0 overflow on the scan slice outline, -131.9 ps (`scan_en` only); +29.8 ps before scan | runs/top-place-4.rst, runs/top-route-1.rst |
+| Slice utilization | 54% at RTL freeze | 54.2% placed, 58.7% after routing | runs/slice-route-4.rst |
 | Channels between slices | at most 12 um | 10.21 um (pitch 166.32 um) | runs/top-place-4.rst |
 | Strip aspect ratio | at least 5:1 | 6.4:1 (699.5 x 109.1 um) | runs/top-place-4.rst |
-| SLVT share | at most 35% of cells | slice 7.2%, top 12.3% placed | runs/slice-place-4.rst, runs/top-place-3.rst |
-| Static IR drop | 0.5% slice, 1.5% top | not run | |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | slice passes; top 26 of 30 and 17 of 20 | signoff mutants check, CI |
+| SLVT share | at most 35% of cells | slice 7.2%, top 12.5%, routed | `make own-physical` |
+| Static IR drop | 0.5% slice, 1.5% top | slice and top: sign-off's ir check had not ended when this was written; the flow's own analysis of the top read 5.07% with its default feed points | runs/top-route-2.rst |
+| DRC and LVS | clean | slice: 0 router markers, routing and LVS trace pass; top: 0 router markers, sign-off not ended | signoff routing, lvs |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 19; top 26 to 27 and 17 | signoff mutants, CI |
 
 The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins on the south edge):
 
-![placed slice](doc/images/dcr_slice_placed.png)
-
-Not run yet: gate simulation, coverage, equivalence, structure, crossings, clock trees, routing, antennas, power,
-IR drop, DRC, LVS and sign-off timing at either level, flat timing across the levels, and the top's scan chains.
+![routed slice](doc/images/dcr_slice_routed.png)
 
 Known weaknesses, each listed in the records:
 
-- Four of the top's thirty mutants survive the bench: the reset of a slice's input-register valid (the shared
-  reset also empties everything it feeds), bit 2 of the scanner's pace counter (the count still reaches its end
-  in the same number of steps), the ingress station's round-robin pointer (the order between different events is
-  free), and the aged bit written back by a visit in slice 3, which hand-built copies of the mutant do not show and
-  which still needs a test. A fifth, in slice 3's alert station, is proved equivalent only when its proof has the
-  machine to itself: run beside the slice flow it was left undecided and counted as a survivor (25 of 30), so CI
-  runs the mutants alone with three times the default time.
-
+- The slice's scan enable misses setup and slew on one long net driven by a BUFx24 from the flow's repair. A binned
+  enable tree (slice-route-5) cut the slew misses to 4 and met setup, but left 6 SE pins 14 ps short of hold, and
+  the top was already placed on slice route 4's abstract. It is the next change.
+- The slice's views give its clock pin a clock-tree path of 122 to 164 ps at the slow corner, while sign-off reads a
+  mean register arrival of 202 ps. The top's clock taps balance against the views' figure, so in flat timing the
+  slices' registers are clocked about 60 ps after the top's: setup misses by 131.5 ps at SS across the levels and the
+  port registers spread over 126 ps (runs/top-route-2.rst). The taps must take the insertion that sign-off
+  measures; this is the top's next change.
+- The threshold-swap ECO on the routed database fixed setup but left three nets open in the GDS (the swapped
+  flavours' pins miss the old wires), and an incremental reroute after inserting buffers crashed; the flow has no
+  ECO stage now (runs/slice-route-1.rst, runs/slice-route-4.rst).
+- Two of the top's equivalent mutants (23 and 26, both in bus-head alert stations) are only shown equivalent by a
+  proof, which takes minutes; a loaded machine left 23 undecided, so CI gives the top's mutants ten times the
+  default time. Survivors 5, 21 and 30 were shown by reasoning to be out of reach of any test, not by a proof, and
+  the alert station's fresh-source loop (rtl/dcr_alert_station.sv) and two resets (rtl/dcr_slice.sv,
+  rtl/dcr_writeback.sv) never decide anything; they remain in the frozen RTL.
 - The latency run reads exactly 15 cycles, the limit, for an event that meets a scanner slot in slice 3.
 - Both levels are larger than planned: the slice by 20% since its input queue grew to sixteen entries for throughput,
   the top by a factor of two, mostly in the ingress units and alert stations.
-- The top's trial global route first read -1,044 ps of setup slack: nets between slice pins ran along the routing
-  row cut by the slice edge and then over the slices. A buffer under every slice input and a 10% layer reserve on
-  M4 to M7 brought it to no overflow and +29.8 ps (runs/top-route-1.rst, on the 148.5 um slices). Detailed
-  routing with that reserve has not been tried.
-- With scan in the slice, `scan_en` (30% of the period in `func`) misses setup into the far slices by 158 ps: the
-  slice's view asks 453 ps at its `scan_en` pin, which reaches 4,810 scan flops through placement buffers only
-  (runs/top-place-4.rst).
+- The own clock report fails to annotate three of the enable's nets from its own SPEF, where sign-off's parasitics
+  check passes; the cause is not found.
 - The top's own rows have no M6 straps, unlike the specification's power section, because pdngen could not
   repair the channels between them.
 
@@ -72,10 +82,11 @@ sign-off. Only a `signoff run` that ends in `SIGNOFF PASS` counts as signed off.
 
 ## Use
 
-    make ci           # the test command: what CI runs (47 minutes on this machine)
+    make ci           # the test command: what CI runs (65 minutes on this machine, beside other runs)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
-    make place-slice  # the slice through placement
-    make place-top    # the top through placement, on the slice's views
+    make signoff      # both levels to GDS, signoff's full run of each and the project's own checks, outside CI
+    make final-slice  # the slice to GDS; abstract-slice writes its views, one corner a session
+    make final-top    # the top to GDS, on the slice's views
     make scan-shift-slice  # shift through every scan chain of the placed slice
     make check-floorplan   # floorplan rules of the placed slice, and their failure on a bad copy
 
