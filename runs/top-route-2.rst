@@ -36,8 +36,11 @@ own-flat-timing``):
 ``make scan-shift-top`` on the routed top and slice passes all twenty chains (256 bits each), and the copy with two
 scan inputs exchanged fails.
 
-The flat setup miss comes from the slices' clocks. The taps balance each slice pin against the clock-tree path in
-the slice's view (143 ps at the slow corner), but the slice's registers sit about 200 ps behind its pin in sign-off's
-extraction, so in flat timing the slices' registers are clocked about 60 ps after the top's, and the port registers
-spread over 126 ps. The slice's views must carry the insertion that sign-off measures, or the taps must use it, before
-the top's interface paths can close flat.
+The worst flat path runs from slice 3's retire flag (``writeback.retired``) across the strip to the retire counter
+at the west end (``regs.increment``). Its launching register is clocked 569 ps after the clock pin, 204 ps behind
+slice 3's own pin, where the slice's view gives a clock-tree path of 143 ps; the counter is clocked at 436 ps, 86 ps
+ahead of the top's mean. The top's part of the path, from the slice pin to the counter, takes 934 ps, against the
+441 ps that the slice's 700 ps output budget leaves it, so the flag needs a spine register before the counter, and
+the taps must take the insertion that sign-off measures.
+
+Sign-off's full run of this top had not ended when this record was written.

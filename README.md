@@ -18,8 +18,8 @@ Both levels are built through clock tree, routing and GDS by `make signoff` from
 top route 2 in runs/), and the design is **not signed off**. `signoff run` was started in full on both levels: on
 the slice, lock, design, size, placement, grid, structure, LVS, routing, crossings, macros and equivalence pass, and
 its timing misses only on the scan enable's last net (runs/slice-route-4.rst); the rest of the slice's run and the
-top's run had not ended when this was written. Flat timing across both levels misses setup by 131.5 ps, because the
-slices' registers are clocked about 60 ps after the top's (below). The failing items stand in `signoff/pending`
+top's run had not ended when this was written. Flat timing across both levels misses setup by 131.5 ps on the slices' retire
+flags into the west-end counters (below). The failing items stand in `signoff/pending`
 with their figures. The RTL is frozen (tag `rtl-freeze`) with the slice placed at 54.2%.
 
 | Target | Specification | Measured | Source |
@@ -54,10 +54,13 @@ Known weaknesses, each listed in the records:
   enable tree (slice-route-5) cut the slew misses to 4 and met setup, but left 6 SE pins 14 ps short of hold, and
   the top was already placed on slice route 4's abstract. It is the next change.
 - The slice's views give its clock pin a clock-tree path of 122 to 164 ps at the slow corner, while sign-off reads a
-  mean register arrival of 202 ps. The top's clock taps balance against the views' figure, so in flat timing the
-  slices' registers are clocked about 60 ps after the top's: setup misses by 131.5 ps at SS across the levels and the
-  port registers spread over 126 ps (runs/top-route-2.rst). The taps must take the insertion that sign-off
-  measures; this is the top's next change.
+  mean register arrival of 202 ps, and flat timing finds 204 ps behind slice 3's pin. The top's clock taps balance
+  against the views' figure. On the worst flat path, from slice 3's retire flag to the counter at the west end, the
+  slice's register is clocked 133 ps after the counter's (61 ps of it that gap, the rest the spread of the top's own
+  tree between the west end and its mean), and the top's part of the path takes 934 ps across the strip, against the
+  441 ps that the slice's 700 ps output budget leaves it. Setup misses by 131.5 ps at SS and the port registers spread
+  over 126 ps with the slices in (runs/top-route-2.rst). The taps must take the insertion that sign-off measures, and
+  the retire flags need a spine register before the counters.
 - The threshold-swap ECO on the routed database fixed setup but left three nets open in the GDS (the swapped
   flavours' pins miss the old wires), and an incremental reroute after inserting buffers crashed; the flow has no
   ECO stage now (runs/slice-route-1.rst, runs/slice-route-4.rst).
