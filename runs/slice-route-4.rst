@@ -26,3 +26,16 @@ misses to 4 and meets setup, but the top was already placed on this slice's abst
 The views give the slice's clock pin a clock-tree path of 121.8 to 164.4 ps at the slow corner, while sign-off's
 mean register arrival is 201.6 ps. The top's taps balance against the views' figure, so flat timing is the check on
 the difference.
+
+``signoff run signoff/dcr_slice.toml -D work=build/slice-route-4 --record`` in full, after the ECO was taken out:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcr_slice (not signed off): 25 passed; failed: slack, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   figures: power_mw=30.257 setup_slack_ns=-0.02795 hold_slack_ns=0.008101 ir_drop_pct=0.469 drc_violations=0
+   router_violations=0 port_skew_ns=0.0478 clock_slew_ps=17.4
+
+Both failing checks are the enable net above and stand in signoff/pending; the pending list was written after this
+run had started, so the verdict reads FAIL and not OPEN. Static IR drop is 0.47% against the slice's 0.5%. The
+figures went into runs/signoff.csv, which ``signoff run --record`` writes.

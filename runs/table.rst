@@ -159,10 +159,10 @@ placement violations otherwise.
      - GDS, full sign-off
      - -28.0
      - -734.2
-     - met
+     - +8.1
      - 0
      - 0
-     - see the record
+     - 4303 um2 of cells, 76.4% with the SRAMs
    * - `slice-route-5 <slice-route-5.rst>`_
      - GDS, sign-off timing only
      - +25.0

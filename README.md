@@ -15,10 +15,9 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Both levels are built through clock tree, routing and GDS by `make signoff` from committed files (slice route 4 and
-top route 2 in runs/), and the design is **not signed off**. `signoff run` was started in full on both levels: on
-the slice, lock, design, size, placement, grid, structure, LVS, routing, crossings, macros and equivalence pass, and
-its timing misses only on the scan enable's last net (runs/slice-route-4.rst); the rest of the slice's run and the
-top's run had not ended when this was written. Flat timing across both levels misses setup by 131.5 ps on the slices' retire
+top route 2 in runs/), and the design is **not signed off**. `signoff run` ended in full on the slice with 25 checks
+passed and two failed, slack and electrical, both only on the scan enable's last net (runs/slice-route-4.rst); the
+top's full run had not ended when this was written. Flat timing across both levels misses setup by 131.5 ps on the slices' retire
 flags into the west-end counters (below). The failing items stand in `signoff/pending`
 with their figures. The RTL is frozen (tag `rtl-freeze`) with the slice placed at 54.2%.
 
@@ -39,8 +38,9 @@ with their figures. The RTL is frozen (tag `rtl-freeze`) with the slice placed a
 | Channels between slices | at most 12 um | 10.21 um (pitch 166.32 um) | runs/top-place-4.rst |
 | Strip aspect ratio | at least 5:1 | 6.4:1 (699.5 x 109.1 um) | runs/top-place-4.rst |
 | SLVT share | at most 35% of cells | slice 7.2%, top 12.5%, routed | `make own-physical` |
-| Static IR drop | 0.5% slice, 1.5% top | slice and top: sign-off's ir check had not ended when this was written; the flow's own analysis of the top read 5.07% with its default feed points | runs/top-route-2.rst |
-| DRC and LVS | clean | slice: 0 router markers, routing and LVS trace pass; top: 0 router markers, sign-off not ended | signoff routing, lvs |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.47%; top: sign-off's run had not ended when this was written (the flow's own analysis read 5.07% with its default feed points) | signoff ir check on slice-route-4 |
+| DRC and LVS | clean | slice: routing, DRC (0 judged markers) and LVS trace pass; top: 0 router markers, sign-off not ended | signoff routing, drc, lvs |
+| Power at the workload | reported | slice 30.3 mW | signoff power check on slice-route-4 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 19; top 26 to 27 and 17 | signoff mutants, CI |
 
