@@ -32,6 +32,13 @@ own-flat-timing``):
         slice[3].core 373.3 ps, spread 13.1 ps
    FAIL setup func slow: WNS -131.5 ps, TNS -73485.8 ps, worst endpoint regs.increment[32]$_SDFF_PN0_/D
    PASS hold func slow: WNS 28.6 ps
+   PASS setup func fast: WNS 97.6 ps
+   PASS hold func fast: WNS 5.0 ps, worst endpoint dc_ingress.last_seq.macro/wd_in[8]
+   PASS setup shift slow: WNS 992.8 ps
+   PASS hold shift fast: WNS 5.0 ps
+
+Each of the three reports failed once on its fault case: the slice with twenty times its capacitance (setup -8,864
+ps), a port register with its clock cut, and a pair channel widened to 20 um.
 
 ``make scan-shift-top`` on the routed top and slice passes all twenty chains (256 bits each), and the copy with two
 scan inputs exchanged fails.
