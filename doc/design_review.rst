@@ -57,7 +57,8 @@ Plan review
      - high
      - Two half-strip alert buses joined through stations, and a spine 22 um high.
      - Trial global route of the placed top: no overflow after 3 iterations (top-route-1), once the slice inputs
-       were buffered into the spine. Detailed routing not run yet.
+       were buffered into the spine. The full top routes with no overflow (M2 30.0%, M4 33.8%) and no detailed
+       routing violation (top-route-2).
    * - 7
      - A clock trunk from the centre clocks the end port registers about 150 ps after the centre ones, against 58.8 ps
        allowed from the mean.
