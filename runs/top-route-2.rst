@@ -50,4 +50,22 @@ ahead of the top's mean. The top's part of the path, from the slice pin to the c
 441 ps that the slice's 700 ps output budget leaves it, so the flag needs a spine register before the counter, and
 the taps must take the insertion that sign-off measures.
 
-Sign-off's full run of this top had not ended when this record was written.
+``signoff run signoff/dcr_top.toml -D work=build/top-route-1 --record --out build/signoff/dcr_top_route2``, with
+the slices timed by their views:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 42 items passed
+         fail setup/func/SS: -0.047469 ns (at least 0), scan_in[15] to slice[3].core/scan_in[3];
+           17 of 15387 endpoints miss, by 0.2696 ns in all
+         fail hold/func/FF: -0.006924 ns (at least 0), scan_in[16] to west_restore.half_key[12]$_DFF_P_/SI;
+           3 of 15387 endpoints miss, by 0.01237 ns in all
+   FAIL  electrical   6 of 13 items passed
+         fail slew/func/SS: 36 pins over; worst slice_input_655/A 0.526 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed
+
+Lock, design, size, structure, LVS, grid, crossings, placement, corners, coverage, power, exceptions, constrained,
+clocks and sdc pass. Every register path of the top meets setup and hold against the slices' views; the misses are
+scan inputs, whose 353 ps at the pin leave too little for the strip and the far slice, and long nets into the
+slices' input buffers. The rest of the run (routing, DRC, IR drop, gate simulation, mutants, levels) had not ended
+when this record was written.

@@ -28,10 +28,10 @@ with their figures. The RTL is frozen (tag `rtl-freeze`) with the slice placed a
 | Slice setup at SS, 1.176 ns | met | -28.0 ps on `scan_en` only (48 SE pins); register paths met | signoff on slice-route-4 |
 | Slice hold | met | met at every corner and mode | signoff on slice-route-4 |
 | Slice slew | Liberty's 320 ps | 398 ps on the enable's last net (49 pins); elsewhere met | signoff on slice-route-4 |
-| Top setup at SS | met | -47.7 ps in the flow's final report (one SPEF for both corners); sign-off's timing of this run is in runs/top-route-2.rst once it ends | runs/top-route-2.rst |
-| Top hold | met | +15.0 ps after the clock tree in the flow; flat hold below | runs/top-route-2.rst |
+| Top setup at SS | met | -47.5 ps at 17 scan inputs into the far slices; every register path met (slices as their views) | signoff slack on top-route-2 |
+| Top hold | met | -6.9 ps at three scan-input endpoints; every register path met | signoff slack on top-route-2 |
 | Flat timing across both levels | met | setup -131.5 ps at SS and +97.6 ps at FF, hold +28.6 and +5.0 ps (`func`) | `make own-flat-timing`, runs/top-route-2.rst |
-| Port registers' clock spread | within 5% of the period of the mean | slice 47.8 ps (sign-off); top with slices flat 126.3 ps at SS, not met | signoff clocks check, `make own-clocks` |
+| Port registers' clock spread | within 5% of the period of the mean | met at both levels in sign-off (slice 47.8 ps); flat with the slices 126.3 ps at SS, not met | signoff clocks check, `make own-clocks` |
 | Slice size | about 22,000 cells | 26,501 logic cells at synthesis | runs/slice-synth-2.rst |
 | Top size | about 12,000 cells | 24,389 logic cells at synthesis | runs/top-place-3.rst |
 | Slice utilization | 54% at RTL freeze | 54.2% placed, 58.7% after routing | runs/slice-route-4.rst |
@@ -40,7 +40,8 @@ with their figures. The RTL is frozen (tag `rtl-freeze`) with the slice placed a
 | SLVT share | at most 35% of cells | slice 7.2%, top 12.5%, routed | `make own-physical` |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.47%; top: sign-off's run had not ended when this was written (the flow's own analysis read 5.07% with its default feed points) | signoff ir check on slice-route-4 |
 | DRC and LVS | clean | slice: routing, DRC (0 judged markers) and LVS trace pass; top: 0 router markers, sign-off not ended | signoff routing, drc, lvs |
-| Power at the workload | reported | slice 30.3 mW | signoff power check on slice-route-4 |
+| Power at the workload | reported | slice 30.3 mW; top check passed | signoff power check |
+| Top slew | Liberty's 320 ps | 526 ps at the slices' input buffers in the spine (36 pins at SS) | signoff electrical on top-route-2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 19; top 26 to 27 and 17 | signoff mutants, CI |
 
