@@ -38,7 +38,7 @@ with their figures. The RTL is frozen (tag `rtl-freeze`) with the slice placed a
 | Channels between slices | at most 12 um | 10.21 um (pitch 166.32 um) | runs/top-place-4.rst |
 | Strip aspect ratio | at least 5:1 | 6.4:1 (699.5 x 109.1 um) | runs/top-place-4.rst |
 | SLVT share | at most 35% of cells | slice 7.2%, top 12.5%, routed | `make own-physical` |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.47%; top: sign-off's run had not ended when this was written (the flow's own analysis read 5.07% with its default feed points) | signoff ir check on slice-route-4 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.47%; top 2.58% on VDD and 2.34% on VSS at the ingress SRAMs in the spine, not met | signoff ir check on slice-route-4 and top-route-2 |
 | DRC and LVS | clean | slice: routing, DRC (0 judged markers) and LVS trace pass; top: 0 router markers, sign-off not ended | signoff routing, drc, lvs |
 | Power at the workload | reported | slice 30.3 mW; top check passed | signoff power check |
 | Top slew | Liberty's 320 ps | 526 ps at the slices' input buffers in the spine (36 pins at SS) | signoff electrical on top-route-2 |
