@@ -69,8 +69,8 @@ the slices timed by their views:
          fail drop/VSS: 2.3389 % (at most 1.5), 16.4 mV at gw_ingress.last_seq.macro (376.783, 3.312)
 
 The drop peaks at the ingress SRAMs at the south edge of the spine, whose rows reach the M8 and M9 mesh through M5
-straps alone: pdngen could not place M6 straps in the top's own rows (PDN-0179). Lock, design, size, structure, LVS, grid, crossings, placement, corners, coverage, power, exceptions, constrained,
-clocks and sdc pass. Every register path of the top meets setup and hold against the slices' views; the misses are
-scan inputs, whose 353 ps at the pin leave too little for the strip and the far slice, and long nets into the
-slices' input buffers. Macros, gate simulation and rtl pass too. The rest of the run (routing, DRC, mutants, levels) had not ended
-when this record was written.
+straps alone: pdngen could not place M6 straps in the top's own rows (PDN-0179). Lock, design, size, structure, LVS,
+grid, crossings, placement, corners, coverage, power, exceptions, constrained, clocks, sdc, macros, gate simulation
+and rtl pass. Every register path of the top meets setup and hold against the slices' views; the misses are scan
+inputs, whose 353 ps at the pin leave too little for the strip and the far slice, and long nets into the slices'
+input buffers. The rest of the run (routing, DRC, mutants, levels) had not ended when this record was written.
