@@ -172,10 +172,10 @@ placement violations otherwise.
      - 0
      - not recorded
    * - `top-route-2 <top-route-2.rst>`_
-     - GDS, own reports; sign-off running
-     - -47.7 (flow), -131.5 (flat)
-     - -269.8 (flow), -73,486 (flat)
-     - +5.0 (flat, FF)
+     - GDS, full sign-off, own reports
+     - -47.5 (sign-off), -131.5 (flat)
+     - -269.6 (sign-off), -73,486 (flat)
+     - -6.9 (sign-off), +5.0 (flat)
      - 0
-     - 0
+     - 0 router, 47,418 judged DRC markers
      - 21.4% of the core less the slices and SRAMs

@@ -73,4 +73,16 @@ straps alone: pdngen could not place M6 straps in the top's own rows (PDN-0179).
 grid, crossings, placement, corners, coverage, power, exceptions, constrained, clocks, sdc, macros, gate simulation
 and rtl pass. Every register path of the top meets setup and hold against the slices' views; the misses are scan
 inputs, whose 353 ps at the pin leave too little for the strip and the far slice, and long nets into the slices'
-input buffers. The rest of the run (routing, DRC, mutants, levels) had not ended when this record was written.
+input buffers. The run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcr_top (not signed off): 24 passed; failed: ir, drc, slack, electrical, levels
+   fail rule/V6.S.1-2-3: 47340 of 'Min. spacing between V6 : 45nm' ... stock blocks have none (in the grid's via
+     arrays, give add_pdn_connect a wider -cut_pitch)
+   fail rule/M7.W.2: 78 of 'Max. horizontal width of M7 : 640nm' at (446.55, 23.73) ...
+   fail dcr_slice: build/signoff/dcr_slice/report.json says FAIL
+   figures: power_mw=152.07 setup_slack_ns=-0.047469 hold_slack_ns=-0.006924
+
+Routing, equivalence, the bench, gate simulation and mutants pass. The DRC misses are the power grid's stacked vias
+between the M6 pins of the slices and the M8 straps, which need a wider cut pitch and narrower landings.

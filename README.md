@@ -15,9 +15,10 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Both levels are built through clock tree, routing and GDS by `make signoff` from committed files (slice route 4 and
-top route 2 in runs/), and the design is **not signed off**. `signoff run` ended in full on the slice with 25 checks
-passed and two failed, slack and electrical, both only on the scan enable's last net (runs/slice-route-4.rst); the
-top's full run had not ended when this was written. Flat timing across both levels misses setup by 131.5 ps on the slices' retire
+top route 2 in runs/), and the design is **not signed off**. `signoff run` ended in full on both levels: the slice with 25
+checks passed and two failed, slack and electrical, both only on the scan enable's last net (runs/slice-route-4.rst);
+the top with 24 passed and five failed, slack and electrical on scan inputs and long nets into the slices, IR drop at
+the spine's SRAMs, DRC in the power grid's M6 to M8 vias, and levels, which follows the slice (runs/top-route-2.rst). Flat timing across both levels misses setup by 131.5 ps on the slices' retire
 flags into the west-end counters (below). The failing items stand in `signoff/pending`
 with their figures. The RTL is frozen (tag `rtl-freeze`) with the slice placed at 54.2%.
 
@@ -39,7 +40,7 @@ with their figures. The RTL is frozen (tag `rtl-freeze`) with the slice placed a
 | Strip aspect ratio | at least 5:1 | 6.4:1 (699.5 x 109.1 um) | runs/top-place-4.rst |
 | SLVT share | at most 35% of cells | slice 7.2%, top 12.5%, routed | `make own-physical` |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.47%; top 2.58% on VDD and 2.34% on VSS at the ingress SRAMs in the spine, not met | signoff ir check on slice-route-4 and top-route-2 |
-| DRC and LVS | clean | slice: routing, DRC (0 judged markers) and LVS trace pass; top: 0 router markers, sign-off not ended | signoff routing, drc, lvs |
+| DRC and LVS | clean | slice: routing, DRC and LVS trace pass; top: routing and LVS trace pass, DRC fails in the power grid (47,340 V6 spacing and 78 M7 width markers) | signoff routing, drc, lvs |
 | Power at the workload | reported | slice 30.3 mW; top check passed | signoff power check |
 | Top slew | Liberty's 320 ps | 526 ps at the slices' input buffers in the spine (36 pins at SS) | signoff electrical on top-route-2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
