@@ -87,7 +87,7 @@ sign-off. Only a `signoff run` that ends in `SIGNOFF PASS` counts as signed off.
 
 ## Use
 
-    make ci           # the test command: what CI runs (65 minutes on this machine, beside other runs)
+    make ci           # the test command: what CI runs (65 to 78 minutes on this machine, beside other runs)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
     make signoff      # both levels to GDS, signoff's full run of each and the project's own checks, outside CI
     make final-slice  # the slice to GDS; abstract-slice writes its views, one corner a session
