@@ -784,7 +784,10 @@ registers are ignored with ``OKAY``.
 
 Counters are 32 bits wide, wrap, count in ``clk`` and are cleared by ``rst_n`` and ``CONTROL.CLEAR_COUNTERS``. A
 counter read returns its value at one cycle of the read's handling; events in flight may or may not be counted. A
-clear and a count in the same cycle leave the counter at 0.
+clear and a count in the same cycle leave the counter at 0. A pulse on a slice's ``retired`` output (`Slice ports`_)
+in cycle n is counted in ``RETIRED`` from cycle n + 4, because the retire outputs cross the strip in two register
+stages before the top sums them and registers the sum again ahead of the counter. A retire pulsed in the cycle in which
+a clear acts, or in the two cycles before it, is therefore counted after the clear.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~

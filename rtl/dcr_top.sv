@@ -83,6 +83,10 @@ module dcr_top
   logic [SLICES-1:0]                  clear_done;
   logic [SLICES-1:0]                  retired;
   logic [SLICES-1:0][2:0]             retired_count;
+  logic [SLICES-1:0]                  spine_retired;
+  logic [SLICES-1:0][2:0]             spine_retired_count;
+  logic [SLICES-1:0]                  west_retired;
+  logic [SLICES-1:0][2:0]             west_retired_count;
   logic [SLICES-1:0]                  al_valid;
   logic [SLICES-1:0]                  al_ready;
   logic [SLICES-1:0]                  al_restore;
@@ -158,8 +162,8 @@ module dcr_top
     .seq_alert        (seq_alert),
     .table_full_alert (table_full_alert),
     .aged_alert       (aged_alert),
-    .retired          (retired),
-    .retired_count    (retired_count),
+    .retired          (west_retired),
+    .retired_count    (west_retired_count),
     .age_threshold    (age_threshold),
     .seed             (seed),
     .time_scale       (time_scale),
@@ -286,6 +290,22 @@ module dcr_top
   end
 
   assign scan_out[19:16] = 4'd0;
+
+  // retire outputs cross the strip in two register stages, one beside the slices and one at the west end, ahead of
+  // the counter's adder, because the strip alone takes most of a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      spine_retired <= '0;
+      spine_retired_count <= '0;
+      west_retired <= '0;
+      west_retired_count <= '0;
+    end else begin
+      spine_retired <= retired;
+      spine_retired_count <= retired_count;
+      west_retired <= spine_retired;
+      west_retired_count <= spine_retired_count;
+    end
+  end
 
   // west alert bus: slice 1, then slice 0
   dcr_alert_station #(.LOCALS(1), .PATCH(1'b1), .SLICE(2'd1)) station_1 (
