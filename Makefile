@@ -53,8 +53,19 @@ $(SLICE_VIEWS)/dcr_slice.lef: $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb flow/dcr
 	$(SLICE) CORNERS=fast ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) do-abstract
 	$(SLICE) CORNERS=typical ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) do-abstract
 	cp $(SLICE_RESULTS)/dcr_slice_slow.lib $(SLICE_RESULTS)/dcr_slice_fast.lib $(SLICE_RESULTS)/dcr_slice_typical.lib $(SLICE_VIEWS)/
+	cp $(SLICE_RESULTS)/dcr_slice_slow.insertion $(SLICE_RESULTS)/dcr_slice_fast.insertion $(SLICE_RESULTS)/dcr_slice_typical.insertion $(SLICE_VIEWS)/
 	cp $(SLICE_RESULTS)/dcr_slice.lef $(SLICE_VIEWS)/
 	if [ -f $(SLICE_RESULTS)/6_final.gds ]; then cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/dcr_slice.gds; fi
+
+# the view step once more with its SPEF left unread, which must stop at its parasitics check
+.PHONY: abstract-fault
+abstract-fault:
+	mkdir -p build/fault
+	if $(SLICE) CORNERS=slow ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) DCR_VIEW=1 RUN_SCRIPT=$(CURDIR)/tests/cases/abstract_fault.tcl \
+	    LOG_DIR=$(CURDIR)/build/fault run > build/fault/abstract.log 2>&1; then \
+	  echo "FAIL abstract_fault: the view step passed without parasitics"; exit 1; \
+	fi
+	grep "abstract: parasitics missing" build/fault/abstract.log && echo "PASS abstract_fault: the view step stops without parasitics"
 
 # top, on the slice's views
 synth-top: abstract-slice
@@ -94,7 +105,7 @@ top-%:
 
 # every level to GDS, then signoff's full run of each and the project's own checks, outside CI; every step runs, and
 # the target fails at the end if any of them failed
-SIGNOFF_STEPS = scan-shift-slice scan-shift-slice-fault scan-shift-top scan-shift-top-fault xcheck \
+SIGNOFF_STEPS = abstract-fault scan-shift-slice scan-shift-slice-fault scan-shift-top scan-shift-top-fault xcheck \
 	own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault
 
 .PHONY: signoff

@@ -1,27 +1,25 @@
 # clock taps of the slices: a buffered line from the clk pin to each slice's clock pin, padded so that every
 # slice's registers are clocked with the top's own, which means the pin must see the top's mean register arrival
-# less the slice's insertion delay from its view
+# less the slice's own mean register arrival
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::line_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::step_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set spacing [expr {60 * $dbu}]
 
-# midway between the earliest and the latest rising arrival at the slice's registers
+# the slice registers' mean clock arrival behind the pin, written beside the view
 proc slice_insertion {lib} {
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set start [string first {pin("clk")} $text]
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set found [expr {$start < 0 ? -1 : [string first $type $text $start]}]
-    if {$found < 0 || ![regexp -start $found {values\("([-0-9.eE]+)"\)} $text -> value]} {
-      error "taps: no $type on clk in $lib"
-    }
-    lappend values $value
+  set name [file rootname $lib].insertion
+  if {![file readable $name]} {
+    error "taps: no insertion file $name beside the view"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  set file [open $name]
+  set value [string trim [read $file]]
+  close $file
+  if {![string is double -strict $value] || $value <= 0} {
+    error "taps: unreadable insertion '$value' in $name"
+  }
+  return $value
 }
 
 proc pin_arrival {iterm} {
