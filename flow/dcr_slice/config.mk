@@ -29,7 +29,11 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_insert.tcl
 export PLACE_DENSITY ?= 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/spare_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_place_slice.tcl
+# scan enable tree: BUFx6f leaves over 8 um bins, BUFx12 branches over 32 um regions, no trunk
+export DCR_ENABLE_LEAF_PITCH = 8
+export DCR_ENABLE_BRANCH_PITCH = 32
+export DCR_ENABLE_TRUNK_PITCH = 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_connect.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -38,6 +42,8 @@ export IO_PLACER_V = M5
 
 # timing repair
 export HOLD_SLACK_MARGIN = 10
+# scan inputs: sign-off read their hold up to 28 ps below the flow's repair
+export DCR_PORT_HOLD_MARGIN = 40
 
 # clock tree; timing is repaired in the post-tree hook, after the constraints are read again
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

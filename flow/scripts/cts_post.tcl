@@ -120,6 +120,7 @@ source $::env(DCR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+source $::env(DCR_SCRIPTS)/port_hold.tcl
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
