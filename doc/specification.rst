@@ -64,6 +64,12 @@ domain through a toggle flag: the slave inverts the flag once per write, and the
 which it sees the flag change. The flag and its ``clk``-side copy are reset by the core reset, so ``axi_rst_n`` alone
 cannot fake a write. Reads take the ``clk``-domain values directly, which is a timed path of one ``clk`` period.
 
+The four slices' retire outputs cross the strip to the retire counter in two register stages of the top, one beside
+the slices and one at the west end, because the strip alone takes most of a cycle and the counter's adder does not
+fit behind it. The stages are reset by the core reset, so ``RETIRED`` counts a retire three cycles later than the
+other counters count their sources, and a retire in flight when ``CONTROL.CLEAR_COUNTERS`` acts is counted after
+the clear (Interface, Registers).
+
 The hash seed and time scale take effect only at the start that follows ``rst_n``: software programs them after the
 reset and then writes ``CONTROL.START``, which copies them into active registers. The event readies stay low until the
 start has been written and every slice has cleared its table.
@@ -300,8 +306,17 @@ Cells come in three threshold flavours: LVT for the clock trees and flops, RVT w
 must, for at most 35% of the cells of each level.
 
 The slice grid uses M1 and M2 rails and M5 and M6 straps that cross the SRAMs' M4 supply stripes; its supply pins are
-on M6. The top's own rows get the same lower grid. The top mesh is on M8 and M9, with its M8 straps over the slices'
-M6 pins, joined by stacked vias, so M7 carries only via landings. The static IR-drop limit of 2% per rail is split into
+on M6. The top's own rows get M5 and M6 straps every 2.7 um, closer than in the slice, because the spine's dense
+logic draws its current along the M1 and M2 rails to the nearest M5 strap. M7 straps 0.544 um wide run
+north-south every 5.4 um over the whole strip and cross both the top's M6 straps and the slices' M6 pins. They take
+a fifth of M7's tracks and serve as the via landings between the M6 layer and the M8 mesh, since M6 and M8 run in
+the same direction. Drawn as stacked vias between parallel straps, those landings were as long as a slice on M7,
+against the kit's 0.64 um limit on M7's horizontal width, and the top's rows then reached the mesh through M5 alone. The mesh
+above is on M8 (every 10.8 um) and M9 (every 21.6 um), whose straps are the block's supply pins. The via arrays from
+M6 to M7 are drawn at a cut pitch of 0.078 um and those from M8 to M9 at 0.114 um, because the generator's default
+leaves their cuts closer than the kit's spacing rules (it drew V6 cuts 34 nm apart against 45). Arrays from M7 to
+M8 keep the kit's rule of 0.078 um, which leaves the cuts 46 nm apart. Every cut is a 32 nm square: M7 is wider
+than 0.288 um so that the kit's bar-cut rule for straps of exactly that width is not chosen. The static IR-drop limit of 2% per rail is split into
 0.5% for the slice and 1.5% for the top. For the analysis each macro draws 2.0 mW (256x128), 1.0 mW (128x64) or 0.5 mW
 (64x28).
 
@@ -313,8 +328,10 @@ The SRAMs' clock pins are taken off the clock before the tree is built, and each
 its own beside its pins, fed from the net that feeds the nearest register leaf. An SRAM is thus clocked with the
 registers around it, where the tree builder alone would put it on a macro tree of its own, well ahead of them.
 
-In the slice, one tree from ``clk`` reaches every register. The slice's insertion delay, taken midway between its
-earliest and its latest register, is written into its timing views as the clock pin's clock-tree path.
+In the slice, one tree from ``clk`` reaches every register. The slice's insertion delay is the mean clock arrival at
+its registers behind the ``clk`` pin, measured at each corner on the routed slice with its extracted parasitics and
+written beside the timing views, which are written from the same session. A view written without the slice's
+parasitics understates every path inside it, so the view step fails when more than a tenth of the nets lack them.
 
 At the top, the tree from ``clk`` at the centre of the south edge reaches the top's own registers along the whole
 strip, so the port registers at the centre and at both ends share one balanced tree. The slices are not sinks of
@@ -343,8 +360,19 @@ chains are stitched on the placed database. Because the design has no clock gate
 
 ``scan_en`` reaches every scan flop of both levels without a register, and the limits time it in ``func`` at 30% of
 the period (353 ps) at the top's west pin. The strip to the far slice gets 447 ps of the rest, so the slice takes
-``scan_en`` at 800 ps and must spread it to its 4,810 scan flops within what is left of the period. The flow's repair
-buffers the enable at both levels.
+``scan_en`` at 800 ps and must spread it to its 4,810 scan flops within what is left of the period.
+
+The enable is distributed by a tree of its own, built after global placement. Scan flops are grouped into bins of
+8 um with at most 24 flops each, and each group gets a BUFx6f at its centre. The leaf buffers, and at the top the
+slices' ``scan_en`` pins, are grouped into regions of 32 um with at most 16 loads, each with a BUFx12. In the slice a
+BUFx16f at the centre of the region buffers drives them all. At the top a trunk of BUFx16f repeaters, one every 80 um,
+runs east along the middle of the spine from the west pin, and each region buffer hangs on the repeater of its own
+stretch. The scan data nets between the west pins and the slices get a BUFx12 repeater every 80 um along the spine.
+
+Scan inputs are held to a larger hold margin than the rest: after the repair that follows the clock tree, every
+endpoint behind ``scan_en`` or a ``scan_in`` port whose hold slack is below 40 ps in the slice or 35 ps at the top, and
+whose setup slack is twice that, gets a BUFx2 of its own ahead of its pin. Sign-off read these endpoints up to
+28 ps worse than the flow's repair left them, while paths inside a level agreed within a few picoseconds.
 
 The four flops of the reset synchronizers (``core_reset`` and ``axi_reset``) have an asynchronous reset, which no scan
 flop of the kit has, so they stay outside the chains. Every other flop is replaced by its scan twin, and the scan

@@ -1,9 +1,9 @@
 include = "signoff/dcr_top.limits.toml"
 design = "designs/dcr_top.json"
 related_clocks = [["clk", "axi_clk"]]
-# the top is large: its mutant proofs and runs get ten times the default time, since two of its equivalent
+# the top is large: its mutant proofs and runs get twenty times the default time, since three of its equivalent
 # mutants are only shown so by a proof
-patience = 10
+patience = 20
 
 # the flow's work folder; a trial run gives its own with -D work=FOLDER
 [vars]

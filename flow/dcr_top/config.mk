@@ -36,8 +36,15 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_insert_top.tcl
 # placement
 export PLACE_DENSITY ?= 0.60
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place_top.tcl
-# the chains are stitched once pins and cells are placed, so that they follow the spine's final order
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch_top.tcl
+# the chains are stitched and the enable tree built once pins and cells are placed, so that they follow the
+# spine's final order
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_place_top.tcl
+# scan enable tree as in the slice, under a trunk with a repeater every 80 um of the spine
+export DCR_ENABLE_LEAF_PITCH = 8
+export DCR_ENABLE_BRANCH_PITCH = 32
+export DCR_ENABLE_TRUNK_PITCH = 80
+# scan data between the west pins and the slices, a repeater every 80 um
+export DCR_SCAN_LINE_PITCH = 80
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/slice_buffers_top.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_connect.tcl
 # the gateway pins sit 86 um above the spine, and their port buffers are legalized there
@@ -49,9 +56,13 @@ export IO_PLACER_V = M5 M7
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_top.tcl
+# long nets along the spine, such as the scan enable's trunk, need the upper layers to cross the strip in time
+export ENABLE_RESISTANCE_AWARE = 1
 
 # timing repair
 export HOLD_SLACK_MARGIN = 15
+# scan inputs: sign-off read their hold up to 28 ps below the flow's repair
+export DCR_PORT_HOLD_MARGIN = 35
 
 # clock tree for the top's own registers, with taps of its own for the slices; timing is repaired in the post-tree
 # hook, after the constraints are read again

@@ -2,3 +2,8 @@
 # spine's trunks run on M4 to M7, where a tenth is kept
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
+# the repair after global routing keeps margins for what detailed routing adds to setup, hold and slew
+set ::env(SETUP_SLACK_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
