@@ -110,6 +110,87 @@ foreach {iterm name} $::sram_clock_pins {
   incr count
 }
 
+# a register that the tree hung on a leaf far away, as happens along the spine's crowded top row, is clocked late
+# behind the long wire and the buffers that the wire repair put on it: it moves to the nearest leaf net, and buffers
+# left without a load go
+proc clock_root {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![regexp {^BUF} [$master getName]] && ![$master isBlock]} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $net $x $y [clock_root $net]]
+      break
+    }
+  }
+}
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf net x y root
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [regexp {^BUF} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] sx sy
+    if {abs($sx - $x) + abs($sy - $y) < 40 * $dbu} {
+      continue
+    }
+    set best {}
+    foreach other $leaves {
+      lassign $other other_net ox oy other_root
+      if {$other_root ne $root} {
+        continue
+      }
+      set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $other_net]
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    puts [format "cts: %s moved to %s, %.1f um away, from a leaf %.1f um away" [$inst getName] \
+      [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}] [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}]]
+    incr moved
+  }
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    puts "cts: [$inst getName] drives nothing and goes"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+
 if {[llength $::slice_clock_pins]} {
   source $::env(DCR_SCRIPTS)/slice_taps.tcl
 }
