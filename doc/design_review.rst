@@ -155,3 +155,82 @@ Second review
      - A visit reports and marks one way and the bucket is revisited until no such way remains. A visit issues only
        with room reserved for its alert.
      - Run ``aging`` (four aged orders in one bucket); Murphi pipeline model (reservation).
+
+Review of the layout changes
+----------------------------
+
+The changes made after the first full pass (the retire stages, the top's power grid, the slice views and taps, the
+scan enable tree, the scan data lines and the scan-input hold padding) were reviewed against the requirements and
+the changed plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 19
+     - The specification gave the retire counter's delay for one register stage (two cycles) while the Interface gave
+       it for two stages (four cycles), so a testbench written from either disagreed with the other.
+     - medium
+     - The specification now describes both stages and refers to the Interface for the cycle count.
+     - No test reads the counter's latency yet; the latency was seen at four cycles with a pulse forced on a slice's
+       ``retired`` output in a scratch copy of the testbench, which was not kept.
+   * - 20
+     - A retire pulsed just before ``CONTROL.CLEAR_COUNTERS`` acts is still in the stages and is counted after the
+       clear.
+     - medium
+     - Kept, since the Interface already lets events in flight be counted or not. The Interface now says that a
+       retire pulsed in the clear's cycle or in the two cycles before it is counted after the clear.
+     - No test yet.
+   * - 21
+     - M7 straps take a fifth of M7's tracks, where the requirements give top signals M7 and power M8 and M9, and the
+       plan kept M7 for via landings.
+     - medium
+     - Kept as a deviation with its reason (Specification, Power): M6 and M8 run in the same direction, the stacked
+       vias between them were as long as a slice on M7 and broke M7's width rule, and the top's rows reached the
+       mesh through M5 alone. Four fifths of M7 stay with the top's signals.
+     - Top route 3: global routing without overflow, detailed routing and sign-off's drc and ir checks.
+   * - 22
+     - The drop along a slice's M6 pins between two M7 crossings belongs to neither level's share of the 2% limit,
+       because the slice's own analysis feeds its pins as ideal supplies, and the crossings fall at a different
+       offset in each slice.
+     - medium
+     - Not fixed. The top's analysis takes each slice as a block drawing its own run's power at its pins.
+     - Not covered: no flat analysis of both grids has been run.
+   * - 23
+     - The plan named the cut pitch of the V6 and V8 arrays but not that of V7, whose rule leaves its cuts 46 nm apart
+       against 45, and not the cut shape.
+     - low
+     - The specification states all three pitches and that every cut is a 32 nm square.
+     - Sign-off's drc check on top route 3.
+   * - 24
+     - A view step whose parasitics reach every net but the clock nets (about 1% of the nets) passed a check that
+       allowed a tenth of the nets to lack them, so the insertion delay and the taps would be wrong.
+     - medium
+     - The step now fails on any loaded driver without parasitics, and on any clock net once the tree is built.
+     - ``make abstract-fault`` (the step with its SPEF left unread stops with 31,819 loaded drivers and 480 clock
+       nets missing).
+   * - 25
+     - The taps are balanced at the slow corner, and the tap lines and the slice's tree scale differently to the fast
+       corner, where hold has 8 ps of uncertainty.
+     - low
+     - Kept: flat timing at the fast corner is the check on the residue.
+     - ``make own-flat-timing`` on top route 3 (hold at the fast corner).
+   * - 26
+     - At the slice's flop density an 8 um bin holds about 41 flops, so a cap of 24 a leaf needs at least 201 leaf
+       buffers, and the plan did not say how crowded bins are split.
+     - medium
+     - Crowded bins and regions are split from west to east into groups under the cap. Slice route 6 has 273 leaf
+       and 23 region buffers.
+     - Slice route 6: sign-off's slack and electrical checks on the SE pins.
+   * - 27
+     - A scan-input endpoint with hold slack under the margin but too little setup slack to take a BUFx2 is left as
+       it is and can fail hold at sign-off.
+     - low
+     - The padding step now reports how many endpoints remain below the margin (none in top route 3; slice route 6
+       ran before the report was added).
+     - Sign-off's hold checks on both levels.

@@ -327,6 +327,9 @@ Both levels build their trees from BUFx12 in LVT, estimated with the resistance 
 The SRAMs' clock pins are taken off the clock before the tree is built, and each is then driven by a leaf buffer of
 its own beside its pins, fed from the net that feeds the nearest register leaf. An SRAM is thus clocked with the
 registers around it, where the tree builder alone would put it on a macro tree of its own, well ahead of them.
+After the tree is built, a register more than 40 um from its leaf buffer moves to the nearest leaf of its clock, and
+buffers left without a load are removed: along the spine the builder can hang a flop on a leaf 130 um away, whose
+long wire and its repair buffers clock it well after its neighbours.
 
 In the slice, one tree from ``clk`` reaches every register. The slice's insertion delay is the mean clock arrival at
 its registers behind the ``clk`` pin, measured at each corner on the routed slice with its extracted parasitics and
@@ -367,7 +370,9 @@ The enable is distributed by a tree of its own, built after global placement. Sc
 slices' ``scan_en`` pins, are grouped into regions of 32 um with at most 16 loads, each with a BUFx12. In the slice a
 BUFx16f at the centre of the region buffers drives them all. At the top a trunk of BUFx16f repeaters, one every 80 um,
 runs east along the middle of the spine from the west pin, and each region buffer hangs on the repeater of its own
-stretch. The scan data nets between the west pins and the slices get a BUFx12 repeater every 80 um along the spine.
+stretch. The scan data nets between the west pins and the far ends of the chains get a BUFx12 repeater every 80 um
+along the spine. The slice's tree has 273 leaf and 23 region buffers under its root, and the top's has 312 leaf and
+31 region buffers on a trunk of 9 repeaters, with 146 repeaters on 38 scan data nets (slice route 6, top route 4).
 
 Scan inputs are held to a larger hold margin than the rest: after the repair that follows the clock tree, every
 endpoint behind ``scan_en`` or a ``scan_in`` port whose hold slack is below 40 ps in the slice or 35 ps at the top, and

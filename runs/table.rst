@@ -179,3 +179,35 @@ placement violations otherwise.
      - 0
      - 0 router, 47,418 judged DRC markers
      - 21.4% of the core less the slices and SRAMs
+   * - `top-trial-2 <top-trial-2.rst>`_ (trials 2 and 3)
+     - detailed placement; trial 3 to the clock tree
+     - -361.4 (trial 2), -179.6 (trial 3), -61.6 (trial 3, clock tree)
+     - -25,242 (trial 2), -1,118 (trial 3)
+     - +15.0 (trial 3, clock tree)
+     - not routed
+     - 0
+     - 639,266 um (trial 2) and 431,029 um (trial 3) of placed wire length
+   * - `slice-route-6 <slice-route-6.rst>`_
+     - GDS, full sign-off
+     - -16.9
+     - -112.2
+     - +5.9
+     - 0
+     - 0
+     - 4333 um2 of cells, 76.7% with the SRAMs
+   * - `top-route-3 <top-route-3.rst>`_
+     - global route, stopped
+     - -133.0 (placed), +10.8 (global route)
+     - -133.0 (placed)
+     - -93.7 (clock tree), -61.6 (global route)
+     - 0
+     - not routed
+     - 342,829 um of placed wire length
+   * - `slice-route-7 <slice-route-7.rst>`_
+     - GDS, no sign-off
+     - -18.9 (flow's final report), +18.3 (global route)
+     - -119.8 (flow's final report)
+     - not recorded
+     - 0
+     - 0
+     - not recorded
