@@ -95,3 +95,4 @@ foreach bterm [$block getBTerms] {
   incr repeaters $count
 }
 puts "scan lines: $repeaters repeaters on $lines nets between the pins and the ends of the chains"
+source $::env(DCR_SCRIPTS)/port_nets.tcl
