@@ -16,11 +16,12 @@ proc location {iterm} {
   return [list $x $y]
 }
 
-# the buffers between the port and the chain go, and the port joins the net beyond them
-proc unbuffer {bterm} {
+# the net beyond the buffers between the port and the chain; with apply, the buffers go and the port joins that net
+proc unbuffer {bterm apply} {
   set net [$bterm getNet]
+  set from NULL
   while {1} {
-    set iterms [$net getITerms]
+    set iterms [lmap iterm [$net getITerms] {expr {$iterm eq $from ? [continue] : $iterm}}]
     if {[llength $iterms] != 1} {
       return $net
     }
@@ -30,10 +31,14 @@ proc unbuffer {bterm} {
       return $net
     }
     set next [[$buffer findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "Y" : "A"}]] getNet]
-    $bterm disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    $bterm connect $next
+    if {$apply} {
+      $bterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $bterm connect $next
+    } else {
+      set from [$buffer findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "Y" : "A"}]]
+    }
     set net $next
   }
 }
@@ -59,14 +64,14 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^scan_(in|out)\[} [$bterm getName]]} {
     continue
   }
-  set net [unbuffer $bterm]
+  set net [unbuffer $bterm 0]
   set box [$bterm getBBox]
   set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
 
   # an input line ends at the chain's first load; an output line starts at the chain's last driver and
-  # leaves its other loads where they are
+  # leaves its other loads where they are. A short connection keeps its port buffer.
   if {[$bterm getIoType] eq "INPUT"} {
-    set loads [$net getITerms]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1} {
       error "scan lines: [$bterm getName] feeds [llength $loads] pins"
     }
@@ -76,6 +81,7 @@ foreach bterm [$block getBTerms] {
     if {$count < 1} {
       continue
     }
+    set net [unbuffer $bterm 1]
     $load disconnect
     $load connect [line scan_line_$lines $net $port_x $end_x $count]
   } else {
@@ -88,6 +94,7 @@ foreach bterm [$block getBTerms] {
     if {$count < 1} {
       continue
     }
+    set net [unbuffer $bterm 1]
     $bterm disconnect
     $bterm connect [line scan_line_$lines $net $end_x $port_x $count]
   }
