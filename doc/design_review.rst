@@ -193,7 +193,8 @@ the changed plan in the same way.
      - Kept as a deviation with its reason (Specification, Power): M6 and M8 run in the same direction, the stacked
        vias between them were as long as a slice on M7 and broke M7's width rule, and the top's rows reached the
        mesh through M5 alone. Four fifths of M7 stay with the top's signals.
-     - Top route 3: global routing without overflow, detailed routing and sign-off's drc and ir checks.
+     - Top route 4: global routing without overflow, detailed routing without violation, and sign-off's drc and ir
+       checks.
    * - 22
      - The drop along a slice's M6 pins between two M7 crossings belongs to neither level's share of the 2% limit,
        because the slice's own analysis feeds its pins as ideal supplies, and the crossings fall at a different
@@ -206,7 +207,7 @@ the changed plan in the same way.
        against 45, and not the cut shape.
      - low
      - The specification states all three pitches and that every cut is a 32 nm square.
-     - Sign-off's drc check on top route 3.
+     - Sign-off's drc check on top route 4.
    * - 24
      - A view step whose parasitics reach every net but the clock nets (about 1% of the nets) passed a check that
        allowed a tenth of the nets to lack them, so the insertion delay and the taps would be wrong.
@@ -219,7 +220,7 @@ the changed plan in the same way.
        corner, where hold has 8 ps of uncertainty.
      - low
      - Kept: flat timing at the fast corner is the check on the residue.
-     - ``make own-flat-timing`` on top route 3 (hold at the fast corner).
+     - ``make own-flat-timing`` on top route 4: hold at the fast corner misses by 5.2 ps at one event input.
    * - 26
      - At the slice's flop density an 8 um bin holds about 41 flops, so a cap of 24 a leaf needs at least 201 leaf
        buffers, and the plan did not say how crowded bins are split.
@@ -231,6 +232,6 @@ the changed plan in the same way.
      - A scan-input endpoint with hold slack under the margin but too little setup slack to take a BUFx2 is left as
        it is and can fail hold at sign-off.
      - low
-     - The padding step now reports how many endpoints remain below the margin (none in top route 3; slice route 6
+     - The padding step now reports how many endpoints remain below the margin (none in top route 4; slice route 6
        ran before the report was added).
      - Sign-off's hold checks on both levels.

@@ -15,16 +15,16 @@ dcr_slice,timed_endpoints,25434
 dcr_slice,wire_length_um,229202
 dcr_top,bench_alert_latency_cycles,15
 dcr_top,bench_events_per_kcycle,1000
-dcr_top,cell_area_um2,4506.53
+dcr_top,cell_area_um2,4559.76
 dcr_top,core_area_um2,75431.1
 dcr_top,die_area_um2,76303.2
 dcr_top,excepted_endpoints,16
 dcr_top,exceptions,3
-dcr_top,hold_slack_ns,-0.006924
+dcr_top,hold_slack_ns,-0.001911
 dcr_top,max_delays_ns,1
 dcr_top,period_ns,1.176
-dcr_top,power_mw,152.072
-dcr_top,setup_slack_ns,-0.047469
-dcr_top,synth_cells,26374
-dcr_top,timed_endpoints,26327
-dcr_top,wire_length_um,405816
+dcr_top,power_mw,152.305
+dcr_top,setup_slack_ns,-0.077032
+dcr_top,synth_cells,26453
+dcr_top,timed_endpoints,26487
+dcr_top,wire_length_um,401889

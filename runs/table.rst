@@ -211,3 +211,11 @@ placement violations otherwise.
      - 0
      - 0
      - not recorded
+   * - `top-route-4 <top-route-4.rst>`_
+     - GDS, full sign-off, own reports
+     - -77.0 (sign-off), -107.5 (flat), -133.0 (placed), +14.0 (global route)
+     - -2,978 (sign-off), -7,290 (flat)
+     - -1.9 (sign-off), -5.2 (flat)
+     - 0
+     - 0 router
+     - 21.7% of the core less the slices and SRAMs
