@@ -846,7 +846,7 @@ bus.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from the top's reset pipeline
+     - synchronous reset, active low, from the slice's own register in the last stage of the top's reset pipeline
    * - ``ev_valid``
      - in
      - 1

@@ -55,8 +55,10 @@ Both clocks rise together at time zero, so every path between them is an ordinar
 tighter of the two edges. There are no asynchronous clocks and no synchronizers between ``clk`` and ``axi_clk``.
 The two reset inputs are asynchronous to the block and are synchronized by two-flop synchronizers, ``rst_n`` at the
 west end in ``clk`` and ``axi_rst_n`` in ``axi_clk``. Every other register has a synchronous reset, because the kit's
-scan flops have no asynchronous one. The core reset is then pipelined along the spine so that every slice and both
-ingress units leave reset in the same cycle.
+scan flops have no asynchronous one. The core reset is then pipelined along the spine in three stages so that every
+slice and both ingress units leave reset in the same cycle. The last stage has one register for each slice, which also
+resets the alert station beside it, and one at the centre for the ingress units, the steering and the ingress alert
+station, so that each register can be placed next to its loads.
 
 Configuration registers and counters are in the ``clk`` domain and are reset by ``rst_n`` alone, so ``axi_rst_n`` can
 never change what the datapath uses. The AXI4-Lite slave runs in ``axi_clk``. A register write reaches the ``clk``
@@ -109,7 +111,8 @@ Top
        and drives the bus east and west along the spine
    * - alert station
      - ``dcr_alert_station``
-     - a registered stage of a half-strip alert bus that lets one local source join it by round-robin arbitration
+     - a registered stage of a half-strip alert bus that lets one local source join it by round-robin arbitration.
+       The ingress station keeps a copy of its output valid flag that only steers the merge's data select
    * - key restore
      - ``dcr_key_restore``
      - inverse permutation for scanner alerts, two register stages on each half-strip bus at the west end
@@ -143,7 +146,8 @@ Slice
    * - bucket read
      - ``dcr_bucket_read``
      - reads the bucket from the way SRAMs (``fakeram_256x128`` through ``dcr_way_ram``), compares the tags and
-       selects the forwarded bucket when the previous operation wrote the same bucket
+       selects the forwarded bucket when the previous operation wrote the same bucket. The hit flags are held in
+       three copies, one for the checker's control and one for each half of the entry select
    * - transition checker
      - ``dcr_checker``
      - one state machine per side, the cross-side checks, the time stamp and the scanner's aging and retirement
@@ -366,18 +370,20 @@ the period (353 ps) at the top's west pin. The strip to the far slice gets 447 p
 ``scan_en`` at 800 ps and must spread it to its 4,810 scan flops within what is left of the period.
 
 The enable is distributed by a tree of its own, built after global placement. Scan flops are grouped into bins of
-8 um with at most 24 flops each, and each group gets a BUFx6f at its centre. The leaf buffers, and at the top the
-slices' ``scan_en`` pins, are grouped into regions of 32 um with at most 16 loads, each with a BUFx12. In the slice a
-BUFx16f at the centre of the region buffers drives them all. At the top a trunk of BUFx16f repeaters, one every 80 um,
-runs east along the middle of the spine from the west pin, and each region buffer hangs on the repeater of its own
-stretch. The scan data nets between the west pins and the far ends of the chains get a BUFx12 repeater every 80 um
+8 um with at most 24 flops each, and each group gets a BUFx6f at its centre. The leaf buffers are grouped into
+regions of 32 um with at most 16 loads, each with a BUFx12. In the slice a BUFx16f at the centre of the region
+buffers drives them all. At the top a trunk of BUFx16f repeaters, one every 80 um, runs east along the middle of the
+spine from the west pin, and each region buffer and each slice's ``scan_en`` pin hangs on the repeater of its own
+stretch. The slices' pins get neither a region buffer nor the input buffer that every other slice input has, since
+the two cost the far slice 85 ps of its 447. The scan data nets between the west pins and the far ends of the chains get a BUFx12 repeater every 80 um
 along the spine. The slice's tree has 273 leaf and 23 region buffers under its root, and the top's has 312 leaf and
 31 region buffers on a trunk of 9 repeaters, with 146 repeaters on 38 scan data nets (slice route 6, top route 4).
 
-Scan inputs are held to a larger hold margin than the rest: after the repair that follows the clock tree, every
-endpoint behind ``scan_en`` or a ``scan_in`` port whose hold slack is below 40 ps in the slice or 35 ps at the top, and
-whose setup slack is twice that, gets a BUFx2 of its own ahead of its pin. Sign-off read these endpoints up to
-28 ps worse than the flow's repair left them, while paths inside a level agreed within a few picoseconds.
+Inputs are held to a larger hold margin than the register paths: after the repair that follows the clock tree,
+every endpoint behind ``scan_en`` or a ``scan_in`` port in the slice, and behind any data input at the top, whose hold
+slack is below 40 ps in the slice or 35 ps at the top, and whose setup slack is twice that, gets a BUFx2 of its own
+ahead of its pin. Sign-off read these endpoints up to 28 ps (scan) and 17 ps (an event input) worse than the flow's
+repair left them, while paths inside a level agreed within a few picoseconds.
 
 The four flops of the reset synchronizers (``core_reset`` and ``axi_reset``) have an asynchronous reset, which no scan
 flop of the kit has, so they stay outside the chains. Every other flop is replaced by its scan twin, and the scan

@@ -11,6 +11,7 @@ export ASAP7_USE_VT ?= LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS ?= -noabc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_keep.tcl
 
 # rtl files as the design descriptions list them
 READ_FILES = /usr/bin/python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'

@@ -4,6 +4,7 @@ module dcr_alert_merge
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic [1:0]                 in_valid,
+  input  logic [1:0]                 in_select,
   output logic [1:0]                 in_ready,
   input  logic [1:0][ALERT_BITS-1:0] in_data,
   output logic                       alert_valid,
@@ -18,6 +19,7 @@ module dcr_alert_merge
   logic [1:0]            grant;
   logic                  last_east;
   logic                  take;
+  logic                  select_east;
   logic [ALERT_BITS-1:0] taken;
   logic [3:0]            code;
   logic [7:0]            count;
@@ -40,7 +42,11 @@ module dcr_alert_merge
   assign empty = (count == 8'd0);
   assign in_ready = grant & {2{~full}};
   assign take = |in_ready;
-  assign taken = grant[1] ? in_data[1] : in_data[0];
+
+  // the data select repeats grant[1] on the copies of the valid flags, so that its 128 loads start from a register
+  // that can be placed near the merge and not from the ingress station's own valid flag
+  assign select_east = in_select[1] & (~in_select[0] | ~last_east);
+  assign taken = select_east ? in_data[1] : in_data[0];
   assign code = taken[AL_CODE_LSB +: 4];
 
   // 128 words in the register files, one on their read port, one in the output register

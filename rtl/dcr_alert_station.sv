@@ -3,7 +3,8 @@ module dcr_alert_station
 #(
   parameter int         LOCALS = 1,
   parameter bit         PATCH = 1'b1,
-  parameter logic [1:0] SLICE = 2'd0
+  parameter logic [1:0] SLICE = 2'd0,
+  parameter bit         SELECT_COPY = 1'b0
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -16,6 +17,7 @@ module dcr_alert_station
   input  logic [LOCALS-1:0][ALERT_BITS-1:0] local_data,
   input  logic [LOCALS-1:0]                 local_restore,
   output logic                              out_valid,
+  output logic                              out_select,
   input  logic                              out_ready,
   output logic [ALERT_BITS-1:0]             out_data,
   output logic                              out_restore
@@ -136,16 +138,41 @@ module dcr_alert_station
     if (!rst_n) begin
       ready <= '0;
       last <= '0;
-      out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       ready <= ready_next;
       if (|grant) begin
         last <= winner;
       end
-      out_valid <= out_valid_next;
       skid_valid <= skid_valid_next;
     end
+  end
+
+  // out_valid can have a copy that steers the data select behind the station, apart from the flag that the handshake
+  // and the output register's load use, so that each can be placed beside its own loads. Both processes carry keep,
+  // because synthesis merges equal registers unless each of them does
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
+    end
+  end
+
+  if (SELECT_COPY) begin : select_copy
+    logic valid_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_copy <= 1'b0;
+      end else begin
+        valid_copy <= out_valid_next;
+      end
+    end
+
+    assign out_select = valid_copy;
+  end else begin : select_shared
+    assign out_select = out_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -14,6 +14,7 @@ module dcr_checker
   input  logic [BUCKET_BITS-1:0]          bucket_index,
   input  logic [WAYS-1:0][ENTRY_BITS-1:0] bucket,
   input  logic [WAYS-1:0]                 hit,
+  input  logic [1:0][WAYS-1:0]            hit_select,
   input  logic [TIME_BITS-1:0]            time_now,
   input  logic [TIME_BITS-1:0]            age_threshold,
   output logic [WAYS-1:0][ENTRY_BITS-1:0] next_bucket,
@@ -66,11 +67,13 @@ module dcr_checker
   logic [TIME_BITS-1:0]  stamp;
   logic                  aged;
 
-  // entry of the event
+  // entry of the event, each half selected by its own copy of the hit flags
+  localparam int HALF_BITS = ENTRY_BITS / 2;
+
   always_comb begin
     entry = '0;
     for (int w = 0; w < WAYS; w++) begin
-      entry = entry | (bucket[w] & {ENTRY_BITS{hit[w]}});
+      entry = entry | (bucket[w] & {{HALF_BITS{hit_select[1][w]}}, {HALF_BITS{hit_select[0][w]}}});
     end
   end
 

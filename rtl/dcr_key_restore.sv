@@ -5,10 +5,12 @@ module dcr_key_restore
   input  logic                  rst_n,
   input  logic [KEY_BITS-1:0]   seed,
   input  logic                  in_valid,
+  input  logic                  in_select,
   output logic                  in_ready,
   input  logic [ALERT_BITS-1:0] in_data,
   input  logic                  in_restore,
   output logic                  out_valid,
+  output logic                  out_select,
   input  logic                  out_ready,
   output logic [ALERT_BITS-1:0] out_data
 );
@@ -48,6 +50,9 @@ module dcr_key_restore
   assign out_valid = bypass | (hold_valid & ~hold_restore);
   assign out_data = hold_valid ? hold_data : in_data;
   assign hold_leave = hold_valid & ~hold_restore & out_ready;
+
+  // out_valid again from the copy of the station's valid flag, for the merge's data select only
+  assign out_select = (in_select & ~hold_valid & ~in_restore) | (hold_valid & ~hold_restore);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -186,6 +186,7 @@ module dcr_slice
   logic [WAYS-1:0][ENTRY_BITS-1:0] bypass_data;
   logic [WAYS-1:0][ENTRY_BITS-1:0] s2_ways;
   logic [WAYS-1:0]                 s2_hit;
+  logic [1:0][WAYS-1:0]            s2_hit_select;
 
   dcr_bucket_read #(
     .WAYS (WAYS)
@@ -198,7 +199,8 @@ module dcr_slice
     .rd_data     (ram_rdata),
     .bypass_data (bypass_data),
     .bucket      (s2_ways),
-    .hit         (s2_hit)
+    .hit         (s2_hit),
+    .hit_select  (s2_hit_select)
   );
 
   // checker
@@ -232,6 +234,7 @@ module dcr_slice
     .bucket_index  (s2_bucket),
     .bucket        (s2_ways),
     .hit           (s2_hit),
+    .hit_select    (s2_hit_select),
     .time_now      (now),
     .age_threshold (threshold),
     .next_bucket   (next_bucket),

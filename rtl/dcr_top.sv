@@ -48,6 +48,8 @@ module dcr_top
   logic                               rst_core_n;
   logic                               rst_axi_n;
   logic                               rst_spine_n;
+  logic [SLICES-1:0]                  rst_slice_n;
+  logic                               rst_centre_n;
 
   logic [TIME_BITS-1:0]               age_threshold;
   logic [KEY_BITS-1:0]                seed;
@@ -93,10 +95,15 @@ module dcr_top
   logic [SLICES-1:0][127:0]           al_data;
 
   logic [SLICES-1:0]                  station_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  // a station that feeds another station has no data select behind it
+  logic [SLICES-1:0]                  station_select;
+  // verilator lint_on UNUSEDSIGNAL
   logic [SLICES-1:0]                  station_ready;
   logic [SLICES-1:0][127:0]           station_data;
   logic [SLICES-1:0]                  station_restore;
   logic                               ingress_station_valid;
+  logic                               ingress_station_select;
   logic                               ingress_station_ready;
   logic [127:0]                       ingress_station_data;
   logic                               ingress_station_restore;
@@ -106,6 +113,7 @@ module dcr_top
   logic [1:0]                         head_ready;
   // verilator lint_on UNUSEDSIGNAL
   logic [1:0]                         bus_valid;
+  logic [1:0]                         bus_select;
   logic [1:0]                         bus_ready;
   logic [1:0][127:0]                  bus_data;
   logic                               alert_sent;
@@ -126,11 +134,28 @@ module dcr_top
     .rst_sync_n (rst_axi_n)
   );
 
-  dcr_pipe #(.WIDTH(1), .DEPTH(3)) reset_spine (
+  dcr_pipe #(.WIDTH(1), .DEPTH(2)) reset_spine (
     .clk (clk),
     .d   (rst_core_n),
     .q   (rst_spine_n)
   );
+
+  // the last stage is a register for each slice with its station and one for the centre (ingress, steering and the
+  // ingress station), so that each can be placed beside its loads. All of them leave reset in the same cycle. keep
+  // goes on every process, because synthesis merges equal registers unless each of them carries it
+  for (genvar i = 0; i < SLICES; i++) begin : slice_reset
+    logic stage_n;
+
+    (* keep *) always_ff @(posedge clk) begin
+      stage_n <= rst_spine_n;
+    end
+
+    assign rst_slice_n[i] = stage_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_centre_n <= rst_spine_n;
+  end
 
   // registers and counters
   dcr_regs regs (
@@ -193,7 +218,7 @@ module dcr_top
   // ingress
   dcr_ingress #(.SIDE(1'b0)) gw_ingress (
     .clk           (clk),
-    .rst_n         (rst_spine_n),
+    .rst_n         (rst_centre_n),
     .accept_enable (accept_enable),
     .in_valid      (gw_valid),
     .in_ready      (gw_ready),
@@ -216,7 +241,7 @@ module dcr_top
 
   dcr_ingress #(.SIDE(1'b1)) dc_ingress (
     .clk           (clk),
-    .rst_n         (rst_spine_n),
+    .rst_n         (rst_centre_n),
     .accept_enable (accept_enable),
     .in_valid      (dc_valid),
     .in_ready      (dc_ready),
@@ -240,7 +265,7 @@ module dcr_top
   // steering and the event bus
   dcr_steer steer (
     .clk        (clk),
-    .rst_n      (rst_spine_n),
+    .rst_n      (rst_centre_n),
     .in_valid   (event_valid),
     .in_queued  (event_queued),
     .in_ready   (event_ready),
@@ -264,7 +289,7 @@ module dcr_top
   for (genvar i = 0; i < SLICES; i++) begin : slice
     dcr_slice core (
       .clk           (clk),
-      .rst_n         (rst_spine_n),
+      .rst_n         (rst_slice_n[i]),
       .ev_valid      (ev_valid[i]),
       .ev_side       (ev_side),
       .ev_type       (ev_type),
@@ -310,7 +335,7 @@ module dcr_top
   // west alert bus: slice 1, then slice 0
   dcr_alert_station #(.LOCALS(1), .PATCH(1'b1), .SLICE(2'd1)) station_1 (
     .clk           (clk),
-    .rst_n         (rst_spine_n),
+    .rst_n         (rst_slice_n[1]),
     .up_valid      (1'b0),
     .up_ready      (head_ready[0]),
     .up_data       ('0),
@@ -320,6 +345,7 @@ module dcr_top
     .local_data    (al_data[1]),
     .local_restore (al_restore[1]),
     .out_valid     (station_valid[1]),
+    .out_select    (station_select[1]),
     .out_ready     (station_ready[1]),
     .out_data      (station_data[1]),
     .out_restore   (station_restore[1])
@@ -327,7 +353,7 @@ module dcr_top
 
   dcr_alert_station #(.LOCALS(1), .PATCH(1'b1), .SLICE(2'd0)) station_0 (
     .clk           (clk),
-    .rst_n         (rst_spine_n),
+    .rst_n         (rst_slice_n[0]),
     .up_valid      (station_valid[1]),
     .up_ready      (station_ready[1]),
     .up_data       (station_data[1]),
@@ -337,6 +363,7 @@ module dcr_top
     .local_data    (al_data[0]),
     .local_restore (al_restore[0]),
     .out_valid     (station_valid[0]),
+    .out_select    (station_select[0]),
     .out_ready     (station_ready[0]),
     .out_data      (station_data[0]),
     .out_restore   (station_restore[0])
@@ -345,7 +372,7 @@ module dcr_top
   // east alert bus: slice 3, slice 2, then both ingress units at the centre
   dcr_alert_station #(.LOCALS(1), .PATCH(1'b1), .SLICE(2'd3)) station_3 (
     .clk           (clk),
-    .rst_n         (rst_spine_n),
+    .rst_n         (rst_slice_n[3]),
     .up_valid      (1'b0),
     .up_ready      (head_ready[1]),
     .up_data       ('0),
@@ -355,6 +382,7 @@ module dcr_top
     .local_data    (al_data[3]),
     .local_restore (al_restore[3]),
     .out_valid     (station_valid[3]),
+    .out_select    (station_select[3]),
     .out_ready     (station_ready[3]),
     .out_data      (station_data[3]),
     .out_restore   (station_restore[3])
@@ -362,7 +390,7 @@ module dcr_top
 
   dcr_alert_station #(.LOCALS(1), .PATCH(1'b1), .SLICE(2'd2)) station_2 (
     .clk           (clk),
-    .rst_n         (rst_spine_n),
+    .rst_n         (rst_slice_n[2]),
     .up_valid      (station_valid[3]),
     .up_ready      (station_ready[3]),
     .up_data       (station_data[3]),
@@ -372,15 +400,16 @@ module dcr_top
     .local_data    (al_data[2]),
     .local_restore (al_restore[2]),
     .out_valid     (station_valid[2]),
+    .out_select    (station_select[2]),
     .out_ready     (station_ready[2]),
     .out_data      (station_data[2]),
     .out_restore   (station_restore[2])
   );
 
   // one station takes both ingress units, to keep slice 3 three stations from the west end
-  dcr_alert_station #(.LOCALS(2), .PATCH(1'b0), .SLICE(2'd0)) station_ingress (
+  dcr_alert_station #(.LOCALS(2), .PATCH(1'b0), .SLICE(2'd0), .SELECT_COPY(1'b1)) station_ingress (
     .clk           (clk),
-    .rst_n         (rst_spine_n),
+    .rst_n         (rst_centre_n),
     .up_valid      (station_valid[2]),
     .up_ready      (station_ready[2]),
     .up_data       (station_data[2]),
@@ -390,6 +419,7 @@ module dcr_top
     .local_data    (ingress_al_data),
     .local_restore (2'b00),
     .out_valid     (ingress_station_valid),
+    .out_select    (ingress_station_select),
     .out_ready     (ingress_station_ready),
     .out_data      (ingress_station_data),
     .out_restore   (ingress_station_restore)
@@ -401,10 +431,12 @@ module dcr_top
     .rst_n      (rst_core_n),
     .seed       (seed),
     .in_valid   (station_valid[0]),
+    .in_select  (station_select[0]),
     .in_ready   (station_ready[0]),
     .in_data    (station_data[0]),
     .in_restore (station_restore[0]),
     .out_valid  (bus_valid[0]),
+    .out_select (bus_select[0]),
     .out_ready  (bus_ready[0]),
     .out_data   (bus_data[0])
   );
@@ -414,10 +446,12 @@ module dcr_top
     .rst_n      (rst_core_n),
     .seed       (seed),
     .in_valid   (ingress_station_valid),
+    .in_select  (ingress_station_select),
     .in_ready   (ingress_station_ready),
     .in_data    (ingress_station_data),
     .in_restore (ingress_station_restore),
     .out_valid  (bus_valid[1]),
+    .out_select (bus_select[1]),
     .out_ready  (bus_ready[1]),
     .out_data   (bus_data[1])
   );
@@ -426,6 +460,7 @@ module dcr_top
     .clk              (clk),
     .rst_n            (rst_core_n),
     .in_valid         (bus_valid),
+    .in_select        (bus_select),
     .in_ready         (bus_ready),
     .in_data          (bus_data),
     .alert_valid      (alert_valid),

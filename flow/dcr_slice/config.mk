@@ -44,6 +44,7 @@ export IO_PLACER_V = M5
 export HOLD_SLACK_MARGIN = 10
 # scan inputs: sign-off read their hold up to 28 ps below the flow's repair
 export DCR_PORT_HOLD_MARGIN = 40
+export DCR_PORT_HOLD_PORTS = scan_en scan_in*
 
 # clock tree; timing is repaired in the post-tree hook, after the constraints are read again
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

@@ -61,8 +61,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 
 # timing repair
 export HOLD_SLACK_MARGIN = 15
-# scan inputs: sign-off read their hold up to 28 ps below the flow's repair
+# inputs: sign-off read their hold up to 28 ps below the flow's repair (scan), 17 ps (events)
 export DCR_PORT_HOLD_MARGIN = 35
+export DCR_PORT_HOLD_PORTS = scan_en scan_in* gw_* dc_* alert_ready tod* s_axi_*
 
 # clock tree for the top's own registers, with taps of its own for the slices; timing is repaired in the post-tree
 # hook, after the constraints are read again

@@ -105,10 +105,16 @@ proc scan_enable_level {net loads pitch limit master prefix} {
   return $buffers
 }
 
-# leaves over the scan flops, branches over the leaves and the slices' pins
+# leaves over the scan flops, branches over the leaves and the slices' pins. Under a trunk the slices' pins hang
+# on the trunk itself, since a branch buffer there cost the far slice 47 ps of the strip's 447.
 set flops [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] || [lsearch -exact $slice_pins $iterm] >= 0 ? [continue] : $iterm}}]
 set leaves [scan_enable_level $root $flops $leaf_pitch 24 BUFx6f_ASAP7_75t_L scan_enable_leaf]
-set branches [scan_enable_level $root [concat $leaves $slice_pins] $branch_pitch 16 BUFx12_ASAP7_75t_L scan_enable_branch]
+if {$trunk_pitch > 0} {
+  set branches [scan_enable_level $root $leaves $branch_pitch 16 BUFx12_ASAP7_75t_L scan_enable_branch]
+  set taps [concat $branches $slice_pins]
+} else {
+  set branches [scan_enable_level $root [concat $leaves $slice_pins] $branch_pitch 16 BUFx12_ASAP7_75t_L scan_enable_branch]
+}
 
 # without a trunk, one root buffer at the centre of the branch buffers drives them all
 set repeaters 0
@@ -144,7 +150,7 @@ if {$trunk_pitch > 0} {
   set stretch [expr {int($trunk_pitch * $dbu)}]
   set spine [expr {[[$block getCoreArea] yMin] + int($::env(SPINE_HEIGHT) * $dbu / 2)}]
   set stretches [dict create]
-  foreach iterm $branches {
+  foreach iterm $taps {
     lassign [scan_enable_place $iterm] x
     dict lappend stretches [expr {max(0, ($x - $start) / $stretch)}] $iterm
   }
