@@ -316,7 +316,9 @@ north-south every 5.4 um over the whole strip and cross both the top's M6 straps
 a fifth of M7's tracks and serve as the via landings between the M6 layer and the M8 mesh, since M6 and M8 run in
 the same direction. Drawn as stacked vias between parallel straps, those landings were as long as a slice on M7,
 against the kit's 0.64 um limit on M7's horizontal width, and the top's rows then reached the mesh through M5 alone. The mesh
-above is on M8 (every 10.8 um) and M9 (every 21.6 um), whose straps are the block's supply pins. The via arrays from
+above is on M8 (every 5.4 um) and M9 (every 10.8 um), whose straps are the block's supply pins. Sign-off draws each
+slice's current at its M6 pins, and at half these pitches the drop there was 1.87% (top route 4), half of it along
+M8 to the nearest M9 strap. The via arrays from
 M6 to M7 are drawn at a cut pitch of 0.078 um and those from M8 to M9 at 0.114 um, because the generator's default
 leaves their cuts closer than the kit's spacing rules (it drew V6 cuts 34 nm apart against 45). Arrays from M7 to
 M8 keep the kit's rule of 0.078 um, which leaves the cuts 46 nm apart. Every cut is a 32 nm square: M7 is wider
@@ -347,6 +349,18 @@ that tree. Each slice's ``clk`` pin has a tap of its own, a line of BUFx12 every
 delay. Where even the shortest line is later than that, the top's own tree is held back by BUFx4 steps at its root
 instead. Every slice's registers are then clocked with the top's own, which flat timing across the levels shows.
 ``axi_clk`` clocks only top registers at the west end.
+
+Repair after routing
+--------------------
+
+Global routing's estimates read some long nets faster than their routed wires: the slice's bypass select by 35 ps,
+the top's reset spine and alert select by up to 90 ps, and routed slew up to 1.7 times the estimate on the spine.
+Both levels therefore repair timing once more on the routed database, ahead of the filler cells, with parasitics
+extracted from the routed wires at both corners. The repair fixes slew and capacitance with 5% of margin, setup with
+10 ps and hold with 5 ps, legalizes only the new and resized cells, and routes again every net on them, on cells
+within half a micron of them, or with changed pins, while every other net keeps its wire and guides. The step fails
+when routing leaves a violation, an antenna or a net not touching one of its pins, or when hold ends worse than
+before.
 
 Spare cells
 -----------

@@ -55,6 +55,13 @@ export DCR_SDC = $(SDC_FILE)
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_slice.tcl
+# timing repair on the routed database, ahead of the filler cells, with extracted parasitics; margins in ps, slew and
+# capacitance in percent
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/eco_route.tcl
+export DCR_ECO_SETUP_MARGIN = 10
+export DCR_ECO_HOLD_MARGIN = 5
+export DCR_ECO_SLEW_MARGIN = 5
+export DCR_ECO_CAP_MARGIN = 5
 
 # finish; the way SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*

@@ -56,6 +56,14 @@ export IO_PLACER_V = M5 M7
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_top.tcl
+# timing repair on the routed database, ahead of the filler cells, with extracted parasitics; margins in ps, slew and
+# capacitance in percent
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/eco_route.tcl
+export DCR_ECO_SETUP_MARGIN = 10
+export DCR_ECO_HOLD_MARGIN = 5
+export DCR_ECO_SLEW_MARGIN = 5
+export DCR_ECO_CAP_MARGIN = 5
+
 # long nets along the spine, such as the scan enable's trunk, need the upper layers to cross the strip in time
 export ENABLE_RESISTANCE_AWARE = 1
 
