@@ -67,17 +67,19 @@ abstract-fault:
 	fi
 	grep "abstract: parasitics missing" build/fault/abstract.log && echo "PASS abstract_fault: the view step stops without parasitics"
 
-# the routed slice's eco with one net's wire taken away and nothing to repair, which must stop at its routing check
+# the eco once more on the repaired slice with one net's wire taken away, which must stop at its routing check. With
+# nothing left to repair nothing is routed again, where the router would otherwise mend the net
 .PHONY: eco-fault
 eco-fault:
 	mkdir -p build/fault $(WORK_HOME)/results/asap7/dcr_slice/eco_fault
-	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_1_grt.sdc $(WORK_HOME)/results/asap7/dcr_slice/eco_fault/
+	cp $(SLICE_RESULTS)/5_route.odb $(WORK_HOME)/results/asap7/dcr_slice/eco_fault/5_2_route.odb
+	cp $(SLICE_RESULTS)/5_1_grt.sdc $(WORK_HOME)/results/asap7/dcr_slice/eco_fault/
 	if $(SLICE) FLOW_VARIANT=eco_fault PRE_FILLCELL_TCL=$(CURDIR)/tests/cases/eco_open.tcl DCR_ECO_SETUP_MARGIN=-100 \
-	    DCR_ECO_HOLD_MARGIN=-100 do-5_3_fillcell > build/fault/eco.log 2>&1; then \
+	    DCR_ECO_HOLD_MARGIN=-100 DCR_ECO_SLEW_MARGIN=0 DCR_ECO_CAP_MARGIN=0 do-5_3_fillcell > build/fault/eco.log 2>&1; then \
 	  echo "FAIL eco_fault: the eco passed a net without its wire"; exit 1; \
 	fi
 	net=$$(sed -n 's/^eco_open: \(.*\) without its wire$$/\1/p' build/fault/eco.log); \
-	  test -n "$$net" && grep "^eco: routing left" build/fault/eco.log | grep -F -- "$$net" && \
+	  test -n "$$net" && grep "eco: routing left" build/fault/eco.log | grep -F -- "$$net" && \
 	  echo "PASS eco_fault: the eco stops on $$net without its wire"
 
 # top, on the slice's views

@@ -6,12 +6,12 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set pitch [expr {round(0.54 * $dbu)}]
 
-# nets take turns over ten rows so that their trunks do not share one row. The scan enable's trunk feeds the
-# slices' pins without one, since the far slice's enable has no time to spare.
+# nets take turns over ten rows so that their trunks do not share one row. The scan enable's trunk and the scan data
+# lines feed the slices' pins without one, since the far slice's scan inputs have no time to spare.
 set count 0
 set nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [string match scan_enable_trunk_* [$net getName]]} {
+  if {[$net getSigType] ne "SIGNAL" || [regexp {^scan_(enable_trunk|line)_} [$net getName]]} {
     continue
   }
   set inputs {}
