@@ -232,6 +232,6 @@ the changed plan in the same way.
      - A scan-input endpoint with hold slack under the margin but too little setup slack to take a BUFx2 is left as
        it is and can fail hold at sign-off.
      - low
-     - The padding step now reports how many endpoints remain below the margin (none in top route 4; slice route 6
-       ran before the report was added).
+     - The padding step now reports how many endpoints remain below the margin: none in top route 4 and slice route 8,
+       and 88 in top route 5, where it covers every data input of the top.
      - Sign-off's hold checks on both levels.

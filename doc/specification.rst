@@ -389,9 +389,10 @@ regions of 32 um with at most 16 loads, each with a BUFx12. In the slice a BUFx1
 buffers drives them all. At the top a trunk of BUFx16f repeaters, one every 80 um, runs east along the middle of the
 spine from the west pin, and each region buffer and each slice's ``scan_en`` pin hangs on the repeater of its own
 stretch. The slices' pins get neither a region buffer nor the input buffer that every other slice input has, since
-the two cost the far slice 85 ps of its 447. The scan data nets between the west pins and the far ends of the chains get a BUFx12 repeater every 80 um
-along the spine. The slice's tree has 273 leaf and 23 region buffers under its root, and the top's has 312 leaf and
-31 region buffers on a trunk of 9 repeaters, with 146 repeaters on 38 scan data nets (slice route 6, top route 4).
+the two cost the far slice 85 ps of its 447. The scan data lines likewise end at the slices' pins without an input
+buffer. The scan data nets between the west pins and the far ends of the chains get a BUFx12 repeater every 80 um
+along the spine. The slice's tree has 274 leaf and 23 region buffers under its root, and the top's has 309 leaf and
+32 region buffers on a trunk of 9 repeaters, with 146 repeaters on 38 scan data nets (slice route 8, top route 5).
 
 Inputs are held to a larger hold margin than the register paths: after the repair that follows the clock tree,
 every endpoint behind ``scan_en`` or a ``scan_in`` port in the slice, and behind any data input at the top, whose hold

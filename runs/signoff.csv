@@ -1,30 +1,30 @@
 name,figure,value
 dcr_slice,bench_alert_latency_cycles,15
 dcr_slice,bench_events_per_kcycle,1000
-dcr_slice,cell_area_um2,4333.25
+dcr_slice,cell_area_um2,4360.5
 dcr_slice,core_area_um2,13060.1
 dcr_slice,die_area_um2,13319.6
 dcr_slice,excepted_endpoints,0
 dcr_slice,exceptions,1
-dcr_slice,hold_slack_ns,0.005874
+dcr_slice,hold_slack_ns,0.007008
 dcr_slice,period_ns,1.176
-dcr_slice,power_mw,30.2386
-dcr_slice,setup_slack_ns,-0.016934
-dcr_slice,synth_cells,29123
-dcr_slice,timed_endpoints,25434
-dcr_slice,wire_length_um,229202
+dcr_slice,power_mw,30.2788
+dcr_slice,setup_slack_ns,0.003553
+dcr_slice,synth_cells,29228
+dcr_slice,timed_endpoints,25474
+dcr_slice,wire_length_um,245326
 dcr_top,bench_alert_latency_cycles,15
 dcr_top,bench_events_per_kcycle,1000
-dcr_top,cell_area_um2,4559.76
+dcr_top,cell_area_um2,4793.48
 dcr_top,core_area_um2,75431.1
 dcr_top,die_area_um2,76303.2
 dcr_top,excepted_endpoints,16
 dcr_top,exceptions,3
-dcr_top,hold_slack_ns,-0.001911
+dcr_top,hold_slack_ns,0.005455
 dcr_top,max_delays_ns,1
 dcr_top,period_ns,1.176
-dcr_top,power_mw,152.305
-dcr_top,setup_slack_ns,-0.077032
-dcr_top,synth_cells,26453
-dcr_top,timed_endpoints,26487
-dcr_top,wire_length_um,401889
+dcr_top,power_mw,152.703
+dcr_top,setup_slack_ns,-0.015827
+dcr_top,synth_cells,26609
+dcr_top,timed_endpoints,26512
+dcr_top,wire_length_um,414075

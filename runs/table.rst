@@ -219,3 +219,27 @@ placement violations otherwise.
      - 0
      - 0 router
      - 21.7% of the core less the slices and SRAMs
+   * - `top-trial-4 <top-trial-4.rst>`_
+     - global route, stopped
+     - -56.5 (placed), +4.6 (clock tree), +10.8 (global route)
+     - -60.1 (placed)
+     - +15.0 (clock tree), +14.7 (global route)
+     - 0
+     - not routed
+     - not recorded
+   * - `slice-route-8 <slice-route-8.rst>`_
+     - GDS, repair after routing, full sign-off
+     - +3.6 (sign-off), +16.4 (placed), -9.1 (before the repair after routing)
+     - 0 (sign-off)
+     - +7.0 (sign-off), -10.8 (before the repair after routing)
+     - 0 (704 in a first global route at the stock adjustment)
+     - 0
+     - 4360.5 um2 of cells
+   * - `top-route-5 <top-route-5.rst>`_
+     - GDS, repair after routing, full sign-off, own reports
+     - -15.8 (sign-off), -23.9 (flat), -62.9 (placed), +3.6 (global route)
+     - -34.8 (sign-off), -12,784 (flat)
+     - +5.5 (sign-off), +0.7 (flat)
+     - 0
+     - 0 router
+     - 22.7% of the core less the slices and SRAMs; 4793.5 um2 of cells

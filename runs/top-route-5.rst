@@ -89,3 +89,26 @@ hundreds of SE pins: the views put the enable's miss at slice 3's pin, where the
 before it routed again. The hold miss of top route 4 at an event input is gone (+5.5 ps at FF). The port
 registers' flat spread at SS grew from 78.3 to 99.0 ps.
 ``make scan-shift-slice scan-shift-top`` on slice route 8 and this run passes all twenty chains.
+
+``signoff run signoff/dcr_top.toml -D work=build/top-route-5 --record --out build/signoff/top_route5``, with the
+slices timed by slice route 8's views:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.015827 ns (at least 0), scan_in[13] to slice[3].core/scan_in[1]; 3 of 15498
+           endpoints miss, by 0.03479 ns in all
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF OPEN dcr_top (not signed off): 27 passed; open: slack, levels
+   figures: power_mw=152.7 setup_slack_ns=-0.015827 hold_slack_ns=0.005455
+
+The drop is 0.99% on VDD and 1.01% on VSS, still at slice 1's pins, against 1.87% in top route 4; the new M8 and M9
+pitches passed DRC, LVS trace and the grid check. Hold (+5.5 ps), slew (worst 281.0 ps at a slice input buffer) and
+capacitance pass at every corner and mode. The port registers' clock spread is 58.0 ps at SS against 58.8 ps.
+Equivalence, crossings, the bench, gate simulation and mutants (26 of 30, 17 of 20) pass, and power is 152.7 mW
+with each slice at its own run's 30.3 mW. Levels stays open on slice route 8's clock spread and VSS drop.
