@@ -106,9 +106,11 @@ sign-off. Only a `signoff run` that ends in `SIGNOFF PASS` counts as signed off.
     make ci           # the test command: what CI runs (61 to 80 minutes on this machine, beside other runs)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
     make signoff      # both levels to GDS, signoff's full run of each and the project's own checks, outside CI
-    make final-slice  # the slice to GDS; abstract-slice writes its views, one corner a session
+    make final-slice  # the slice to GDS, with the timing repair on the routed database ahead of fill
+    make abstract-slice    # the slice's timing views, one corner a session, and its LEF and GDS for the top
     make final-top    # the top to GDS, on the slice's views
     make scan-shift-slice  # shift through every scan chain of the placed slice
     make check-floorplan   # floorplan rules of the placed slice, and their failure on a bad copy
+    make eco-fault         # the repair on the routed slice with a net left open, which must stop
 
 `build/` holds every generated file and may be a link to a cache folder.
