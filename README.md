@@ -103,7 +103,7 @@ sign-off. Only a `signoff run` that ends in `SIGNOFF PASS` counts as signed off.
 
 ## Use
 
-    make ci           # the test command: what CI runs (61 to 80 minutes on this machine, beside other runs)
+    make ci           # the test command: what CI runs (61 to 86 minutes on this machine, beside other runs)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
     make signoff      # both levels to GDS, signoff's full run of each and the project's own checks, outside CI
     make final-slice  # the slice to GDS, with the timing repair on the routed database ahead of fill
