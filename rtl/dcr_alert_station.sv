@@ -31,9 +31,10 @@ module dcr_alert_station
   logic [SOURCES-1:0]               ready;
   logic [SOURCES-1:0]               fresh;
   logic [SOURCES-1:0]               grant;
+  logic [SOURCES-1:0]               picked;
   logic [SOURCES-1:0]               leftover;
   logic [SOURCES-1:0]               ready_next;
-  logic [ALERT_BITS:0]              granted_data;
+  logic [ALERT_BITS:0]              picked_data;
   logic [ALERT_BITS:0]              leftover_data;
   logic [POINTER_BITS-1:0]          last;
   logic [POINTER_BITS-1:0]          winner;
@@ -82,7 +83,8 @@ module dcr_alert_station
       end
     end
     for (int i = 0; i < SOURCES; i++) begin
-      grant[i] = found && load && !skid_valid && (int'(winner) == i);
+      picked[i] = found && (int'(winner) == i);
+      grant[i] = picked[i] && load && !skid_valid;
     end
   end
 
@@ -90,10 +92,10 @@ module dcr_alert_station
   assign leftover = fresh & ~grant;
 
   always_comb begin
-    granted_data = '0;
+    picked_data = '0;
     leftover_data = '0;
     for (int i = 0; i < SOURCES; i++) begin
-      granted_data = granted_data | ({(ALERT_BITS + 1){grant[i]}} & source_data[i]);
+      picked_data = picked_data | ({(ALERT_BITS + 1){picked[i]}} & source_data[i]);
       leftover_data = leftover_data | ({(ALERT_BITS + 1){leftover[i]}} & source_data[i]);
     end
   end
@@ -177,7 +179,7 @@ module dcr_alert_station
 
   always_ff @(posedge clk) begin
     if (load) begin
-      out_word <= skid_valid ? skid_word : granted_data;
+      out_word <= skid_valid ? skid_word : picked_data;
     end
     if (|leftover) begin
       skid_word <= leftover_data;

@@ -72,18 +72,18 @@ module dcr_writeback
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_done <= 1'b0;
-      push <= 1'b0;
       visit_done <= 1'b0;
       retired <= 1'b0;
     end else begin
       op_done <= result_valid;
-      push <= result_valid & alert_valid;
       visit_done <= result_valid & result_visit;
       retired <= result_valid & result_visit & (retire_count != 3'd0);
     end
   end
 
+  // push needs no reset of its own, because result_valid is low from the second cycle of any reset
   always_ff @(posedge clk) begin
+    push <= result_valid & alert_valid;
     if (result_valid) begin
       written <= next_bucket;
       push_data <= alert_data;
