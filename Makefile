@@ -82,6 +82,15 @@ eco-fault:
 	  test -n "$$net" && grep "eco: routing left" build/fault/eco.log | grep -F -- "$$net" && \
 	  echo "PASS eco_fault: the eco stops on $$net without its wire"
 
+# the clock balancing once more on the built slice with a delay buffer that adds nothing, which must stop
+.PHONY: balance-fault
+balance-fault:
+	mkdir -p build/fault
+	if $(SLICE) RUN_SCRIPT=$(CURDIR)/tests/cases/balance_fault.tcl LOG_DIR=$(CURDIR)/build/fault run > build/fault/balance.log 2>&1; then \
+	  echo "FAIL balance_fault: the balancing passed a delay buffer that adds nothing"; exit 1; \
+	fi
+	grep "cts: a delay buffer added no delay" build/fault/balance.log && echo "PASS balance_fault: the balancing stops"
+
 # top, on the slice's views
 synth-top: abstract-slice
 	$(TOP) synth
@@ -102,6 +111,8 @@ final-top: route-top
 	$(TOP) finish
 
 # checks
+# on the detailed placement, since global placement leaves cells off their rows, and the cells added since the grid
+# get their supplies only after detailed placement
 ci-flow: place-slice
 	$(SLICE) CHECK_SOURCE=3_place do-check
 	/usr/bin/python3 scripts/check_flow.py $(WORK_HOME)/logs/asap7/dcr_slice/base/check_3_place.log
@@ -120,7 +131,7 @@ top-%:
 
 # every level to GDS, then signoff's full run of each and the project's own checks, outside CI; every step runs, and
 # the target fails at the end if any of them failed
-SIGNOFF_STEPS = abstract-fault eco-fault scan-shift-slice scan-shift-slice-fault scan-shift-top scan-shift-top-fault xcheck \
+SIGNOFF_STEPS = abstract-fault eco-fault balance-fault scan-shift-slice scan-shift-slice-fault scan-shift-top scan-shift-top-fault xcheck \
 	own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault
 
 .PHONY: signoff
@@ -136,4 +147,5 @@ signoff: final-top
 	exit $$status
 
 include verify.mk
+include tests/proofs/proofs.mk
 include signoff.mk

@@ -235,3 +235,66 @@ the changed plan in the same way.
      - The padding step now reports how many endpoints remain below the margin: none in top route 4 and slice route 8,
        and 88 in top route 5, where it covers every data input of the top.
      - Sign-off's hold checks on both levels.
+
+Review of the scan-enable modes and the slice's clock regions
+-------------------------------------------------------------
+
+The change that holds ``scan_en`` at 0 in ``func``, leaves it free in ``shift``, builds the slice's clock tree as
+three regions and sizes the enable's tree for slew and load was reviewed in the same way, against the requirements
+and the changed specification, with OpenSTA on slice route 8 and top route 5 and on the slice's clock-tree
+databases. The reviewer found the mode scheme to hold: ``func`` times no SE pin and still times SI, and ``shift``
+times the enable's setup and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 28
+     - ``scan_in`` keeps its functional budget in ``func`` although no flop samples SI there, and the stated reason
+       was wrong: the kit's SI checks have a conditioned pair, which SE at 0 turns off, beside an unconditioned one.
+       On top route 5 with the new constraints the only setup miss on a scan path is ``scan_in[13]`` into slice 3
+       (-15.8 ps).
+     - medium
+     - Kept, since cutting the path would need a proof that no flop samples it. The specification's modes section
+       and the constraints give the true reason and name the scan lines as the only cost.
+     - Sign-off's setup check on the next top run, with the scan lines off the slice input buffers.
+   * - 29
+     - The first region tree put a trunk buffer between the ``clk`` pin and the branch buffers, and the mean register
+       arrival at the clock-tree stage rose from 229.5 ps (slice route 8) to 265.8 ps, which the top must match by
+       holding its own tree back further.
+     - low
+     - The trunk buffer was removed and the branch buffers hang on the pin's net. The arrival is set by the depth
+       of the centre's tree (261.5 ps at the clock-tree stage without the trunk buffer).
+     - Slice route 9's views and the top's taps.
+   * - 30
+     - The balancing loop never checked its result: a region more than eight buffers early, or a buffer that adds
+       no delay, would leave the tree unbalanced without an error.
+     - low
+     - The step fails when a buffer adds no delay or when any region ends more than half a buffer from the centre.
+     - Slice route 9's clock-tree log (regions within 7.3 ps of the centre). ``make balance-fault``: the step on
+       slice route 9's tree, with its delay buffers taken out and an insertion that adds nothing, stops.
+   * - 31
+     - The SRAMs' clock buffers were fed from a leaf net whose far end they sat on, and arrived 20 ps after the latest
+       register of their channel, which the hold repair on their write data paid for. One SRAM was fed beside another
+       SRAM's buffer.
+     - low
+     - Each SRAM's buffer is fed from the net whose own driver is nearest its pins, leaving out SRAM buffers. At the
+       clock-tree stage the SRAMs arrive 12 to 14 ps after their channel's mean.
+     - Slice route 9's clock-tree stage, placement estimates.
+   * - 32
+     - Texts still gave the 850 MHz budget of ``scan_en`` (the enable script's comment, the README), and the scan
+       stitching checked clocks with ``scan_en`` free and at 1 instead of the modes' 0 and free.
+     - low
+     - Texts corrected. The stitching checks every scan flop's clock with ``scan_en`` free and at 0.
+     - The stitching step of the next run of each level.
+   * - 33
+     - The region script accepts exactly four way SRAMs and three regions, while the requirements allow other way
+       counts.
+     - low
+     - Kept: the frozen design has four ways, and the script stops with a named error on any other count.
+     - None.

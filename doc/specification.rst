@@ -81,9 +81,21 @@ The design has no clock gates. The only stateful macros are the SRAMs, whose chi
 Modes
 -----
 
-The sign-off modes are ``func`` and ``shift``. In ``shift`` the scan clock reaches both clock ports at 10 ns and
-``scan_en`` is held at 1 by case analysis. The flow itself runs with ``scan_en`` free, so that shift paths receive
-hold repair together with the functional paths.
+The sign-off modes are ``func`` and ``shift``. In ``func`` both clocks run at their functional periods and
+``scan_en`` is held at 0 by case analysis, since functional operation never raises it. No scan flop then takes its
+scan input. The kit's scan flop has setup and hold checks on SI under the condition SE, which the case analysis
+turns off, and a default pair without a condition, which stays. ``func`` therefore still times every ``scan_in``
+port into its chain's first flop and every link of a chain from one flop's output to the next one's SI, at the
+functional period. ``scan_in`` keeps its 30% budget there: it has no functional value that case analysis could
+hold, and cutting its paths would need a proof that no flop samples it. The budget binds only the top's scan lines
+into the far slices. In ``shift`` the scan clock reaches both clock ports at 10 ns and ``scan_en`` is free, so
+shift, capture and the enable's own transitions are all timed at the scan clock, and every scan flop is clocked in
+both modes.
+
+The flow times one mode. It uses the functional constraints with ``scan_en`` free and its setup not timed, so that
+the enable's hold is repaired as ``shift`` needs it while its tree is not built for the functional period. The
+slice's timing views are written with ``scan_en`` free and untouched by any exception, so that the top's ``shift``
+mode finds the enable's setup and hold at the slice pins.
 
 Units and pipeline
 ------------------
@@ -258,6 +270,275 @@ Each macro is instantiated through a wrapper and simulated by a behavioural mode
 kit's model of the register file has other ports and the 64x28 SRAM has none. The macro Liberty views are typical
 only, so their timing carries a 10% derate.
 
+Cell counts
+-----------
+
+A level's size is counted in standard cells, as flip-flops plus logic cells, without buffers, ties and macros.
+Synthesis with the flow's settings gives 26,345 cells for the slice and 24,293 for the top (slice route 9 and top
+route 6), against the 22,000 and 12,000 of the plan. The units below explain the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Level
+     - Flip-flops
+     - Logic
+     - Cells
+     - Planned
+     - SRAMs
+     - Standard cell area (um2)
+   * - ``dcr_slice``
+     - 4,818
+     - 21,527
+     - 26,345
+     - 22,000
+     - 4
+     - 3,647
+   * - ``dcr_top``
+     - 4,872
+     - 19,421
+     - 24,293
+     - 12,000
+     - 4
+     - 3,481
+
+The counts by unit come from the same synthesis with every module kept as its own hierarchy
+(``SYNTH_HIERARCHICAL=1``, ``SYNTH_MINIMUM_KEEP_SIZE=0``) and are counted by ``scripts/cells_by_unit.py``. Logic is
+then not optimized across unit boundaries, so the totals are higher than the flat ones, 26,881 cells for the slice
+and 26,164 for the top. Areas are those of the slow corner's Liberty views.
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 12 12 12 10 14
+
+   * - Unit
+     - Module
+     - Flip-flops
+     - Logic
+     - Cells
+     - SRAMs
+     - Area (um2)
+   * - input queue
+     - ``dcr_in_queue``
+     - 2,018
+     - 7,716
+     - 9,734
+     - 0
+     - 1,352
+   * - alert queue
+     - ``dcr_alert_queue``
+     - 1,049
+     - 3,716
+     - 4,765
+     - 0
+     - 684
+   * - transition checker
+     - ``dcr_checker``
+     - 0
+     - 3,845
+     - 3,845
+     - 0
+     - 505
+   * - bucket read
+     - ``dcr_bucket_read``
+     - 524
+     - 2,791
+     - 3,315
+     - 0
+     - 420
+   * - write-back
+     - ``dcr_writeback``
+     - 660
+     - 2,505
+     - 3,165
+     - 0
+     - 416
+   * - input register and operation stages
+     - ``dcr_slice``
+     - 540
+     - 1,374
+     - 1,914
+     - 0
+     - 281
+   * - aging scanner
+     - ``dcr_scanner``
+     - 27
+     - 116
+     - 143
+     - 0
+     - 20
+   * - way SRAMs
+     - ``dcr_way_ram`` (x4)
+     - 0
+     - 0
+     - 0
+     - 4
+     - 5,504
+   * - total
+     -
+     - 4,818
+     - 22,063
+     - 26,881
+     - 4
+     - 3,677
+
+The input queue holds 36% of the slice. It keeps sixteen events of 125 bits in flip-flops, one for each credit, and
+the kit's flip-flops have no enable, so every stored bit needs a load select of its own besides its share of the
+16-to-1 head select. That comes to 3.8 logic cells per stored bit. The alert queue holds eight alerts of 129 bits
+(seven entries and its output register) at 3.5 logic cells per bit. The bucket read and the write-back each hold a
+whole bucket of 512 bits, the first to compare the four tags and select the forwarded bucket, the second to write
+the bucket back and forward it. The checker has no flip-flops, and its cells are the state machines of both sides, the
+cross-side checks, the time stamp, the aging and retirement decisions and the alert assembly. The slice's own registers carry the 117 bits of
+each operation through three stages behind the 125-bit input register.
+
+About 960 of the slice's flip-flops carry the 48-bit key (in the input register, every queue entry and the three
+stages), which the key restore at the west end could rebuild from bucket and tag. The key is carried because a
+restore holds its alert bus for at least two cycles, whereas an event alert passes the key restore without waiting, and the
+alert latency is at its bound of 15 cycles.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 12 12 12 10 14
+
+   * - Unit
+     - Module
+     - Flip-flops
+     - Logic
+     - Cells
+     - SRAMs
+     - Area (um2)
+   * - gateway ingress
+     - ``dcr_ingress``
+     - 1,097
+     - 4,694
+     - 5,791
+     - 1
+     - 819
+   * - drop-copy ingress
+     - ``dcr_ingress``
+     - 1,097
+     - 4,520
+     - 5,617
+     - 1
+     - 815
+   * - registers
+     - ``dcr_regs``
+     - 490
+     - 1,735
+     - 2,225
+     - 0
+     - 327
+   * - key restore, east
+     - ``dcr_key_restore``
+     - 179
+     - 1,685
+     - 1,864
+     - 0
+     - 250
+   * - key restore, west
+     - ``dcr_key_restore``
+     - 179
+     - 1,345
+     - 1,524
+     - 0
+     - 219
+   * - alert station, slice 3
+     - ``dcr_alert_station``
+     - 263
+     - 1,201
+     - 1,464
+     - 0
+     - 211
+   * - alert station, ingress
+     - ``dcr_alert_station``
+     - 266
+     - 1,153
+     - 1,419
+     - 0
+     - 215
+   * - alert merge
+     - ``dcr_alert_merge``
+     - 156
+     - 1,042
+     - 1,198
+     - 2
+     - 152
+   * - alert stations, slices 0 to 2
+     - ``dcr_alert_station``
+     - 263 each
+     - 833 to 835
+     - 1,096 to 1,098
+     - 0
+     - 185 to 186
+   * - steering
+     - ``dcr_steer``
+     - 167
+     - 650
+     - 817
+     - 0
+     - 107
+   * - time
+     - ``dcr_time``
+     - 96
+     - 633
+     - 729
+     - 0
+     - 96
+   * - seed, scale and reset stages
+     - ``dcr_pipe`` (x3)
+     - 56
+     - 56
+     - 112
+     - 0
+     - 20
+   * - reset synchronizers
+     - ``dcr_reset_sync`` (x2)
+     - 4
+     - 4
+     - 8
+     - 0
+     - 2
+   * - retire stages and reset registers
+     - ``dcr_top``
+     - 37
+     - 69
+     - 106
+     - 0
+     - 18
+   * - total
+     -
+     - 4,876
+     - 21,288
+     - 26,164
+     - 4
+     - 3,808
+
+The four slices are placed in the top as blocks (39,458 um2 in their slow Liberty view) and are not counted here.
+
+The two ingress units hold 44% of the top, and together they come close to the whole of the top's plan. Each holds
+1,097 flip-flops: the capture and check stages of 106 and 107 bits, the 64 session-valid bits, the hash's pipeline
+register and three-entry buffers of 126-bit events and 125-bit alerts. Its hash (four Feistel rounds in each of two
+stages) takes about 830 cells, and most of the rest are the load and read selects of the two buffers, the
+session-valid decode and the 28-bit sequence compare. The key restores invert the same hash for scanner alerts,
+behind a 128-bit hold register. Each alert station holds an output register and a skid register of 129 bits. The
+registers hold seven 32-bit counters and the hash seed twice, as written and as active.
+
+The stations at the heads of the buses (slices 1 and 3) have their upstream inputs tied off, and flat synthesis
+removes that logic. Kept apart they are counted whole, and station 3 maps to 368 more cells than the other slice
+stations.
+
+Every cell of both flat netlists lies in the input cone of an output port, so no logic is left without a use. The
+only registers that synthesis is kept from merging are the copies placed beside their loads: the ingress station's
+copy of its output valid flag, the bucket read's three copies of the hit flags and the five registers of the last
+reset stage.
+
 Floorplan
 ---------
 
@@ -296,7 +577,8 @@ and ``tod`` on the east edge.
 
 The slice's outline is set by 54% utilization (standard cells and taps over the core less the SRAMs) with its scan
 flops in, at RTL freeze: a core of 155.034 x 84.24 um (312 rows) in a die of 156.114 x 85.32 um, which the placed
-slice fills to 54.2%.
+slice fills to 54.2%. Both outlines are limits of the specification: a slice die of at most 13,320 um2, a top die
+of at most 76,304 um2, and a strip whose width is at least five times its height.
 
 Inside the slice the four way SRAMs stand in two mirrored pairs, each facing a shared channel about 14 um wide (way
 0 in MY and way 1 in R0, way 2 in MY and way 3 in R0). They span the full core height of 312 rows (84.24 um). The
@@ -333,14 +615,23 @@ Both levels build their trees from BUFx12 in LVT, estimated with the resistance 
 The SRAMs' clock pins are taken off the clock before the tree is built, and each is then driven by a leaf buffer of
 its own beside its pins, fed from the net that feeds the nearest register leaf. An SRAM is thus clocked with the
 registers around it, where the tree builder alone would put it on a macro tree of its own, well ahead of them.
-After the tree is built, a register more than 40 um from its leaf buffer moves to the nearest leaf of its clock, and
-buffers left without a load are removed: along the spine the builder can hang a flop on a leaf 130 um away, whose
-long wire and its repair buffers clock it well after its neighbours.
+At the top, after the tree is built, a net that feeds leaf buffers from more than 20 um away gets a relay buffer at
+the centre of those leaves, and a register more than 40 um from its leaf buffer moves to the nearest leaf of its
+clock. Buffers left without a load are removed. Along the spine the builder can hang a flop on a leaf 130 um away,
+whose long wire and its repair buffers clock it well after its neighbours.
 
-In the slice, one tree from ``clk`` reaches every register. The slice's insertion delay is the mean clock arrival at
-its registers behind the ``clk`` pin, measured at each corner on the routed slice with its extracted parasitics and
-written beside the timing views, which are written from the same session. A view written without the slice's
-parasitics understates every path inside it, so the view step fails when more than a tenth of the nets lack them.
+In the slice the way SRAMs span the full core height, so its registers fall into three regions: the two pair
+channels and the centre between the pairs. Each region gets a tree of its own below a branch buffer at the centre of
+its registers, so no leaf cluster reaches across an SRAM. The three branch buffers hang on one trunk buffer halfway
+between the channels, fed from the ``clk`` pin. The centre holds about six times the channels' registers and its
+tree is one level deeper, so each channel's branch is delayed by BUFx12 buffers ahead of its branch buffer until its
+mean register arrival at the slow corner is within half a buffer's delay of the centre's. Each SRAM's clock buffer
+stands beside its pins in its own channel and is fed from a leaf net of that channel.
+
+The slice's insertion delay is the mean clock arrival at its registers behind the ``clk`` pin, measured at each
+corner on the routed slice with its extracted parasitics and written beside the timing views, which are written from
+the same session. A view written without the slice's parasitics understates every path inside it, so the view step
+fails when more than a tenth of the nets lack them.
 
 At the top, the tree from ``clk`` at the centre of the south edge reaches the top's own registers along the whole
 strip, so the port registers at the centre and at both ends share one balanced tree. The slices are not sinks of
@@ -379,20 +670,17 @@ clock. No chain ends on a synchronizer's first stage. The scan ports stand in th
 chains are stitched on the placed database. Because the design has no clock gates, every scan flop has its clock in
 ``shift`` as in ``func``, and the scan insertion must fail if any scan flop's clock pin is unclocked in either mode.
 
-``scan_en`` reaches every scan flop of both levels without a register, and the limits time it in ``func`` at 30% of
-the period (353 ps) at the top's west pin. The strip to the far slice gets 447 ps of the rest, so the slice takes
-``scan_en`` at 800 ps and must spread it to its 4,810 scan flops within what is left of the period.
+``scan_en`` reaches every scan flop of both levels without a register. It is timed only in ``shift``, at 10 ns, so
+its tree is sized for slew and load at every SE pin rather than for the functional period.
 
 The enable is distributed by a tree of its own, built after global placement. Scan flops are grouped into bins of
-8 um with at most 24 flops each, and each group gets a BUFx6f at its centre. The leaf buffers are grouped into
-regions of 32 um with at most 16 loads, each with a BUFx12. In the slice a BUFx16f at the centre of the region
-buffers drives them all. At the top a trunk of BUFx16f repeaters, one every 80 um, runs east along the middle of the
+16 um with at most 48 flops each, and each group gets a BUFx6f at its centre. The leaf buffers are grouped into
+regions of 64 um with at most 16 loads, each with a BUFx12. In the slice a BUFx16f at the centre of the region
+buffers drives them all. At the top a trunk of BUFx6f repeaters, one every 80 um, runs east along the middle of the
 spine from the west pin, and each region buffer and each slice's ``scan_en`` pin hangs on the repeater of its own
-stretch. The slices' pins get neither a region buffer nor the input buffer that every other slice input has, since
-the two cost the far slice 85 ps of its 447. The scan data lines likewise end at the slices' pins without an input
-buffer. The scan data nets between the west pins and the far ends of the chains get a BUFx12 repeater every 80 um
-along the spine. The slice's tree has 274 leaf and 23 region buffers under its root, and the top's has 309 leaf and
-32 region buffers on a trunk of 9 repeaters, with 146 repeaters on 38 scan data nets (slice route 8, top route 5).
+stretch. The slices' pins get neither a region buffer nor the input buffer that every other slice input has, and
+the scan data lines likewise end at the slices' pins without an input buffer. The scan data nets between the west
+pins and the far ends of the chains get a BUFx12 repeater every 80 um along the spine.
 
 Inputs are held to a larger hold margin than the register paths: after the repair that follows the clock tree,
 every endpoint behind ``scan_en`` or a ``scan_in`` port in the slice, and behind any data input at the top, whose hold

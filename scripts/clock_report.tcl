@@ -107,6 +107,31 @@ foreach clock [all_clocks] {
     [expr {[lindex $last 0] - [lindex $first 0]}] [lindex $first 1] [lindex $last 1] $note]
 }
 
+# every register of the level, by clock
+set arrivals [dict create]
+dict for {instance pin} $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    dict lappend arrivals [get_name $clock] $arrival
+  }
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![dict exists $arrivals $name]} {
+    result "register_skew $name" 0 "no register on $name"
+    continue
+  }
+  set values [dict get $arrivals $name]
+  set first [tcl::mathfunc::min {*}$values]
+  set last [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  result "register_skew $name" 1 [format "%.1f ps, %.1f to %.1f ps, mean %.1f ps over %d registers (%s)" \
+    [expr {$last - $first}] $first $last $mean [llength $values] $note]
+}
+
 # each slice's clock input, seen at the cells that its clock port drives
 if {$level eq "dcr_top"} {
   set pins {}

@@ -30,9 +30,11 @@ export PLACE_DENSITY ?= 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_place_slice.tcl
-# scan enable tree: BUFx6f leaves over 8 um bins, BUFx12 branches over 32 um regions, no trunk
-export DCR_ENABLE_LEAF_PITCH = 8
-export DCR_ENABLE_BRANCH_PITCH = 32
+# scan enable tree, timed at the scan clock: BUFx6f leaves of up to 48 SE pins over 16 um bins, BUFx12 branches over
+# 64 um regions, no trunk
+export DCR_ENABLE_LEAF_PITCH = 16
+export DCR_ENABLE_LEAF_LOADS = 48
+export DCR_ENABLE_BRANCH_PITCH = 64
 export DCR_ENABLE_TRUNK_PITCH = 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_connect.tcl
 export MIN_ROUTING_LAYER = M2
@@ -48,6 +50,7 @@ export DCR_PORT_HOLD_PORTS = scan_en scan_in*
 
 # clock tree; timing is repaired in the post-tree hook, after the constraints are read again
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export DCR_CLOCK_REGIONS = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

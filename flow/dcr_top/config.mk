@@ -39,10 +39,12 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place_top.tcl
 # the chains are stitched and the enable tree built once pins and cells are placed, so that they follow the
 # spine's final order
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_place_top.tcl
-# scan enable tree as in the slice, under a trunk with a repeater every 80 um of the spine
-export DCR_ENABLE_LEAF_PITCH = 8
-export DCR_ENABLE_BRANCH_PITCH = 32
+# scan enable tree as in the slice, under a trunk with a BUFx6f repeater every 80 um of the spine
+export DCR_ENABLE_LEAF_PITCH = 16
+export DCR_ENABLE_LEAF_LOADS = 48
+export DCR_ENABLE_BRANCH_PITCH = 64
 export DCR_ENABLE_TRUNK_PITCH = 80
+export DCR_ENABLE_TRUNK_CELL = BUFx6f_ASAP7_75t_L
 # scan data between the west pins and the slices, a repeater every 80 um
 export DCR_SCAN_LINE_PITCH = 80
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/slice_buffers_top.tcl

@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-set mode func
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
@@ -18,9 +18,14 @@ set_clock_uncertainty -setup 70 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
 # scan enable
-if {$mode eq "shift"} {
-  # shift mode holds the scan enable high, so that only the shift paths are timed
-  set_case_analysis 1 [get_ports scan_en]
+if {$mode eq "func"} {
+  # functional operation holds scan_en at 0, its functional value, so no scan flop takes its scan input and the
+  # enable is timed only in shift mode, at the scan clock
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "flow"} {
+  # the flow times func alone, with scan_en free so that its hold is repaired as shift mode needs it; its setup
+  # belongs to shift mode, at the scan clock
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads
@@ -99,7 +104,7 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 [get_ports {tod[*]}]
   set_input_delay {*}$outside -max 470 [get_ports {tod[*]}]
 
-  # clk: scan
+  # clk: scan; scan_in has no functional value to hold, and the scan flops' unconditioned SI checks still time it
   set_input_delay {*}$outside -min 0 $scan_inputs
   set_input_delay {*}$outside -max 353 $scan_inputs
   set_output_delay {*}$outside -min 0 $scan_outputs

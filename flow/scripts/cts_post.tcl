@@ -29,11 +29,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
+set regions [info exists ::clock_regions]
+
 # a net that feeds leaf buffers from far away, such as one whose leaves sit in a pair channel beyond an SRAM while
 # the tree placed its driver on the other side, is routed long on lower metal and clocks those leaves late: it
 # gets a buffer at the centre of its leaves, so that only one load hangs on the long wire
 set count 0
-foreach driver [lsort -unique [clock_leaves [[$block findBTerm clk] getNet]]] {
+set drivers {}
+if {!$regions} {
+  set drivers [lsort -unique [clock_leaves [[$block findBTerm clk] getNet]]]
+}
+foreach driver $drivers {
   set feed [[$driver findITerm A] getNet]
   set parent [$feed getFirstOutput]
   if {$parent eq "NULL"} {
@@ -83,20 +89,36 @@ foreach {iterm name} $::sram_clock_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro [[$iterm getInst] getBBox]
+  set side [expr {abs($x - [$macro xMin]) < abs($x - [$macro xMax]) ? -1 : 1}]
   set best {}
   foreach leaf $leaves {
     lassign [$leaf getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$regions} {
+      # in a region, the feed whose own driver is nearest, so that the SRAM's buffer sits at the leaves' level
+      # at the end of a short wire
+      set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+      if {[string match sram_clock_* [$leaf getName]] || $driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] bx by
+      if {[clock_region $bx] ne [clock_region [expr {$x + $side * 3 * $dbu}]]} {
+        continue
+      }
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    }
     if {![llength $best] || $distance < [lindex $best 0]} {
       set best [list $distance $leaf]
     }
+  }
+  if {![llength $best]} {
+    error "cts: no leaf in the region of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   lassign $best distance leaf
   set feed [[$leaf findITerm A] getNet]
 
   # beside the pin, outside the SRAM, on the side its pins face
-  set macro [[$iterm getInst] getBBox]
-  set side [expr {abs($x - [$macro xMin]) < abs($x - [$macro xMax]) ? -1 : 1}]
   set buffer [odb::dbInst_create $block $leaf_master sram_clock_$count]
   set net [odb::dbNet_create $block sram_clock_${count}_clk]
   $net setSigType CLOCK
@@ -125,7 +147,11 @@ proc clock_root {net} {
 }
 
 set leaves {}
-foreach net [$block getNets] {
+set nets {}
+if {!$regions} {
+  set nets [$block getNets]
+}
+foreach net $nets {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
@@ -189,6 +215,10 @@ while {$removed} {
     odb::dbNet_destroy $net
     incr removed
   }
+}
+
+if {$regions} {
+  source $::env(DCR_SCRIPTS)/cts_balance.tcl
 }
 
 if {[llength $::slice_clock_pins]} {

@@ -30,3 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [expr {[llength $::sram_clock_pins] / 2}] SRAM and [expr {[llength $::slice_clock_pins] / 2}] slice clock pins\
   held out of the tree"
+
+if {[info exists ::env(DCR_CLOCK_REGIONS)]} {
+  source $::env(DCR_SCRIPTS)/cts_regions.tcl
+}

@@ -135,6 +135,9 @@ proc eco_signal_nets {} {
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
+# a second round starts from a filled database
+remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
 # cells, connections and guides as routed

@@ -1,13 +1,12 @@
-# scan enable tree: scan_en reaches every scan flop within the functional period, which placement buffers strung
-# on one long net did not do. Each leaf bin gets a BUFx6f beside its scan flops, each branch region a BUFx12 that
-# feeds the leaf buffers and any slice's scan_en pin, and a BUFx16f at the centre of the branches drives them. At the
-# top a trunk of BUFx16f repeaters instead runs east along the spine from the port and feeds the branch buffers of its
-# own stretch.
+# scan enable tree, timed only at the scan clock and sized for slew and load: BUFx6f leaves over bins of scan flops,
+# BUFx12 branches over the leaves and any slice's scan_en pin, and a BUFx16f root at the centre of the branches. At
+# the top a trunk of repeaters runs east along the spine from the port instead of the root.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_pitch $::env(DCR_ENABLE_LEAF_PITCH)
 set branch_pitch $::env(DCR_ENABLE_BRANCH_PITCH)
 set trunk_pitch $::env(DCR_ENABLE_TRUNK_PITCH)
+set leaf_loads $::env(DCR_ENABLE_LEAF_LOADS)
 
 # past the port's own input buffer, except where a trunk starts at the port itself, since global placement may have
 # put that buffer anywhere along the strip
@@ -105,10 +104,10 @@ proc scan_enable_level {net loads pitch limit master prefix} {
   return $buffers
 }
 
-# leaves over the scan flops, branches over the leaves and the slices' pins. Under a trunk the slices' pins hang
-# on the trunk itself, since a branch buffer there cost the far slice 47 ps of the strip's 447.
+# leaves over the scan flops, branches over the leaves and the slices' pins; under a trunk the slices' pins hang
+# on the trunk itself
 set flops [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] || [lsearch -exact $slice_pins $iterm] >= 0 ? [continue] : $iterm}}]
-set leaves [scan_enable_level $root $flops $leaf_pitch 24 BUFx6f_ASAP7_75t_L scan_enable_leaf]
+set leaves [scan_enable_level $root $flops $leaf_pitch $leaf_loads BUFx6f_ASAP7_75t_L scan_enable_leaf]
 if {$trunk_pitch > 0} {
   set branches [scan_enable_level $root $leaves $branch_pitch 16 BUFx12_ASAP7_75t_L scan_enable_branch]
   set taps [concat $branches $slice_pins]
@@ -158,7 +157,7 @@ if {$trunk_pitch > 0} {
   set feed $root
   for {set index 0} {$index <= $last} {incr index} {
     set name scan_enable_trunk_$index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DCR_ENABLE_TRUNK_CELL)] $name]
     set output [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output

@@ -216,7 +216,7 @@ proc scan_unclocked {flops} {
   return $count
 }
 set unclocked [scan_unclocked $flops]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 incr unclocked [scan_unclocked $flops]
 unset_case_analysis [get_ports scan_en]
 if {$unclocked} {

@@ -24,9 +24,9 @@ proc scan_clocks {clocks} {
   }
   return $found
 }
-set func [scan_clocks [dict keys $plan]]
-set_case_analysis 1 [get_ports scan_en]
 set shift [scan_clocks [dict keys $plan]]
+set_case_analysis 0 [get_ports scan_en]
+set func [scan_clocks [dict keys $plan]]
 unset_case_analysis [get_ports scan_en]
 
 set unclocked 0
