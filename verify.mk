@@ -1,7 +1,6 @@
 # verification targets, included by the Makefile
 
 PYTHON ?= /usr/bin/python3
-SIGNOFF_JOBS ?= 6
 RTL_TOP_FILES = rtl/dcr_pkg.sv $(filter-out rtl/dcr_pkg.sv,$(wildcard rtl/dcr_*.sv)) $(wildcard rtl/macros/*.v)
 
 .PHONY: model test-model xcheck bench mutants ci
@@ -23,24 +22,71 @@ xcheck:
 
 # signoff's lock, design, bench and coverage checks at both levels, side by side
 bench:
-	mkdir -p build/ci
-	( signoff run signoff/dcr_slice.toml --only lock,design,bench,coverage --out build/signoff/bench_slice -j 4 > build/ci/bench_slice.log 2>&1; echo $$? > build/ci/bench_slice.status ) & \
-	( signoff run signoff/dcr_top.toml --only lock,design,bench,coverage --out build/signoff/bench_top -j 4 > build/ci/bench_top.log 2>&1; echo $$? > build/ci/bench_top.status ) & \
-	wait
-	cat build/ci/bench_slice.log build/ci/bench_top.log
-	test "$$(cat build/ci/bench_slice.status)" = 0 && test "$$(cat build/ci/bench_top.status)" = 0
+	$(MAKE) --no-print-directory -k -j 4 ci-bench-slice ci-bench-top ci-coverage-slice ci-coverage-top
 
-# mutants of both levels
+# mutants of both levels, side by side
 mutants:
-	signoff run signoff/dcr_slice.toml --only mutants --out build/signoff/mutants_slice -j $(SIGNOFF_JOBS)
-	signoff run signoff/dcr_top.toml --only mutants --out build/signoff/mutants_top -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory -k -j 2 ci-mutants-slice ci-mutants-top
 
-# the test command: quick checks and the benches, the slice flow with its checks and the early runs, then the
-# mutants alone on the machine, so that their proofs finish within their time
-ci: test-model xcheck bench
-	$(MAKE) --no-print-directory ci-flow check-floorplan ci-early SLICE_VIEW_SOURCE=3_place
-	$(MAKE) --no-print-directory mutants SIGNOFF_JOBS=8
-	@echo "ci: 8 passed, 0 failed"
+# The test command. Its parts run side by side, each into build/ci/PART.log with a fixed number of threads, about
+# twelve at a time. The target fails at the end if any part failed or did not run.
+CI_PARTS = model xcheck proofs proofs-fault bench-slice bench-top coverage-slice coverage-top mutants-slice mutants-top \
+	slice-global slice-placed slice-views top-synth flow-check floorplan early-slice early-top
+CI_STATUS = $(patsubst %,build/ci/%.status,$(CI_PARTS))
+
+ci:
+	mkdir -p build/ci
+	rm -f $(CI_STATUS)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(addprefix ci-,$(CI_PARTS)) || status=1; \
+	passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	  line=$$(cat build/ci/$$part.status 2>/dev/null || echo "FAIL $$part: not run"); \
+	  echo "$$line"; \
+	  case "$$line" in PASS*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+# one part into its log, then its verdict and time; a failed part prints the end of its log
+.PHONY: $(addprefix ci-,$(CI_PARTS))
+$(addprefix ci-,$(CI_PARTS)): ci-%:
+	@mkdir -p build/ci
+	@start=$$(date +%s); \
+	if ( $(CI_COMMAND_$*) ) > build/ci/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $* in $$(($$(date +%s) - start)) s, build/ci/$*.log" | tee build/ci/$*.status; \
+	[ $$verdict = PASS ] || { tail -n 40 build/ci/$*.log; exit 1; }
+
+# A level's coverage runs apart from its bench, since each compiles the testbench for about a quarter of an hour.
+# The mutants compile theirs too, and get more threads for the runs and proofs that follow.
+CI_COMMAND_model = $(PYTHON) -m pytest -q tests
+CI_COMMAND_xcheck = $(MAKE) -j1 --no-print-directory xcheck
+CI_COMMAND_proofs = $(MAKE) -j1 --no-print-directory proofs
+CI_COMMAND_proofs-fault = $(MAKE) -j1 --no-print-directory proofs-fault
+CI_COMMAND_bench-slice = signoff run signoff/dcr_slice.toml --only lock,design,bench --out build/signoff/bench_slice -j 1
+CI_COMMAND_bench-top = signoff run signoff/dcr_top.toml --only lock,design,bench --out build/signoff/bench_top -j 1
+CI_COMMAND_coverage-slice = signoff run signoff/dcr_slice.toml --only coverage --out build/signoff/coverage_slice -j 1
+CI_COMMAND_coverage-top = signoff run signoff/dcr_top.toml --only coverage --out build/signoff/coverage_top -j 1
+CI_COMMAND_mutants-slice = signoff run signoff/dcr_slice.toml --only mutants --out build/signoff/mutants_slice -j 2
+CI_COMMAND_mutants-top = signoff run signoff/dcr_top.toml --only mutants --out build/signoff/mutants_top -j 6
+
+# The slice goes through global placement on four threads. Its checks then run on the detailed placement, and the
+# views for the top's synthesis are written from the global one beside it, on two threads each. Flow steps run with
+# -j1, because the flow's makefile builds a netlist and its constraints in one rule, which a parallel make would
+# start twice.
+CI_COMMAND_slice-global = $(MAKE) -j1 --no-print-directory slice-3_3_place_gp NUM_CORES=4
+CI_COMMAND_slice-placed = $(MAKE) -j1 --no-print-directory place-slice NUM_CORES=2
+CI_COMMAND_slice-views = $(MAKE) -j1 --no-print-directory $(SLICE_VIEWS)/dcr_slice.lef SLICE_VIEW_SOURCE=3_3_place_gp NUM_CORES=2
+CI_COMMAND_top-synth = $(MAKE) -j1 --no-print-directory top-synth NUM_CORES=2
+CI_COMMAND_flow-check = $(MAKE) -j1 --no-print-directory ci-flow NUM_CORES=2
+CI_COMMAND_floorplan = $(MAKE) -j1 --no-print-directory check-floorplan
+CI_COMMAND_early-slice = signoff run signoff/dcr_slice.toml --early $(SLICE_PLACED) --out build/signoff/early_slice -j 1
+CI_COMMAND_early-top = signoff run signoff/dcr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top -j 1
+
+ci-slice-placed ci-slice-views: ci-slice-global
+ci-top-synth: ci-slice-views
+ci-flow-check ci-floorplan ci-early-slice: ci-slice-placed
+ci-early-top: ci-top-synth
 
 # floorplan rules on the placed slice, and once on a slice with a turned way SRAM, which must fail
 FLOORPLAN_CHECK = openroad -exit -no_init scripts/check_floorplan.tcl
@@ -71,9 +117,7 @@ pictures:
 
 # signoff's early run of each level: the slice on its placed database, the top on its netlist
 .PHONY: ci-early
-ci-early: synth-top
-	signoff run signoff/dcr_slice.toml --early $(SLICE_PLACED) --out build/signoff/early_slice
-	signoff run signoff/dcr_top.toml --early build/flow/results/asap7/dcr_top/base/1_2_yosys.v --out build/signoff/early_top
+ci-early: ci-early-slice ci-early-top
 
 # scan shift through every chain of the placed slice, outside CI
 SCAN_CHAINS = $(SLICE_RESULTS)/scan_chains.tsv
