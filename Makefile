@@ -91,6 +91,12 @@ balance-fault:
 	fi
 	grep "cts: a delay buffer added no delay" build/fault/balance.log && echo "PASS balance_fault: the balancing stops"
 
+# proofs that four of the top's surviving mutants cannot be told from the design, each with a change that must fail,
+# outside CI (about 14 minutes)
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash tests/cases/mutant_equivalence.sh build/tests/mutant_equivalence
+
 # top, on the slice's views
 synth-top: abstract-slice
 	$(TOP) synth

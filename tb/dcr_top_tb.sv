@@ -316,6 +316,8 @@ module dcr_top_tb;
   int aged_count_of [logic [47:0]];
   longint aged_at [logic [47:0]];
   logic [127:0] seen_of [logic [47:0]][$];
+  bit port_log_on = 1'b0;
+  logic [127:0] port_log [$];
   expect_t pending [$];
 
   // configuration model
@@ -918,6 +920,7 @@ module dcr_top_tb;
     alerts_total++;
     cov_code[code] = 1'b1;
     seen_of[key].push_back(d);
+    if (port_log_on) port_log.push_back(d);
     if (code == AL_AGED) begin
       check_aged(d, c);
       return;
@@ -1977,6 +1980,7 @@ module dcr_top_tb;
   // both streams at full rate into one slice, ACKs of unknown keys and NEWs of the hot keys
   logic [47:0] flood_hot [$];
   int flood_count = 0;
+  bit flood_on = 1'b0;
 
   function automatic logic [47:0] unknown_key(int slice);
     logic [47:0] key;
@@ -2050,6 +2054,35 @@ module dcr_top_tb;
 
   function automatic void print_figure(string name, longint value);
     $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  // the longest time, in the slice's own coarse ticks, from the instant at which the given orders are all old to the
+  // first AGED in the last of their buckets
+  function automatic longint longest_wait(logic [47:0] keys [$], logic [15:0] old_from);
+    longint first [int];
+    longint wait_ticks;
+    longint worst = 0;
+    logic [127:0] d;
+    int slot;
+    foreach (keys[i]) begin
+      slot = slot_of(keys[i]);
+      if (!seen_of.exists(keys[i])) continue;
+      foreach (seen_of[keys[i]][j]) begin
+        d = seen_of[keys[i]][j];
+        if (d[51:48] != AL_AGED) continue;
+        wait_ticks = longint'(16'(d[74:59] - old_from));
+        if (!first.exists(slot) || wait_ticks < first[slot]) first[slot] = wait_ticks;
+        break;
+      end
+    end
+    foreach (first[slot]) if (first[slot] > worst) worst = first[slot];
+    return worst;
+  endfunction
+
+  function automatic void print_sweep(longint sweep);
+    note($sformatf("longest sweep %0d cycles, limit %0d", sweep, SCAN_ROUND));
+    if (sweep > SCAN_ROUND) fail($sformatf("a sweep took %0d cycles, more than %0d", sweep, SCAN_ROUND));
+    print_figure("longest_sweep_cycles", sweep);
   endfunction
 
   // runs
@@ -2962,60 +2995,150 @@ module dcr_top_tb;
     read_all_counters();
   endtask
 
-  // one sweep under full event load after an alert stall, with two old ways in many buckets.
-  // Revisits come on top of the visits due, so an order alone in its bucket keeps its bound.
+  // one sweep of a slice under full event load after a long alert stall, with an old order in every bucket that has
+  // room and a second one in 90 of them. Revisits come on top of the visits due, so an order alone in its bucket keeps
+  // its bound
   task automatic sweep_case();
     int slice = rand_below(4);
+    int order [256];
+    int swap;
     int slot;
+    int load;
+    int doubles = 0;
+    int pairs = 0;
+    int between = 0;
+    int last_slot = -1;
+    int step;
+    int owed;
+    int ticks;
+    int ticks_seen;
+    int visit_time;
+    int first_time;
     logic [47:0] key;
     logic [47:0] singles [$];
-    longint jump_at;
-    longint worst = 0;
-    longint bound = SCAN_ROUND + LATENCY_LIMIT + 8 + 16;
+    logic [47:0] marks [$];
+    logic [15:0] old_from;
+    logic [127:0] d;
+    longint taken;
+    longint stall_from;
+    longint idle_from;
+    longint sweep;
+    longint worst;
     bit all_seen;
-    bit flooding;
+    bit flooding = 1'b1;
 
     tod_step = 0;
-    for (int i = 0; i < 150; i++) begin
-      slot = empty_slot(slice);
-      key = key_in_slot(slot, active_seed);
-      claim(key, slot);
-      void'(send(i % 2 == 1, key, EV_NEW, 20'(100 + i)));
-      if (i < 90) begin
+    foreach (order[i]) order[i] = i;
+    for (int i = 255; i > 0; i--) begin
+      swap = rand_below(i + 1);
+      {order[i], order[swap]} = {order[swap], order[i]};
+    end
+    foreach (order[i]) begin
+      slot = slice * 256 + order[i];
+      load = slot_load(slot, cycle);
+      if (load > 3) continue;
+      if (load == 0 && doubles < 90) begin
+        doubles++;
         key = key_in_slot(slot, active_seed);
         claim(key, slot);
-        void'(send(i % 2 == 0, key, EV_NEW, 20'(300 + i)));
-      end else singles.push_back(key);
+        marks.push_back(key);
+        void'(send(i % 2 == 0, key, EV_NEW, 20'(400 + i)));
+        load = 1;
+      end
+      key = key_in_slot(slot, active_seed);
+      claim(key, slot);
+      marks.push_back(key);
+      if (load == 0) singles.push_back(key);
+      void'(send(i % 2 == 1, key, EV_NEW, 20'(100 + i)));
     end
     settle(80);
 
-    flooding = 1'b1;
+    flood_on = 1'b1;
     fork
       begin
-        flood(slice, 2900);
+        while (flood_on) flood(slice, 16);
         flooding = 1'b0;
       end
     join_none
     cycles(100);
+
+    // the stall lasts until the slice has taken no event for 200 cycles, so that its scanner owes all the visits it
+    // can count, and every order turns old before the stall ends
     ready_mode = 1;
-    cycles(200);
-    ready_mode = 0;
+    taken = accepted_total;
+    stall_from = cycle;
+    idle_from = cycle;
+    while (cycle - idle_from < 200 && cycle - stall_from < 3000) begin
+      @(tick);
+      if (accepted_total != taken) begin
+        taken = accepted_total;
+        idle_from = cycle;
+      end
+    end
+    if (cycle - idle_from < 200) fail($sformatf("slice %0d still took events 3000 cycles into an alert stall", slice));
+    port_log.delete();
+    port_log_on = 1'b1;
+    old_from = 16'(coarse_at(cycle) + 64'(age_thr) + 64'd3);
     tod_jump = 64'(age_thr) + 64'd2;
-    jump_at = cycle;
+    tod_step = 1;
+    cycles(16);
+    ready_mode = 0;
     for (int waited = 0; waited < 2400; waited += 8) begin
       all_seen = 1'b1;
-      foreach (singles[i]) if (!aged_at.exists(singles[i])) all_seen = 1'b0;
+      foreach (marks[i]) if (!aged_at.exists(marks[i])) all_seen = 1'b0;
       if (all_seen) break;
       cycles(8);
     end
+    flood_on = 1'b0;
     while (flooding) @(tick);
     settle(80);
-    foreach (singles[i]) begin
-      if (!aged_at.exists(singles[i])) fail($sformatf("order %h alone in its bucket never flagged", singles[i]));
-      else if (aged_at[singles[i]] - jump_at > worst) worst = aged_at[singles[i]] - jump_at;
+    port_log_on = 1'b0;
+
+    // a visit falls due every seven cycles, and while the scanner owes four or more it takes every slot that it can
+    // use, one visit every four cycles. The count kept here starts from twelve owed after the stall, gains the dues
+    // up to fifteen and pays one for each bucket passed, so it never exceeds what the scanner owes. While it is six
+    // or more, at most one event's alert comes between the alerts of two visits to one bucket or to neighbouring
+    // buckets
+    foreach (port_log[i]) begin
+      d = port_log[i];
+      slot = slot_of(d[47:0]);
+      visit_time = 16'(d[74:59] - old_from);
+      if (slot / 256 != slice || visit_time >= 16'h8000) continue;
+      if (d[51:48] != AL_AGED) begin
+        between++;
+        continue;
+      end
+      step = 1;
+      if (last_slot < 0) begin
+        first_time = visit_time;
+        ticks_seen = 0;
+        owed = 12;
+      end else begin
+        step = (slot - last_slot + 256) % 256;
+        ticks = (visit_time - first_time) / 7;
+        owed = (owed + ticks - ticks_seen > 15) ? 15 : owed + ticks - ticks_seen;
+        ticks_seen = ticks;
+        if (step > 1) owed = owed - (step - 1);
+        if (owed >= 6 && step <= 1) begin
+          pairs++;
+          if (between > 1)
+            fail($sformatf("slice %0d after the stall: %0d events issued between the visits of buckets %0d and %0d, while its scanner owed %0d or more",
+                           slice, between, last_slot % 256, slot % 256, owed - 1));
+        end
+      end
+      if (step >= 1) owed--;
+      last_slot = slot;
+      between = 0;
     end
-    note($sformatf("slice %0d under full load: last lone order flagged %0d cycles after it became old", slice, worst));
-    if (worst > bound) fail($sformatf("lone old order flagged %0d cycles after it became old, more than %0d", worst, bound));
+    if (pairs < 16) fail($sformatf("bench stimulus: only %0d pairs of neighbouring visits seen while the scanner owed visits", pairs));
+    note($sformatf("slice %0d after the stall: %0d pairs of visits checked for priority", slice, pairs));
+
+    foreach (marks[i]) if (!aged_at.exists(marks[i])) fail($sformatf("old order %h in slice %0d never flagged", marks[i], slice));
+    worst = longest_wait(singles, old_from);
+    sweep = longest_wait(marks, old_from);
+    note($sformatf("slice %0d under full load, %0d buckets with two old orders: last lone order flagged %0d cycles and last bucket visited %0d cycles after they became old",
+                   slice, doubles, worst, sweep));
+    print_sweep(sweep);
     tod_step = 1;
   endtask
 
@@ -3631,13 +3754,47 @@ module dcr_top_tb;
     read_all_counters();
   endtask
 
+  // one order in every bucket, closed on its side and stamped with tod held, so that every bucket of a slice holds an
+  // old order from one instant on and the visits that flag and retire them show the slice's sweep at the alert port.
+  // The two slices of one alert bus turn old 2,500 cycles apart, because its key restore passes one scanner alert in
+  // about four cycles, fewer than two slices' visits
+  task automatic mark_buckets(output logic [47:0] marks [1024], output logic [15:0] old_from [4]);
+    int slot;
+    tod_step = 0;
+    for (int half = 0; half < 2; half++) begin
+      cycles(16);
+      for (int i = 0; i < 512; i++) begin
+        slot = (half + 2 * (i % 2)) * 256 + i / 2;
+        marks[slot] = key_in_slot(slot, active_seed);
+        claim(marks[slot], slot);
+        void'(send(slot % 2 == 1, marks[slot], EV_NEW, 20'(slot + 1)));
+      end
+      settle(200);
+      old_from[half] = 16'(coarse_at(cycle) + 64'(age_thr) + 64'd1);
+      old_from[half + 2] = old_from[half];
+      tod_jump = 64'd2500;
+    end
+    tod_step = 1;
+    for (int i = 0; i < 1024; i++) begin
+      slot = (i % 4) * 256 + i / 4;
+      void'(send(slot % 2 == 1, marks[slot], EV_CANCEL));
+    end
+    settle(40);
+  endtask
+
   task automatic run_workload();
     longint window_start;
     longint window_end;
     longint window_events;
     longint figure;
+    longint sweep = 0;
+    longint slice_sweep;
     int live_at_start;
+    logic [47:0] marks [1024];
+    logic [47:0] slice_marks [$];
+    logic [15:0] old_from [4];
     boot(48'(rand64()), 6'd0, 16'd8000);
+    mark_buckets(marks, old_from);
     gen_urgent_ticks = 3000;
     gen_abandon_every = 91;
     gen_abandon_left = 12;
@@ -3661,8 +3818,17 @@ module dcr_top_tb;
     foreach (abandoned_keys[i])
       if (!aged_count_of.exists(abandoned_keys[i])) fail($sformatf("abandoned order %h never flagged", abandoned_keys[i]));
     note($sformatf("%0d abandoned orders flagged", abandoned_keys.size()));
+    for (int s = 0; s < 4; s++) begin
+      slice_marks.delete();
+      for (int b = 0; b < 256; b++) slice_marks.push_back(marks[256 * s + b]);
+      foreach (slice_marks[i]) if (!aged_at.exists(slice_marks[i])) fail($sformatf("order %h never flagged", slice_marks[i]));
+      slice_sweep = longest_wait(slice_marks, old_from[s]);
+      note($sformatf("slice %0d: last bucket visited %0d cycles after every bucket held an old order", s, slice_sweep));
+      if (slice_sweep > sweep) sweep = slice_sweep;
+    end
     read_all_counters();
     print_figure("events_per_kcycle", figure);
+    print_sweep(sweep);
   endtask
 
   // test selection
