@@ -16,6 +16,7 @@ SLICE_VIEWS ?= build/dcr_slice
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcr_top/config.mk SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
 
 SLICE_RESULTS = $(WORK_HOME)/results/asap7/dcr_slice/base
+SLICE_REPORTS = $(WORK_HOME)/reports/asap7/dcr_slice/base
 TOP_RESULTS = $(WORK_HOME)/results/asap7/dcr_top/base
 
 # the top is built on views of the finished slice, or of the placed one for a quick trial
@@ -40,8 +41,14 @@ cts-slice: place-slice
 route-slice: cts-slice
 	$(SLICE) route
 
+# A second repair on the routed slice follows when the first left setup negative in the flow's final report: it
+# starts from the filled database with 30 ps of setup margin, since rerouting cost the first round up to 20 ps
 final-slice: route-slice
 	$(SLICE) finish
+	if grep -q "^worst slack max -" $(SLICE_REPORTS)/6_finish.rpt; then \
+	  cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_2_route.odb && \
+	  $(SLICE) DCR_ECO_SETUP_MARGIN=30 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
+	fi
 
 # views of the slice, one corner a session
 abstract-slice: $(if $(filter 3_place,$(SLICE_VIEW_SOURCE)),place-slice,final-slice)

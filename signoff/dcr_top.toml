@@ -72,5 +72,5 @@ sdc = ["flow/dcr_top/dcr_top.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "outside pins, each synchronized at the west end in its own clock domain"
+modes = ["func", "shift"]
+reason = "outside pins, each synchronized at the west end in its own clock domain; shift leaves scan_en free, so the logic behind the synchronizers is live there too"

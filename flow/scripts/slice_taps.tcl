@@ -110,16 +110,19 @@ proc measure {ends insertion} {
   return [list [expr {$registers - $insertion}] $arrivals]
 }
 
-set steps [lrepeat [expr {[llength $ends] / 4}] 25.0]
+# The lines are padded towards the latest line as first measured, never towards a line that a step overshot, and
+# the first round counts steps at a delay above any seen, so that the lines do not chase each other upwards.
+set steps [lrepeat [expr {[llength $ends] / 4}] 35.0]
 set root_step 25.0
 set added [lrepeat [expr {[llength $ends] / 4}] 0]
 lassign [measure $ends $insertion] target arrivals
+set first_latest [tcl::mathfunc::max {*}$arrivals]
 for {set round 0} {$round < 6} {incr round} {
   set latest [tcl::mathfunc::max {*}$arrivals]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set counts {}
   foreach arrival $arrivals step $steps {
-    set goal [expr {$latest - $earliest > 15 ? $latest : max($latest, $target)}]
+    set goal [expr {$latest - $earliest > 15 ? max($first_latest, $target) : max($latest, $target)}]
     lappend counts [expr {max(0, int(round(($goal - $arrival) / $step)))}]
   }
   if {[tcl::mathfunc::max {*}$counts] > 0} {
