@@ -262,7 +262,8 @@ times the enable's setup and hold.
      - medium
      - Kept, since cutting the path would need a proof that no flop samples it. The specification's modes section
        and the constraints give the true reason and name the scan lines as the only cost.
-     - Sign-off's setup check on the next top run, with the scan lines off the slice input buffers.
+     - Top route 6: sign-off's setup check meets (+18.1 ps at SS); flat timing misses by 13.1 ps at one ``scan_in``
+       endpoint of slice 3.
    * - 29
      - The first region tree put a trunk buffer between the ``clk`` pin and the branch buffers, and the mean register
        arrival at the clock-tree stage rose from 229.5 ps (slice route 8) to 265.8 ps, which the top must match by
@@ -291,7 +292,7 @@ times the enable's setup and hold.
        stitching checked clocks with ``scan_en`` free and at 1 instead of the modes' 0 and free.
      - low
      - Texts corrected. The stitching checks every scan flop's clock with ``scan_en`` free and at 0.
-     - The stitching step of the next run of each level.
+     - Top route 6's stitching step. Slice route 9 was stitched before this fix, with the earlier pair of checks.
    * - 33
      - The region script accepts exactly four way SRAMs and three regions, while the requirements allow other way
        counts.

@@ -10,7 +10,9 @@ Clocks
 ``clk`` enters at the centre of the south edge and ``axi_clk`` on the west edge. ``axi_clk`` must come from the
 chip clock controller as ``clk`` divided by two, with both rising together at time zero, because every path between
 them is timed as synchronous. The block contains no synchronizer between the two. Scan shift runs at 10 ns on both
-clock ports.
+clock ports. ``scan_en`` must be held low in functional operation: it is timed only at the scan clock, so it may
+change only while the clocks run at 10 ns. ``scan_in`` keeps a budget of 30% of the ``clk`` period in functional
+operation too.
 
 Resets
 ------

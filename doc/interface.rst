@@ -605,9 +605,13 @@ free.
 
 Each slice's scanner has a visit due every seven cycles, so a sweep of its 256 buckets takes 1,792 cycles, and every
 bucket is visited at least once every 2,048 cycles at full load, although events take the free slots ahead of the
-scanner until it owes four visits. Revisits come in addition: a revisit does not count as one of the visits due, so
-a bucket's own bound holds while other buckets are revisited. An old entry is therefore flagged at most 2,048 cycles plus the
-alert's latency after it became old, as long as no more than one old way in a bucket waits. Visits are issued only
+scanner until it owes four visits. Revisits come in addition: a revisit does not count as one of the visits due.
+A revisit still takes an operation slot, so a sweep with many revisits is longer. The testbench measures the sweep
+from the moment every bucket holds an old order to the visit of the last one: 1,800 cycles in the workload run and
+1,729 with 90 buckets of two old orders (``+test=workload +seed=1``, ``+test=aging +seed=5``). In trial runs of the
+aging case that are not part of the bench, 200 buckets of two old orders, or 90 of three, stretched one slice's
+sweep to 2,195 and 2,103 cycles, beyond the 2,048-cycle bound. The bound therefore holds only while a sweep carries
+fewer than about 180 revisits. Visits are issued only
 when the slice's alert queue has room reserved for their alert, so a stalled alert port delays aging but loses nothing.
 
 For the age to be read correctly, ``AGE_THRESHOLD`` plus the number of coarse ticks in 2,048 cycles must stay below

@@ -637,8 +637,10 @@ At the top, the tree from ``clk`` at the centre of the south edge reaches the to
 strip, so the port registers at the centre and at both ends share one balanced tree. The slices are not sinks of
 that tree. Each slice's ``clk`` pin has a tap of its own, a line of BUFx12 every 60 um along the spine from the
 ``clk`` pin, padded with BUFx4 steps until the pin sees the top's mean register arrival less the slice's insertion
-delay. Where even the shortest line is later than that, the top's own tree is held back by BUFx4 steps at its root
-instead. Every slice's registers are then clocked with the top's own, which flat timing across the levels shows.
+delay. The lines are padded towards the latest line as first measured, never towards one that a step overshot, so
+that they cannot chase each other upwards. Where even the shortest line is later than that, the top's own tree is
+held back by BUFx4 steps at its root instead. Every slice's registers are then clocked with the top's own, which
+flat timing across the levels shows.
 ``axi_clk`` clocks only top registers at the west end.
 
 Repair after routing
@@ -651,7 +653,8 @@ extracted from the routed wires at both corners. The repair fixes slew and capac
 10 ps and hold with 5 ps, legalizes only the new and resized cells, and routes again every net on them, on cells
 within half a micron of them, or with changed pins, while every other net keeps its wire and guides. The step fails
 when routing leaves a violation, an antenna or a net not touching one of its pins, or when hold ends worse than
-before.
+before. Rerouting can cost a repaired path up to 20 ps, so when the slice's final report still shows negative
+setup, the step runs once more from the filled database with 30 ps of setup margin.
 
 Spare cells
 -----------
@@ -700,6 +703,14 @@ event a cycle with random keys over at least 1,000 live orders for at least 16,0
 events per 1,000 cycles; a directed run measures the uncontended alert latency. The order lifecycle and the slice's
 read-modify-write pipeline with its bypass and scanner are model-checked in Murphi, and a transaction-level reference
 model in Python holds the same rules.
+
+The RTL is frozen at commit 2b1615e. Its last changes removed the write-back's reset of ``push``, which cannot act
+because ``result_valid`` is low from the second cycle of any reset, and made the alert station load its output
+register from the picked source alone. Both are proved (``make proofs``): the first by induction on the write-back
+with its alert queue for resets of eight cycles or more, the second by an equivalence with the registers matched.
+The same proofs keep the input register's valid reset and the station's loop for a source that has just sent,
+since each has a counterexample at the ports: an ``ev_valid`` in the last reset cycle, and a single source
+streaming with ``out_ready`` held high, which without the loop is served every other cycle.
 
 Model checking
 ~~~~~~~~~~~~~~

@@ -1,18 +1,19 @@
 name,figure,value
 dcr_slice,bench_alert_latency_cycles,15
 dcr_slice,bench_events_per_kcycle,1000
-dcr_slice,cell_area_um2,4360.5
+dcr_slice,bench_longest_sweep_cycles,1800
+dcr_slice,cell_area_um2,4258.95
 dcr_slice,core_area_um2,13060.1
 dcr_slice,die_area_um2,13319.6
 dcr_slice,excepted_endpoints,0
 dcr_slice,exceptions,1
-dcr_slice,hold_slack_ns,0.007008
+dcr_slice,hold_slack_ns,0.006646
 dcr_slice,period_ns,1.176
-dcr_slice,power_mw,30.2788
-dcr_slice,setup_slack_ns,0.003553
-dcr_slice,synth_cells,29228
+dcr_slice,power_mw,29.8417
+dcr_slice,setup_slack_ns,0.004304
+dcr_slice,synth_cells,28966
 dcr_slice,timed_endpoints,25474
-dcr_slice,wire_length_um,245326
+dcr_slice,wire_length_um,224330
 dcr_top,bench_alert_latency_cycles,15
 dcr_top,bench_events_per_kcycle,1000
 dcr_top,cell_area_um2,4793.48

@@ -243,3 +243,27 @@ placement violations otherwise.
      - 0
      - 0 router
      - 22.7% of the core less the slices and SRAMs; 4793.5 um2 of cells
+   * - `top-trial-5 <top-trial-5.rst>`_
+     - detailed placement, on slice route 8's views
+     - +24.4 (placed)
+     - 0 (placed)
+     -
+     - not recorded
+     - 0
+     - the frozen RTL with scan_en held at 0 in func
+   * - `slice-route-9 <slice-route-9.rst>`_
+     - GDS, two repairs after routing, full sign-off, own reports
+     - +4.3 (sign-off), +83.6 (placed), -25.3 (before the repair after routing)
+     - 0 (sign-off)
+     - +6.6 (sign-off), -1.4 (before the repair after routing)
+     - 0
+     - 0
+     - 4258.9 um2 of cells
+   * - `top-route-6 <top-route-6.rst>`_
+     - GDS, repair after routing, full sign-off, own reports
+     - +18.1 (sign-off), -13.1 (flat), +33.0 (placed), +12.3 (global route)
+     - 0 (sign-off), -13.1 (flat)
+     - +5.2 (sign-off), +2.6 (flat)
+     - 0
+     - 0 router
+     - 22.7% of the core less the slices and SRAMs; 4785 um2 of cells
