@@ -77,3 +77,23 @@ scan links and the event inputs; the cause has not been found.
 
 The views give the registers a mean clock arrival of 220.5 ps at SS, 172.0 at TT and 143.6 at FF, 25 ps above slice
 route 8's.
+
+``signoff run signoff/dcr_slice.toml -D work=build/slice-route-9 --record --out build/signoff/dcr_slice -j 6`` in
+full, on the files of commit b0b5262:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2050 s
+   PASS  clocks       10 of 10 items passed, 2488 s
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed, 3093 s
+   figures: bench_events_per_kcycle=1000 bench_longest_sweep_cycles=1800 bench_alert_latency_cycles=15
+     synth_cells=28966 die_area_um2=13320 cell_area_um2=4258.9 power_mw=29.842 setup_slack_ns=0.004304
+     hold_slack_ns=0.006646
+   SIGNOFF PASS dcr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock spread that failed slice route 8 now passes at every corner. With ``scan_en`` held at 0 in ``func`` the
+port registers are the 1,268 flops on real port paths; the own clock report reads them within 24.8 ps at SS and
+every register within 34.2 ps (22.4 and 30.8 ps at FF). The VSS drop that failed slice route 8 reads 0.41 % now, and VDD 0.36 %. The
+mutants check reads 30 of 30 and 20 of 20, with mutant 97 killed by the aging run. All four chains shift through the
+routed slice (``make scan-shift-slice``). Utilization after routing is 58.1%, and 5.6% of the cells are SLVT.

@@ -85,3 +85,23 @@ The own clock report reads the slices' clock pins within 34.1 ps of each other a
 stage, on estimates), the top's port registers over 79.1 ps and every register of both levels over 114.1 ps at SS
 (53.8 and 73.8 ps at FF). All twenty chains shift through the routed levels (``make scan-shift-top``). The strip is
 699.52 x 109.08 um (6.41:1), with channels of 10.21 um and 10.9% of the top's cells in SLVT.
+
+``signoff run signoff/dcr_top.toml -D work=build/top-route-6 --record --out build/signoff/dcr_top -j 12`` in full,
+after the reset crossing entry was given the shift mode (a first start failed ``crossings`` in shift and was
+stopped at its fifth minute):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1171 s
+   PASS  clocks       16 of 16 items passed, 1438 s
+   PASS  ir           2 of 2 items passed, 2488 s
+   PASS  mutants      2 of 2 items passed, 2901 s
+   PASS  drc          3 of 3 items passed, 2913 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=151.22 setup_slack_ns=0.018109 hold_slack_ns=0.00517 strip_aspect=6.4129
+   SIGNOFF PASS dcr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met by 18.1 ps at SS and hold by 5.2 ps at FF, in both modes. The drop is 0.98% on VDD and 0.99% on VSS.
+The mutants check catches 27 of 30 and 19 of 20, with 1 and 2 proved equivalent; the survivors are 5 and 22 (open),
+30 (the scanner's pace bit, proved equivalent by ``make mutant-proofs``) and 105 (the read address, proved under the
+AXI rule).
