@@ -84,13 +84,13 @@ Modes
 The sign-off modes are ``func`` and ``shift``. In ``func`` both clocks run at their functional periods and
 ``scan_en`` is held at 0 by case analysis, since functional operation never raises it. No scan flop then takes its
 scan input. The kit's scan flop has setup and hold checks on SI under the condition SE, which the case analysis
-turns off, and a default pair without a condition, which stays. ``func`` therefore still times every ``scan_in``
-port into its chain's first flop and every link of a chain from one flop's output to the next one's SI, at the
-functional period. ``scan_in`` keeps its 30% budget there: it has no functional value that case analysis could
-hold, and cutting its paths would need a proof that no flop samples it. The budget binds only the top's scan lines
-into the far slices. In ``shift`` the scan clock reaches both clock ports at 10 ns and ``scan_en`` is free, so
-shift, capture and the enable's own transitions are all timed at the scan clock, and every scan flop is clocked in
-both modes.
+turns off, and a default pair without a condition, which stays. ``func`` therefore still times every link of a chain
+from one flop's output to the next one's SI at the functional period. The setup of ``scan_in`` into the first flops
+is cut in ``func`` by a false path, since no flop takes SI there, and is timed in ``shift``; its hold stays. The
+testbench drives ``scan_in`` with a pseudo-random sequence while ``scan_en`` is low, so signoff's gate simulation of
+each level's final netlist shows that no flop takes it. In ``shift`` the scan clock reaches both clock ports at 10
+ns and ``scan_en`` is free, so shift, capture and the enable's own transitions are all timed at the scan clock, and
+every scan flop is clocked in both modes.
 
 The flow times one mode. It uses the functional constraints with ``scan_en`` free and its setup not timed, so that
 the enable's hold is repaired as ``shift`` needs it while its tree is not built for the functional period. The

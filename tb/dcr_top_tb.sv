@@ -93,8 +93,13 @@ module dcr_top_tb;
   logic [31:0] s_axi_rdata;
   logic [1:0] s_axi_rresp;
   logic scan_en = 1'b0;
-  logic [19:0] scan_in = 20'd0;
+  logic [19:0] scan_in;
   logic [19:0] scan_out;
+
+  // scan_in toggles while scan_en is low, where no flop may take it (the constraints leave it untimed in func)
+  logic [31:0] scan_noise = 32'h1;
+  always @(negedge clk) scan_noise <= {scan_noise[30:0], scan_noise[31] ^ scan_noise[21] ^ scan_noise[1] ^ scan_noise[0]};
+  assign scan_in = scan_noise[19:0];
 
   // stream 0 is the gateway, stream 1 the drop copy
   logic stream_valid [2] = '{1'b0, 1'b0};

@@ -22,6 +22,10 @@ if {$mode eq "func"} {
   # functional operation holds scan_en at 0, its functional value, so no scan flop takes its scan input and the
   # enable is timed only in shift mode, at the scan clock
   set_case_analysis 0 [get_ports scan_en]
+  # no scan flop selects SI there, so scan_in carries no data in func and its setup is timed in shift alone. The
+  # kit's scan flop checks SI without a condition, which would otherwise time it at the functional period. Hold
+  # stays, as for every clocked port
+  set_false_path -setup -from [get_ports {scan_in[*]}]
 } elseif {$mode eq "flow"} {
   # the flow times func alone, with scan_en free so that its hold is repaired as shift mode needs it; its setup
   # belongs to shift mode, at the scan clock
@@ -104,7 +108,7 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 [get_ports {tod[*]}]
   set_input_delay {*}$outside -max 470 [get_ports {tod[*]}]
 
-  # clk: scan; scan_in has no functional value to hold, and the scan flops' unconditioned SI checks still time it
+  # clk: scan; the flow keeps scan_in's budget, which func does not time
   set_input_delay {*}$outside -min 0 $scan_inputs
   set_input_delay {*}$outside -max 353 $scan_inputs
   set_output_delay {*}$outside -min 0 $scan_outputs
