@@ -142,23 +142,47 @@ slice-%:
 top-%:
 	$(TOP) $*
 
-# every level to GDS, then signoff's full run of each and the project's own checks, outside CI; every step runs, and
-# the target fails at the end if any of them failed
+# every level to GDS, the change included, then signoff's full run of each and the project's own checks, outside CI;
+# every step runs, and the target fails at the end if any of them failed
 SIGNOFF_STEPS = abstract-fault eco-fault balance-fault scan-shift-slice scan-shift-slice-fault scan-shift-top scan-shift-top-fault xcheck \
-	own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault
+	own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault \
+	views views-check views-check-fault pin-orders-check pin-orders-fault eco-src-fault eco-slice-fault eco-test-model eco-lint
+SIGNOFF_FROZEN = SCAN_DB=$(SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb PIN_DB=$(TOP_RESULTS)/6_final.odb
+# the changed levels, with folders of their own
+ECO_SIGNOFF_STEPS = scan-shift-slice scan-shift-top own-flat-timing own-clocks own-physical views views-check pin-orders-check
+SIGNOFF_ECO = SCAN_DB=$(ECO_SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(ECO_TOP_RESULTS)/6_final.odb \
+	SCAN_DIR=build/scan/eco_shift TOP_SCAN_DIR=build/scan/eco_top_shift OWN_DIR=build/own/eco \
+	OWN_SLICE_DB=$(ECO_SLICE_RESULTS)/6_final.odb OWN_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb \
+	OWN_SLICE_VIEW=$(ECO_SLICE_VIEWS)/dcr_slice_slow.lib VIEWS_SLICE_DB=$(ECO_SLICE_RESULTS)/6_final.odb \
+	VIEWS_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb VIEWS_SLICE_LIB_DIR=$(ECO_SLICE_VIEWS) \
+	VIEWS_SLICE_OUT=build/views/dcr_slice_eco VIEWS_TOP_OUT=build/views/dcr_top_eco VIEWS_CHECK_DIR=build/views/check_eco \
+	PIN_DB=$(ECO_TOP_RESULTS)/6_final.odb PIN_CHECK_DIR=build/views/pins_eco
+SIGNOFF_CONFIGS = dcr_slice dcr_top dcr_slice-eco dcr_top-eco
 
 .PHONY: signoff
-signoff: final-top
+signoff: final-top eco-top
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/dcr_slice.toml --out build/signoff/dcr_slice -j 4 || status=1; \
-	signoff run signoff/dcr_top.toml --out build/signoff/dcr_top -j 4 || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config -j 4 || status=1; \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step SCAN_DB=$(SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb \
-	    || { echo "FAIL $$step"; status=1; }; \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_FROZEN) || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_ECO) || { echo "FAIL $$step on the change"; status=1; }; \
 	done; \
 	exit $$status
+
+# the release bars on every level, once all four have passed
+.PHONY: release
+release:
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release --out build/signoff/$$config-release -j 4 || exit 1; \
+	done
 
 include verify.mk
 include tests/proofs/proofs.mk
 include signoff.mk
+include views.mk
+include eco/eco.mk eco/eco_slice.mk eco/eco_top.mk

@@ -31,7 +31,7 @@ mutants:
 # The test command. Its parts run side by side, each into build/ci/PART.log with a fixed number of threads, about
 # twelve at a time. The target fails at the end if any part failed or did not run.
 CI_PARTS = model xcheck proofs proofs-fault bench-slice bench-top coverage-slice coverage-top mutants-slice mutants-top \
-	slice-global slice-placed slice-views top-synth flow-check floorplan early-slice early-top
+	slice-global slice-placed slice-views top-synth flow-check floorplan early-slice early-top eco
 CI_STATUS = $(patsubst %,build/ci/%.status,$(CI_PARTS))
 
 ci:
@@ -69,6 +69,9 @@ CI_COMMAND_coverage-slice = signoff run signoff/dcr_slice.toml --only coverage -
 CI_COMMAND_coverage-top = signoff run signoff/dcr_top.toml --only coverage --out build/signoff/coverage_top -j 1
 CI_COMMAND_mutants-slice = signoff run signoff/dcr_slice.toml --only mutants --out build/signoff/mutants_slice -j 2
 CI_COMMAND_mutants-top = signoff run signoff/dcr_top.toml --only mutants --out build/signoff/mutants_top -j 6
+# the change's patches, its model tests and lint, then the bench with its directed run on the patched RTL
+CI_COMMAND_eco = $(MAKE) -j1 --no-print-directory eco-src-fault eco-test-model eco-lint && \
+	signoff run signoff/dcr_top-eco.toml --only design,bench --out build/signoff/bench_top_eco -j 1
 
 # The slice goes through global placement on four threads. Its checks then run on the detailed placement, and the
 # views for the top's synthesis are written from the global one beside it, on two threads each. Flow steps run with

@@ -301,3 +301,91 @@ times the enable's setup and hold.
      - low
      - Kept: the frozen design has four ways, and the script stops with a named error on any other count.
      - None.
+
+Review of the cancel-on-disconnect change
+-----------------------------------------
+
+The change that adds the drop copy's cancel-on-disconnect event was reviewed from the requirements and the changed
+Interface and Specification alone, by working event sequences through the text. Quantities below are for an order
+of 100. Findings that changed the text are marked as such; the others are kept, with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 34
+     - The text did not say what the gateway reports for the orders of a dropped session. A correct cancel on
+       disconnect with a silent gateway ends in ``AGED`` and retirement, and a late gateway ``CANCEL`` then raises
+       ``MISSING``.
+     - medium
+     - Text: the gateway is expected to report ``CANCEL`` once it learns of the cancel. An order still live on the
+       gateway side past the age threshold raising ``AGED`` is the intended surveillance outcome.
+     - ``+test=cod``: a gateway that stays live gets ``AGED``, then retirement.
+   * - 35
+     - A drop of a large session gives many old, disagreeing entries at once, and the revisits stretch the aging
+       sweep past 2,048 cycles (the known limit of about 180 revisits a sweep).
+     - medium
+     - Kept. It is the aging sweep's existing miss, listed in the README, which the change makes easier to reach.
+     - None beyond the aging case.
+   * - 36
+     - The quantity check is made once, when the event is taken. A gateway fill that arrives after the cancel on
+       disconnect leaves a ``COD_QTY_MISMATCH`` (100, 70) that is never withdrawn, although the sides later agree.
+     - low
+     - Text: the check is made once and a later gateway fill does not withdraw the alert. The requirement defines
+       the check against the gateway's open quantity at that moment.
+     - ``+test=cod``: quantity equal and different.
+   * - 37
+     - The entry's order quantity comes from the first ``NEW``, which may be the drop copy's. With a drop-copy
+       ``NEW`` of 200 and a gateway ``NEW`` of 100, the open quantity is taken from 200.
+     - low
+     - Text: the open quantity uses the entry's order quantity, and the differing gateway ``NEW`` has already raised
+       ``QTY_MISMATCH``.
+     - None.
+   * - 38
+     - The open quantity wraps modulo 2\ :sup:`20`, so "a gateway that saw the order filled has an open quantity of
+       0" was wrong for an overfilled or underfilled gateway side.
+     - low
+     - Text: exactly filled gives 0, an overfill shows the difference modulo 2\ :sup:`20`.
+     - ``+test=cod``: gateway side filled.
+   * - 39
+     - ``COD_QTY_MISMATCH`` ranks ahead of ``STATE_MISMATCH``: a gateway ``FILLED`` with a drop-copy cancel on
+       disconnect of 100 is reported as a quantity alert (0, 100).
+     - remark
+     - Kept. The quantity alert carries both states and both quantities, so the conflict is visible in it.
+     - ``+test=cod``: gateway side filled.
+   * - 40
+     - The alert-code row left out the gateway side in ``NONE``, where no check is made, and a skipped check is
+       never made later.
+     - low
+     - Text: the row names the condition, and the section says the check is not made later.
+     - ``+test=cod``: gateway side ``NONE``.
+   * - 41
+     - Numbering of a session's sequence after a reconnect was not stated; a session that restarts at 1 would have
+       every event discarded as ``SEQ_DUPLICATE``.
+     - low
+     - Text: numbering is expected to continue across a reconnect. A restart of numbering needs the core reset, as
+       before the change.
+     - None.
+   * - 42
+     - A gateway fill after a drop-copy cancel on disconnect raises nothing and takes a new time stamp, as for any
+       lagging side.
+     - remark
+     - Kept: the rule for a lagging side is unchanged, and ``AGED`` or ``FILL_MISMATCH`` follows if the sides do
+       not meet.
+     - None.
+   * - 43
+     - The cancel on disconnect is not compared with the drop copy's own open quantity.
+     - remark
+     - Kept: the requirement names the gateway's open quantity only.
+     - None.
+   * - 44
+     - The Specification named no directed test for the change and cited a document that did not exist yet.
+     - low
+     - Text: the Verification section names ``+test=cod`` and the models; the Engineering change document holds the
+       change's record.
+     - ``+test=cod``.

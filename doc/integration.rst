@@ -1,39 +1,332 @@
 Integration notes
 =================
 
-These notes are for the chip top that places the block. The ports and their behaviour are in the Interface
-document; the floorplan, clocking and budgets are in the Specification.
+``dcr_top`` is placed on the chip as a hard macro of 699.516 x 109.08 um. It contains four instances of the hardened
+slice ``dcr_slice`` (156.114 x 85.32 um each), which are used inside the block only. The ports and their behaviour
+are in the Interface document, and the floorplan, clocking and power grid in the Specification. The chip team works
+from the views of ``dcr_top`` listed below.
 
 Clocks
 ------
 
-``clk`` enters at the centre of the south edge and ``axi_clk`` on the west edge. ``axi_clk`` must come from the
-chip clock controller as ``clk`` divided by two, with both rising together at time zero, because every path between
-them is timed as synchronous. The block contains no synchronizer between the two. Scan shift runs at 10 ns on both
-clock ports. ``scan_en`` must be held low in functional operation: it is timed only at the scan clock, so it may
-change only while the clocks run at 10 ns. ``scan_in`` keeps a budget of 30% of the ``clk`` period in functional
-operation too.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 14 14 14 24
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Mean register arrival at SS
+   * - ``clk``
+     - centre of the south edge
+     - 1.176 ns
+     - 35 ps
+     - 8 ps
+     - 509.7 ps
+   * - ``axi_clk``
+     - west edge
+     - 2.352 ns
+     - 70 ps
+     - 8 ps
+     -
+
+``axi_clk`` must come from the chip clock controller as ``clk`` divided by two, with both rising together at time
+zero, because every path between them is timed as synchronous. The block contains no synchronizer between the two.
+The arrival given is the mean clock arrival at the top's own ``clk`` registers behind the pin, as the slow-corner
+views give it, and every ``clk`` budget below counts from that arrival rather than from the pin. ``axi_clk``
+budgets count likewise from its own registers' mean arrival.
+
+Scan shift runs at 10 ns on both clock ports. ``scan_en`` must be held low in functional operation: it is timed only
+at the scan clock, so it may change only while the clocks run at 10 ns. In ``func`` the setup of ``scan_in`` is not
+timed. ``scan_en`` is held at 0 there, so no scan flop selects its scan input, while the kit's scan flop checks SI
+without a condition and would otherwise time ``scan_in`` at the functional period. Its hold is timed in both modes,
+and its setup in ``shift`` at 10 ns.
 
 Resets
 ------
 
-Both resets are asynchronous inputs, synchronized inside the block. ``rst_n`` must be held low for at least 8
-``clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles, with the clocks running. After ``rst_n`` software
-programs the hash seed, time scale and age threshold and writes ``CONTROL.START``; the event readies rise once every
-slice has cleared its table, about 300 cycles after the reset ends. ``axi_rst_n`` alone can be used to recover the
-AXI4-Lite interface without disturbing traffic.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
 
-Neighbours
-----------
+   * - Reset
+     - Minimum length
+     - Timing at the pin
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - at most 1,000 ps from the pin to its synchronizer, no hold requirement
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - at most 1,000 ps from the pin to its synchronizer, no hold requirement
 
-The order gateway abuts the north edge and drives ``gw_valid`` and ``gw_data`` at the centre of that edge, with
-530 ps of its own delay inside the 1,176 ps cycle; ``gw_ready`` leaves with the same budget. The drop-copy session
-engine abuts the south edge with the same budget on ``dc_*``. The host DMA on the west side takes ``alert_*``
-across a channel with a 640 ps budget, and the AXI4-Lite master has 1,180 ps of the ``axi_clk`` cycle. ``tod`` comes
-from the east with 470 ps. Every input is expected from a driver no weaker than ``BUFx4_ASAP7_75t_L``.
+Both resets are asynchronous inputs, synchronized inside the block, and the minimum lengths hold with the clocks
+running. After ``rst_n`` software programs the hash seed, time scale and age threshold and writes ``CONTROL.START``.
+The event readies rise once every slice has cleared its table, about 300 cycles after the reset ends.
+``axi_rst_n`` alone can be used to recover the AXI4-Lite interface without disturbing traffic.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that the logic outside a port may use: the input delay of an input, or
+the output delay of an output. Its minimum is 0 at every port. Each budget counts from the mean clock arrival at the
+level's own registers, which the constraints take as the register nearest that mean. Every input is expected from a
+driver no weaker than ``BUFx4_ASAP7_75t_L``.
+
+.. list-table:: ``dcr_top`` in ``func``
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Load
+   * - ``gw_valid``, ``gw_data``, ``gw_ready``
+     - ``clk``
+     - 530 ps
+     - 530 ps
+     - 5 fF
+   * - ``dc_valid``, ``dc_data``, ``dc_ready``
+     - ``clk``
+     - 530 ps
+     - 530 ps
+     - 5 fF
+   * - ``alert_ready``, ``alert_valid``, ``alert_data``
+     - ``clk``
+     - 640 ps
+     - 640 ps
+     - 20 fF
+   * - ``tod``
+     - ``clk``
+     - 470 ps
+     -
+     -
+   * - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``clk``
+     - 353 ps
+     - 353 ps
+     - 10 fF
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``axi_clk``
+     - 706 ps
+     - 706 ps
+     - 10 fF
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 1,180 ps
+     - 1,180 ps
+     - 10 fF
+
+The scan budgets are 30% of each clock's period, and chain 19 runs on ``axi_clk``, so its ports are budgeted
+against that clock. In ``func`` only ``scan_out`` and the hold of ``scan_in`` are timed (Clocks). In ``shift`` every
+port has a budget of 3,000 ps (30% of 10 ns) against its own clock.
+
+The slices' budgets are set by the top. An input budget is the time that the top's path from its launching register
+to the slice pin may take, and an output budget the time that the top's path from the pin to its capturing register
+may take, including that register's setup. The slice has the rest of the cycle less the setup uncertainty, and
+the figures below include the setup of its own registers. The top's
+clock taps deliver each slice's ``clk`` so that its registers are clocked with the top's own (Specification, Clock
+trees), so both levels count their budgets from the same edge.
+
+.. list-table:: ``dcr_slice`` in ``func``
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Pins
+     - Input
+     - Output
+     - Left to the slice
+   * - ``ev_*`` from the steering
+     - 470 ps
+     -
+     - 671 ps
+   * - ``rst_n``, ``time_now``, ``age_threshold``
+     - 470 ps
+     -
+     - 671 ps
+   * - ``al_ready``
+     - 470 ps
+     -
+     - 671 ps
+   * - ``ev_credit``, ``al_valid``, ``al_restore``, ``al_data``
+     -
+     - 700 ps
+     - 441 ps
+   * - ``clear_done``, ``retired``, ``retired_count``
+     -
+     - 700 ps
+     - 441 ps
+   * - ``scan_out``
+     -
+     - 353 ps
+     - 788 ps
+
+Inputs get 40% of the cycle, since each is launched by a spine register and buffered along the spine to the slice.
+Outputs get about 60%, since ``ev_credit`` returns to the steering at the centre of the strip, up to two slices
+away. Every slice output is loaded with 10 fF. As at the top, ``scan_en`` and the setup of ``scan_in`` are not
+timed in ``func``, and in ``shift`` every slice pin has 3,000 ps.
+
+Neighbours and pin orders
+-------------------------
+
+The order gateway abuts the north edge and drives ``gw_valid`` and ``gw_data`` near the centre of that edge (x from
+358.8 to 368.0 um), with 530 ps of its own delay inside the 1,176 ps cycle. ``gw_ready`` leaves with the same
+budget. The drop-copy session engine abuts the south edge with the same budget on ``dc_*``, whose pins lie between
+x = 333.4 and 393.3 um beside ``clk``. The host DMA on the west side takes ``alert_*`` across a channel with a 640 ps
+budget, and the AXI4-Lite master has 1,180 ps of the ``axi_clk`` cycle. ``tod`` comes from the east with 470 ps.
+
+The pins of the two abutting edges are listed in ``doc/pins/north.tsv`` (gateway) and ``doc/pins/south.tsv``
+(drop-copy session engine), one line a signal pin from west to east, with its layer, the centre of its shape (x and
+y in um, from the block's lower left corner) and its width along the edge. North and south pins are on M5 and M7.
+``make pin-orders PIN_DB=...`` writes both files from a final database, and ``make pin-orders-check PIN_DB=...``
+fails if a database gives other pin orders than the committed files.
+
+Layers and power
+----------------
+
+The slices use M1 to M6. The top's signals use M2 to M7, and its power grid uses every layer from M1 to M9. The
+abstract obstructs M1 to M9 over the whole block, so chip wires must route around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - cell rails of both levels
+   * - M5, M6
+     - power straps, every 2.7 um in the top's rows; the slice's supply pins on M6
+   * - M7
+     - top signals, and power straps 0.544 um wide every 5.4 um north to south over the whole strip
+   * - M8
+     - power mesh, every 5.4 um
+   * - M9
+     - power mesh, every 10.8 um; the block's supply pins
+
+M7 carries power straps, although the layer plan gives M7 to signals and power to M8 and M9 (Design review, row 21).
+M6 and M8 run in the same direction, so the vias between them need landings on M7. Drawn as stacked vias between
+parallel straps, those landings were as long as a slice and broke M7's limit of 0.64 um on horizontal width, and the
+top's rows then reached the mesh through M5 alone. The straps take a fifth of M7's tracks, and four fifths stay
+with the top's signals (Specification, Power).
+
+The supply pins are ``VDD`` and ``VSS``, on M9 straps 1.6 um wide that run north to south over the block's height.
+The straps of the two rails alternate, and each rail has a strap every 10.8 um. The static IR-drop limit is 2% per
+rail, of which the slice has 0.5% and the top 1.5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+   * - ``dcr_slice``
+     - 0.5%
+     - 0.36%
+     - 0.41%
+   * - ``dcr_top``
+     - 1.5%
+     - 0.98%
+     - 0.99%
+
+The top's figure was taken with every M9 strap fed as an ideal supply, so the chip's bumps must reach every M9
+strap of both rails for it to hold. At the workload the block draws 151.2 mW with its slices, and a slice alone 29.8 mW.
 
 Hand-off views
 --------------
 
-``make`` builds the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from the committed files. The slice's
-views are used inside the block only; the chip top takes the views of ``dcr_top``.
+``make views`` writes the views of each level from its final database into ``build/views/dcr_slice`` and
+``build/views/dcr_top``. ``VIEWS_SLICE_DB``, ``VIEWS_TOP_DB`` and ``VIEWS_TOP_OUT`` point it at other databases,
+such as the top after a change (``build/views/dcr_top_eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, the flow's final stream; the top's contains the slices
+   * - ``LEVEL.lef``
+     - abstract: outline, pins, and every used layer obstructed
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF, each written in a session of its own
+   * - ``LEVEL_CORNER.insertion``
+     - mean ``clk`` arrival at the level's registers in ps, from the same session as the model
+   * - ``LEVEL.v``
+     - gate netlist without physical-only cells
+   * - ``LEVEL.spef``
+     - parasitics extracted from the routing. The kit has one rule set, so one file serves every corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as the tools read them, with the reference registers of the port budgets chosen
+       on the routed level at SS and FF
+
+The timing models are written from the ``shift`` constraints, which hold no port by case analysis and cut no path
+from a port, so ``scan_en`` and ``scan_in`` keep their arcs. The arcs do not depend on the periods. The constraints'
+driving cell is left out, because the model would otherwise count the driver of the clock port into every arc.
+Setup and hold arcs are single values at an ideal input transition. Clock-to-output arcs are tables over the total
+capacitance on the output net and serve late and early analysis alike.
+
+The models lack the ±5% timing derates of the constraints. At an input whose paths stay in the top, the model's
+setup and hold equal what the top's own paths give without derates (``gw_valid`` at SS: setup -140.5 ps against
+-103.1 ps with them, hold 295.8 against 328.1 ps). Clock-to-output tables also miss the wire between the port's
+driver and the pin, and the arcs into and out of the slices carry the slices' own models, which lack the derates
+too. ``make views-check`` compares the top's models with flat timing of both levels, with the derates, at sample
+ports of every interface, and fails where an arc differs from flat by more than 10 ps. On the signed-off top it fails
+on 84 of 90 arcs at SS. The model is below flat in nearly every arc, which makes it optimistic for setup and hold at the
+inputs and for setup at the outputs, so the chip must add the differences below as margin until the models carry
+the derates.
+
+.. list-table:: Model less flat at SS, ps
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Ports
+     - Setup
+     - Hold
+     - Clock to output
+   * - ``gw_*``
+     - -37 to -26
+     - -32 to -27
+     - -66 to -56
+   * - ``dc_*``
+     - -39 to -31
+     - -34 to -31
+     - -24
+   * - ``alert_*``
+     - -41 to -40
+     - -35 to -32
+     - -2 to +13
+   * - ``s_axi_*``
+     - -48 to -35
+     - -37 to -34
+     - -21 to -10
+   * - ``tod``
+     - -32 to -31
+     - -33 to -31
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - -82 to -33
+     - -36 to -19
+     - -35 to -6
+
+At FF the differences are about two thirds of these. A clock-to-output arc is one table for late and early
+analysis, while flat timing puts the earliest arrival 80 to 130 ps before the latest at SS.
+
+Known misses
+------------
+
+- A sweep of the aging scanner exceeds 2,048 cycles once it carries more than about 180 revisits, which needs an
+  RTL change to the scanner.
+- With all four slices' tables ageing at once, trial runs accepted only 901 to 912 events per 1,000 cycles.
+- The top's mutant 22 survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the
+  interface allows.
+- Flat, the top's port registers spread over 79.1 ps at SS, more than 5% of the period, where sign-off passes on
+  the top's own registers.
+- The drop along a slice's M6 pins between two M7 crossings is in neither level's share (Design review, row 22).
+- The uncontended alert latency is exactly 15 cycles, the limit.
+- The timing models lack the derates, as described above.

@@ -13,7 +13,26 @@
  Before the table, each stream passes its own ingress, which checks the session sequence number of every event
  against the last one seen in that session. The two streams are then merged into one event bus along the spine,
  which reaches all four slices. Alerts return west on two half-strip buses to a 128-entry alert queue in front of
-@@ -702,7 +708,9 @@
+@@ -238,6 +244,18 @@
+ testbench's workload run (``+test=workload``, seeds 1 to 5) lost 9 to 13 cycles in 16,384 on two of five seeds (999 events per 1,000 cycles); with sixteen it lost none
+ on eight seeds. Each slice therefore has sixteen credits and a sixteen-entry input queue.
+ 
++Scanner alerts are limited by the key restore at the west end of each half-strip alert bus. An event alert passes it
++in the cycle it arrives. A scanner alert is stored, passes inverse rounds 7 to 4 into the half register in the next
++cycle and leaves through rounds 3 to 0 in the cycle after, so a bus carries at most one scanner alert every three
++cycles. When every bucket of both slices on a bus holds a disagreeing order past the age threshold, as after the
++cancel on disconnect of a large session, every visit raises ``AGED`` and the two slices ask for 2/7 of an alert a
++cycle, which leaves one bus cycle in seven for event alerts. The frozen design started the rounds from the hold
++register and held the bus for four cycles, which carries at most 1/4 of an alert a cycle, less than 2/7: one slice
++then ran short of alert room, its urgent visits took every slot until its credits ran out, and the block stopped
++taking events. With all four slices ageing at once the testbench's workload run accepted 899 to 912 events per 1,000
++cycles with sweeps of 2,095 to 2,123 cycles on the frozen restore, and 1,000 events with sweeps of 1,789 to 1,801
++cycles on the changed one (seeds 1 to 8).
++
+ Memories
+ --------
+ 
+@@ -702,7 +720,9 @@
  event a cycle with random keys over at least 1,000 live orders for at least 16,000 cycles and reports the accepted
  events per 1,000 cycles; a directed run measures the uncontended alert latency. The order lifecycle and the slice's
  read-modify-write pipeline with its bypass and scanner are model-checked in Murphi, and a transaction-level reference

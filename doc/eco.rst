@@ -1,0 +1,67 @@
+Engineering change
+==================
+
+After sign-off the exchange added a cancel-on-disconnect event to the drop copy. The change is made on the frozen,
+signed-off design as an engineering change order: the frozen RTL, scripts and databases stay as they are, so that
+``make`` still rebuilds them, and the change is kept in ``eco/`` as patches that ``make eco-src`` applies to a copy
+under ``build/eco/src``.
+
+The change
+----------
+
+The behaviour is settled in the Interface document's section on cancel on disconnect. In short, code 8 on the drop
+copy moves the drop-copy side to the terminal state ``DISCONNECTED`` (7) from any live state, and raises
+``COD_QTY_MISMATCH`` (13) when its quantity differs from the gateway's open quantity. A gateway side in
+``CANCELED`` matches a drop-copy side in ``DISCONNECTED``. On the gateway stream the code stays reserved.
+
+A cancel on disconnect of a large session ages many orders in every slice at once. With all four slices ageing
+together, the frozen top's key restores passed one scanner alert every four cycles on each alert bus, against the
+2/7 a cycle that two slices ask for, and the block accepted only 899 to 912 events per 1,000 cycles. The change
+therefore also shortens the key restore to three cycles a scanner alert (Specification, throughput).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Patch
+     - Contents
+   * - ``eco/doc.patch``
+     - Interface and Specification text of the change
+   * - ``eco/rtl.patch``
+     - the checker (``dcr_checker``, ``dcr_pkg``) in the slice, and the key restore (``dcr_key_restore``) at the
+       top
+   * - ``eco/tb.patch``
+     - the testbench's reference model, the directed run ``+test=cod``, and the workload run with all four slices
+       ageing at once
+   * - ``eco/model.patch``
+     - the Python reference model and its tests
+   * - ``eco/murphi.patch``
+     - the lifecycle model in Murphi, with one more weakened copy
+
+How the change is made
+----------------------
+
+``make eco-slice`` makes the change on the frozen routed slice:
+
+1. The patched RTL is synthesized by the flow's own synthesis step, as the frozen slice was. Synthesis of the
+   unchanged RTL gives the frozen netlist byte for byte.
+2. ``scripts/eco_diff.py`` compares the next state of every register, every macro input and every output port of
+   the two netlists: by structure first, then by random simulation, and the rest by ABC's equivalence check.
+   Registers are matched by name, and a register that synthesis renumbered is matched by the points it feeds. For
+   each changed point it writes the patched netlist's cone as new cells, reusing every frozen net that it proves to
+   carry the same function. It stops when a frozen register has no counterpart.
+3. ``flow/scripts/eco_apply.tcl``, in the flow's step ahead of the filler cells, adds the new cells, rewires the
+   changed pins and sweeps the old logic that nothing reads any more. New cells go onto free spare cells within
+   reach, else beside what they connect to, and are legalized with every frozen cell locked. The step stops if a
+   frozen cell moved. The changed nets are then routed again, and the routing must end with no violation, no open
+   pin and no antenna violation.
+4. When the edit leaves setup or hold below their frozen values or the flow's margins, ``flow/scripts/eco_repair.tcl``
+   repairs the routed slice in a session of its own with the flow's repair after routing, frozen cells still
+   locked. The flow's own finish and GDS steps follow.
+
+``make eco-top`` writes the changed slice's views, one corner a session, and requires its abstract to equal the
+frozen one. The frozen top is then timed and repaired on those views and streamed with the changed slice's GDS.
+
+Each changed level has a sign-off configuration of its own, ``dcr_slice-eco`` and ``dcr_top-eco``, with the same
+locked limits and a ``[frozen]`` table whose start is the frozen final database: ports, pins, pin order, outline
+and placement are kept, so no frozen cell may move. The cells that the edit sweeps are the listed exception.

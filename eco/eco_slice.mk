@@ -1,0 +1,118 @@
+# functional eco on the frozen, routed slice; included by the Makefile
+
+# ECO_WORK is laid out as a flow work folder, so that signoff reads it with -D work=$(ECO_WORK): its 1_2_yosys.v is
+# the patched synthesis and its 6_final.* are the eco's results
+ECO_WORK ?= $(CURDIR)/build/eco_slice
+FROZEN_DB ?= $(SLICE_RESULTS)/6_final.odb
+FROZEN_SDC ?= $(dir $(FROZEN_DB))6_final.sdc
+FROZEN_SYNTH ?= $(dir $(FROZEN_DB))1_2_yosys.v
+ECO_RESULTS = $(ECO_WORK)/results/asap7/dcr_slice/base
+ECO_REPORTS = $(ECO_WORK)/reports/asap7/dcr_slice/base
+ECO_LOGS = $(ECO_WORK)/logs/asap7/dcr_slice/base
+PATCHED_SYNTH ?= $(ECO_RESULTS)/1_2_yosys.v
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_CORES ?= 4
+# spare cells further than this from where a new cell is wanted are left alone (um)
+DCR_ECO_SPARE_REACH ?= 20
+# the change touches some 12,800 nets, more than the incremental router takes, so the edit is routed afresh
+DCR_ECO_FULL_ROUTE ?= 1
+
+ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
+ECO_LEFS = $(addprefix $(ECO_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(addprefix $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib)) $(ECO_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+ECO_FLOW = $(SLICE) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES)
+ECO_DIFF = /usr/bin/python3 scripts/eco_diff.py --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY)
+ECO_RTL_FILES = $(addprefix $(ECO_WORK)/,$(ECO_DESIGN_FILES))
+ECO_DESIGN_FILES = $(shell /usr/bin/python3 -c 'import json; print(" ".join(json.load(open("designs/dcr_slice.json"))["files"]))')
+
+.PHONY: eco-slice eco-slice-synth eco-slice-diff eco-slice-fault
+
+# the patched RTL in a copy of rtl/, synthesized by the flow's own step into ECO_WORK
+eco-slice-synth:
+	rm -rf $(ECO_WORK)/rtl
+	mkdir -p $(ECO_WORK)
+	cp -r rtl $(ECO_WORK)/rtl
+	patch -p1 -d $(ECO_WORK) --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	$(MAKE) --no-print-directory slice-synth SLICE_RTL="$(ECO_RTL_FILES)" WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES)
+
+# the changed logic and the edit
+eco-slice-diff:
+	mkdir -p $(ECO_WORK)/eco
+	ECO_FROZEN_DB=$(FROZEN_DB) ECO_DUMP=$(ECO_WORK)/eco/frozen.tsv \
+	  openroad -no_init -no_splash -exit flow/scripts/eco_dump.tcl > $(ECO_WORK)/eco/dump.log 2>&1 \
+	  || (tail -20 $(ECO_WORK)/eco/dump.log; exit 1)
+	$(ECO_DIFF) --frozen $(FROZEN_SYNTH) --patched $(PATCHED_SYNTH) --dump $(ECO_WORK)/eco/frozen.tsv \
+	  --out $(ECO_WORK)/eco | tee $(ECO_WORK)/eco/diff.log; exit $${PIPESTATUS[0]}
+
+# the edit on a copy of the frozen database, in the flow's step ahead of the filler cells, then the flow's own repair
+# round when the edit left timing worse, and the flow's finish and GDS
+eco-slice: SHELL = /bin/bash
+eco-slice-diff: SHELL = /bin/bash
+eco-slice: eco-slice-diff
+	mkdir -p $(ECO_RESULTS)
+	cp $(FROZEN_DB) $(ECO_RESULTS)/5_2_route.odb
+	cp $(FROZEN_SDC) $(ECO_RESULTS)/5_1_grt.sdc
+	chmod u+w $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_1_grt.sdc
+	[ "$(abspath $(PATCHED_SYNTH))" = "$(abspath $(ECO_RESULTS)/1_2_yosys.v)" ] || cp $(PATCHED_SYNTH) $(ECO_RESULTS)/1_2_yosys.v
+	rm -f $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*
+	$(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_apply.tcl DCR_ECO_PATCH=$(ECO_WORK)/eco/patch.tsv \
+	  DCR_ECO_SPARE_REACH=$(DCR_ECO_SPARE_REACH) DCR_ECO_FULL_ROUTE=$(DCR_ECO_FULL_ROUTE) \
+	  DCR_ECO_ROUTE_SETTINGS=$(CURDIR)/flow/scripts/global_route_slice.tcl do-5_3_fillcell
+	cp $(ECO_LOGS)/5_3_fillcell.log $(ECO_LOGS)/5_3_eco_edit.log
+	if grep -q "^repair needed.1" $(ECO_REPORTS)/eco_summary.rpt; then \
+	  cp $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_2_route.odb && \
+	  $(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_repair.tcl do-5_3_fillcell && \
+	  cp $(ECO_LOGS)/5_3_fillcell.log $(ECO_LOGS)/5_3_eco_repair.log; \
+	fi
+	$(ECO_FLOW) do-5_route do-5_route.sdc do-finish do-gds
+	for file in 6_final.odb 6_final.v 6_final.def 6_final.gds; do test -s $(ECO_RESULTS)/$$file || { echo "eco: no $$file"; exit 1; }; done
+	grep "^eco_diff" $(ECO_WORK)/eco/diff.log
+	sed 's/^/eco: /; s/\t/ /' $(ECO_REPORTS)/eco_summary.rpt
+
+# a patched netlist with a register renamed must stop the diff, and one with a gate of another function must show
+# up as a changed point. The edit must stop on a patch that names a net the database lacks, and on a frozen cell
+# pushed aside after legalization (about 5 minutes).
+ECO_FAULT_RESULTS = $(ECO_WORK)/results/asap7/dcr_slice/eco_fault
+ECO_FAULT_FLOW = $(SLICE) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco_fault \
+	DCR_ECO_SPARE_REACH=$(DCR_ECO_SPARE_REACH) do-5_3_fillcell
+
+eco-slice-fault: SHELL = /bin/bash
+eco-slice-fault: eco-slice-diff
+	mkdir -p $(ECO_WORK)/fault
+	ECO_FROZEN_DB=$(FROZEN_DB) ECO_DUMP=$(ECO_WORK)/fault/frozen.tsv \
+	  openroad -no_init -no_splash -exit flow/scripts/eco_dump.tcl > $(ECO_WORK)/fault/dump.log 2>&1
+	sed -f tests/cases/eco_renamed.sed $(FROZEN_SYNTH) > $(ECO_WORK)/fault/renamed.v
+	if $(ECO_DIFF) --frozen $(FROZEN_SYNTH) --patched $(ECO_WORK)/fault/renamed.v --dump $(ECO_WORK)/fault/frozen.tsv \
+	    --out $(ECO_WORK)/fault/renamed > $(ECO_WORK)/fault/renamed.log 2>&1; then \
+	  echo "FAIL eco_renamed: the diff passed a netlist with a register renamed"; exit 1; \
+	fi
+	grep "missing from the patched one" $(ECO_WORK)/fault/renamed.log && echo "PASS eco_renamed: the diff stops"
+	sed -f tests/cases/eco_gate.sed $(FROZEN_SYNTH) > $(ECO_WORK)/fault/gate.v
+	$(ECO_DIFF) --frozen $(FROZEN_SYNTH) --patched $(ECO_WORK)/fault/gate.v --dump $(ECO_WORK)/fault/frozen.tsv \
+	  --out $(ECO_WORK)/fault/gate > $(ECO_WORK)/fault/gate.log 2>&1 || { tail -5 $(ECO_WORK)/fault/gate.log; exit 1; }
+	if ! grep -q "changed" $(ECO_WORK)/fault/gate/changes.tsv; then \
+	  echo "FAIL eco_gate: the diff missed a gate of another function"; exit 1; \
+	fi
+	echo "PASS eco_gate: the diff finds $$(grep -c changed $(ECO_WORK)/fault/gate/changes.tsv) changed points"
+	mkdir -p $(ECO_FAULT_RESULTS)
+	cp $(FROZEN_DB) $(ECO_FAULT_RESULTS)/5_2_route.odb
+	cp $(FROZEN_SDC) $(ECO_FAULT_RESULTS)/5_1_grt.sdc
+	chmod u+w $(ECO_FAULT_RESULTS)/5_2_route.odb $(ECO_FAULT_RESULTS)/5_1_grt.sdc
+	if $(ECO_FAULT_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_apply.tcl \
+	    DCR_ECO_PATCH=$(CURDIR)/tests/cases/eco_missing_net.tsv > $(ECO_WORK)/fault/missing_net.log 2>&1; then \
+	  echo "FAIL eco_missing_net: the edit passed a patch with a net the database lacks"; exit 1; \
+	fi
+	grep "eco: no net eco_no_such_net" $(ECO_WORK)/fault/missing_net.log && echo "PASS eco_missing_net: the edit stops"
+	if $(ECO_FAULT_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/tests/cases/eco_moved.tcl \
+	    DCR_ECO_PATCH=$(ECO_WORK)/eco/patch.tsv > $(ECO_WORK)/fault/moved.log 2>&1; then \
+	  echo "FAIL eco_moved: the edit passed a frozen cell moved"; exit 1; \
+	fi
+	grep "frozen cells moved" $(ECO_WORK)/fault/moved.log && echo "PASS eco_moved: the edit stops on a moved cell"
+
+# the changed slice's [frozen] table for sign-off, with the cells that the change swept as its exception
+.PHONY: eco-frozen-list
+eco-frozen-list:
+	/usr/bin/python3 scripts/eco_frozen_toml.py $(ECO_REPORTS)/eco_removed.txt signoff/dcr_slice-eco.frozen.toml

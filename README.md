@@ -14,19 +14,25 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both levels are **signed off**. `signoff run` on slice route 9 ended in `SIGNOFF PASS dcr_slice` with 28 checks
-passed (on the files of commit b0b5262), and on top route 6 in `SIGNOFF PASS dcr_top` with 29 checks passed, levels
-among them (on the files of commit b699f91). The frozen RTL is that of commit 2b1615e. Two of the project's own
-targets are still missed: flat timing across both levels misses setup by 13.1 ps at one scan input endpoint, and
-the aging sweep exceeds 2,048 cycles once it carries more than about 180 revisits. Placed at the slow corner, the
-slice reads +83.6 ps and the top +33.0 ps. The runs were made stage by stage with the flow's own targets and are
-recorded in runs/slice-route-9.rst and runs/top-route-6.rst; a `make signoff` from a clean checkout, which rebuilds
-both levels in one go, has not been run on this commit.
+The frozen design is **signed off** at both levels. `signoff run` on slice route 9 ended in `SIGNOFF PASS dcr_slice`
+with 28 checks passed (on the files of commit b0b5262), and on top route 6 in `SIGNOFF PASS dcr_top` with 29 checks
+passed, levels among them (on the files of commit b699f91). The frozen RTL is that of commit 2b1615e. Flat timing
+across both levels now meets setup and hold in both modes at SS and FF on top route 6's netlists (setup +6.6 ps in
+`func` at SS), since the setup of `scan_in` is no longer timed in `func`, where no flop takes it. The runs are
+recorded in runs/slice-route-9.rst and runs/top-route-6.rst.
 
-In `func` the scan enable is now held at 0 by case analysis and in `shift` it is free at 10 ns, so the enable no
-longer binds the functional period. The slice's clock tree is built as three regions, the two pair channels and the
-centre, balanced to one another. The RTL was frozen at commit 2b1615e, whose last changes (the write-back's push
-without a reset, and the alert station's output register loaded from the picked source) are proved by `make proofs`.
+`make signoff` from a clean checkout (clean rebuild 1, a fresh clone of commit c9ccfb5 at eight threads) rebuilt the
+slice byte for byte: its final database is identical to slice route 9's, and so are its views. The top was being
+rebuilt when this was written (runs/clean-1.rst).
+
+The cancel-on-disconnect change is written, tested and reviewed, and its layout change is under way. Its patches in
+`eco/` change the checker in the slice and the key restore at the top (the Engineering change document). On the
+patched RTL the bench passes all 12 runs with the directed run `+test=cod`, the Python model's 214 tests pass, and
+the extended Murphi model and its weakened copies pass. The slice's layout change brings in 4,255 cells and
+removes 2,856, because the flat synthesis of the changed checker restructures the next state of 624 registers; its
+first attempt stopped in the incremental global router, and the second routes the changed slice afresh
+(runs/slice-eco-1.rst). The top's layout change, the sign-off of both changed levels and release 1.0 are still to
+come.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -39,7 +45,7 @@ without a reset, and the alert station's output register loaded from the picked 
 | Top placed timing | within about 5% of the period | +33.0 ps | top-route-6 placement |
 | Top setup at SS | met | met, +18.1 ps | signoff on top-route-6 |
 | Top hold | met | met at every corner and mode (+5.2 ps) | signoff on top-route-6 |
-| Flat timing across both levels | met | setup -13.1 ps at SS at one endpoint (`scan_in[14]` along its scan line into slice 3's first chain flop, in `func`), +266.2 ps at FF, met in `shift`; hold +27.0 ps at SS, +2.6 ps at FF, met in both modes | `make own-flat-timing` on top-route-6 |
+| Flat timing across both levels | met | met in both modes at SS and FF: setup +6.6 ps at SS in `func`, hold +2.6 ps at FF | `make own-flat-timing` on top-route-6, constraints of commit c9ccfb5 |
 | Top clock spread | within 5% of the period of the mean | signoff's clocks check passes, 16 of 16 items, over the top's own port registers at every corner; flat, the top's port registers 79.1 ps at SS and 53.8 ps at FF, every register of both levels 114.1 and 73.8 ps, the slices' clock pins within 34.1 ps | signoff clocks check, `make own-clocks` on top-route-6 |
 | Slice clock spread | within 5% of the period of the mean | port registers 24.8 ps at SS, 22.4 ps at FF; every register 34.2 ps at SS, 30.8 ps at FF; signoff clocks check passes | `make own-clocks` and signoff on slice-route-9 |
 | Slice size | about 22,000 cells (plan) | 26,345 logic cells at synthesis, by unit in the specification | slice-route-9 synthesis |
@@ -67,20 +73,29 @@ Known weaknesses, each listed in the records:
   the aging case outside the bench, 200 buckets of two old orders gave 2,195 cycles, 90 of three 2,103 and 90 of four
   2,523. Revisits take operation slots without counting against the visits due. This misses the aging requirement
   in those cases and needs an RTL change to the scanner, which the frozen RTL does not have.
-- With all four slices' tables ageing at once, the key restores pass about one scanner alert every four cycles on
-  each bus, and trial runs accepted only 901 to 912 events per 1,000 cycles. The workload run therefore ages the two
-  slices of each bus 2,500 cycles apart while it measures the sweep. One such trial also raised a `TABLE_FULL` alert
-  that the bench's model did not expect; it has not been examined.
+- In the frozen design, with all four slices' tables ageing at once (as after a cancel on disconnect of a large
+  session), the key restores pass one scanner alert every four cycles on each bus against the 2/7 a cycle that two
+  slices ask for. One slice then runs out of alert room, its urgent visits take every slot until its credits are
+  spent, and the block stops taking events for about 1,400 cycles: 899 to 912 events per 1,000 cycles and sweeps of
+  2,095 to 2,123 cycles on seeds 1 to 8, against 1,000 and 2,048. The frozen bench's workload ages the two slices of
+  each bus 2,500 cycles apart, so it does not meet this load. The change's RTL patch shortens the restore to three
+  cycles (1,000 events and sweeps of 1,789 to 1,801 cycles on the same seeds), but it is not yet in the layout. The
+  unexpected `TABLE_FULL` of one such trial was traced to the bench's model, which assumed every event processed
+  within 64 cycles of acceptance; with the streams held it waited 1,411 cycles, and the design's outcome is one the
+  Interface allows.
+- The top's timing models (`make views`) are written by OpenSTA's `write_timing_model`, which leaves out the
+  constraints' 5% derates. Against flat timing of both levels their arcs are 26 to 48 ps optimistic at SS at the
+  event, alert, AXI and time ports, and up to 82 ps at `scan_en` (`make views-check` fails, 84 of 90 arcs at SS beyond
+  its 10 ps tolerance). The slice's views have the same fault, so sign-off of the top on them is optimistic at the
+  slice pins by about 5% of the slices' own delays; flat timing, which derates every cell and net, meets.
+- The layout change of the slice is large for the size of the RTL change (about 160 cells in the checker alone),
+  because the flat synthesis of the changed RTL restructures whole cones and the cone diff can reuse only the nets
+  it proves equal.
 - The top's mutant 22 (the ingress station's pointer when the single ready place is handed out after two drop-copy
   grants) survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the interface allows,
   so no test can fail it without a timing rule that the specification does not state. Mutant 5 (the reset of slice
   3's input valid) is argued, not proved, to be out of reach at the top. Mutants 24, 31, 105 and 108 are proved
   equivalent by `make mutant-proofs`.
-- Flat timing across both levels misses setup by 13.1 ps at SS at one endpoint in `func`: `scan_in[14]` along its
-  scan line into the first flop of one of slice 3's chains, through five BUFx2 that the slice's hold repair put
-  behind its `scan_in` pin. Sign-off on the slice's views meets the path; the difference has not been traced. The
-  path is timed at the functional period only because the kit's scan flop checks SI without a condition (review row
-  28). Every other flat check meets, in both modes and at both corners.
 - Flat, the top's port registers spread over 79.1 ps at SS, more than 5% of the period, where sign-off, which counts
   only the top's own registers, passes (16 of 16 items of its clocks check). The slices' clock pins came out within 34.1 ps of each other
   after routing, against 12.5 ps on the clock-tree stage's estimates.
@@ -120,7 +135,9 @@ signed off.
 
     make ci           # the test command: what CI runs (20 to 24 minutes in a clean clone beside other runs)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
-    make signoff      # both levels to GDS, signoff's full run of each and the project's own checks, outside CI
+    make signoff      # every level to GDS, the change included, signoff's full run of the four configurations
+                      # and the project's own checks, outside CI
+    make release      # signoff's release bars on the four configurations, once all have passed
     make final-slice  # the slice to GDS, with the timing repair on the routed database ahead of fill
     make abstract-slice    # the slice's timing views, one corner a session, and its LEF and GDS for the top
     make final-top    # the top to GDS, on the slice's views
@@ -129,5 +146,12 @@ signed off.
     make eco-fault         # the repair on the routed slice with a net left open, which must stop
     make balance-fault     # the slice's clock balancing with an insertion that adds nothing, which must stop
     make proofs       # proofs of the last RTL changes, and make proofs-fault on a wrong change, which must fail
+    make eco-src      # the frozen sources with the change's patches applied, in build/eco/src
+    make eco-test-model eco-lint   # the patched Python model's tests, and lint of the patched RTL
+    make eco-slice    # the change on the frozen routed slice: synthesis, cone diff, edit, routing, repair, GDS
+    make eco-top      # the changed slice's views, then the frozen top timed and repaired on them
+    make views        # hand-off views of each level (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode)
+    make views-check  # the top's timing models against flat timing at sample ports of every interface
+    make pin-orders-check PIN_DB=...  # the neighbours' pin orders of a database against doc/pins
 
 `build/` holds every generated file and may be a link to a cache folder.
