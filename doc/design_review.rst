@@ -389,3 +389,71 @@ of 100. Findings that changed the text are marked as such; the others are kept, 
      - Text: the Verification section names ``+test=cod`` and the models; the Engineering change document holds the
        change's record.
      - ``+test=cod``.
+
+Review of the key restore change
+--------------------------------
+
+The change that shortens the key restore to three cycles a scanner alert was reviewed from the requirements and
+the changed Specification and Interface alone. The rates below are alerts a cycle on one half-strip alert bus, whose
+restore carries at most 1/3 of a scanner alert a cycle after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 45
+     - The 2/7 of the Throughput section assumes one old order a bucket. With two old, disagreeing orders in every
+       bucket (2,048 in the table after a session drop), each slice revisits, takes a visit every four cycles, and
+       a bus asks for 1/2 an alert a cycle against 1/3. The slices' urgent visits then hold off events for about
+       3,000 cycles and the sweep misses 2,048.
+     - high
+     - Open. A restore whose inverse is pipelined, so that scanner alerts can follow one another every cycle, or a
+       scanner that yields its priority while it waits for alert room, would remove it. Neither is made.
+     - None; the workload run ages one order a bucket.
+   * - 46
+     - With every slice ageing, one bus cycle in seven is left for event alerts, and on the east bus the ingress
+       units' alerts share it. At full load with one event in three raising an alert (1/6 a bus), acceptance falls
+       toward 857 events per 1,000 cycles.
+     - medium
+     - Open. The rate of event alerts for which one event a cycle holds while every slice ages is not stated.
+     - None.
+   * - 47
+     - The throughput and sweep figures assume ``alert_ready`` high every cycle; only a port held low is covered.
+     - low
+     - Open, to be stated in the Throughput section.
+     - None.
+   * - 48
+     - The number of visits that a scanner may owe has no stated limit, and a debt built during a stall of the
+       alert port is repaid slowly, so events can stay blocked for about five cycles for each cycle of stall.
+     - medium
+     - Open. The frozen scanner saturates its count at 15.
+     - None.
+   * - 49
+     - The uncontended alert latency of 15 cycles does not say whether a scanner alert in the restore counts as
+       contention.
+     - low
+     - Open. The change shortens that case by a cycle.
+     - ``+test=latency`` (15 cycles).
+   * - 50
+     - The restore is a unit of the top, and the change's layout flow brought in only the slice's change; built as
+       documented, the top would keep the four-cycle restore.
+     - high
+     - Open: the top's functional change (98 registers' next state) is not yet made in its layout. The Engineering
+       change document and the README say so.
+     - None yet.
+   * - 51
+     - The Units table and the Interface do not give the restore's cycles or the per-bus limit of scanner alerts.
+     - low
+     - Open.
+     - None.
+   * - 52
+     - Rounds 3 to 0 of the inverse now lie between the restore's register and the bus select without a register.
+     - remark
+     - To be judged by the top's timing once the change is in its layout. A synthesis estimate put the rounds'
+       arrival at 571 ps (frozen 586 ps).
+     - None yet.

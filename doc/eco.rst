@@ -65,3 +65,35 @@ frozen one. The frozen top is then timed and repaired on those views and streame
 Each changed level has a sign-off configuration of its own, ``dcr_slice-eco`` and ``dcr_top-eco``, with the same
 locked limits and a ``[frozen]`` table whose start is the frozen final database: ports, pins, pin order, outline
 and placement are kept, so no frozen cell may move. The cells that the edit sweeps are the listed exception.
+
+Results so far
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Result
+   * - Bench on the patched RTL
+     - 12 runs pass with ``+test=cod`` (signoff's bench check, 16 of 16 items, in CI)
+   * - Python model
+     - 214 tests pass (``make eco-test-model``)
+   * - Murphi lifecycle model
+     - passes (4,948,915 states), with six weakened copies caught, one of them new
+   * - Slice netlist change
+     - 624 registers' next state changed, 4,255 cells added, 2,856 swept (slice ECO 1)
+   * - Slice layout change
+     - not closed: the incremental global router crashed, and routed afresh the slice overflows over its SRAMs
+   * - Top layout change
+     - not made: the key restore's 98 registers are not yet brought into the frozen top
+   * - Sign-off of ``dcr_slice-eco`` and ``dcr_top-eco``
+     - not run
+
+The model checker gave one counterexample to the first reading of the quantity check: a gateway that reports a fill
+after the drop copy's cancel on disconnect gets ``COD_QTY_MISMATCH`` although the sides later agree. The Interface
+now states this outcome. The sequence is not yet a case of the directed run.
+
+The layout change is too large for the frozen slice because the flat synthesis of the patched RTL restructures
+whole cones. The checker alone grows by 161 cells, so a diff against a synthesis that keeps the checker apart, or a
+patch written against the frozen netlist's signals, should bring the change near that size.

@@ -322,7 +322,11 @@ Known misses
 
 - A sweep of the aging scanner exceeds 2,048 cycles once it carries more than about 180 revisits, which needs an
   RTL change to the scanner.
-- With all four slices' tables ageing at once, trial runs accepted only 901 to 912 events per 1,000 cycles.
+- With all four slices' tables ageing at once, as after a cancel on disconnect of a large session, the frozen
+  design accepts only 899 to 912 events per 1,000 cycles. The change's RTL carries the fix, which is not yet in
+  the layout.
+- A rebuild of the top from a clean checkout fails at global routing, at the crossing of the channel between slices
+  1 and 2 with the spine. The delivered top is top route 6.
 - The top's mutant 22 survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the
   interface allows.
 - Flat, the top's port registers spread over 79.1 ps at SS, more than 5% of the period, where sign-off passes on

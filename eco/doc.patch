@@ -25,9 +25,9 @@
 +cycle, which leaves one bus cycle in seven for event alerts. The frozen design started the rounds from the hold
 +register and held the bus for four cycles, which carries at most 1/4 of an alert a cycle, less than 2/7: one slice
 +then ran short of alert room, its urgent visits took every slot until its credits ran out, and the block stopped
-+taking events. With all four slices ageing at once the testbench's workload run accepted 899 to 912 events per 1,000
-+cycles with sweeps of 2,095 to 2,123 cycles on the frozen restore, and 1,000 events with sweeps of 1,789 to 1,801
-+cycles on the changed one (seeds 1 to 8).
++taking events. In trial runs of the testbench's workload with all four slices ageing at once (seeds 1 to 8), the
++frozen restore accepted 899 to 912 events per 1,000 cycles with sweeps of 2,095 to 2,123 cycles, and the changed one
++1,000 events with sweeps of 1,789 to 1,801 cycles.
 +
  Memories
  --------

@@ -34,5 +34,19 @@ The edit legalized the new cells with every frozen cell locked (average move 0.4
 
 The edit therefore routes the slice afresh when ``DCR_ECO_FULL_ROUTE`` is set, as ``eco/eco_slice.mk`` now does: it
 removes every signal wire, runs global routing with the flow's own layer settings and then detailed routing. The
-second start of the run stopped at once, on a variable that the flow's hook could not see; the third was running
-when this record was written.
+second and third starts stopped at once, on variables that the flow's hook could not see.
+
+The fourth start routed all 32,756 signal nets afresh and ended in congestion, 7,139 overflowed tracks in 4,631
+cells, over the two way-SRAM pairs (x = 30 to 50 and 100 to 130 um) at every height:
+
+.. code-block:: text
+
+   eco: every signal net routed again, 32756 nets
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The frozen slice passed the same global routing before its 1,002 hold buffers and the repairs after it, which later
+went in incrementally. Routed afresh with those cells and the change's 1,399 more, the slice's routing over its
+SRAMs no longer fits. A fifth start lets global routing end with congestion and leaves it to detailed routing; it
+was running when this record was written. A change of this size is beyond what the frozen slice can take without
+moving cells: the patch itself has to shrink, by keeping the checker's synthesis apart so that the diff meets the
+few signals that really change (about 160 cells in the checker alone).

@@ -553,7 +553,13 @@ proc eco_reroute {name cells connections guides} {
     }
     puts "eco: every signal net routed again, [dict size $touched] nets"
     source $::env(DCR_ECO_ROUTE_SETTINGS)
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
+    pin_access
+    set congestion {}
+    if {[info exists ::env(DCR_ECO_ALLOW_CONGESTION)] && $::env(DCR_ECO_ALLOW_CONGESTION)} {
+      set congestion -allow_congestion
+    }
+    global_route -congestion_iterations 30 -verbose {*}$congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
   } else {
     dict for {net_name net} $touched {
       if {[$net getWire] ne "NULL"} {

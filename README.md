@@ -22,17 +22,20 @@ across both levels now meets setup and hold in both modes at SS and FF on top ro
 recorded in runs/slice-route-9.rst and runs/top-route-6.rst.
 
 `make signoff` from a clean checkout (clean rebuild 1, a fresh clone of commit c9ccfb5 at eight threads) rebuilt the
-slice byte for byte: its final database is identical to slice route 9's, and so are its views. The top was being
-rebuilt when this was written (runs/clean-1.rst).
+slice byte for byte: its final database is identical to slice route 9's, and so are its views. It then **failed at
+the top's global routing**, with 793 overflowed cells at the mouth of the channel between slices 1 and 2, where
+the gateway's data meet the spine; top route 6 had passed the same crossing with a margin of two cells at its fifth
+iteration. Until that crossing is given room, `make signoff` does not rebuild the top (runs/clean-1.rst).
 
 The cancel-on-disconnect change is written, tested and reviewed, and its layout change is under way. Its patches in
 `eco/` change the checker in the slice and the key restore at the top (the Engineering change document). On the
 patched RTL the bench passes all 12 runs with the directed run `+test=cod`, the Python model's 214 tests pass, and
 the extended Murphi model and its weakened copies pass. The slice's layout change brings in 4,255 cells and
-removes 2,856, because the flat synthesis of the changed checker restructures the next state of 624 registers; its
-first attempt stopped in the incremental global router, and the second routes the changed slice afresh
-(runs/slice-eco-1.rst). The top's layout change, the sign-off of both changed levels and release 1.0 are still to
-come.
+removes 2,856, because the flat synthesis of the changed checker restructures the next state of 624 registers. That
+is more than the frozen slice takes: the incremental global router crashed on the 12,814 nets to route again, and
+routed afresh the slice overflowed over its SRAM pairs (runs/slice-eco-1.rst). The patch has to shrink before the
+layout change can close. The top's layout change (the key restore, 98 registers' next state), the sign-off of both
+changed levels and release 1.0 are still to come.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -69,6 +72,10 @@ The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins 
 
 Known weaknesses, each listed in the records:
 
+- `make signoff` from a clean checkout fails at the top's global routing (793 overflowed cells at the mouth of the
+  channel between slices 1 and 2, above the gateway's ingress SRAM). Top route 6, built stage by stage on the
+  slice's first-round views, passed there with a margin of two cells, so the crossing has no margin in the
+  committed floorplan. A trial with less reserve on M2 and M3 halved the overflow but did not clear it.
 - A sweep of the aging scanner exceeds 2,048 cycles once it carries more than about 180 revisits: in trial runs of
   the aging case outside the bench, 200 buckets of two old orders gave 2,195 cycles, 90 of three 2,103 and 90 of four
   2,523. Revisits take operation slots without counting against the visits due. This misses the aging requirement
@@ -77,9 +84,12 @@ Known weaknesses, each listed in the records:
   session), the key restores pass one scanner alert every four cycles on each bus against the 2/7 a cycle that two
   slices ask for. One slice then runs out of alert room, its urgent visits take every slot until its credits are
   spent, and the block stops taking events for about 1,400 cycles: 899 to 912 events per 1,000 cycles and sweeps of
-  2,095 to 2,123 cycles on seeds 1 to 8, against 1,000 and 2,048. The frozen bench's workload ages the two slices of
+  2,095 to 2,123 cycles on seeds 1 to 8 of trial runs of the workload with all four slices ageing at once (a bench
+  copy outside the repository), against 1,000 and 2,048. The frozen bench's workload ages the two slices of
   each bus 2,500 cycles apart, so it does not meet this load. The change's RTL patch shortens the restore to three
-  cycles (1,000 events and sweeps of 1,789 to 1,801 cycles on the same seeds), but it is not yet in the layout. The
+  cycles (1,000 events and sweeps of 1,789 to 1,801 cycles on the same seeds), but it is not yet in the layout, and
+  with two old orders in every bucket a bus would still need 1/2 an alert a cycle against the 1/3 it carries
+  (review row 45), which only a pipelined restore or a scanner that yields would meet. The
   unexpected `TABLE_FULL` of one such trial was traced to the bench's model, which assumed every event processed
   within 64 cycles of acceptance; with the streams held it waited 1,411 cycles, and the design's outcome is one the
   Interface allows.
