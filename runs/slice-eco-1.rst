@@ -46,7 +46,8 @@ cells, over the two way-SRAM pairs (x = 30 to 50 and 100 to 130 um) at every hei
 
 The frozen slice passed the same global routing before its 1,002 hold buffers and the repairs after it, which later
 went in incrementally. Routed afresh with those cells and the change's 1,399 more, the slice's routing over its
-SRAMs no longer fits. A fifth start lets global routing end with congestion and leaves it to detailed routing; it
-was running when this record was written. A change of this size is beyond what the frozen slice can take without
+SRAMs no longer fits. A fifth start let global routing end with congestion (7,592 overflowed tracks, 50.7% of the
+resources used) and left it to detailed routing, whose first pass still had 43,508 violations at 70% of the die. It
+was stopped there. A change of this size is beyond what the frozen slice can take without
 moving cells: the patch itself has to shrink, by keeping the checker's synthesis apart so that the diff meets the
 few signals that really change (about 160 cells in the checker alone).
