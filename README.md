@@ -64,7 +64,7 @@ changed levels and release 1.0 are still to come.
 | Power at the workload | reported | slice 29.8 mW, top 151.2 mW with the slices | signoff power check |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 20; top 27 and 19 caught, 1 and 2 proved equivalent by signoff, survivors 5, 22, 30 and 105 (30 and 105 proved equivalent by `make mutant-proofs`) | signoff mutants |
-| CI time | about 20 minutes | 20.3 minutes in a clean clone (commit f80e431) | `.ci/run` with an empty HOME |
+| CI time | about 20 minutes | 24.2 minutes in a clean clone with an empty HOME (commit 0885c83), its longest part the change's bench; 19 of 19 parts pass | `.ci/run` |
 
 The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins on the south edge):
 
@@ -143,7 +143,7 @@ signed off.
 
 ## Use
 
-    make ci           # the test command: what CI runs (20 to 24 minutes in a clean clone beside other runs)
+    make ci           # the test command: what CI runs (about 24 minutes in a clean clone)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
     make signoff      # every level to GDS, the change included, signoff's full run of the four configurations
                       # and the project's own checks, outside CI
