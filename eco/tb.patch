@@ -50,7 +50,49 @@
    endfunction
  
    function automatic bit one_terminal(entry_t e);
-@@ -599,6 +607,12 @@
+@@ -448,9 +456,30 @@
+     return coarse_at(c) > coarse_at(e.stamp_lo) + thr_low(c);
+   endfunction
+ 
++  // every cycle in which a stream was held moves a bound out by one, because a slice whose alerts cannot leave takes
++  // few events, runs out of credits and holds the streams while its queue waits. A bound past the cycles sampled so
++  // far is not known yet and reads as the far future
++  longint held_at [$];
++  longint held_total = 0;
++
++  function automatic longint widened(longint hi);
++    longint last = held_at.size() - 1;
++    longint from = (hi > STAMP_SLACK) ? hi - STAMP_SLACK : 0;
++    longint t = hi;
++    longint held;
++    if (last < 0) return hi;
++    if (from > last) from = last;
++    forever begin
++      held = held_at[(t < last) ? t : last] - held_at[from];
++      if (hi + held <= t) return (t > last) ? 64'sh3fff_ffff_ffff_ffff : t;
++      t = hi + held;
++    end
++  endfunction
++
+   function automatic bit surely_old(entry_t e, longint c);
+-    if (c < longint'(e.stamp_hi)) return 1'b0;
+-    return coarse_at(c - 8) > coarse_at(e.stamp_hi) + thr_high(c);
++    longint hi = widened(e.stamp_hi);
++    if (c < hi) return 1'b0;
++    return coarse_at(c - 8) > coarse_at(hi) + thr_high(c);
+   endfunction
+ 
+   // revisits of a bucket delay the round, so every recent AGED of the slice widens the window
+@@ -472,7 +501,7 @@
+     if (!one_terminal(e) || !maybe_old(e, c)) return 0;
+     if (!agree(e) && !e.aged) return 1;
+     back = c - SCAN_ROUND - SCAN_MARGIN - revisits(entry_slot[key] / 256, c);
+-    if (back >= longint'(e.ready_hi) && surely_old(e, back)) return 2;
++    if (back >= widened(e.ready_hi) && surely_old(e, back)) return 2;
+     return 1;
+   endfunction
+ 
+@@ -599,6 +628,12 @@
      return 1'b0;
    endfunction
  
@@ -63,7 +105,7 @@
    // outcome 0 moves, 1 MISSING and moves, 2 DUPLICATE, 3 ILLEGAL
    function automatic int transition(logic [3:0] state, logic [3:0] kind, output logic [3:0] next);
      next = state;
-@@ -635,6 +649,12 @@
+@@ -635,6 +670,12 @@
          if (state == ST_PENDING) begin next = ST_REJECTED; return 0; end
          return 3;
        end
@@ -76,7 +118,7 @@
        default: return 3;
      endcase
    endfunction
-@@ -652,6 +672,7 @@
+@@ -652,6 +693,7 @@
      logic [19:0] qty_a = 20'd0;
      logic [19:0] qty_b = 20'd0;
      logic [19:0] fill;
@@ -84,7 +126,7 @@
      logic [20:0] total = 21'd0;
      int outcome;
      int status;
-@@ -668,7 +689,7 @@
+@@ -668,7 +710,7 @@
      end
  
      // reserved types
@@ -93,7 +135,7 @@
        cov_unknown[found] = 1'b1;
        expect_alert(order_alert(key, AL_EVENT_UNKNOWN, side, ev.session, found, e, found ? e.qty : 20'd0, ev.qty),
                     flags_free, 1'b1, c);
-@@ -677,7 +698,7 @@
+@@ -677,7 +719,7 @@
  
      // no entry
      if (!found) begin
@@ -102,7 +144,7 @@
        if (ev.kind != EV_NEW) begin
          expect_alert(order_alert(key, AL_MISSING, side, ev.session, 1'b0, e, 20'd0, ev.qty), 1'b0, 1'b1, c);
          return;
-@@ -704,7 +725,7 @@
+@@ -704,7 +746,7 @@
      end
  
      own = side ? e.dc_state : e.gw_state;
@@ -111,7 +153,7 @@
      outcome = transition(own, ev.kind, next);
      if (outcome >= 2) begin
        expect_alert(order_alert(key, (outcome == 2) ? AL_DUPLICATE : AL_ILLEGAL, side, ev.session, 1'b1, e, e.qty, ev.qty),
-@@ -722,6 +743,7 @@
+@@ -722,6 +764,7 @@
        else e.gw_fill = total[19:0];
      end
      fill = side ? e.dc_fill : e.gw_fill;
@@ -119,7 +161,7 @@
  
      if (outcome == 1) begin
        code = AL_MISSING;
-@@ -735,7 +757,11 @@
+@@ -735,7 +778,11 @@
        code = AL_FILL_ERROR;
        qty_a = e.qty;
        qty_b = fill;
@@ -132,7 +174,16 @@
        code = AL_STATE_MISMATCH;
        qty_a = e.gw_fill;
        qty_b = e.dc_fill;
-@@ -1375,6 +1401,7 @@
+@@ -886,7 +933,7 @@
+     aged_cycles[slice].push_back(c);
+     cand[0] = entries[key];
+     n = 1;
+-    if (prior_until[key] >= c - 64) begin
++    if (widened(prior_until[key] + STAMP_SLACK) >= c) begin
+       cand[1] = prior[key];
+       n = 2;
+     end
+@@ -1375,6 +1422,7 @@
    int gen_abandon_left = 0;
    int gen_urgent_ticks = 3000;
    bit gen_seq_faults = 1'b1;
@@ -140,7 +191,7 @@
    logic [47:0] hot_keys [$];
    int ord_count = 0;
    logic [47:0] ord_key [MAX_ORDERS];
-@@ -1416,6 +1443,8 @@
+@@ -1416,6 +1464,8 @@
      int shape = rand_below(100);
      int n = 0;
      int side;
@@ -149,7 +200,7 @@
  
      kinds[n] = EV_NEW;
      qtys[n++] = q;
-@@ -1474,6 +1503,22 @@
+@@ -1474,6 +1524,22 @@
      end
      if (chance(gen_mutation / 2)) ord_qty[id][1][0] = q + 20'd1;
      if (chance(gen_mutation / 2) && kinds[n - 1] == EV_FILL) ord_qty[id][1][n - 1] = qtys[n - 1] + 20'd1;
@@ -172,7 +223,34 @@
    endfunction
  
    function automatic bit gen_safe(logic [47:0] key, longint c);
-@@ -2039,8 +2084,10 @@
+@@ -1693,12 +1759,17 @@
+ 
+   function automatic void sample_events(longint c);
+     bit take [2];
++    bit held = 1'b0;
+     take[0] = offering[0] && gw_ready;
+     take[1] = offering[1] && dc_ready;
+     for (int s = 0; s < 2; s++) begin
+       if (!offering[s]) stream_idle[s]++;
+-      else if (!take[s] && last_accept[s] != c - 1) stream_wait[s]++;
++      else if (!take[s] && last_accept[s] != c - 1) begin
++        stream_wait[s]++;
++        held = 1'b1;
++      end
+     end
++    held_total += held;
+     for (int s = 0; s < 2; s++)
+       if (take[s] && (!started || c <= start_cycle))
+         fail($sformatf("stream %0d accepted an event before the start was written", s));
+@@ -1753,6 +1824,7 @@
+       sample_events(c);
+       check_core_outputs(c);
+     end
++    held_at.push_back(held_total);
+     if (rst_edges == 1) begin
+       model_core_reset();
+       alert_head = 1'b0;
+@@ -2039,8 +2111,10 @@
      return seen_of.exists(key) ? seen_of[key].size() : 0;
    endfunction
  
@@ -184,7 +262,7 @@
      logic [127:0] d;
      if (seen_count(key) <= index) begin
        fail($sformatf("key %h: alert %0d (code %0d) not seen", key, index, code));
-@@ -2048,9 +2095,9 @@
+@@ -2048,9 +2122,9 @@
      end
      d = seen_of[key][index];
      if (d[51:48] != code || d[52] != side || d[78:75] != gw_state || d[82:79] != dc_state || d[102:83] != qty_a ||
@@ -197,7 +275,7 @@
    endfunction
  
    function automatic void check_seen_count(logic [47:0] key, int count);
-@@ -2182,7 +2229,7 @@
+@@ -2182,7 +2256,7 @@
            void'(send(side == 1, key, 4'(kind), probe));
          end
  
@@ -206,7 +284,7 @@
      for (int code = 0; code < 16; code++) begin
        if (code >= 1 && code <= 6) continue;
        for (int side = 0; side < 2; side++) begin
-@@ -2378,6 +2425,374 @@
+@@ -2378,6 +2452,392 @@
      read_all_counters();
    endtask
  
@@ -219,6 +297,7 @@
 +    logic [47:0] partial_short;
 +    logic [47:0] partial_fill_lag;
 +    logic [47:0] partial_fill_lead;
++    logic [47:0] gw_fill_late;
 +    logic [47:0] from_none;
 +    logic [47:0] no_entry;
 +    logic [47:0] dc_filled;
@@ -303,6 +382,18 @@
 +    void'(send(0, partial_fill_lead, EV_PARTIAL_FILL, 20));
 +    void'(send(1, partial_fill_lead, EV_CANCEL_ON_DISCONNECT, 80));
 +    void'(send(0, partial_fill_lead, EV_CANCEL));
++
++    // the gateway reports its fill and cancel only after the disconnect, so the quantity check sees no gateway fill
++    // and the entry agrees afterwards
++    gw_fill_late = fresh_key();
++    void'(send(0, gw_fill_late, EV_NEW, 1000));
++    void'(send(1, gw_fill_late, EV_NEW, 1000));
++    void'(send(1, gw_fill_late, EV_ACK));
++    void'(send(1, gw_fill_late, EV_PARTIAL_FILL, 400));
++    void'(send(1, gw_fill_late, EV_CANCEL_ON_DISCONNECT, 600));
++    void'(send(0, gw_fill_late, EV_ACK));
++    void'(send(0, gw_fill_late, EV_PARTIAL_FILL, 400));
++    void'(send(0, gw_fill_late, EV_CANCEL));
 +
 +    // drop-copy side NONE, and no entry at all
 +    from_none = fresh_key();
@@ -471,6 +562,8 @@
 +    check_seen(partial_fill_lag, 0, AL_FILL_MISMATCH, 0, ST_CANCELED, ST_DISCONNECTED, 20'd30, 20'd0, gw_session, 0);
 +    check_seen_count(partial_fill_lead, 1);
 +    check_seen(partial_fill_lead, 0, AL_FILL_MISMATCH, 0, ST_CANCELED, ST_DISCONNECTED, 20'd20, 20'd25, gw_session, 0);
++    check_seen_count(gw_fill_late, 1);
++    check_seen(gw_fill_late, 0, AL_COD_QTY_MISMATCH, 1, ST_PENDING, ST_DISCONNECTED, 20'd1000, 20'd600, dc_session, 0);
 +    check_seen_count(from_none, 2);
 +    check_seen(from_none, 0, AL_MISSING, 1, ST_OPEN, ST_DISCONNECTED, 20'd100, 20'd55, dc_session, 0);
 +    check_seen(from_none, 1, AL_DUPLICATE, 1, ST_OPEN, ST_DISCONNECTED, 20'd100, 20'd100, dc_session, 0);
@@ -543,6 +636,7 @@
 +    void'(send(0, open_live, EV_CANCEL));
 +    void'(send(1, partial_agree, EV_ACK));
 +    void'(send(0, gw_canceled_agree, EV_CANCEL));
++    void'(send(1, gw_fill_late, EV_CANCEL_ON_DISCONNECT, 600));
 +    void'(send(0, gw_none, EV_ACK));
 +    void'(send(1, aged_short, EV_CANCEL_ON_DISCONNECT, 50));
 +    void'(send(0, aged_agree, EV_CANCEL));
@@ -556,6 +650,8 @@
 +    check_seen(partial_agree, 0, AL_MISSING, 1, ST_NONE, ST_NONE, 20'd0, 20'd0, dc_session, 0);
 +    check_seen_count(gw_canceled_agree, 1);
 +    check_seen(gw_canceled_agree, 0, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd0, gw_session, 0);
++    check_seen_count(gw_fill_late, 2);
++    check_seen(gw_fill_late, 1, AL_MISSING, 1, ST_NONE, ST_NONE, 20'd0, 20'd600, dc_session, 0);
 +    check_seen_count(gw_none, 2);
 +    check_seen(gw_none, 0, AL_AGED, 1, ST_NONE, ST_DISCONNECTED, 20'd0, 20'd0, 0, 1);
 +    check_seen(gw_none, 1, AL_MISSING, 0, ST_NONE, ST_NONE, 20'd0, 20'd0, gw_session, 0);
@@ -581,7 +677,46 @@
    task automatic run_bucket();
      logic [47:0] key;
      logic [47:0] keys [$];
-@@ -3858,10 +4273,9 @@
+@@ -3759,26 +4219,22 @@
+     read_all_counters();
+   endtask
+ 
+-  // one order in every bucket, closed on its side and stamped with tod held, so that every bucket of a slice holds an
+-  // old order from one instant on and the visits that flag and retire them show the slice's sweep at the alert port.
+-  // The two slices of one alert bus turn old 2,500 cycles apart, because its key restore passes one scanner alert in
+-  // about four cycles, fewer than two slices' visits
++  // one order in every bucket, closed on its side and stamped with tod held, so that every bucket of every slice
++  // holds an old order from one instant on and the visits that flag and retire them show each slice's sweep at the
++  // alert port. All four slices age at once, so both slices of an alert bus send scanner alerts through its key
++  // restore together
+   task automatic mark_buckets(output logic [47:0] marks [1024], output logic [15:0] old_from [4]);
+     int slot;
+     tod_step = 0;
+-    for (int half = 0; half < 2; half++) begin
+-      cycles(16);
+-      for (int i = 0; i < 512; i++) begin
+-        slot = (half + 2 * (i % 2)) * 256 + i / 2;
+-        marks[slot] = key_in_slot(slot, active_seed);
+-        claim(marks[slot], slot);
+-        void'(send(slot % 2 == 1, marks[slot], EV_NEW, 20'(slot + 1)));
+-      end
+-      settle(200);
+-      old_from[half] = 16'(coarse_at(cycle) + 64'(age_thr) + 64'd1);
+-      old_from[half + 2] = old_from[half];
+-      tod_jump = 64'd2500;
++    cycles(16);
++    for (int i = 0; i < 1024; i++) begin
++      slot = (i % 4) * 256 + i / 4;
++      marks[slot] = key_in_slot(slot, active_seed);
++      claim(marks[slot], slot);
++      void'(send(slot % 2 == 1, marks[slot], EV_NEW, 20'(slot + 1)));
+     end
++    settle(200);
++    for (int s = 0; s < 4; s++) old_from[s] = 16'(coarse_at(cycle) + 64'(age_thr) + 64'd1);
+     tod_step = 1;
+     for (int i = 0; i < 1024; i++) begin
+       slot = (i % 4) * 256 + i / 4;
+@@ -3858,10 +4314,9 @@
        end
      for (int s = 0; s < 2; s++) begin
        cov_unknown[s] = 1'b0;
@@ -595,7 +730,7 @@
      end
      for (int i = 0; i < 16; i++) begin
        cov_code[i] = 1'b0;
-@@ -3881,6 +4295,7 @@
+@@ -3881,6 +4336,7 @@
        "axi": run_axi();
        "reset": run_reset();
        "backpressure": run_backpressure();

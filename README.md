@@ -86,7 +86,8 @@ Known weaknesses, each listed in the records:
   spent, and the block stops taking events for about 1,400 cycles: 899 to 912 events per 1,000 cycles and sweeps of
   2,095 to 2,123 cycles on seeds 1 to 8 of trial runs of the workload with all four slices ageing at once (a bench
   copy outside the repository), against 1,000 and 2,048. The frozen bench's workload ages the two slices of
-  each bus 2,500 cycles apart, so it does not meet this load. The change's RTL patch shortens the restore to three
+  each bus 2,500 cycles apart, so it does not meet this load; the change's bench ages all four at once and reads
+  1,000 events and a sweep of 1,798 cycles on the patched RTL (`+test=workload +seed=1`, CI). The change's RTL patch shortens the restore to three
   cycles (1,000 events and sweeps of 1,789 to 1,801 cycles on the same seeds), but it is not yet in the layout, and
   with two old orders in every bucket a bus would still need 1/2 an alert a cycle against the 1/3 it carries
   (review row 45), which only a pipelined restore or a scanner that yields would meet. The
