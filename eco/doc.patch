@@ -199,3 +199,12 @@
  
  When an event changes an entry, ``stamp`` and ``aged`` are updated as follows, in this order:
  
+@@ -607,7 +665,7 @@
+ bucket is visited at least once every 2,048 cycles at full load, although events take the free slots ahead of the
+ scanner until it owes four visits. Revisits come in addition: a revisit does not count as one of the visits due.
+ A revisit still takes an operation slot, so a sweep with many revisits is longer. The testbench measures the sweep
+-from the moment every bucket holds an old order to the visit of the last one: 1,800 cycles in the workload run and
++from the moment every bucket holds an old order to the visit of the last one: 1,798 cycles in the workload run, which ages all four slices at once, and
+ 1,729 with 90 buckets of two old orders (``+test=workload +seed=1``, ``+test=aging +seed=5``). In trial runs of the
+ aging case that are not part of the bench, 200 buckets of two old orders, or 90 of three, stretched one slice's
+ sweep to 2,195 and 2,103 cycles, beyond the 2,048-cycle bound. The bound therefore holds only while a sweep carries

@@ -94,6 +94,11 @@ Known weaknesses, each listed in the records:
   unexpected `TABLE_FULL` of one such trial was traced to the bench's model, which assumed every event processed
   within 64 cycles of acceptance; with the streams held it waited 1,411 cycles, and the design's outcome is one the
   Interface allows.
+- The change's bench widens its model's window for when an event is processed by the cycles the streams were
+  held. A probe on the frozen restore saw events wait up to 85 cycles in a slice's queue beyond those held cycles,
+  more than the 64 the model allows; no model error followed on seeds 1 to 8, and with the changed restore the
+  longest wait was 24 cycles in the workload and 60 in the backpressure run. The bench sees only the ports, so the
+  bound is reasoned, not checked. The aged flag's allowance is not widened.
 - The top's timing models (`make views`) are written by OpenSTA's `write_timing_model`, which leaves out the
   constraints' 5% derates. Against flat timing of both levels their arcs are 26 to 48 ps optimistic at SS at the
   event, alert, AXI and time ports, and up to 82 ps at `scan_en` (`make views-check` fails, 84 of 90 arcs at SS beyond
