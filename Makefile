@@ -158,20 +158,31 @@ SIGNOFF_ECO = SCAN_DB=$(ECO_SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(ECO_TOP_RES
 	VIEWS_SLICE_OUT=build/views/dcr_slice_eco VIEWS_TOP_OUT=build/views/dcr_top_eco VIEWS_CHECK_DIR=build/views/check_eco \
 	PIN_DB=$(ECO_TOP_RESULTS)/6_final.odb PIN_CHECK_DIR=build/views/pins_eco
 SIGNOFF_CONFIGS = dcr_slice dcr_top dcr_slice-eco dcr_top-eco
+FROZEN_CONFIGS = dcr_slice dcr_top
+ECO_CONFIGS = dcr_slice-eco dcr_top-eco
 
+# the frozen levels are signed off and checked first; the change follows, so that a change that does not close
+# leaves the frozen results standing
 .PHONY: signoff
-signoff: final-top eco-top
+signoff: final-top
 	mkdir -p build/signoff
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(FROZEN_CONFIGS); do \
 	  signoff run signoff/$$config.toml --out build/signoff/$$config -j 4 || status=1; \
 	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(SIGNOFF_FROZEN) || { echo "FAIL $$step"; status=1; }; \
 	done; \
-	for step in $(ECO_SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step $(SIGNOFF_ECO) || { echo "FAIL $$step on the change"; status=1; }; \
-	done; \
+	if $(MAKE) --no-print-directory eco-top; then \
+	  for config in $(ECO_CONFIGS); do \
+	    signoff run signoff/$$config.toml --out build/signoff/$$config -j 4 || status=1; \
+	  done; \
+	  for step in $(ECO_SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step $(SIGNOFF_ECO) || { echo "FAIL $$step on the change"; status=1; }; \
+	  done; \
+	else \
+	  echo "FAIL eco-top: the change's layout was not made, so neither changed level was signed off"; status=1; \
+	fi; \
 	exit $$status
 
 # the release bars on every level, once all four have passed

@@ -35,6 +35,14 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_insert_top.tcl
 
 # placement
 export PLACE_DENSITY ?= 0.60
+# The placer's routability mode estimates congestion by RUDY, which counts the slices' area, blocked on M1 to M6,
+# as overflowed: 69.8% of its tiles (the slices' share of the core) read overflowed in every round of clean rebuild
+# 1, and the cells were inflated by 30% on that. It is left off; the one real hot spot, the channel mouth, gets a
+# partial blockage of its own instead
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/global_place_pre_top.tcl
+export DCR_MOUTH_HALF_WIDTH = 30
+export DCR_MOUTH_DENSITY = 40
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place_top.tcl
 # the chains are stitched and the enable tree built once pins and cells are placed, so that they follow the
 # spine's final order
