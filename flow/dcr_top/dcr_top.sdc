@@ -30,6 +30,10 @@ if {$mode eq "func"} {
   # the flow times func alone, with scan_en free so that its hold is repaired as shift mode needs it; its setup
   # belongs to shift mode, at the scan clock
   set_false_path -setup -from [get_ports scan_en]
+  # so does the setup of scan_in, as in func. Timed at the functional period, the scan line into slice 3 read
+  # -49.1 ps after detailed routing in top trial 9, the repair after routing upsized its repeaters, and the rerouting
+  # of that repair overflowed in the spine; sign-off times it in shift alone. Hold stays
+  set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # drivers and loads
