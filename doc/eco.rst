@@ -83,9 +83,11 @@ Results so far
    * - Murphi lifecycle model
      - passes (4,948,915 states), with six weakened copies caught, one of them new
    * - Slice netlist change
-     - 624 registers' next state changed, 4,255 cells added, 2,856 swept (slice ECO 1)
+     - 624 registers' next state changed, 4,255 cells added, 2,856 swept (slice ECO 1); cut at the checker's
+       signals, 2,889 to 3,373 cells by simulation, not proved equal (slice ECO 2)
    * - Slice layout change
-     - not closed: the incremental global router crashed, and routed afresh the slice overflows over its SRAMs
+     - not closed in three attempts: the incremental global router crashed, routed afresh the slice overflows over
+       its SRAMs and detailed routing does not converge, and the smaller edit is still thousands of cells
    * - Top layout change
      - not made: the key restore's 98 registers are not yet brought into the frozen top
    * - Sign-off of ``dcr_slice-eco`` and ``dcr_top-eco``
@@ -95,6 +97,13 @@ The model checker gave one counterexample to the first reading of the quantity c
 after the drop copy's cancel on disconnect gets ``COD_QTY_MISMATCH`` although the sides later agree. The Interface
 now states this outcome, and the sequence is a case of the directed run.
 
-The layout change is too large for the frozen slice because the flat synthesis of the patched RTL restructures
-whole cones. The checker alone grows by 161 cells, so a diff against a synthesis that keeps the checker apart, or a
-patch written against the frozen netlist's signals, should bring the change near that size.
+The layout change is too large for the frozen slice because the flat synthesis of the frozen RTL keeps no net for
+most of the checker's signals that the change alters: the per-way selects, the new state and the agreement are
+merged into the complex gates of each of the 512 written entry bits. A second method (slice ECO 2, ``make
+eco-slice-cut``) synthesized both RTLs again with the checker's wires kept, handed frozen nets' loads to new logic
+wherever the frozen netlist still had a checker signal, and rectified other frozen nets where simulation showed
+the value that puts endpoints right. It needed 2,889 cells before its proof, about twenty times the checker's own
+growth of 161 cells, and the proof did not close. A netlist-level edit of this change therefore stays in the
+thousands of cells. What remains is a patch written by hand against the frozen netlist's own nets, such as a remap
+of code 8 to a cancel at the checker's event-type inputs with the changed state code, the quantity check and the
+DISCONNECTED match added where they differ, each proved against the patched RTL; it has not been written.

@@ -112,6 +112,32 @@ eco-slice-fault: eco-slice-diff
 	fi
 	grep "frozen cells moved" $(ECO_WORK)/fault/moved.log && echo "PASS eco_moved: the edit stops on a moved cell"
 
+# A second method for a smaller edit (runs/slice-eco-2.rst): the frozen and the patched RTL synthesized again with
+# the checker's named wires kept, then scripts/eco_cut.py, which hands frozen nets' loads to new logic at the
+# checker's signals, and at other frozen nets where simulation shows a value that puts endpoints right. Its edit is
+# not applied to the layout: it does not yet prove equal to the patched netlist
+ECO_KEEP = $(ECO_WORK)/keep
+ECO_CUT_PASSES ?= 6
+.PHONY: eco-slice-cut
+eco-slice-cut: SHELL = /bin/bash
+eco-slice-cut:
+	for side in frozen patched; do rm -rf $(ECO_KEEP)/$$side; mkdir -p $(ECO_KEEP)/$$side; cp -r rtl $(ECO_KEEP)/$$side/rtl; done
+	patch -p1 -d $(ECO_KEEP)/patched --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	for side in frozen patched; do \
+	  $(MAKE) --no-print-directory slice-synth SLICE_RTL="$(addprefix $(ECO_KEEP)/$$side/,$(ECO_DESIGN_FILES))" \
+	    WORK_HOME=$(ECO_KEEP)/$$side NUM_CORES=$(ECO_CORES) \
+	    SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/scripts/synth_keep_checker.tcl > $(ECO_KEEP)/$$side/synth.log 2>&1 \
+	    || { tail -20 $(ECO_KEEP)/$$side/synth.log; exit 1; }; \
+	done
+	ECO_FROZEN_DB=$(FROZEN_DB) ECO_DUMP=$(ECO_KEEP)/frozen.tsv \
+	  openroad -no_init -no_splash -exit flow/scripts/eco_dump.tcl > $(ECO_KEEP)/dump.log 2>&1 \
+	  || (tail -20 $(ECO_KEEP)/dump.log; exit 1)
+	/usr/bin/python3 scripts/eco_cut.py --frozen $(FROZEN_SYNTH) \
+	  --frozen-kept $(ECO_KEEP)/frozen/results/asap7/dcr_slice/base/1_2_yosys.v \
+	  --patched $(ECO_KEEP)/patched/results/asap7/dcr_slice/base/1_2_yosys.v --unit transition_check \
+	  --dump $(ECO_KEEP)/frozen.tsv --out $(ECO_KEEP)/cut --passes $(ECO_CUT_PASSES) --trace \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) | tee $(ECO_KEEP)/cut.log; exit $${PIPESTATUS[0]}
+
 # the changed slice's [frozen] table for sign-off, with the cells that the change swept as its exception
 .PHONY: eco-frozen-list
 eco-frozen-list:

@@ -267,3 +267,28 @@ placement violations otherwise.
      - 0
      - 0 router
      - 22.7% of the core less the slices and SRAMs; 4785 um2 of cells
+   * - `clean-1 <clean-1.rst>`_
+     - make signoff from a clean clone of c9ccfb5: slice to GDS and views, top to global routing
+     - slice as slice route 9; top +7.3 (clock tree, estimates)
+     - 0 (slice)
+     - slice as slice route 9
+     - top 793 (global routing failed)
+     - slice 0
+     - slice byte for byte slice route 9
+   * - `slice-eco-1 <slice-eco-1.rst>`_
+     - the change's edit on slice route 9; global routing crashed (incremental) or overflowed (afresh), detailed
+       routing stopped
+     - not reached
+     - not reached
+     - not reached
+     - 7,139 (afresh), 7,592 (congestion left to detailed routing)
+     - 51,800 after the first pass, 43,508 at 70% of the second
+     - 4,255 cells added, 2,856 swept
+   * - `top-trial-6 <top-trial-6.rst>`_
+     - trials 6 to 9 of the top's global placement, from clean rebuild 1's pin placement to global routing
+     - +16.4 (trial 7), +11.1 (trial 8) after global routing's repair
+     -
+     -
+     - 0 in trials 7, 8 and 9; trial 6 stopped in placement
+     -
+     - routability mode off and a partial blockage at the mouth (trial 9, committed)
