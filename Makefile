@@ -18,6 +18,7 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcr_top/config.mk SLICE_VIEWS=$(abspa
 SLICE_RESULTS = $(WORK_HOME)/results/asap7/dcr_slice/base
 SLICE_REPORTS = $(WORK_HOME)/reports/asap7/dcr_slice/base
 TOP_RESULTS = $(WORK_HOME)/results/asap7/dcr_top/base
+TOP_REPORTS = $(WORK_HOME)/reports/asap7/dcr_top/base
 
 # the top is built on views of the finished slice, or of the placed one for a quick trial
 SLICE_VIEW_SOURCE ?= 6_final
@@ -120,8 +121,15 @@ cts-top: place-top
 route-top: cts-top
 	$(TOP) route
 
+# As on the slice, a second repair on the routed top follows when the first left setup negative in the flow's final
+# report, from the filled database with 30 ps of setup margin: in clean rebuild 2 the first round's rerouting took
+# 18.5 ps (+11.9 ps on its estimates, -6.6 ps after)
 final-top: route-top
 	$(TOP) finish
+	if grep -q "^worst slack max -" $(TOP_REPORTS)/6_finish.rpt; then \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_2_route.odb && \
+	  $(TOP) DCR_ECO_SETUP_MARGIN=30 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
+	fi
 
 # checks
 # on the detailed placement, since global placement leaves cells off their rows, and the cells added since the grid
