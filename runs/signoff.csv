@@ -5,8 +5,8 @@ dcr_slice,bench_longest_sweep_cycles,1800
 dcr_slice,cell_area_um2,4258.95
 dcr_slice,core_area_um2,13060.1
 dcr_slice,die_area_um2,13319.6
-dcr_slice,excepted_endpoints,0
-dcr_slice,exceptions,1
+dcr_slice,excepted_endpoints,4
+dcr_slice,exceptions,2
 dcr_slice,hold_slack_ns,0.006646
 dcr_slice,period_ns,1.176
 dcr_slice,power_mw,29.8417
