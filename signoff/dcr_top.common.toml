@@ -57,3 +57,14 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func", "shift"]
 reason = "outside pins, each synchronized at the west end in its own clock domain; shift leaves scan_en free, so the logic behind the synchronizers is live there too"
+
+# In func scan_en is held at 0, so no scan flop of the slices takes its scan input: scan_in carries no data there,
+# and its setup is cut in func and timed in shift at the scan clock (flow/dcr_top/dcr_top.sdc). The cut makes
+# scan_in read as asynchronous into the slices' scan_in pins, which their timing models clock; shift times the
+# same paths against clk
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["slice[*].core.scan_in"]
+modes = ["func"]
+reason = "scan data into the slices' chains, unused in func where scan_en is 0; timed in shift mode"
