@@ -38,8 +38,13 @@ eco-slice-synth:
 	patch -p1 -d $(ECO_WORK) --no-backup-if-mismatch < $(ECO_RTL_PATCH)
 	$(MAKE) --no-print-directory slice-synth SLICE_RTL="$(ECO_RTL_FILES)" WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES)
 
+# the patched synthesis, where it is missing or older than the patches, so that the diff and its fault cases run in a
+# clean checkout
+$(ECO_RESULTS)/1_2_yosys.v: $(wildcard eco/*.patch)
+	$(MAKE) --no-print-directory eco-slice-synth
+
 # the changed logic and the edit
-eco-slice-diff:
+eco-slice-diff: $(PATCHED_SYNTH)
 	mkdir -p $(ECO_WORK)/eco
 	ECO_FROZEN_DB=$(FROZEN_DB) ECO_DUMP=$(ECO_WORK)/eco/frozen.tsv \
 	  openroad -no_init -no_splash -exit flow/scripts/eco_dump.tcl > $(ECO_WORK)/eco/dump.log 2>&1 \
