@@ -17,17 +17,17 @@ dcr_slice,wire_length_um,224330
 dcr_top,bench_alert_latency_cycles,15
 dcr_top,bench_events_per_kcycle,1000
 dcr_top,bench_longest_sweep_cycles,1800
-dcr_top,cell_area_um2,4785.26
+dcr_top,cell_area_um2,4815.12
 dcr_top,core_area_um2,75431.1
 dcr_top,die_area_um2,76303.2
-dcr_top,excepted_endpoints,16
-dcr_top,exceptions,3
-dcr_top,hold_slack_ns,0.00517
+dcr_top,excepted_endpoints,36
+dcr_top,exceptions,4
+dcr_top,hold_slack_ns,0.00563
 dcr_top,max_delays_ns,1
 dcr_top,period_ns,1.176
-dcr_top,power_mw,151.222
-dcr_top,setup_slack_ns,0.018109
+dcr_top,power_mw,151.452
+dcr_top,setup_slack_ns,0.016027
 dcr_top,strip_aspect,6.41287
 dcr_top,synth_cells,26219
-dcr_top,timed_endpoints,26512
-dcr_top,wire_length_um,428035
+dcr_top,timed_endpoints,26492
+dcr_top,wire_length_um,414609
