@@ -272,16 +272,16 @@ Setup and hold arcs are single values at an ideal input transition. Clock-to-out
 capacitance on the output net and serve late and early analysis alike.
 
 The models lack the ±5% timing derates of the constraints. At an input whose paths stay in the top, the model's
-setup and hold equal what the top's own paths give without derates (``gw_valid`` at SS: setup -140.5 ps against
--103.1 ps with them, hold 295.8 against 328.1 ps). Clock-to-output tables also miss the wire between the port's
-driver and the pin, and the arcs into and out of the slices carry the slices' own models, which lack the derates
-too. ``make views-check`` compares the top's models with flat timing of both levels, with the derates, at sample
-ports of every interface, and fails where an arc differs from flat by more than 10 ps. On the signed-off top it fails
-on 84 of 90 arcs at SS. The model is below flat in nearly every arc, which makes it optimistic for setup and hold at the
-inputs and for setup at the outputs, so the chip must add the differences below as margin until the models carry
-the derates.
+setup and hold are what the top's own paths give without derates. Clock-to-output tables also miss the wire between
+the port's driver and the pin, and the arcs into and out of the slices carry the slices' own models, which lack the
+derates too. ``make views-check`` compares the top's models with flat timing of both levels, with the derates, at
+sample ports of every interface, and fails where an arc differs from flat by more than 10 ps. On clean rebuild 2's
+top it fails on 84 of 90 arcs at SS, 80 at TT and 78 at FF (``gw_valid`` at SS: setup -183.0 ps in the model
+against -145.2 ps flat, hold 317.0 against 350.0 ps). The model is below flat in nearly every arc, which makes it
+optimistic for setup and hold at the inputs and for setup at the outputs, so the chip must add the differences
+below as margin until the models carry the derates.
 
-.. list-table:: Model less flat at SS, ps
+.. list-table:: Model less flat at SS, ps (clean rebuild 2)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -290,29 +290,29 @@ the derates.
      - Hold
      - Clock to output
    * - ``gw_*``
-     - -37 to -26
-     - -32 to -27
-     - -66 to -56
+     - -38 to -33
+     - -35 to -33
+     - -66 to -55
    * - ``dc_*``
-     - -39 to -31
-     - -34 to -31
-     - -24
+     - -45 to -34
+     - -38 to -35
+     - -25
    * - ``alert_*``
-     - -41 to -40
-     - -35 to -32
-     - -2 to +13
+     - -44
+     - -32
+     - +12 to +16
    * - ``s_axi_*``
-     - -48 to -35
-     - -37 to -34
-     - -21 to -10
+     - -49 to -36
+     - -37 to -36
+     - -23 to -12
    * - ``tod``
-     - -32 to -31
-     - -33 to -31
+     - -31 to -30
+     - -32 to -30
      -
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - -82 to -33
-     - -36 to -19
-     - -35 to -6
+     - -90 to -34
+     - -36 to -20
+     - -34 to -11
 
 At FF the differences are about two thirds of these. A clock-to-output arc is one table for late and early
 analysis, while flat timing puts the earliest arrival 80 to 130 ps before the latest at SS.
@@ -325,11 +325,11 @@ Known misses
 - With all four slices' tables ageing at once, as after a cancel on disconnect of a large session, the frozen
   design accepts only 899 to 912 events per 1,000 cycles. The change's RTL carries the fix, which is not yet in
   the layout.
-- A rebuild of the top from a clean checkout fails at global routing, at the crossing of the channel between slices
-  1 and 2 with the spine. The delivered top is top route 6.
+- The delivered top is clean rebuild 2's, which ``make`` rebuilds from a clean checkout; top route 6, signed off
+  before it, could not be rebuilt so (its global routing overflowed at the channel mouth).
 - The top's mutant 22 survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the
   interface allows.
-- Flat, the top's port registers spread over 79.1 ps at SS, more than 5% of the period, where sign-off passes on
+- Flat, the top's port registers spread over 78.8 ps at SS (clean rebuild 2), more than 5% of the period, where sign-off passes on
   the top's own registers.
 - The drop along a slice's M6 pins between two M7 crossings is in neither level's share (Design review, row 22).
 - The uncontended alert latency is exactly 15 cycles, the limit.

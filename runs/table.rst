@@ -292,3 +292,21 @@ placement violations otherwise.
      - 0 in trials 7, 8 and 9; trial 6 stopped in placement
      -
      - routability mode off and a partial blockage at the mouth (trial 9, committed)
+   * - `slice-eco-2 <slice-eco-2.rst>`_
+     - the change's edit cut at the checker's kept signals, by simulation and proof; not applied to the layout
+     - not reached
+     - not reached
+     - not reached
+     -
+     -
+     - 2,889 to 3,373 cells new, 105 of 406 endpoints unproved
+   * - `clean-2 <clean-2.rst>`_
+     - make signoff from a clean clone (brought to d38fe3a): both levels to GDS, second repair on the top, sign-off,
+       own reports
+     - top +16.0 (flow, after the second repair), +6.6 (flat), +32.2 (placed), +18.3 (global route); slice as slice
+       route 9
+     - 0
+     - top +5.6 (flow), +5.6 (flat)
+     - 0
+     - 0 router
+     - slice byte for byte slice route 9 (netlist, DEF, views); top 22.8% of the core less the slices and SRAMs

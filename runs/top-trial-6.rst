@@ -94,4 +94,5 @@ ended in congestion:
 The flow's own mode timed ``scan_in`` at the functional period, while sign-off cuts its setup in ``func`` (no scan
 flop takes SI there) and times it in ``shift`` at the scan clock. Commit 502875b cuts it in the flow's mode too.
 The same repair on trial 9's routed database with that exception added (trial 9b, a variant of its own) read +9.1
-ps before the repair, changed four cells and 95 nets, and its incremental global routing passed.
+ps before the repair, changed four cells and 95 nets, its incremental global routing passed, and detailed routing
+left no violation (setup +17.6 ps and hold +5.4 ps on the flow's extraction).

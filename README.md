@@ -14,57 +14,64 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The frozen design is **signed off** at both levels. `signoff run` on slice route 9 ended in `SIGNOFF PASS dcr_slice`
-with 28 checks passed (on the files of commit b0b5262), and on top route 6 in `SIGNOFF PASS dcr_top` with 29 checks
-passed, levels among them (on the files of commit b699f91). The frozen RTL is that of commit 2b1615e. Flat timing
-across both levels now meets setup and hold in both modes at SS and FF on top route 6's netlists (setup +6.6 ps in
-`func` at SS), since the setup of `scan_in` is no longer timed in `func`, where no flop takes it. The runs are
-recorded in runs/slice-route-9.rst and runs/top-route-6.rst.
+`make signoff` from a clean checkout now rebuilds both levels (clean rebuild 2: a fresh clone at eight threads with
+an empty HOME, brought to commit 36550d9 on the way, each commit before the step that reads it; runs/clean-2.rst).
+The slice came out as slice route 9 once more (its final netlist, DEF and timing views byte for byte). The top is a
+new one, and it is the frozen top from now on in place of top route 6: the placer's routability mode, which read
+the slices' blocked area as overflow, is off, and a partial blockage keeps the mouth of the channel between slices 1
+and 2 at 40% placement density, so global routing passed with no overflow where clean rebuild 1 failed with 793
+overflowed tracks (runs/top-trial-6.rst). The top flow's own mode no longer times the setup of `scan_in`, and the
+top gets the slice's second repair round after routing, which took it from -6.6 ps to +16.0 ps on the flow's
+extraction.
 
-`make signoff` from a clean checkout (clean rebuild 1, a fresh clone of commit c9ccfb5 at eight threads) rebuilt the
-slice byte for byte: its final database is identical to slice route 9's, and so are its views. It then **failed at
-the top's global routing**, with 793 overflowed cells at the mouth of the channel between slices 1 and 2, where
-the gateway's data meet the spine; top route 6 had passed the same crossing with a margin of two cells at its fifth
-iteration. Until that crossing is given room, `make signoff` does not rebuild the top (runs/clean-1.rst).
+In the make's run the slice ended in `SIGNOFF PASS dcr_slice` with 28 checks passed (the lock check had no locked
+files beside the clone to compare). A sign-off run of its own on the rebuilt top, with `--record`, passed 28 checks
+and failed one, crossings, on the `scan_in` ports, whose setup the `func` constraints cut since commit c9ccfb5, into
+the slices' scan pins; commit d38fe3a lists them as a static crossing with its reason, and the check then passes (6
+of 6 items). The make's own sign-off of the top, on the same files, had passed every check it had reached (design, size, structure, lvs, equiv, placement, grid, crossings, parasitics, electrical, slack, corners, routing, exceptions, constrained, clocks, sdc, coverage, power, macros, ir, gatesim and rtl) when this was written; its bench, mutants, drc and record checks were still running, and its verdict is not recorded here. The project's own checks all pass on the rebuilt levels, flat timing across both levels
+included (setup +6.6 ps at SS, hold +5.6 ps at FF), except `make views-check`, which fails as before because the
+timing models lack the derates. The frozen RTL is that of commit 2b1615e.
 
-The cancel-on-disconnect change is written, tested and reviewed, and its layout change is under way. Its patches in
-`eco/` change the checker in the slice and the key restore at the top (the Engineering change document). On the
-patched RTL the bench passes all 12 runs with the directed run `+test=cod`, the Python model's 214 tests pass, and
-the extended Murphi model and its weakened copies pass. The slice's layout change brings in 4,255 cells and
-removes 2,856, because the flat synthesis of the changed checker restructures the next state of 624 registers. That
-is more than the frozen slice takes: the incremental global router crashed on the 12,814 nets to route again, and
-routed afresh the slice overflowed over its SRAM pairs (runs/slice-eco-1.rst). The patch has to shrink before the
-layout change can close. The top's layout change (the key restore, 98 registers' next state), the sign-off of both
-changed levels and release 1.0 are still to come.
+The cancel-on-disconnect change is written, tested and reviewed, but **its layout change did not close, so neither
+changed level is signed off and release 1.0 is not made**. Its patches in `eco/` change the checker in the slice and
+the key restore at the top (the Engineering change document). On the patched RTL the bench passes all 12 runs with
+the directed run `+test=cod`, the Python model's 214 tests pass, and the extended Murphi model and its weakened
+copies pass. Three attempts at the slice's layout change failed: the cone edit (4,255 cells added, 2,856 swept)
+crashed the incremental global router on 12,814 nets, routed afresh it overflowed over the SRAM pairs and detailed
+routing did not converge (43,508 violations), and an edit cut at the checker's kept signals and rectified by
+simulation still needed 2,889 to 3,373 cells and did not prove equal (runs/slice-eco-1.rst, runs/slice-eco-2.rst).
+The frozen synthesis keeps no net for most of the checker's changed signals, so every written entry bit needs logic
+of its own. The item stands in signoff/pending; what remains is a patch written by hand against the frozen
+netlist's own nets. The top's layout change (the key restore) is not made.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1`, signoff bench check |
 | Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2`, signoff bench check |
 | Aging sweep | the whole table every 2,048 cycles at full load | 1,800 cycles in the workload run, 1,729 with 90 buckets of two old orders; over 2,048 with more than about 180 revisits in a sweep, not met there | `FIGURE longest_sweep_cycles`, `+test=workload`, `+test=aging` |
-| Slice setup at SS, 1.176 ns | met | met, +4.3 ps | signoff on slice-route-9 |
-| Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9 |
+| Slice setup at SS, 1.176 ns | met | met, +4.3 ps | signoff on slice-route-9, again on clean-2 |
+| Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9, again on clean-2 |
 | Slice placed timing | within about 5% of the period | +83.6 ps | slice-route-9 placement |
-| Top placed timing | within about 5% of the period | +33.0 ps | top-route-6 placement |
-| Top setup at SS | met | met, +18.1 ps | signoff on top-route-6 |
-| Top hold | met | met at every corner and mode (+5.2 ps) | signoff on top-route-6 |
-| Flat timing across both levels | met | met in both modes at SS and FF: setup +6.6 ps at SS in `func`, hold +2.6 ps at FF | `make own-flat-timing` on top-route-6, constraints of commit c9ccfb5 |
-| Top clock spread | within 5% of the period of the mean | signoff's clocks check passes, 16 of 16 items, over the top's own port registers at every corner; flat, the top's port registers 79.1 ps at SS and 53.8 ps at FF, every register of both levels 114.1 and 73.8 ps, the slices' clock pins within 34.1 ps | signoff clocks check, `make own-clocks` on top-route-6 |
+| Top placed timing | within about 5% of the period | +32.2 ps | clean-2 placement |
+| Top setup at SS | met | met, +16.0 ps | signoff on clean-2 |
+| Top hold | met | met at every corner and mode (+5.6 ps) | signoff on clean-2 |
+| Flat timing across both levels | met | met in both modes at SS and FF: setup +6.6 ps at SS in `func`, hold +5.6 ps at FF | `make own-flat-timing` on clean-2 |
+| Top clock spread | within 5% of the period of the mean | signoff's clocks check passes, 16 of 16 items, over the top's own port registers at every corner; flat, the top's port registers 78.8 ps at SS and 52.8 ps at FF, every register of both levels 120.2 and 80.0 ps, the slices' clock pins within 9.4 ps at SS and 12.9 ps at FF | signoff clocks check, `make own-clocks` on clean-2 |
 | Slice clock spread | within 5% of the period of the mean | port registers 24.8 ps at SS, 22.4 ps at FF; every register 34.2 ps at SS, 30.8 ps at FF; signoff clocks check passes | `make own-clocks` and signoff on slice-route-9 |
 | Slice size | about 22,000 cells (plan) | 26,345 logic cells at synthesis, by unit in the specification | slice-route-9 synthesis |
-| Top size | about 12,000 cells (plan) | 24,293 logic cells at synthesis | top-route-6 synthesis |
+| Top size | about 12,000 cells (plan) | 24,293 logic cells at synthesis | clean-2 synthesis (as top route 6) |
 | Slice outline | at most 13,320 um2 | 13,320 um2 (156.114 x 85.32 um) | signoff goals |
 | Slice utilization | 54% at RTL freeze | 58.1% after routing | `make own-physical` on slice-route-9 |
-| SLVT share | at most 35% of cells | slice 5.6%, top 10.9%, routed | `make own-physical` |
+| SLVT share | at most 35% of cells | slice 5.6%, top 10.6%, routed | `make own-physical` on clean-2 |
 | Slice static IR drop | 0.5% | 0.36% on VDD, 0.41% on VSS | signoff ir on slice-route-9 |
 | Slice DRC and LVS | clean | DRC, routing and LVS trace pass | signoff on slice-route-9 |
-| Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` on top-route-6 |
-| Top static IR drop | 1.5% | 0.98% on VDD, 0.99% on VSS | signoff ir on top-route-6 |
-| Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on top-route-6 |
-| Power at the workload | reported | slice 29.8 mW, top 151.2 mW with the slices | signoff power check |
+| Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` on clean-2 |
+| Top static IR drop | 1.5% | 0.98% on VDD, 0.99% on VSS | signoff ir on clean-2 |
+| Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-2 |
+| Power at the workload | reported | slice 29.8 mW, top 151.5 mW with the slices | signoff power check on clean-2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 20; top 27 and 19 caught, 1 and 2 proved equivalent by signoff, survivors 5, 22, 30 and 105 (30 and 105 proved equivalent by `make mutant-proofs`) | signoff mutants |
-| CI time | about 20 minutes | 24.2 minutes in a clean clone with an empty HOME (commit 0885c83), its longest part the change's bench; 19 of 19 parts pass | `.ci/run` |
+| CI time | about 20 minutes | 17.4 minutes in a clean clone with an empty HOME (commit 36550d9), beside a sign-off run, its longest part the change's bench; 19 of 19 parts pass | `.ci/run` |
 
 The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins on the south edge):
 
@@ -72,10 +79,13 @@ The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins 
 
 Known weaknesses, each listed in the records:
 
-- `make signoff` from a clean checkout fails at the top's global routing (793 overflowed cells at the mouth of the
-  channel between slices 1 and 2, above the gateway's ingress SRAM). Top route 6, built stage by stage on the
-  slice's first-round views, passed there with a margin of two cells, so the crossing has no margin in the
-  committed floorplan. A trial with less reserve on M2 and M3 halved the overflow but did not clear it.
+- Clean rebuild 2 reached its result with six commits brought into its clone on the way (the top flow's timing of
+  `scan_in`, the top's second repair round, the slice's and the top's records, the static crossing of `scan_in`,
+  and the fault case's synthesis), each before the step that reads it, and with `make signoff` started a second time
+  in the same clone after the first had built the top with -6.6 ps; a clean checkout of the last commit rebuilds
+  what it built, but that has not been run as one piece. Its slice's database bytes differ from slice route 9's
+  from global routing on, although the DEF, netlist and views written from it do not. In the clone, sign-off's lock
+  check had no locked files beside it to compare (N/A); in this checkout it passes.
 - A sweep of the aging scanner exceeds 2,048 cycles once it carries more than about 180 revisits: in trial runs of
   the aging case outside the bench, 200 buckets of two old orders gave 2,195 cycles, 90 of three 2,103 and 90 of four
   2,523. Revisits take operation slots without counting against the visits due. This misses the aging requirement
@@ -104,17 +114,19 @@ Known weaknesses, each listed in the records:
   event, alert, AXI and time ports, and up to 82 ps at `scan_en` (`make views-check` fails, 84 of 90 arcs at SS beyond
   its 10 ps tolerance). The slice's views have the same fault, so sign-off of the top on them is optimistic at the
   slice pins by about 5% of the slices' own delays; flat timing, which derates every cell and net, meets.
-- The layout change of the slice is large for the size of the RTL change (about 160 cells in the checker alone),
-  because the flat synthesis of the changed RTL restructures whole cones and the cone diff can reuse only the nets
-  it proves equal.
+- The change's layout did not close in three attempts (runs/slice-eco-1.rst, runs/slice-eco-2.rst), so the changed
+  levels are not signed off and release 1.0 is not made; the item stands in signoff/pending. The RTL change is
+  about 160 cells in the checker, but the frozen flat synthesis keeps no net for most of the checker's changed
+  signals, and the netlist-level edits needed 2,889 to 4,255 cells, which the frozen slice's routing does not take.
+  `make signoff` therefore ends with `FAIL eco-top` after the frozen levels' sign-off and checks.
 - The top's mutant 22 (the ingress station's pointer when the single ready place is handed out after two drop-copy
   grants) survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the interface allows,
   so no test can fail it without a timing rule that the specification does not state. Mutant 5 (the reset of slice
   3's input valid) is argued, not proved, to be out of reach at the top. Mutants 24, 31, 105 and 108 are proved
   equivalent by `make mutant-proofs`.
-- Flat, the top's port registers spread over 79.1 ps at SS, more than 5% of the period, where sign-off, which counts
-  only the top's own registers, passes (16 of 16 items of its clocks check). The slices' clock pins came out within 34.1 ps of each other
-  after routing, against 12.5 ps on the clock-tree stage's estimates.
+- Flat, the top's port registers spread over 78.8 ps at SS (clean rebuild 2), more than 5% of the period, where
+  sign-off, which counts only the top's own registers, passes (16 of 16 items of its clocks check). The slices'
+  clock pins came out within 9.4 ps of each other at SS and 12.9 ps at FF.
 - The slice's regions were balanced on placement estimates with M5's resistance. After routing the right channel
   reads 20 ps after the centre (286.6 against 266.7 ps, flow's extraction at SS), which the spread still allows.
   Global routing's hold repair in slice route 9 added 1,002 buffers (slice route 8: 7), 654 of them in the centre, and
@@ -149,10 +161,10 @@ signed off.
 
 ## Use
 
-    make ci           # the test command: what CI runs (about 24 minutes in a clean clone)
+    make ci           # the test command: what CI runs (about 17 to 24 minutes in a clean clone)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
-    make signoff      # every level to GDS, the change included, signoff's full run of the four configurations
-                      # and the project's own checks, outside CI
+    make signoff      # both levels to GDS, signoff's full run of both and the project's own checks, then the
+                      # change to GDS and its two configurations, outside CI (about 6 hours to the change)
     make release      # signoff's release bars on the four configurations, once all have passed
     make final-slice  # the slice to GDS, with the timing repair on the routed database ahead of fill
     make abstract-slice    # the slice's timing views, one corner a session, and its LEF and GDS for the top
@@ -165,6 +177,7 @@ signed off.
     make eco-src      # the frozen sources with the change's patches applied, in build/eco/src
     make eco-test-model eco-lint   # the patched Python model's tests, and lint of the patched RTL
     make eco-slice    # the change on the frozen routed slice: synthesis, cone diff, edit, routing, repair, GDS
+    make eco-slice-cut     # the change's edit cut at the checker's kept signals (slice ECO 2; fails, unproved)
     make eco-top      # the changed slice's views, then the frozen top timed and repaired on them
     make views        # hand-off views of each level (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode)
     make views-check  # the top's timing models against flat timing at sample ports of every interface
