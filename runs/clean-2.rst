@@ -115,7 +115,23 @@ Top, by hand with ``--record`` on the same files, before d38fe3a:
 
 Its worst setup is +16.0 ps at SS in ``func`` (``gw_ingress.last_seq.macro/rd_out[1]`` to an alert slot), its worst
 hold +5.6 ps, and its static drop 0.98% on VDD and 0.99% on VSS. With d38fe3a's entry the crossings check passed on
-its own (6 of 6 items), and the make's sign-off of the top then passed every check that it had reached when this
-record was written (23 checks, crossings among them); its bench, mutants, drc and record checks were still running,
-and its verdict is not recorded here. The project's own checks that the make runs after both sign-offs were run by
-hand in the clone instead, as listed above.
+its own (6 of 6 items). The make's sign-off of the top then ended:
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed
+   PASS  slack        42 of 42 items passed, 3239 s
+   PASS  drc          3 of 3 items passed, 6148 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dcr_slice: build/signoff/dcr_slice-early/report.json says FAIL
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL dcr_top (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The levels check had read the slice's run by hand, left beside the make's in ``build/signoff``. With that folder
+moved out it read the make's own ``SIGNOFF PASS`` of the slice and still failed: "no run of its own has judged this
+GDS". The second ``make signoff`` had written the slice's final GDS again (the same layout, new date stamps) after
+the views step had copied it for the top, so the copy's bytes were not those the slice's run judged. With the copy
+replaced by the judged file, ``--only levels`` passes (1 of 1). A single run does not write the slice's GDS twice,
+but that has not been shown; the top is not signed off by one full run of its own. The project's own checks that
+the make runs after both sign-offs were run by hand in the clone instead, as listed above; the make was stopped
+there, before the change's steps.

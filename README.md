@@ -28,7 +28,12 @@ In the make's run the slice ended in `SIGNOFF PASS dcr_slice` with 28 checks pas
 files beside the clone to compare). A sign-off run of its own on the rebuilt top, with `--record`, passed 28 checks
 and failed one, crossings, on the `scan_in` ports, whose setup the `func` constraints cut since commit c9ccfb5, into
 the slices' scan pins; commit d38fe3a lists them as a static crossing with its reason, and the check then passes (6
-of 6 items). The make's own sign-off of the top, on the same files, had passed every check it had reached (design, size, structure, lvs, equiv, placement, grid, crossings, parasitics, electrical, slack, corners, routing, exceptions, constrained, clocks, sdc, coverage, power, macros, ir, gatesim and rtl) when this was written; its bench, mutants, drc and record checks were still running, and its verdict is not recorded here. The project's own checks all pass on the rebuilt levels, flat timing across both levels
+of 6 items). The make's own sign-off of the top ended in **`SIGNOFF FAIL dcr_top`: 28 checks passed, among them slack, drc,
+lvs, ir, crossings and record, and levels failed**. The second `make signoff` in the clone had written the slice's
+final GDS again (the same layout with new date stamps) after the top had taken its copy, so the levels check found
+no slice run on the copy's bytes; with the copy replaced by the file that the slice's run judged, levels passes on
+its own. The top is therefore not signed off by one full run of its own, although every check has now passed on
+it. The project's own checks all pass on the rebuilt levels, flat timing across both levels
 included (setup +6.6 ps at SS, hold +5.6 ps at FF), except `make views-check`, which fails as before because the
 timing models lack the derates. The frozen RTL is that of commit 2b1615e.
 
