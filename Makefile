@@ -166,21 +166,27 @@ SIGNOFF_ECO = SCAN_DB=$(ECO_SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(ECO_TOP_RES
 	VIEWS_SLICE_OUT=build/views/dcr_slice_eco VIEWS_TOP_OUT=build/views/dcr_top_eco VIEWS_CHECK_DIR=build/views/check_eco \
 	PIN_DB=$(ECO_TOP_RESULTS)/6_final.odb PIN_CHECK_DIR=build/views/pins_eco
 SIGNOFF_CONFIGS = dcr_slice dcr_top dcr_slice-eco dcr_top-eco
-FROZEN_CONFIGS = dcr_slice dcr_top
 ECO_CONFIGS = dcr_slice-eco dcr_top-eco
 
 # the frozen levels are signed off and checked first; the change follows, so that a change that does not close
-# leaves the frozen results standing
+# leaves the frozen results standing. The slice's sign-off runs beside the top's flow, and the top's beside the own
+# checks, each into its log under build/signoff, so that the cores are used and the run takes about five hours, not
+# six and a half; the top's sign-off starts only once the slice's has ended, since its levels check reads that run
 .PHONY: signoff
-signoff: final-top
+signoff:
+	$(MAKE) --no-print-directory abstract-slice
 	mkdir -p build/signoff
 	status=0; \
-	for config in $(FROZEN_CONFIGS); do \
-	  signoff run signoff/$$config.toml --out build/signoff/$$config -j 4 || status=1; \
-	done; \
+	signoff run signoff/dcr_slice.toml --out build/signoff/dcr_slice -j 4 > build/signoff/dcr_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory final-top || status=1; \
+	wait $$slice || status=1; \
+	tail -3 build/signoff/dcr_slice.log; \
+	signoff run signoff/dcr_top.toml --out build/signoff/dcr_top -j 4 > build/signoff/dcr_top.log 2>&1 & top=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(SIGNOFF_FROZEN) || { echo "FAIL $$step"; status=1; }; \
 	done; \
+	wait $$top || status=1; \
+	tail -3 build/signoff/dcr_top.log; \
 	if $(MAKE) --no-print-directory eco-top; then \
 	  for config in $(ECO_CONFIGS); do \
 	    signoff run signoff/$$config.toml --out build/signoff/$$config -j 4 || status=1; \
