@@ -42,14 +42,19 @@ cts-slice: place-slice
 route-slice: cts-slice
 	$(SLICE) route
 
-# A second repair on the routed slice follows when the first left setup negative in the flow's final report: it
-# starts from the filled database with 30 ps of setup margin, since rerouting cost the first round up to 20 ps
-final-slice: route-slice
-	$(SLICE) finish
-	if grep -q "^worst slack max -" $(SLICE_REPORTS)/6_finish.rpt; then \
-	  cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_2_route.odb && \
-	  $(SLICE) DCR_ECO_SETUP_MARGIN=30 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
+# A second repair on the routed level follows when the first left setup negative in the flow's final report: it
+# starts from the filled database with 30 ps of setup margin, since rerouting cost the first round up to 20 ps on the
+# slice, and 18.5 ps on the top in clean rebuild 2 (+11.9 ps on its estimates, -6.6 ps after)
+define finish_level
+	$(1) finish
+	if grep -q "^worst slack max -" $(2)/6_finish.rpt; then \
+	  cp $(3)/5_route.odb $(3)/5_2_route.odb && \
+	  $(1) DCR_ECO_SETUP_MARGIN=30 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
 	fi
+endef
+
+final-slice: route-slice
+	$(call finish_level,$(SLICE),$(SLICE_REPORTS),$(SLICE_RESULTS))
 
 # views of the slice, one corner a session
 abstract-slice: $(if $(filter 3_place,$(SLICE_VIEW_SOURCE)),place-slice,final-slice)
@@ -121,15 +126,8 @@ cts-top: place-top
 route-top: cts-top
 	$(TOP) route
 
-# As on the slice, a second repair on the routed top follows when the first left setup negative in the flow's final
-# report, from the filled database with 30 ps of setup margin: in clean rebuild 2 the first round's rerouting took
-# 18.5 ps (+11.9 ps on its estimates, -6.6 ps after)
 final-top: route-top
-	$(TOP) finish
-	if grep -q "^worst slack max -" $(TOP_REPORTS)/6_finish.rpt; then \
-	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_2_route.odb && \
-	  $(TOP) DCR_ECO_SETUP_MARGIN=30 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
-	fi
+	$(call finish_level,$(TOP),$(TOP_REPORTS),$(TOP_RESULTS))
 
 # checks
 # on the detailed placement, since global placement leaves cells off their rows, and the cells added since the grid
