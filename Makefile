@@ -152,7 +152,7 @@ top-%:
 # every step runs, and the target fails at the end if any of them failed
 SIGNOFF_STEPS = abstract-fault eco-fault balance-fault scan-shift-slice scan-shift-slice-fault scan-shift-top scan-shift-top-fault xcheck \
 	own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault \
-	views views-check views-check-fault pin-orders-check pin-orders-fault eco-src-fault eco-slice-fault eco-test-model eco-lint
+	views views-check views-check-fault views-derate-fault pin-orders-check pin-orders-fault eco-src-fault eco-slice-fault eco-test-model eco-lint
 SIGNOFF_FROZEN = SCAN_DB=$(SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb PIN_DB=$(TOP_RESULTS)/6_final.odb
 # the changed levels, with folders of their own
 ECO_SIGNOFF_STEPS = scan-shift-slice scan-shift-top own-flat-timing own-clocks own-physical views views-check pin-orders-check

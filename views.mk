@@ -1,8 +1,10 @@
 # hand-off views, their check against flat timing, and the pin orders of the top's neighbours; included by the Makefile
 
-# Each level's views come from its final database. The top's timing models read the slice views that the top was
-# built on. For the top after an ECO, point VIEWS_TOP_DB at its database and VIEWS_TOP_OUT at build/views/dcr_top_eco
-# (and the slice's variables at the changed slice, if it changed).
+# Each level's views come from its final database. The slice's models are written at the transitions that the top
+# gives the slice's inputs, which a session of the top on the slice views that the top was built on measures. The
+# top's models read the slice's models written just before them, which carry the slice's derates, and its constraints
+# read the slice views that the top was built on. For the top after an ECO, point VIEWS_TOP_DB at its database and
+# VIEWS_TOP_OUT at build/views/dcr_top_eco (and the slice's variables at the changed slice, if it changed).
 VIEWS_DIR ?= build/views
 VIEWS_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
 VIEWS_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
@@ -20,25 +22,39 @@ VIEWS_STA = sta -no_init -no_splash -threads 4 -exit
 # $(call views_session,LOG,SETTINGS,COMMAND)
 views_session = FLOW_HOME=$(FLOW_HOME) $(2) $(3) > $(1) 2>&1 || { tail -20 $(1); echo "FAIL views: see $(1)"; exit 1; }
 
-# GDS, netlist, SPEF and LEF, then one session a corner for the models and one a mode for the constraints
-# $(call views_level,LEVEL,DB,GDS,OUT)
-define views_level
+# GDS, netlist, SPEF and LEF
+# $(call views_layout,LEVEL,DB,GDS,OUT)
+define views_layout
 	test -s $(2) || { echo "FAIL views: no database $(2)"; exit 1; }
 	test -s $(3) || { echo "FAIL views: no GDS $(3)"; exit 1; }
 	mkdir -p $(4)
 	install -m 644 $(3) $(4)/$(1).gds
 	$(call views_session,$(4)/layout.log,DCR_VIEW_STEP=layout DCR_LEVEL=$(1) DCR_DB=$(2) DCR_OUT=$(4),$(VIEWS_OPENROAD) scripts/write_views.tcl)
-	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,$(4)/model_$(corner).log,DCR_VIEW_STEP=model DCR_LEVEL=$(1) DCR_DB=$(2) DCR_OUT=$(4) DCR_CORNER=$(corner) DCR_SLICE_LIBS=$(VIEWS_SLICE_LIB_DIR),$(VIEWS_OPENROAD) scripts/write_views.tcl)
+endef
+
+# one session a corner for the models and one a mode for the constraints
+# $(call views_timing,LEVEL,DB,OUT)
+define views_timing
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,$(3)/model_$(corner).log,DCR_VIEW_STEP=model DCR_LEVEL=$(1) DCR_DB=$(2) DCR_OUT=$(3) DCR_CORNER=$(corner) DCR_SLICE_LIBS=$(VIEWS_SLICE_OUT),$(VIEWS_OPENROAD) scripts/write_views.tcl)
 	)
-	$(foreach mode,$(VIEWS_MODES),$(call views_session,$(4)/sdc_$(mode).log,DCR_VIEW_STEP=sdc DCR_LEVEL=$(1) DCR_DB=$(2) DCR_OUT=$(4) DCR_MODE=$(mode) DCR_SLICE_LIBS=$(VIEWS_SLICE_LIB_DIR),$(VIEWS_OPENROAD) scripts/write_views.tcl)
+	$(foreach mode,$(VIEWS_MODES),$(call views_session,$(3)/sdc_$(mode).log,DCR_VIEW_STEP=sdc DCR_LEVEL=$(1) DCR_DB=$(2) DCR_OUT=$(3) DCR_MODE=$(mode) DCR_SLICE_LIBS=$(VIEWS_SLICE_LIB_DIR),$(VIEWS_OPENROAD) scripts/write_views.tcl)
 	)
 endef
 
-.PHONY: views views-check views-check-fault pin-orders pin-orders-check pin-orders-fault
+# the transitions at the slice's inputs in the top, one session a corner
+define views_context
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,$(VIEWS_SLICE_OUT)/context_$(corner).log,DCR_VIEW_STEP=context DCR_LEVEL=dcr_top DCR_DB=$(VIEWS_TOP_DB) DCR_OUT=$(VIEWS_TOP_OUT) DCR_CORNER=$(corner) DCR_SLICE_LIBS=$(VIEWS_SLICE_LIB_DIR) DCR_TRANSITIONS=$(VIEWS_SLICE_OUT)/dcr_slice_$(corner).transitions,$(VIEWS_OPENROAD) scripts/write_views.tcl)
+	)
+endef
+
+.PHONY: views views-check views-check-fault views-derate-fault pin-orders pin-orders-check pin-orders-fault
 
 views:
-	$(call views_level,dcr_slice,$(VIEWS_SLICE_DB),$(VIEWS_SLICE_GDS),$(VIEWS_SLICE_OUT))
-	$(call views_level,dcr_top,$(VIEWS_TOP_DB),$(VIEWS_TOP_GDS),$(VIEWS_TOP_OUT))
+	$(call views_layout,dcr_slice,$(VIEWS_SLICE_DB),$(VIEWS_SLICE_GDS),$(VIEWS_SLICE_OUT))
+	$(call views_layout,dcr_top,$(VIEWS_TOP_DB),$(VIEWS_TOP_GDS),$(VIEWS_TOP_OUT))
+	$(views_context)
+	$(call views_timing,dcr_slice,$(VIEWS_SLICE_DB),$(VIEWS_SLICE_OUT))
+	$(call views_timing,dcr_top,$(VIEWS_TOP_DB),$(VIEWS_TOP_OUT))
 	ls -l $(VIEWS_SLICE_OUT) $(VIEWS_TOP_OUT)
 
 # The top's models against flat timing of both levels (netlists and SPEFs of the views above) at sample ports of
@@ -85,6 +101,22 @@ views-check-fault:
 	fi
 	grep -F "FAIL $(VIEWS_FAULT_PORT) slow output" $(VIEWS_CHECK_DIR)/fault/slow.log \
 	  && echo "PASS view_check_fault: the moved arcs of $(VIEWS_FAULT_PORT) fail"
+
+# the top's slow model from the slice views that the top was built on, which lack the slice's derates and must stop
+# the session before the top's own derates are taken off them
+VIEWS_DERATE_FAULT_DIR = $(VIEWS_CHECK_DIR)/fault/underated_slice
+views-derate-fault:
+	test -s $(VIEWS_TOP_OUT)/dcr_top.spef || { echo "FAIL view_derate_fault: run make views first"; exit 1; }
+	mkdir -p $(VIEWS_DERATE_FAULT_DIR)
+	ln -sf $(abspath $(VIEWS_TOP_OUT))/dcr_top.spef $(VIEWS_DERATE_FAULT_DIR)/dcr_top.spef
+	if FLOW_HOME=$(FLOW_HOME) DCR_VIEW_STEP=model DCR_LEVEL=dcr_top DCR_DB=$(VIEWS_TOP_DB) \
+	    DCR_OUT=$(VIEWS_DERATE_FAULT_DIR) DCR_CORNER=slow DCR_SLICE_LIBS=$(VIEWS_SLICE_LIB_DIR) \
+	    $(VIEWS_OPENROAD) scripts/write_views.tcl \
+	    > $(VIEWS_DERATE_FAULT_DIR)/model_slow.log 2>&1; then \
+	  echo "FAIL view_derate_fault: a model was written on slice views without derates"; exit 1; \
+	fi
+	grep -F "lacks the slice's derates" $(VIEWS_DERATE_FAULT_DIR)/model_slow.log \
+	  && echo "PASS view_derate_fault: slice views without derates are refused"
 
 # signal pins along the edges that the order gateway (north) and the drop-copy session engine (south) abut
 PIN_DB ?= $(TOP_RESULTS)/6_final.odb

@@ -257,6 +257,8 @@ such as the top after a change (``build/views/dcr_top_eco``).
      - timing models at SS, TT and FF, each written in a session of its own
    * - ``LEVEL_CORNER.insertion``
      - mean ``clk`` arrival at the level's registers in ps, from the same session as the model
+   * - ``dcr_slice_CORNER.transitions``
+     - transition at each of the slice's inputs in the top in ps, rise and fall, the mean over the four slices
    * - ``LEVEL.v``
      - gate netlist without physical-only cells
    * - ``LEVEL.spef``
@@ -268,54 +270,66 @@ such as the top after a change (``build/views/dcr_top_eco``).
 The timing models are written from the ``shift`` constraints, which hold no port by case analysis and cut no path
 from a port, so ``scan_en`` and ``scan_in`` keep their arcs. The arcs do not depend on the periods. The constraints'
 driving cell is left out, because the model would otherwise count the driver of the clock port into every arc.
-Setup and hold arcs are single values at an ideal input transition. Clock-to-output arcs are tables over the total
-capacitance on the output net and serve late and early analysis alike.
+Setup and hold arcs are single values. Clock-to-output arcs are tables over the total capacitance on the output net
+and serve late and early analysis alike.
 
-The models lack the ±5% timing derates of the constraints. At an input whose paths stay in the top, the model's
-setup and hold are what the top's own paths give without derates. Clock-to-output tables also miss the wire between
-the port's driver and the pin, and the arcs into and out of the slices carry the slices' own models, which lack the
-derates too. ``make views-check`` compares the top's models with flat timing of both levels, with the derates, at
-sample ports of every interface, and fails where an arc differs from flat by more than 10 ps. On clean rebuild 2's
-top it fails on 84 of 90 arcs at SS, 80 at TT and 78 at FF (``gw_valid`` at SS: setup -183.0 ps in the model
-against -145.2 ps flat, hold 317.0 against 350.0 ps). The model is below flat in nearly every arc, which makes it
-optimistic for setup and hold at the inputs and for setup at the outputs, so the chip must add the differences
-below as margin until the models carry the derates.
+The arcs carry the timing derates of the level's constraints (±5% on cells and nets, ±10% on the SRAMs), which the
+model writer leaves out. Each arc is moved by what the derates add to the worst path of its port in the session that
+writes the model, and that session stops if the path without derates differs from the written arc by more than
+0.5 ps. A clock-to-output table is moved to the derated figure at the constraints' load on the port, because the
+written table lacks the wire from the port's driver to the pin and counts that load a second time. Away from that
+load the table follows the driver alone and misses the wire's share of the change. The clock tree paths (earliest
+and latest register clock arrival) are moved in the same way. At FF the writer's latest ``clk`` register of the top
+lies in a slice, whose arrival it gives without the slice's own clock tree path (167.8 ps where the register sees
+336.2 ps), so the top's model takes the registers' own figure.
 
-.. list-table:: Model less flat at SS, ps (clean rebuild 2)
+The slice's models are written first, and the top's session reads them with its own cell derates taken off the
+slices, since they carry the slice's. The slice's inputs are timed at the transitions that the top gives them, the
+mean over the four slices, which a session of the top on the slice views that the top was built on writes into
+``dcr_slice_CORNER.transitions``. The clock pin keeps an ideal edge. With the top's edge there (118 ps at SS) the
+slice's clock latency rose by 15 ps, while flat timing agreed with the ideal edge to about 3 ps.
+
+``make views-check`` compares the top's models with flat timing of both levels, with the derates, at sample ports
+of every interface, and fails where an arc differs from flat by more than 10 ps. On the frozen databases of clean
+rebuild 2 it passes at SS, TT and FF with 90 arcs each. At ports whose paths stay in the top, both sessions time the
+same paths, so these arcs show that the arcs were moved correctly rather than test the model. The scan ports reach
+into the slices and test the slice's models as well.
+
+.. list-table:: Model less flat, ps (frozen databases of clean rebuild 2)
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 12 20 20 20
 
    * - Ports
+     - Corner
      - Setup
      - Hold
      - Clock to output
-   * - ``gw_*``
-     - -38 to -33
-     - -35 to -33
-     - -66 to -55
-   * - ``dc_*``
-     - -45 to -34
-     - -38 to -35
-     - -25
-   * - ``alert_*``
-     - -44
-     - -32
-     - +12 to +16
-   * - ``s_axi_*``
-     - -49 to -36
-     - -37 to -36
-     - -23 to -12
-   * - ``tod``
-     - -31 to -30
-     - -32 to -30
-     -
+   * - ``gw_*``, ``dc_*``, ``alert_*``, ``s_axi_*``, ``tod``
+     - SS, TT, FF
+     - 0.0
+     - 0.0
+     - 0.0
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - -90 to -34
-     - -36 to -20
-     - -34 to -11
+     - SS
+     - -1.1 to +6.9
+     - -7.0 to 0.0
+     - 0.0 to +6.9
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - TT
+     - -5.6 to +2.0
+     - -1.6 to +4.2
+     - 0.0 to +7.1
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - FF
+     - -5.7 to +0.2
+     - 0.0 to +4.8
+     - 0.0 to +6.6
 
-At FF the differences are about two thirds of these. A clock-to-output arc is one table for late and early
-analysis, while flat timing puts the earliest arrival 80 to 130 ps before the latest at SS.
+The scan differences come from the slice's boundary. Its model holds one transition for each input, while each
+slice sees its own: ``scan_in[0]`` enters slice 0 at 34 ps, against a mean of 60 ps over the slices at SS, which
+gives the 7 ps there. A slice's clock-to-output table is right at the slice constraints' load of 10 fF, and slice 3
+drives 16.4 fF at its ``scan_out[2]`` (``scan_out[14]``). A clock-to-output arc holds the late, derated figure for
+early analysis too, while flat timing puts the earliest arrival 83 to 135 ps before the latest at SS.
 
 Known misses
 ------------
@@ -333,4 +347,7 @@ Known misses
   the top's own registers.
 - The drop along a slice's M6 pins between two M7 crossings is in neither level's share (Design review, row 22).
 - The uncontended alert latency is exactly 15 cycles, the limit.
-- The timing models lack the derates, as described above.
+- The timing models carry the derates by a shift of each arc to its port's worst path. At ports whose paths stay in
+  the top, model and flat timing then agree by construction, so ``make views-check`` tests the models there only
+  through the scan ports, which reach into the slices. Output tables are exact at the constraints' load only, and
+  output arcs hold the late, derated figure for early analysis too.

@@ -163,3 +163,117 @@ proc port_figures {port} {
   }
   return $records
 }
+
+# every arc of the written model as in port_figures, keyed {pin type related edge} like model_tables, with the
+# clock tree paths (earliest and latest register clock pin of each clock) besides. models gives the tables of the
+# cells that are timing models themselves, whose own clock tree paths are added at their clock pins.
+proc arc_figures {{models {}}} {
+  set types {setup setup_rising hold hold_rising output_max rising_edge}
+  set figures {}
+  set sources {}
+  foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    dict set sources [get_name $clock] $port
+    foreach edge {rise fall} {
+      set time [ps [[sta::find_clock [get_name $clock]] time $edge]]
+      foreach {type side pick} {min_clock_tree_path min min max_clock_tree_path max max} {
+        set times {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+          set arrival [get_property $pin arrival_${side}_$edge]
+          if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+            continue
+          }
+          set cell [get_property [get_cells -of_objects $pin] ref_name]
+          if {[dict exists $models $cell]} {
+            set inside [list [get_property $pin lib_pin_name] $type {} $edge]
+            if {![dict exists $models $cell $inside]} {
+              error "views: no $type at [get_full_name $pin] in the model of $cell"
+            }
+            set arrival [expr {$arrival + [lindex [dict get $models $cell $inside] 1 0]}]
+          }
+          lappend times [expr {$arrival - $time}]
+        }
+        if {[llength $times]} {
+          dict set figures [list $port $type {} $edge] [list [tcl::mathfunc::$pick {*}$times] {}]
+        }
+      }
+    }
+  }
+  foreach port [get_ports *] {
+    foreach record [port_figures $port] {
+      lassign $record check clock edge value where
+      if {![dict exists $types $check]} {
+        continue
+      }
+      dict set figures [list [get_full_name $port] [dict get $types $check] [dict get $sources $clock] $edge] \
+        [list $value $where]
+    }
+  }
+  return $figures
+}
+
+# {tables lines}: the setup, hold, clock-to-output and clock tree tables of a written model, keyed {pin type related
+# edge} with {index values}, and its lines with each such table moved by the shift of its arc, if shifts are given.
+# Transitions stay.
+proc model_tables {lines {shifts {}}} {
+  set tables {}
+  set out {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set index {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\([^)]*\) \{} $line -> table]} {
+      set index {}
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> found]} {
+      set index [lmap value [split $found ,] {string trim $value}]
+    } elseif {[regexp {^\s*values\(} $line] && $table in {cell_rise cell_fall rise_constraint fall_constraint}} {
+      if {![regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head found tail]} {
+        error "views: unparsed table line $line"
+      }
+      set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+      set key [list $pin $type $related $edge]
+      if {[dict exists $tables $key]} {
+        error "views: two $edge tables of $type at $pin"
+      }
+      set values [lmap value [split $found ,] {string trim $value}]
+      dict set tables $key [list $index $values]
+      if {[llength $shifts]} {
+        if {![dict exists $shifts $key]} {
+          error "views: no shift for $key"
+        }
+        set shift [dict get $shifts $key]
+        set line $head[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]$tail
+      }
+    }
+    lappend out $line
+  }
+  return [list $tables $out]
+}
+
+# a table at one load, linear between its points and beyond its ends
+proc table_at {index values load} {
+  if {![llength $index]} {
+    if {[llength $values] != 1} {
+      error "views: table of [llength $values] values without index"
+    }
+    return [lindex $values 0]
+  }
+  if {[llength $index] != [llength $values] || [llength $index] < 2} {
+    error "views: table of [llength $index] loads and [llength $values] values"
+  }
+  set step 0
+  while {$step < [llength $index] - 2 && $load > [lindex $index [expr {$step + 1}]]} {
+    incr step
+  }
+  lassign [lrange $index $step [expr {$step + 1}]] low high
+  lassign [lrange $values $step [expr {$step + 1}]] first second
+  return [expr {$first + ($load - $low) * ($second - $first) / ($high - $low)}]
+}

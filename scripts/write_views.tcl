@@ -1,5 +1,6 @@
 # hand-off views of one level: openroad -exit -no_init scripts/write_views.tcl
-# with DCR_VIEW_STEP (layout, model or sdc), DCR_LEVEL, DCR_DB, DCR_OUT, and DCR_CORNER (model) or DCR_MODE (sdc)
+# with DCR_VIEW_STEP (layout, context, model or sdc), DCR_LEVEL, DCR_DB, DCR_OUT, and DCR_CORNER (context, model),
+# DCR_TRANSITIONS (context) or DCR_MODE (sdc)
 source [file dirname [info script]]/view_common.tcl
 
 set step $::env(DCR_VIEW_STEP)
@@ -10,6 +11,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc $project/flow/$level/$level.sdc
 set spef $out/$level.spef
 source $platform/liberty_suppressions.tcl
+set derate_mark "arcs carry the timing derates of the level's constraints"
 
 # a level's Liberty at one corner; the top reads the slice's view of that corner
 proc level_liberty_files {level corner} {
@@ -62,6 +64,38 @@ switch $step {
     check_parasitics
     read_view_constraints $sdc
 
+    # the slice's inputs at the transitions that the top gives them
+    if {$level eq "dcr_slice"} {
+      set file [open $out/${level}_$corner.transitions]
+      set lines [split [string trim [read $file]] \n]
+      close $file
+      foreach line $lines {
+        lassign [split $line \t] name rise fall
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} {
+          error "views: no port $name for its transition"
+        }
+        set_input_transition -rise $rise $port
+        set_input_transition -fall $fall $port
+      }
+      puts "views: input transitions of the top on [llength $lines] ports"
+    }
+
+    # The slice's views carry its own derates, so the top's must not derate their arcs once more
+    set models {}
+    if {$level eq "dcr_top"} {
+      set file [lindex [level_liberty_files $level $corner] end]
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      if {![string match "*comment : \"$derate_mark\";*" $text]} {
+        error "views: $file lacks the slice's derates"
+      }
+      dict set models dcr_slice [lindex [model_tables [split $text \n]] 0]
+      set_timing_derate -early 1.0 -cell_delay [get_lib_cells */dcr_slice]
+      set_timing_derate -late 1.0 -cell_delay [get_lib_cells */dcr_slice]
+    }
+
     # mean arrival of clk at the registers, as the slice's views have always given it to the top's taps
     set sum 0.0
     set count 0
@@ -90,10 +124,102 @@ switch $step {
     if {![string match "*cell (\"$level\")*" $text]} {
       error "views: no cell $level in $view"
     }
+
+    # write_timing_model leaves the derates out. Each arc is moved by what they add to its port's worst path in
+    # this session, which must give the model's own figure once they are taken away. A clock-to-output table also
+    # lacks the wire from the port's driver to the pin and adds its index to the port's load in this session, so it
+    # is moved to the derated figure at that load.
+    set lines [split $text \n]
+    set tables [lindex [model_tables $lines] 0]
+    set derated [arc_figures $models]
+    unset_timing_derate
+    set plain [arc_figures $models]
+    set shifts {}
+    set parts {}
+    dict for {key table} $tables {
+      if {![dict exists $derated $key] || ![dict exists $plain $key]} {
+        error "views: no path in this session for the arc $key"
+      }
+      lassign [dict get $derated $key] value load
+      if {$load eq ""} {
+        set load 0.0
+      }
+      set model [table_at {*}$table $load]
+      set underated [lindex [dict get $plain $key] 0]
+      set type [lindex $key 1]
+      set message "views: $key is [format %.2f $model] ps in the model and [format %.2f $underated] ps in this session"
+      if {$type in {setup_rising hold_rising} && abs($underated - $model) > 0.5} {
+        error $message
+      }
+      # write_timing_model picks the latest or earliest register with a slice's clock tree path, but gives its
+      # latency without that path, so the registers' own figure is taken
+      if {[string match *_clock_tree_path $type] && abs($underated - $model) > 0.5} {
+        puts $message
+      }
+      dict set shifts $key [expr {$value - $model}]
+      dict lappend parts "$type derates" [expr {$value - $underated}]
+      if {$type eq "rising_edge"} {
+        dict lappend parts "$type table" [expr {$underated - $model}]
+      }
+      puts [format "views: %s %s %s %s moved by %+.2f ps (derates %+.2f)" {*}$key [expr {$value - $model}] \
+        [expr {$value - $underated}]]
+    }
+    foreach {name values} $parts {
+      puts [format "views: %s %d arcs, %+.1f to %+.1f ps" $name [llength $values] [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values]]
+    }
+    set lines [lindex [model_tables $lines $shifts] 1]
+    set marked [regsub {\n  comment\s*: "[^"]*";} [join $lines \n] "\n  comment : \"$derate_mark\";" text]
+    if {!$marked} {
+      error "views: no comment line in $view"
+    }
     set file [open $view w]
     puts -nonewline $file $text
     close $file
-    puts "views: $view written, $supplies supply pins taken out"
+    puts "views: $view written, $supplies supply pins taken out, [dict size $shifts] arcs moved"
+  }
+
+  context {
+    # the mean over the slices of the transition at each of their inputs; the clock keeps its ideal edge
+    set corner $::env(DCR_CORNER)
+    define_corners $corner
+    foreach file [level_liberty_files $level $corner] {
+      read_liberty -corner $corner $file
+    }
+    read_db $::env(DCR_DB)
+    read_spef $spef
+    check_parasitics
+    read_view_constraints $sdc
+    set slices [get_cells -quiet -filter "ref_name == dcr_slice" *]
+    if {![llength $slices]} {
+      error "views: no dcr_slice in $level"
+    }
+    set transitions {}
+    foreach pin [get_pins -of_objects $slices -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set values {}
+      foreach edge {rise fall} {
+        set value [get_property $pin slew_max_$edge]
+        if {![string is double -strict $value] || $value > 1e6} {
+          error "views: no transition at [get_full_name $pin]"
+        }
+        lappend values $value
+      }
+      dict lappend transitions [get_property $pin lib_pin_name] $values
+    }
+    set file [open $::env(DCR_TRANSITIONS) w]
+    dict for {port values} $transitions {
+      set line [list $port]
+      foreach index {0 1} {
+        set sum [::tcl::mathop::+ {*}[lmap pair $values {lindex $pair $index}]]
+        lappend line [format %.2f [expr {$sum / [llength $values]}]]
+      }
+      puts $file [join $line \t]
+    }
+    close $file
+    puts "views: transitions at [dict size $transitions] inputs of [llength $slices] slices in $::env(DCR_TRANSITIONS)"
   }
 
   sdc {
