@@ -152,17 +152,20 @@ top-%:
 # every step runs, and the target fails at the end if any of them failed
 SIGNOFF_STEPS = abstract-fault eco-fault balance-fault scan-shift-slice scan-shift-slice-fault scan-shift-top scan-shift-top-fault xcheck \
 	own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault \
-	views views-check views-check-fault views-derate-fault pin-orders-check pin-orders-fault eco-src-fault eco-slice-fault eco-test-model eco-lint
+	views views-check views-check-fault views-derate-fault pin-orders-check pin-orders-fault eco-src-fault eco-slice-fault \
+	eco-slice-hand-fault eco-top-fault eco-test-model eco-lint gate-sim gate-sim-fault
 SIGNOFF_FROZEN = SCAN_DB=$(SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb PIN_DB=$(TOP_RESULTS)/6_final.odb
 # the changed levels, with folders of their own
-ECO_SIGNOFF_STEPS = scan-shift-slice scan-shift-top own-flat-timing own-clocks own-physical views views-check pin-orders-check
+ECO_SIGNOFF_STEPS = scan-shift-slice scan-shift-top own-flat-timing own-clocks own-physical views views-check pin-orders-check gate-sim
 SIGNOFF_ECO = SCAN_DB=$(ECO_SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(ECO_TOP_RESULTS)/6_final.odb \
 	SCAN_DIR=build/scan/eco_shift TOP_SCAN_DIR=build/scan/eco_top_shift OWN_DIR=build/own/eco \
 	OWN_SLICE_DB=$(ECO_SLICE_RESULTS)/6_final.odb OWN_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb \
 	OWN_SLICE_VIEW=$(ECO_SLICE_VIEWS)/dcr_slice_slow.lib VIEWS_SLICE_DB=$(ECO_SLICE_RESULTS)/6_final.odb \
 	VIEWS_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb VIEWS_SLICE_LIB_DIR=$(ECO_SLICE_VIEWS) \
 	VIEWS_SLICE_OUT=build/views/dcr_slice_eco VIEWS_TOP_OUT=build/views/dcr_top_eco VIEWS_CHECK_DIR=build/views/check_eco \
-	PIN_DB=$(ECO_TOP_RESULTS)/6_final.odb PIN_CHECK_DIR=build/views/pins_eco
+	PIN_DB=$(ECO_TOP_RESULTS)/6_final.odb PIN_CHECK_DIR=build/views/pins_eco GATE_SRC=$(ECO_SRC) GATE_DIR=build/gate/change \
+	GATE_SLICE_DB=$(ECO_SLICE_RESULTS)/6_final.odb GATE_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb \
+	GATE_TESTS="+test=cod +seed=1,+test=sequence +seed=6"
 SIGNOFF_CONFIGS = dcr_slice dcr_top dcr_slice-eco dcr_top-eco
 ECO_CONFIGS = dcr_slice-eco dcr_top-eco
 
@@ -208,4 +211,4 @@ include verify.mk
 include tests/proofs/proofs.mk
 include signoff.mk
 include views.mk
-include eco/eco.mk eco/eco_slice.mk eco/eco_top.mk
+include eco/eco.mk eco/eco_slice.mk eco/eco_top.mk gate.mk

@@ -59,6 +59,62 @@ How the change is made
    repairs the routed slice in a session of its own with the flow's repair after routing, frozen cells still
    locked. The flow's own finish and GDS steps follow.
 
+The patch written by hand
+-------------------------
+
+With ``ECO_PATCH_SOURCE=hand``, step 2 is replaced by a patch written by hand against the frozen routed slice's own
+nets, ``eco/slice_hand.v``, and the layout edit is routed incrementally. The frozen checker is kept as it is. A
+drop-copy cancel on disconnect reaches it as a cancel, whose moves and missing cases the new code shares, and a
+drop-copy side in ``DISCONNECTED`` reaches its entry select and its per-way agreement as ``CANCELED``. Both states
+are terminal, so ranks and the terminal checks agree, and a gateway side in ``CANCELED`` then compares equal to a
+drop-copy side in ``DISCONNECTED``. The points where the two codes still differ are put right at the D pins of the
+write-back registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Point
+     - Change
+   * - event type at the checker
+     - code 8 from the drop copy is presented as 5, by ten gates in two levels ahead of the checker's loads
+   * - drop-copy state bit 1 of each way
+     - cleared for a state of 7 at the entry select and the agreement compare. The hold path, the pass-through of
+       the written entry, the aged entry and the scan path keep the register's own value
+   * - drop-copy state bit 1 of the written entries and of the event alert
+     - set where a cancel on disconnect moves the hit way, or where the hit way was ``DISCONNECTED``
+   * - alert code bit 0
+     - set for a cancel on ``DISCONNECTED`` and for a cancel on disconnect on ``CANCELED``, which are ``ILLEGAL``
+       (7) rather than ``DUPLICATE`` (6)
+   * - alert valid, code and quantities
+     - ``COD_QTY_MISMATCH`` (13) with the open quantity and the event's quantity, where a cancel on disconnect moves
+       the drop-copy side of an order with a known gateway side, its quantity is not the open quantity, and no
+       ``MISSING`` alert takes precedence
+
+Each port of the module names the frozen register pins or database nets that it reads, the load pins that it takes
+over, with the polarity at which they see the register, or the D pins that it drives. ``make eco-slice-hand`` maps
+the module with yosys to ASAP7 cells and ``scripts/eco_hand.py`` writes the patch in the format of step 3.
+``make eco-slice-hand-proof`` applies the patch to the netlist written from the frozen database and proves it equal
+to the patched synthesis by ABC at every register's next state with scan off, every SRAM input and every output port
+save the scan outputs. It proves the scan inputs, scan enables and clocks of every register unchanged as well. A
+point left unproved, an undecided proof or a time-out fails the target.
+
+The proof takes the bucket register as free, so both netlists get the same gates ahead of it that narrow its values
+to two properties of the table:
+
+1. No way holds a gateway-side state of 7. Code 8 on the gateway stream is unknown and moves nothing, a fresh entry
+   starts at 0 or 1, a move writes the event type (1 to 6), every other write copies the state that was there, and
+   the table is cleared after reset.
+2. While stage 2 holds an operation, the three copies of the hit flags are equal and at most one way hits. The
+   copies load the same tag matches on the same edge, and stage 2 holds an operation only in the cycle after such a
+   load. Two valid ways of one bucket never hold the same tag, because a way is allocated only on a miss and no write
+   changes the tag of a valid way.
+
+Both properties hold for the bucket register because it always holds the bucket's current contents (Specification,
+Slice). The checker's part of the induction is proved by SAT on the patched checker in the same target: from a
+bucket with both properties and with hit flags that are the ways' tag matches, the written bucket has both
+properties again. The clear after reset and the read-after-write order of the pipeline are argued, not proved.
+
 ``make eco-top`` writes the changed slice's views, one corner a session, and requires its abstract to equal the
 frozen one. The frozen top is then timed and repaired on those views and streamed with the changed slice's GDS.
 
@@ -84,10 +140,12 @@ Results so far
      - passes (4,948,915 states), with six weakened copies caught, one of them new
    * - Slice netlist change
      - 624 registers' next state changed, 4,255 cells added, 2,856 swept (slice ECO 1); cut at the checker's
-       signals, 2,889 to 3,373 cells by simulation, not proved equal (slice ECO 2)
+       signals, 2,889 to 3,373 cells by simulation, not proved equal (slice ECO 2); written by hand, 288 cells with
+       40 load pins and 50 D pins rewired, proved equal at 5,510 points under the two properties above (slice ECO 3)
    * - Slice layout change
      - not closed in three attempts: the incremental global router crashed, routed afresh the slice overflows over
-       its SRAMs and detailed routing does not converge, and the smaller edit is still thousands of cells
+       its SRAMs and detailed routing does not converge, and the smaller edit is still thousands of cells. The edit
+       of the patch written by hand has not been run
    * - Top layout change
      - not made: the key restore's 98 registers are not yet brought into the frozen top
    * - Sign-off of ``dcr_slice-eco`` and ``dcr_top-eco``
@@ -104,6 +162,5 @@ eco-slice-cut``) synthesized both RTLs again with the checker's wires kept, hand
 wherever the frozen netlist still had a checker signal, and rectified other frozen nets where simulation showed
 the value that puts endpoints right. It needed 2,889 cells before its proof, about twenty times the checker's own
 growth of 161 cells, and the proof did not close. A netlist-level edit of this change therefore stays in the
-thousands of cells. What remains is a patch written by hand against the frozen netlist's own nets, such as a remap
-of code 8 to a cancel at the checker's event-type inputs with the changed state code, the quantity check and the
-DISCONNECTED match added where they differ, each proved against the patched RTL; it has not been written.
+thousands of cells. The patch written by hand above (slice ECO 3) instead keeps the frozen checker and changes its
+inputs and the write-back registers' D pins, with 288 cells.

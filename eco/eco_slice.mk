@@ -14,8 +14,11 @@ ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_CORES ?= 4
 # spare cells further than this from where a new cell is wanted are left alone (um)
 DCR_ECO_SPARE_REACH ?= 20
-# the change touches some 12,800 nets, more than the incremental router takes, so the edit is routed afresh
-DCR_ECO_FULL_ROUTE ?= 1
+# the edit comes from the cone diff (diff) or from the patch written by hand (hand)
+ECO_PATCH_SOURCE ?= hand
+# the cone diff's change touches some 12,800 nets, more than the incremental router takes, so that edit is routed
+# afresh; the hand patch's few hundred cells are routed incrementally
+DCR_ECO_FULL_ROUTE ?= $(if $(filter hand,$(ECO_PATCH_SOURCE)),0,1)
 
 ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 ECO_LEFS = $(addprefix $(ECO_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -53,10 +56,12 @@ eco-slice-diff: $(PATCHED_SYNTH)
 	  --out $(ECO_WORK)/eco | tee $(ECO_WORK)/eco/diff.log; exit $${PIPESTATUS[0]}
 
 # the edit on a copy of the frozen database, in the flow's step ahead of the filler cells, then the flow's own repair
-# round when the edit left timing worse, and the flow's finish and GDS
+# round when the edit left timing worse, and the flow's finish and GDS. As on the frozen levels, a second repair round
+# with 30 ps of setup margin follows when the final report shows negative setup, here by threshold voltage,
+# buffers, splits and clones alone
 eco-slice: SHELL = /bin/bash
 eco-slice-diff: SHELL = /bin/bash
-eco-slice: eco-slice-diff
+eco-slice: $(if $(filter hand,$(ECO_PATCH_SOURCE)),eco-slice-hand-proof,eco-slice-diff)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FROZEN_DB) $(ECO_RESULTS)/5_2_route.odb
 	cp $(FROZEN_SDC) $(ECO_RESULTS)/5_1_grt.sdc
@@ -73,8 +78,17 @@ eco-slice: eco-slice-diff
 	  cp $(ECO_LOGS)/5_3_fillcell.log $(ECO_LOGS)/5_3_eco_repair.log; \
 	fi
 	$(ECO_FLOW) do-5_route do-5_route.sdc do-finish do-gds
+	if grep -q "^worst slack max -" $(ECO_REPORTS)/6_finish.rpt; then \
+	  cp $(ECO_REPORTS)/eco_summary.rpt $(ECO_REPORTS)/eco_summary_round1.rpt && \
+	  cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route.odb && \
+	  $(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_repair.tcl DCR_ECO_SETUP_MARGIN=30 \
+	    DCR_ECO_REPAIR_MOVES=vt_swap,buffer,split,clone,swap do-5_3_fillcell && \
+	  cp $(ECO_LOGS)/5_3_fillcell.log $(ECO_LOGS)/5_3_eco_repair2.log && \
+	  $(ECO_FLOW) do-5_route do-5_route.sdc do-finish do-gds; \
+	fi
 	for file in 6_final.odb 6_final.v 6_final.def 6_final.gds; do test -s $(ECO_RESULTS)/$$file || { echo "eco: no $$file"; exit 1; }; done
-	grep "^eco_diff" $(ECO_WORK)/eco/diff.log
+	$(if $(filter hand,$(ECO_PATCH_SOURCE)),grep -h "^eco_hand" $(ECO_HAND)/patch.log $(ECO_HAND)/proof.log, \
+	  grep "^eco_diff" $(ECO_WORK)/eco/diff.log)
 	sed 's/^/eco: /; s/\t/ /' $(ECO_REPORTS)/eco_summary.rpt
 
 # a patched netlist with a register renamed must stop the diff, and one with a gate of another function must show
@@ -142,6 +156,89 @@ eco-slice-cut:
 	  --patched $(ECO_KEEP)/patched/results/asap7/dcr_slice/base/1_2_yosys.v --unit transition_check \
 	  --dump $(ECO_KEEP)/frozen.tsv --out $(ECO_KEEP)/cut --passes $(ECO_CUT_PASSES) --trace \
 	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) | tee $(ECO_KEEP)/cut.log; exit $${PIPESTATUS[0]}
+
+# The change as a patch written by hand against the frozen database's own nets (Slice ECO 3): yosys maps
+# eco/slice_hand.v to cells, and scripts/eco_hand.py resolves its taps and load pins in the database's netlist and
+# writes the patch for flow/scripts/eco_apply.tcl
+ECO_HAND = $(ECO_WORK)/hand
+ECO_HAND_SCRIPT = /usr/bin/python3 scripts/eco_hand.py
+ECO_HAND_LIBERTY = $(addprefix $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_RVT_SS_nldm_211120.lib.gz \
+	OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz)
+# the gates written by hand ahead of the checker stay as they are, and ABC maps the rest for area, which a timing
+# estimate in Slice ECO 3 found as easy to repair as a delay mapping with 47 cells more
+ECO_HAND_ABC = strash; &get -n; &dch -f; &nf -R 1000; &put
+ECO_HAND_MAP = $(foreach lib,$(ECO_HAND_LIBERTY),read_liberty -lib $(lib);) read_verilog -sv $(1); \
+	synth -flatten -top slice_hand; \
+	abc $(addprefix -liberty ,$(ECO_HAND_LIBERTY)) $(foreach cell,$(DONT_USE),-dont_use $(cell)) \
+	-script $(ECO_HAND)/map.abc; \
+	opt_clean; write_verilog -noattr $(2)
+ECO_HAND_PATCH = $(ECO_HAND_SCRIPT) patch --database $(ECO_HAND)/database.v --dump $(ECO_HAND)/frozen.tsv \
+	--lef $(ECO_LEFS) --liberty $(ECO_LIBERTY)
+ECO_HAND_PROVE = $(ECO_HAND_SCRIPT) prove --database $(ECO_HAND)/database.v --frozen $(FROZEN_SYNTH) \
+	--patched $(PATCHED_SYNTH) --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY)
+# the bucket properties that the proof assumes, one step of the patched checker by SAT
+ECO_HAND_INVARIANTS = read_slang $(ECO_HAND)/rtl/dcr_pkg.sv $(ECO_HAND)/rtl/dcr_checker.sv $(1) \
+	--top checker_invariants; \
+	prep -top checker_invariants; flatten; opt -fast; sat -prove holds 1 -verify -timeout 600
+
+.PHONY: eco-slice-hand eco-slice-hand-proof eco-slice-hand-fault
+
+eco-slice-hand: SHELL = /bin/bash
+eco-slice-hand:
+	rm -rf $(ECO_HAND)
+	mkdir -p $(ECO_HAND) $(ECO_WORK)/eco
+	printf 'read_db %s\nwrite_verilog %s\n' $(FROZEN_DB) $(ECO_HAND)/database.v > $(ECO_HAND)/database.tcl
+	openroad -no_init -no_splash -exit $(ECO_HAND)/database.tcl > $(ECO_HAND)/database.log 2>&1 \
+	  || (tail -20 $(ECO_HAND)/database.log; exit 1)
+	ECO_FROZEN_DB=$(FROZEN_DB) ECO_DUMP=$(ECO_HAND)/frozen.tsv \
+	  openroad -no_init -no_splash -exit flow/scripts/eco_dump.tcl > $(ECO_HAND)/dump.log 2>&1 \
+	  || (tail -20 $(ECO_HAND)/dump.log; exit 1)
+	echo '$(ECO_HAND_ABC)' > $(ECO_HAND)/map.abc
+	yosys -q -l $(ECO_HAND)/map.log -p "$(call ECO_HAND_MAP,eco/slice_hand.v,$(ECO_HAND)/slice_hand.v)"
+	$(ECO_HAND_PATCH) --source eco/slice_hand.v --mapped $(ECO_HAND)/slice_hand.v --out $(ECO_WORK)/eco/patch.tsv \
+	  | tee $(ECO_HAND)/patch.log; exit $${PIPESTATUS[0]}
+
+eco-slice-hand-proof: SHELL = /bin/bash
+eco-slice-hand-proof: eco-slice-hand $(PATCHED_SYNTH)
+	$(ECO_HAND_PROVE) --patch $(ECO_WORK)/eco/patch.tsv --out $(ECO_HAND)/proof | tee $(ECO_HAND)/proof.log; \
+	  exit $${PIPESTATUS[0]}
+	rm -rf $(ECO_HAND)/rtl
+	cp -r rtl $(ECO_HAND)/rtl
+	patch -p1 -d $(ECO_HAND) --no-backup-if-mismatch < $(ECO_RTL_PATCH) > /dev/null
+	timeout 900 yosys -q -l $(ECO_HAND)/invariants.log -p "$(call ECO_HAND_INVARIANTS,eco/checker_invariants.sv)"
+	grep "SUCCESS" $(ECO_HAND)/invariants.log | sed 's/^/eco_hand: bucket invariants: /' | tee -a $(ECO_HAND)/proof.log
+
+# The proof must turn down a patch with one gate inverted, one with a load left on the frozen net and one that takes
+# over a scan input, the patch must stop on a tap that the database lacks, and the invariants' proof must fail when
+# two valid ways can hit at once
+eco-slice-hand-fault: SHELL = /bin/bash
+eco-slice-hand-fault: eco-slice-hand-proof
+	rm -rf $(ECO_HAND)/fault
+	mkdir -p $(ECO_HAND)/fault
+	for case in inverted raw_load scan; do \
+	  sed -f tests/cases/eco_hand_$$case.sed $(ECO_WORK)/eco/patch.tsv > $(ECO_HAND)/fault/$$case.tsv; \
+	  ! cmp -s $(ECO_WORK)/eco/patch.tsv $(ECO_HAND)/fault/$$case.tsv \
+	    || { echo "FAIL eco_hand_$$case: the case changes nothing"; exit 1; }; \
+	  if $(ECO_HAND_PROVE) --patch $(ECO_HAND)/fault/$$case.tsv --out $(ECO_HAND)/fault/$$case \
+	      > $(ECO_HAND)/fault/$$case.log 2>&1; then \
+	    echo "FAIL eco_hand_$$case: the proof passed a wrong patch"; exit 1; \
+	  fi; \
+	  grep -q "points unproved" $(ECO_HAND)/fault/$$case.log || { tail -5 $(ECO_HAND)/fault/$$case.log; exit 1; }; \
+	  echo "PASS eco_hand_$$case: $$(grep -o '[0-9]* points unproved' $(ECO_HAND)/fault/$$case.log)"; \
+	done
+	sed -f tests/cases/eco_hand_missing_tap.sed eco/slice_hand.v > $(ECO_HAND)/fault/missing_tap.v
+	if $(ECO_HAND_PATCH) --source $(ECO_HAND)/fault/missing_tap.v --mapped $(ECO_HAND)/slice_hand.v \
+	    --out $(ECO_HAND)/fault/missing_tap.tsv > $(ECO_HAND)/fault/missing_tap.log 2>&1; then \
+	  echo "FAIL eco_hand_missing_tap: the patch took a net the database lacks"; exit 1; \
+	fi
+	grep "no driven net eco_no_such_net" $(ECO_HAND)/fault/missing_tap.log \
+	  && echo "PASS eco_hand_missing_tap: the patch stops"
+	sed -f tests/cases/eco_hand_invariants.sed eco/checker_invariants.sv > $(ECO_HAND)/fault/invariants.sv
+	if timeout 900 yosys -q -l $(ECO_HAND)/fault/invariants.log \
+	    -p "$(call ECO_HAND_INVARIANTS,$(ECO_HAND)/fault/invariants.sv)" > /dev/null 2>&1; then \
+	  echo "FAIL eco_hand_invariants: the invariants held with hits that ignore the tag"; exit 1; \
+	fi
+	grep "model found: FAIL" $(ECO_HAND)/fault/invariants.log && echo "PASS eco_hand_invariants: a counterexample"
 
 # the changed slice's [frozen] table for sign-off, with the cells that the change swept as its exception
 .PHONY: eco-frozen-list

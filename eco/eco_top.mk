@@ -6,9 +6,26 @@ ECO_SLICE_RESULTS = $(ECO_WORK)/results/asap7/dcr_slice/base
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/dcr_top/base
 ECO_SLICE_VIEWS ?= build/dcr_slice_eco
 SLICE_ECO = $(SLICE) WORK_HOME=$(ECO_WORK)
-TOP_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcr_top/config.mk SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS)) WORK_HOME=$(ECO_TOP_WORK)
+TOP_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcr_top/config.mk SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS)) WORK_HOME=$(ECO_TOP_WORK) \
+	NUM_CORES=$(ECO_CORES)
 
-.PHONY: eco-views-slice eco-top
+.PHONY: eco-views-slice eco-top eco-top-synth
+
+# the patched RTL of the top's own units, synthesized by the flow's own step into ECO_TOP_WORK on the frozen slice's
+# views, which give the black box its pins
+ECO_TOP_DESIGN_FILES = $(shell /usr/bin/python3 -c \
+	'import json; print(" ".join(json.load(open("designs/dcr_top.json"))["files"]))')
+ECO_TOP_RTL_FILES = $(addprefix $(ECO_TOP_WORK)/,$(filter-out $(filter-out %_pkg.sv,$(ECO_DESIGN_FILES)), \
+	$(ECO_TOP_DESIGN_FILES)))
+ECO_TOP_SYNTH_VIEWS ?= $(SLICE_VIEWS)
+
+eco-top-synth:
+	rm -rf $(ECO_TOP_WORK)/rtl
+	mkdir -p $(ECO_TOP_WORK)
+	cp -r rtl $(ECO_TOP_WORK)/rtl
+	patch -p1 -d $(ECO_TOP_WORK) --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dcr_top/config.mk SLICE_VIEWS=$(abspath $(ECO_TOP_SYNTH_VIEWS)) \
+	  WORK_HOME=$(ECO_TOP_WORK) NUM_CORES=$(ECO_CORES) VERILOG_FILES="$(ECO_TOP_RTL_FILES)" synth
 
 # the change on the frozen slice, when the frozen slice or a patch is newer than it
 $(ECO_SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(wildcard eco/*.patch)
@@ -31,14 +48,69 @@ $(ECO_SLICE_VIEWS)/dcr_slice.lef: $(ECO_SLICE_RESULTS)/6_final.odb flow/dcr_slic
 	cp $(ECO_SLICE_RESULTS)/6_final.gds $(ECO_SLICE_VIEWS)/dcr_slice.gds
 	cp $(ECO_SLICE_RESULTS)/dcr_slice.lef $(ECO_SLICE_VIEWS)/
 
-# The frozen top's routed database is timed and repaired on the changed slice's views by the flow's repair after
-# routing, then filled and streamed with the changed slice's layout. Its own cells and wires move only where that
-# repair changes them. The top's own change, the key restore of the RTL patch, is not brought in here yet, so the
-# result does not match the patched RTL and sign-off's rtl check fails on it
-eco-top: eco-views-slice
+# the key restore's edit, written from its patch source against the frozen routed top's own netlist, and proved
+# equal to the patched synthesis at every point save the top's scan outputs, which synthesis does not have
+ECO_TOP_FROZEN_DB ?= $(TOP_RESULTS)/5_route.odb
+ECO_TOP_FROZEN_SYNTH ?= $(TOP_RESULTS)/1_2_yosys.v
+ECO_TOP_SOURCE ?= eco/key_restore.eco
+ECO_TOP_EDIT = $(ECO_TOP_WORK)/eco
+ECO_TOP_LOGS = $(ECO_TOP_WORK)/logs/asap7/dcr_top/base
+ECO_TOP_REPORTS = $(ECO_TOP_WORK)/reports/asap7/dcr_top/base
+ECO_TOP_LEFS = $(filter-out %/fakeram_256x128.lef,$(ECO_LEFS)) $(addprefix $(ECO_PLATFORM)/lef/,fakeram7_64x28.lef \
+	fakeregfile_128x64.lef) $(abspath $(ECO_TOP_SYNTH_VIEWS))/dcr_slice.lef
+ECO_TOP_DIFF = /usr/bin/python3 scripts/eco_top_diff.py --lef $(ECO_TOP_LEFS) --liberty $(ECO_LIBERTY)
+ECO_TOP_PROOF = --patched $(ECO_TOP_RESULTS)/1_2_yosys.v --frozen-netlist $(ECO_TOP_EDIT)/frozen.v \
+	--frozen-synth $(ECO_TOP_FROZEN_SYNTH)
+
+.PHONY: eco-top-diff eco-top-fault
+
+$(ECO_TOP_RESULTS)/1_2_yosys.v: $(ECO_RTL_PATCH)
+	$(MAKE) --no-print-directory eco-top-synth
+
+eco-top-diff: SHELL = /bin/bash
+eco-top-diff: $(ECO_TOP_RESULTS)/1_2_yosys.v
+	mkdir -p $(ECO_TOP_EDIT)
+	ECO_FROZEN_DB=$(ECO_TOP_FROZEN_DB) ECO_DUMP=$(ECO_TOP_EDIT)/frozen.tsv ECO_NETLIST=$(ECO_TOP_EDIT)/frozen.v \
+	  openroad -no_init -no_splash -exit flow/scripts/eco_top_dump.tcl > $(ECO_TOP_EDIT)/dump.log 2>&1 \
+	  || (tail -20 $(ECO_TOP_EDIT)/dump.log; exit 1)
+	$(ECO_TOP_DIFF) --out $(ECO_TOP_EDIT) --netlist $(ECO_TOP_EDIT)/frozen.v --source $(ECO_TOP_SOURCE) \
+	  --dump $(ECO_TOP_EDIT)/frozen.tsv $(ECO_TOP_PROOF) | tee $(ECO_TOP_EDIT)/diff.log; exit $${PIPESTATUS[0]}
+
+# a patch source with the west cone's taps one bit off must fail the proof
+eco-top-fault: SHELL = /bin/bash
+eco-top-fault: eco-top-diff
+	mkdir -p $(ECO_TOP_EDIT)/fault
+	sed -f tests/cases/eco_top_shifted.sed $(ECO_TOP_SOURCE) > $(ECO_TOP_EDIT)/fault/shifted.eco
+	! cmp -s $(ECO_TOP_SOURCE) $(ECO_TOP_EDIT)/fault/shifted.eco
+	if $(ECO_TOP_DIFF) --out $(ECO_TOP_EDIT)/fault --netlist $(ECO_TOP_EDIT)/frozen.v \
+	    --source $(ECO_TOP_EDIT)/fault/shifted.eco --dump $(ECO_TOP_EDIT)/frozen.tsv $(ECO_TOP_PROOF) \
+	    > $(ECO_TOP_EDIT)/fault/shifted.log 2>&1; then \
+	  echo "FAIL eco_top_shifted: the proof passed a cone tapped one bit off"; exit 1; \
+	fi
+	grep "points not proved equal" $(ECO_TOP_EDIT)/fault/shifted.log && \
+	  echo "PASS eco_top_shifted: the proof stops on a cone tapped one bit off"
+
+# The frozen top's routed database takes the edit in the flow's step ahead of the filler cells: new cells beside
+# what they connect to, legalized with every frozen cell locked, and only the changed nets routed again. The flow's
+# repair after routing follows in a session of its own, always, since the top is timed on the changed slice's views
+# from here on; frozen cells stay locked in it. Filler, finish and the stream with the changed slice's layout close
+# the top, and its final netlist must pass the same proof as the edit.
+eco-top: SHELL = /bin/bash
+eco-top: eco-views-slice eco-top-diff
 	mkdir -p $(ECO_TOP_RESULTS)
-	cp $(TOP_RESULTS)/5_route.odb $(ECO_TOP_RESULTS)/5_2_route.odb
+	cp $(ECO_TOP_FROZEN_DB) $(ECO_TOP_RESULTS)/5_2_route.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(ECO_TOP_RESULTS)/
 	chmod u+w $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_1_grt.sdc
 	rm -f $(ECO_TOP_RESULTS)/5_3_fillcell.odb $(ECO_TOP_RESULTS)/5_route.* $(ECO_TOP_RESULTS)/6_*
-	$(TOP_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(TOP_ECO) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_apply.tcl DCR_ECO_PATCH=$(ECO_TOP_EDIT)/patch.tsv \
+	  DCR_ECO_SPARE_REACH=$(DCR_ECO_SPARE_REACH) DCR_ECO_FULL_ROUTE=0 do-5_3_fillcell
+	cp $(ECO_TOP_LOGS)/5_3_fillcell.log $(ECO_TOP_LOGS)/5_3_eco_edit.log
+	cp $(ECO_TOP_RESULTS)/5_3_fillcell.odb $(ECO_TOP_RESULTS)/5_2_route.odb
+	$(TOP_ECO) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_top_repair.tcl do-5_3_fillcell
+	cp $(ECO_TOP_LOGS)/5_3_fillcell.log $(ECO_TOP_LOGS)/5_3_eco_repair.log
+	$(TOP_ECO) do-5_route do-5_route.sdc do-finish do-gds
+	for file in 6_final.odb 6_final.v 6_final.def 6_final.gds; do test -s $(ECO_TOP_RESULTS)/$$file || { echo "eco: no $$file"; exit 1; }; done
+	$(ECO_TOP_DIFF) --out $(ECO_TOP_EDIT)/final --netlist $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_PROOF) \
+	  | tee $(ECO_TOP_EDIT)/final.log; exit $${PIPESTATUS[0]}
+	grep "^eco_top_diff" $(ECO_TOP_EDIT)/diff.log
+	sed 's/^/eco: /; s/\t/ /' $(ECO_TOP_REPORTS)/eco_summary.rpt

@@ -1,14 +1,14 @@
 include = ["signoff/dcr_top.limits.toml", "signoff/dcr_top.common.toml"]
 design = "designs/dcr_top-eco.json"
 
-# the flow's work folder, whose top is the frozen one, and the change's own work folder. The top's own RTL is
-# unchanged, so its synthesized netlist is the frozen one
+# the flow's work folder, whose top is the frozen one, and the change's own work folder
 [vars]
 work = "build/flow"
 eco = "build/eco_top"
 
+# the patched RTL of the top's own units synthesized as the frozen top was, and the routed top after the change
 [files]
-synth = "$work/results/asap7/dcr_top/base/1_2_yosys.v"
+synth = "$eco/results/asap7/dcr_top/base/1_2_yosys.v"
 odb = "$eco/results/asap7/dcr_top/base/6_final.odb"
 gds = "$eco/results/asap7/dcr_top/base/6_final.gds"
 
@@ -22,5 +22,5 @@ report = "build/signoff/dcr_slice-eco/report.json"
 [frozen]
 start = "$work/results/asap7/dcr_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the top is timed again on the changed slice's views and keeps its ports, pins, outline and every placed cell"
+except = ["_46220_", "_46221_", "_46241_", "_46242_"]
+reason = "the change is made on the signed-off top, which keeps its ports, pins, outline and every placed cell; the key restore's edit removes the four cells of the old half_valid logic, whose register now takes new logic"

@@ -27,7 +27,14 @@ eco_report before
 set hold_before [worst_slack -min]
 
 repair_design -slew_margin $::env(DCR_ECO_SLEW_MARGIN) -cap_margin $::env(DCR_ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(DCR_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+# A frozen cell that cannot grow in place gets its old master back after an eco's repair, which left the slice's
+# change 88 ps short once rerouted. The change's second round therefore repairs by threshold voltage, buffers,
+# splits and clones alone, and never removes a buffer.
+set moves {}
+if {[info exists ::env(DCR_ECO_REPAIR_MOVES)] && $::env(DCR_ECO_REPAIR_MOVES) ne ""} {
+  set moves [list -sequence $::env(DCR_ECO_REPAIR_MOVES)]
+}
+repair_timing -setup -setup_margin $::env(DCR_ECO_SETUP_MARGIN) -skip_last_gasp -verbose {*}$moves
 repair_timing -hold -hold_margin $::env(DCR_ECO_HOLD_MARGIN) -verbose
 eco_report repaired
 

@@ -1,0 +1,2 @@
+# gw_ready left without its output buffer
+s/\.Y\(gw_ready\)/.Y(gw_ready_open)/
