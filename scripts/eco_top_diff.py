@@ -237,7 +237,8 @@ def write_patch(source, netlist, dump, path):
         moves += len(moved)
 
     # new cells, then the points that take them. The registers a new cell feeds are found back from the points
-    outputs = {name: f"eco_{name}" for where, name, master, pins in source.cells}
+    # nets take a suffix, since a Verilog netlist cannot give a net and a cell one name
+    outputs = {name: f"eco_{name}_net" for where, name, master, pins in source.cells}
     feeds = defaultdict(set)
     for where, register, pin, reference in point_registers:
         feeds[reference.rpartition("/")[0]].add(register)
@@ -253,7 +254,7 @@ def write_patch(source, netlist, dump, path):
         for pin, reference in pins.items():
             net = reference_net(reference, outputs, resolver, feeds[name], where)
             rows.append(f"pin\teco_{name}\t{pin}\t{net}")
-        rows.append(f"pin\teco_{name}\tY\tnew\teco_{name}")
+        rows.append(f"pin\teco_{name}\tY\tnew\t{outputs[name]}")
         cells += 1
     for where, register, pin, reference in point_registers:
         if pin not in netlist.cells[register][1]:

@@ -1,0 +1,87 @@
+Slice ECO 4: the hand-written patch in the routed slice
+=======================================================
+
+The patch of slice ECO 3 (``eco/slice_hand.v``, 288 cells) made on the frozen routed slice, slice route 9, by
+``make eco-slice`` with the hand patch at four threads, in a work folder of its own. The edit and the first repair
+round ran as the target then stood. The second repair round was then added to the target and run by hand with the
+same commands, from the first round's routed database.
+
+Edit
+----
+
+The edit put four of the new gates on free spare cells and four more in the places of spares, placed the rest beside
+what they connect to with every frozen cell locked, and routed 1,977 nets in the global router's incremental mode.
+Detailed routing ended clean after six iterations (5,773, 737, 475, 87, 1 and 0 violations), with no open pin and no
+antenna violation. No frozen cell moved. On parasitics extracted from the routed edit, setup stood at -750.6 ps,
+mostly on the open-quantity alert's select, which drove 58 loads from one cell, and on the frozen drivers that the
+patch loads further.
+
+Repair
+------
+
+The first round, the flow's repair after routing with frozen cells held in place, read +12.2 ps on its estimates
+with 55 buffers and 106 cells resized. Five of the resized frozen cells did not fit where they stand and got their
+old masters back, among them ``_39438_`` (NAND2x1), which feeds the gateway fill into the quantity check. Rerouted,
+the slice then read -87.8 ps on a path from the hit flags through that NAND2, at a 259 ps transition, into the alert's
+quantity field:
+
+.. code-block:: text
+
+   _39438_/Y (NAND2x1_ASAP7_75t_R)      7  15.89  258.83  164.70   753.92 ^
+   eco_hand_59/Y (XNOR2x2_ASAP7_75t_R)  3   4.48   40.38  111.22   873.48 v
+   ...
+   writeback.push_data[99]/D                                      1448.94   data arrival time
+                                                                  -87.84   slack (VIOLATED)
+
+A second round therefore follows whenever the final report shows negative setup, as on the frozen levels, with 30 ps
+of setup margin. It repairs by threshold-voltage swaps, buffers, load splits, clones and pin swaps alone
+(``DCR_ECO_REPAIR_MOVES``), so that no frozen cell grows and no frozen buffer is removed. A first try held every
+frozen cell by ``dont_touch`` and stopped at once (ODB-0370), since a buffer could then not take over a frozen
+cell's input. The second round read +31.7 ps on its estimates with 40 buffers, 16 threshold-voltage swaps and one
+pin swap, and rerouting took 28 ps of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Stage (flow's extraction, SS)
+     - Setup (ps)
+     - Hold (ps)
+     - Detailed routing
+   * - frozen slice (slice route 9)
+     - +4.3
+     - +6.5
+     -
+   * - edit routed
+     - -750.6
+     - +7.4
+     - 1,977 nets, 6 iterations to 0
+   * - first repair round, rerouted
+     - -87.8
+     - +7.7
+     - 9 iterations to 0
+   * - second repair round, rerouted (final)
+     - +3.5
+     - +8.1
+     - 7 iterations to 0
+
+.. code-block:: text
+
+   eco: cells added 385
+   eco: cells removed 5
+   eco: cells resized 64
+   eco: frozen cells moved 0
+   eco: spare cells used 8
+   eco: nets rerouted 2927
+
+The five removed cells are four spare cells whose places new gates took and the frozen buffer ``place3283``, which
+the first round's repair removed. They are the listed exceptions of the ``dcr_slice-eco`` configuration's frozen
+placement. The figures of the edit in ``eco_summary.rpt`` after the second round name the first round's result as
+"after the edit", since that round starts from it.
+
+Unchecked
+---------
+
+The second round was run by hand from the first round's database with the commands that ``make eco-slice`` now
+runs, not by a fresh start of the target. Its sign-off and the top's edit on its views are in the Engineering
+change document.
