@@ -122,8 +122,8 @@ Each changed level has a sign-off configuration of its own, ``dcr_slice-eco`` an
 locked limits and a ``[frozen]`` table whose start is the frozen final database: ports, pins, pin order, outline
 and placement are kept, so no frozen cell may move. The cells that the edit sweeps are the listed exception.
 
-Results so far
---------------
+Results
+-------
 
 .. list-table::
    :header-rows: 1
@@ -143,13 +143,21 @@ Results so far
        signals, 2,889 to 3,373 cells by simulation, not proved equal (slice ECO 2); written by hand, 288 cells with
        40 load pins and 50 D pins rewired, proved equal at 5,510 points under the two properties above (slice ECO 3)
    * - Slice layout change
-     - not closed in three attempts: the incremental global router crashed, routed afresh the slice overflows over
-       its SRAMs and detailed routing does not converge, and the smaller edit is still thousands of cells. The edit
-       of the patch written by hand has not been run
+     - the patch written by hand routed in the frozen slice with no frozen cell moved, then two repair rounds, the
+       second by threshold-voltage swaps, buffers, splits and clones alone: 385 cells added, 5 removed (four spares
+       and one frozen buffer), 64 resized, 2,927 nets routed again, setup +3.5 ps and hold +8.1 ps on the flow's
+       extraction (slice ECO 4). The three earlier attempts (slice ECOs 1 and 2) did not close
    * - Top layout change
-     - not made: the key restore's 98 registers are not yet brought into the frozen top
+     - the key restore's edit on clean rebuild 3's top with the changed slice's views, whose abstract equals the
+       frozen one: 6 cells added and 4 removed by the edit, 72 buffers by its repair, 1,351 nets routed again,
+       setup +22.3 ps and hold +5.3 ps on the flow's extraction, proved equal to the patched synthesis on the final
+       netlist (top ECO 2)
+   * - Gate-level replay of the bench
+     - the frozen netlists pass four short runs (gate-sim-1); the run of ``+test=cod`` on the changed netlists was
+       stopped twice for want of memory and has not been made
    * - Sign-off of ``dcr_slice-eco`` and ``dcr_top-eco``
-     - not run
+     - run by hand on slice ECO 4 and top ECO 2; frozen, crossings and lvs pass at both levels, and equiv at the
+       top; the runs had not ended when this was written
 
 The model checker gave one counterexample to the first reading of the quantity check: a gateway that reports a fill
 after the drop copy's cancel on disconnect gets ``COD_QTY_MISMATCH`` although the sides later agree. The Interface

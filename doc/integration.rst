@@ -337,14 +337,15 @@ Known misses
 - A sweep of the aging scanner exceeds 2,048 cycles once it carries more than about 180 revisits, which needs an
   RTL change to the scanner.
 - With all four slices' tables ageing at once, as after a cancel on disconnect of a large session, the frozen
-  design accepts only 899 to 912 events per 1,000 cycles. The change's RTL carries the fix, which is not yet in
-  the layout.
-- The delivered top is clean rebuild 2's, which ``make`` rebuilds from a clean checkout; top route 6, signed off
-  before it, could not be rebuilt so (its global routing overflowed at the channel mouth).
+  design accepts only 899 to 912 events per 1,000 cycles. The change carries the fix, in its RTL and in the
+  changed top's layout (top ECO 2).
+- The delivered top is clean rebuild 3's. ``make`` rebuilds it from a clean checkout, but its global routing gave
+  slightly different results in clean rebuilds 2 and 3 from the same placed database, so a rebuild is not byte for
+  byte repeatable.
 - The top's mutant 22 survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the
   interface allows.
-- Flat, the top's port registers spread over 78.8 ps at SS (clean rebuild 2), more than 5% of the period, where sign-off passes on
-  the top's own registers.
+- Flat, the top's port registers spread over 73.5 ps at SS (clean rebuild 3), more than 5% of the period, where
+  sign-off passes on the top's own registers.
 - The drop along a slice's M6 pins between two M7 crossings is in neither level's share (Design review, row 22).
 - The uncontended alert latency is exactly 15 cycles, the limit.
 - The timing models carry the derates by a shift of each arc to its port's worst path. At ports whose paths stay in

@@ -310,3 +310,61 @@ placement violations otherwise.
      - 0
      - 0 router
      - slice byte for byte slice route 9 (netlist, DEF, views); top 22.8% of the core less the slices and SRAMs
+   * - `views-derate <views-derate.rst>`_
+     - hand-off timing models with the derates, on clean rebuild 2's databases
+     - views-check 0 of 90 arcs beyond 10 ps at SS, TT and FF (was 84, 80 and 78)
+     -
+     -
+     -
+     -
+     - model less flat -7.0 to +7.1 ps
+   * - `slice-eco-3 <slice-eco-3.rst>`_
+     - the change written by hand against the frozen slice's nets, proved; not applied to the layout
+     - +4.5 (estimate after repair)
+     -
+     - +30.5 (estimate)
+     -
+     -
+     - 288 cells new, 0 of 5,510 points unproved under two bucket properties
+   * - `top-eco-1 <top-eco-1.rst>`_
+     - the key restore's edit on clean rebuild 2's top with the frozen slice's views; repair's rerouting stopped
+       for want of memory
+     - +16.0 (after the edit)
+     -
+     - +1.5 (after the edit)
+     - 0 (incremental)
+     - 0 router after the edit
+     - 6 cells added, 4 removed, proved at 6,094 points
+   * - `gate-sim-1 <gate-sim-1.rst>`_
+     - the bench's ports replayed on the routed netlists of clean rebuild 2
+     -
+     -
+     -
+     -
+     -
+     - 4 runs, 0 mismatches; fault cases fail
+   * - `clean-3 <clean-3.rst>`_
+     - make signoff from a clean clone of 68ac6aa, nothing brought in; the top's sign-off stopped and restarted by
+       hand
+     - top +22.4 (flow, after the second repair), +6.6 (flat), +15.8 (global route); slice as slice route 9
+     - 0
+     - top +6.7 (flow), +6.7 (flat)
+     - 0
+     - 0 router
+     - slice byte for byte slice route 9 (netlist, DEF); a new top, 22.8% of the core less the slices and SRAMs
+   * - `slice-eco-4 <slice-eco-4.rst>`_
+     - the hand-written change routed in slice route 9, two repair rounds, GDS
+     - +3.5 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0 (incremental)
+     - 0 router
+     - 385 cells added, 5 removed, 64 resized, no frozen cell moved
+   * - `top-eco-2 <top-eco-2.rst>`_
+     - the key restore's edit on clean rebuild 3's top with the changed slice's views, repair, GDS
+     - +22.3 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0 (incremental)
+     - 0 router
+     - 78 cells added, 4 removed, no frozen cell moved

@@ -14,63 +14,55 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-`make signoff` from a clean checkout now rebuilds both levels (clean rebuild 2: a fresh clone at eight threads with
-an empty HOME, brought to commit 36550d9 on the way, each commit before the step that reads it; runs/clean-2.rst).
-The slice came out as slice route 9 once more (its final netlist, DEF and timing views byte for byte). The top is a
-new one, and it is the frozen top from now on in place of top route 6: the placer's routability mode, which read
-the slices' blocked area as overflow, is off, and a partial blockage keeps the mouth of the channel between slices 1
-and 2 at 40% placement density, so global routing passed with no overflow where clean rebuild 1 failed with 793
-overflowed tracks (runs/top-trial-6.rst). The top flow's own mode no longer times the setup of `scan_in`, and the
-top gets the slice's second repair round after routing, which took it from -6.6 ps to +16.0 ps on the flow's
-extraction.
+Clean rebuild 3 (runs/clean-3.rst) ran `make signoff NUM_CORES=8` in a fresh clone of commit 68ac6aa with an empty
+HOME, and no commit was brought into it. The slice came out as slice route 9 for the third time and signed off in
+the make's run (`SIGNOFF PASS dcr_slice`, 28 checks passed). The top's global routing differed slightly from clean
+rebuild 2's (the router's pin access), so the run gives a top of its own, which is the frozen top from now on:
+setup +22.4 ps and hold +6.7 ps on the flow's extraction after the second repair round. The make's sign-off of the
+top was stopped after 45 minutes, with seven checks passed, by a watcher meant to stop the make before the change,
+which matched a synthesis of the make's own fault cases instead. It was started again in the clone with the
+make's command, killed by the system for want of memory after seven more checks had passed, and started a third
+time; that run had not ended when this was written. So the top is not signed off by one uninterrupted `make
+signoff`, and its own sign-off verdict on clean rebuild 3 is open. The project's own
+checks pass on the rebuilt levels, flat timing across both levels included (setup +6.6 ps at SS, hold +6.7 ps at
+FF); the three the make did not reach were run by hand in the clone. `make views-check` failed in that run, at its
+commit; the models that now carry the derates (commit 50b9e45) pass it on clean rebuild 2's databases, and have
+not been run on clean rebuild 3's. The frozen RTL
+is that of commit 2b1615e.
 
-In the make's run the slice ended in `SIGNOFF PASS dcr_slice` with 28 checks passed (the lock check had no locked
-files beside the clone to compare). A sign-off run of its own on the rebuilt top, with `--record`, passed 28 checks
-and failed one, crossings, on the `scan_in` ports, whose setup the `func` constraints cut since commit c9ccfb5, into
-the slices' scan pins; commit d38fe3a lists them as a static crossing with its reason, and the check then passes (6
-of 6 items). The make's own sign-off of the top ended in **`SIGNOFF FAIL dcr_top`: 28 checks passed, among them slack, drc,
-lvs, ir, crossings and record, and levels failed**. The second `make signoff` in the clone had written the slice's
-final GDS again (the same layout with new date stamps) after the top had taken its copy, so the levels check found
-no slice run on the copy's bytes; with the copy replaced by the file that the slice's run judged, levels passes on
-its own. The top is therefore not signed off by one full run of its own, although every check has now passed on
-it. The project's own checks all pass on the rebuilt levels, flat timing across both levels
-included (setup +6.6 ps at SS, hold +5.6 ps at FF), except `make views-check`, which fails as before because the
-timing models lack the derates. The frozen RTL is that of commit 2b1615e.
-
-The cancel-on-disconnect change is written, tested and reviewed, but **its layout change did not close, so neither
-changed level is signed off and release 1.0 is not made**. Its patches in `eco/` change the checker in the slice and
-the key restore at the top (the Engineering change document). On the patched RTL the bench passes all 12 runs with
-the directed run `+test=cod`, the Python model's 214 tests pass, and the extended Murphi model and its weakened
-copies pass. Three attempts at the slice's layout change failed: the cone edit (4,255 cells added, 2,856 swept)
-crashed the incremental global router on 12,814 nets, routed afresh it overflowed over the SRAM pairs and detailed
-routing did not converge (43,508 violations), and an edit cut at the checker's kept signals and rectified by
-simulation still needed 2,889 to 3,373 cells and did not prove equal (runs/slice-eco-1.rst, runs/slice-eco-2.rst).
-The frozen synthesis keeps no net for most of the checker's changed signals, so every written entry bit needs logic
-of its own. The item stands in signoff/pending; what remains is a patch written by hand against the frozen
-netlist's own nets. The top's layout change (the key restore) is not made.
+The cancel-on-disconnect change is now made on the frozen routed levels by hand-written edits (the Engineering
+change document). In the slice, 288 cells keep the frozen checker and change its inputs and the write-back
+registers' D pins; the edit is proved equal to the patched synthesis at every register, SRAM input and port, under
+two properties of the bucket register whose checker step is proved by SAT (runs/slice-eco-3.rst). Routed in the
+frozen slice with no frozen cell moved and repaired in two rounds, it ends at setup +3.5 ps and hold +8.1 ps on the
+flow's extraction (runs/slice-eco-4.rst). At the top, the key restore's edit (6 cells, 240 cone inputs moved) is
+made on clean rebuild 3's top with the changed slice's views and ends at +22.3 ps and +5.3 ps (runs/top-eco-2.rst).
+The sign-off runs of `dcr_slice-eco` and `dcr_top-eco` had passed frozen, crossings, lvs and (at the top) equiv
+when this was written and had not ended. Release 1.0 is not made: it needs one clean `make signoff` run of a commit that builds the change this
+way, which has not been run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1`, signoff bench check |
 | Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2`, signoff bench check |
 | Aging sweep | the whole table every 2,048 cycles at full load | 1,800 cycles in the workload run, 1,729 with 90 buckets of two old orders; over 2,048 with more than about 180 revisits in a sweep, not met there | `FIGURE longest_sweep_cycles`, `+test=workload`, `+test=aging` |
-| Slice setup at SS, 1.176 ns | met | met, +4.3 ps | signoff on slice-route-9, again on clean-2 |
-| Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9, again on clean-2 |
+| Slice setup at SS, 1.176 ns | met | met, +4.3 ps | signoff on slice-route-9, again in clean-3's make run |
+| Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9, again in clean-3's make run |
 | Slice placed timing | within about 5% of the period | +83.6 ps | slice-route-9 placement |
-| Top placed timing | within about 5% of the period | +32.2 ps | clean-2 placement |
+| Top placed timing | within about 5% of the period | +32.2 ps | clean-3 placement (as clean-2) |
 | Top setup at SS | met | met, +16.0 ps | signoff on clean-2 |
 | Top hold | met | met at every corner and mode (+5.6 ps) | signoff on clean-2 |
-| Flat timing across both levels | met | met in both modes at SS and FF: setup +6.6 ps at SS in `func`, hold +5.6 ps at FF | `make own-flat-timing` on clean-2 |
-| Top clock spread | within 5% of the period of the mean | signoff's clocks check passes, 16 of 16 items, over the top's own port registers at every corner; flat, the top's port registers 78.8 ps at SS and 52.8 ps at FF, every register of both levels 120.2 and 80.0 ps, the slices' clock pins within 9.4 ps at SS and 12.9 ps at FF | signoff clocks check, `make own-clocks` on clean-2 |
+| Flat timing across both levels | met | met in both modes at SS and FF: setup +6.6 ps at SS in `func`, hold +6.7 ps at FF | `make own-flat-timing` in clean-3's make run |
+| Top clock spread | within 5% of the period of the mean | signoff's clocks check passes over the top's own port registers at every corner; flat, the top's port registers 73.5 ps at SS and 49.2 ps at FF, every register of both levels 123.3 and 79.8 ps, the slices' clock pins within 14.3 ps at SS and 17.2 ps at FF | signoff clocks check, `make own-clocks` in clean-3's make run |
 | Slice clock spread | within 5% of the period of the mean | port registers 24.8 ps at SS, 22.4 ps at FF; every register 34.2 ps at SS, 30.8 ps at FF; signoff clocks check passes | `make own-clocks` and signoff on slice-route-9 |
 | Slice size | about 22,000 cells (plan) | 26,345 logic cells at synthesis, by unit in the specification | slice-route-9 synthesis |
-| Top size | about 12,000 cells (plan) | 24,293 logic cells at synthesis | clean-2 synthesis (as top route 6) |
+| Top size | about 12,000 cells (plan) | 24,293 logic cells at synthesis | clean-3 synthesis (as clean-2 and top route 6) |
 | Slice outline | at most 13,320 um2 | 13,320 um2 (156.114 x 85.32 um) | signoff goals |
 | Slice utilization | 54% at RTL freeze | 58.1% after routing | `make own-physical` on slice-route-9 |
-| SLVT share | at most 35% of cells | slice 5.6%, top 10.6%, routed | `make own-physical` on clean-2 |
+| SLVT share | at most 35% of cells | slice 5.6%, top 10.6%, routed | `make own-physical` in clean-3's make run |
 | Slice static IR drop | 0.5% | 0.36% on VDD, 0.41% on VSS | signoff ir on slice-route-9 |
 | Slice DRC and LVS | clean | DRC, routing and LVS trace pass | signoff on slice-route-9 |
-| Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` on clean-2 |
+| Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` in clean-3's make run |
 | Top static IR drop | 1.5% | 0.98% on VDD, 0.99% on VSS | signoff ir on clean-2 |
 | Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-2 |
 | Power at the workload | reported | slice 29.8 mW, top 151.5 mW with the slices | signoff power check on clean-2 |
@@ -84,13 +76,13 @@ The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins 
 
 Known weaknesses, each listed in the records:
 
-- Clean rebuild 2 reached its result with six commits brought into its clone on the way (the top flow's timing of
-  `scan_in`, the top's second repair round, the slice's and the top's records, the static crossing of `scan_in`,
-  and the fault case's synthesis), each before the step that reads it, and with `make signoff` started a second time
-  in the same clone after the first had built the top with -6.6 ps; a clean checkout of the last commit rebuilds
-  what it built, but that has not been run as one piece. Its slice's database bytes differ from slice route 9's
-  from global routing on, although the DEF, netlist and views written from it do not. In the clone, sign-off's lock
-  check had no locked files beside it to compare (N/A); in this checkout it passes.
+- Clean rebuild 3's `make signoff` was stopped by a watcher of the run's own making 45 minutes into the top's
+  sign-off. The top's sign-off and the make's last three own steps were then run by hand in the same clone with
+  the make's commands, so neither level of the frozen design is signed off by one uninterrupted `make signoff`,
+  although the slice is by the make's own sign-off. The top's global routing gave slightly different results in
+  clean rebuilds 2 and 3 from the same placed database at the same thread count (from the router's pin access
+  on), so a rebuild of the top is not byte for byte repeatable. In the clone, sign-off's lock check had no locked
+  files beside it to compare (N/A); in this checkout it passes.
 - A sweep of the aging scanner exceeds 2,048 cycles once it carries more than about 180 revisits: in trial runs of
   the aging case outside the bench, 200 buckets of two old orders gave 2,195 cycles, 90 of three 2,103 and 90 of four
   2,523. Revisits take operation slots without counting against the visits due. This misses the aging requirement
@@ -103,7 +95,7 @@ Known weaknesses, each listed in the records:
   copy outside the repository), against 1,000 and 2,048. The frozen bench's workload ages the two slices of
   each bus 2,500 cycles apart, so it does not meet this load; the change's bench ages all four at once and reads
   1,000 events and a sweep of 1,798 cycles on the patched RTL (`+test=workload +seed=1`, CI). The change's RTL patch shortens the restore to three
-  cycles (1,000 events and sweeps of 1,789 to 1,801 cycles on the same seeds), but it is not yet in the layout, and
+  cycles (1,000 events and sweeps of 1,789 to 1,801 cycles on the same seeds), which the changed top's layout now carries, and
   with two old orders in every bucket a bus would still need 1/2 an alert a cycle against the 1/3 it carries
   (review row 45), which only a pipelined restore or a scanner that yields would meet. The
   unexpected `TABLE_FULL` of one such trial was traced to the bench's model, which assumed every event processed
@@ -114,24 +106,32 @@ Known weaknesses, each listed in the records:
   more than the 64 the model allows; no model error followed on seeds 1 to 8, and with the changed restore the
   longest wait was 24 cycles in the workload and 60 in the backpressure run. The bench sees only the ports, so the
   bound is reasoned, not checked. The aged flag's allowance is not widened.
-- The top's timing models (`make views`) are written by OpenSTA's `write_timing_model`, which leaves out the
-  constraints' 5% derates. Against flat timing of both levels their arcs are 26 to 48 ps optimistic at SS at the
-  event, alert, AXI and time ports, and up to 82 ps at `scan_en` (`make views-check` fails, 84 of 90 arcs at SS beyond
-  its 10 ps tolerance). The slice's views have the same fault, so sign-off of the top on them is optimistic at the
-  slice pins by about 5% of the slices' own delays; flat timing, which derates every cell and net, meets.
-- The change's layout did not close in three attempts (runs/slice-eco-1.rst, runs/slice-eco-2.rst), so the changed
-  levels are not signed off and release 1.0 is not made; the item stands in signoff/pending. The RTL change is
-  about 160 cells in the checker, but the frozen flat synthesis keeps no net for most of the checker's changed
-  signals, and the netlist-level edits needed 2,889 to 4,255 cells, which the frozen slice's routing does not take.
-  `make signoff` therefore ends with `FAIL eco-top` after the frozen levels' sign-off and checks.
+- The hand-off timing models (`make views`) carry the derates by a shift of each arc to its port's worst path in
+  the session that writes it. At ports whose paths stay in the top, model and flat timing then agree by
+  construction, so `make views-check` (every arc within 10 ps at SS, TT and FF) tests the models there only through
+  the scan ports, which reach into the slices. Output tables are exact at the constraints' load only. The slice
+  views that the top is built and signed off on (`build/dcr_slice`) are still written without the derates, so
+  sign-off of the top is optimistic at the slice pins by about 5% of the slices' own delays; flat timing, which
+  derates every cell and net, meets.
+- The change's slice edit is proved equal to the patched synthesis only under two properties of the bucket register
+  (no gateway state of 7, at most one way hit with equal hit-flag copies). The checker's step of their induction
+  is proved by SAT; the clear after reset and the read-after-write order of the pipeline are argued, not proved.
+  The slice edit's taps are net names of the frozen database, which the three clean rebuilds reproduced. Its
+  second repair round and the renaming of the top edit's six new nets (the fixed script now names them apart) were
+  run by hand on these runs' databases with the commands the targets now hold; a fresh `make eco-slice` and
+  `make eco-top` have not been run. The three earlier attempts at the slice's edit (runs/slice-eco-1.rst,
+  runs/slice-eco-2.rst) failed.
+- The bench cannot be compiled by Icarus, so `make gate-sim` runs the bench on the RTL in Verilator and replays its
+  ports on the routed netlists in Icarus, comparing every output at every clock edge. Only short runs were made at
+  gate level (about ten cycles a second), and no timing is simulated.
 - The top's mutant 22 (the ingress station's pointer when the single ready place is handed out after two drop-copy
   grants) survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the interface allows,
   so no test can fail it without a timing rule that the specification does not state. Mutant 5 (the reset of slice
   3's input valid) is argued, not proved, to be out of reach at the top. Mutants 24, 31, 105 and 108 are proved
   equivalent by `make mutant-proofs`.
-- Flat, the top's port registers spread over 78.8 ps at SS (clean rebuild 2), more than 5% of the period, where
-  sign-off, which counts only the top's own registers, passes (16 of 16 items of its clocks check). The slices'
-  clock pins came out within 9.4 ps of each other at SS and 12.9 ps at FF.
+- Flat, the top's port registers spread over 73.5 ps at SS (clean rebuild 3), more than 5% of the period, where
+  sign-off, which counts only the top's own registers, passes its clocks check. The slices' clock pins came out
+  within 14.3 ps of each other at SS and 17.2 ps at FF.
 - The slice's regions were balanced on placement estimates with M5's resistance. After routing the right channel
   reads 20 ps after the centre (286.6 against 266.7 ps, flow's extraction at SS), which the spread still allows.
   Global routing's hold repair in slice route 9 added 1,002 buffers (slice route 8: 7), 654 of them in the centre, and
@@ -169,7 +169,7 @@ signed off.
     make ci           # the test command: what CI runs (about 17 to 24 minutes in a clean clone)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
     make signoff      # both levels to GDS, signoff's full run of both and the project's own checks, then the
-                      # change to GDS and its two configurations, outside CI (about 6 hours to the change)
+                      # change to GDS and its two configurations, outside CI (about 5 to 6 hours to the change)
     make release      # signoff's release bars on the four configurations, once all have passed
     make final-slice  # the slice to GDS, with the timing repair on the routed database ahead of fill
     make abstract-slice    # the slice's timing views, one corner a session, and its LEF and GDS for the top
@@ -181,9 +181,12 @@ signed off.
     make proofs       # proofs of the last RTL changes, and make proofs-fault on a wrong change, which must fail
     make eco-src      # the frozen sources with the change's patches applied, in build/eco/src
     make eco-test-model eco-lint   # the patched Python model's tests, and lint of the patched RTL
-    make eco-slice    # the change on the frozen routed slice: synthesis, cone diff, edit, routing, repair, GDS
+    make eco-slice    # the change on the frozen routed slice: the hand-written patch, its proof, edit, routing,
+                      # two repair rounds, GDS (ECO_PATCH_SOURCE=diff for the cone diff of slice ECO 1)
+    make eco-slice-hand-proof   # the hand-written patch and its proof against the patched synthesis
     make eco-slice-cut     # the change's edit cut at the checker's kept signals (slice ECO 2; fails, unproved)
-    make eco-top      # the changed slice's views, then the frozen top timed and repaired on them
+    make eco-top      # the changed slice's views, the key restore's edit of the frozen top, repair, GDS
+    make gate-sim     # the bench's ports replayed on the routed netlists in Icarus (GATE_SRC, GATE_*_DB, GATE_TESTS)
     make views        # hand-off views of each level (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode)
     make views-check  # the top's timing models against flat timing at sample ports of every interface
     make pin-orders-check PIN_DB=...  # the neighbours' pin orders of a database against doc/pins
