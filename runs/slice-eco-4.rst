@@ -79,9 +79,37 @@ the first round's repair removed. They are the listed exceptions of the ``dcr_sl
 placement. The figures of the edit in ``eco_summary.rpt`` after the second round name the first round's result as
 "after the edit", since that round starts from it.
 
+Sign-off
+--------
+
+``signoff run signoff/dcr_slice-eco.toml`` on this run's database (``-D work`` at clean rebuild 3's flow folder for
+the frozen start, ``-D eco`` at this run's), by hand, at four jobs beside other runs:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 62 s
+           note: placement: frozen.except allows 5 changes
+   PASS  slack        36 of 36 items passed, 7784 s
+   PASS  gatesim      24 of 24 items passed, 8132 s
+   FAIL  equiv        5 of 6 items passed, 7879 s
+           fail registers: 245 of 4825 registers' next states differ from the synthesised netlist: s0_bucket[0], ...
+   FAIL  rtl          5 of 6 items passed, 8064 s
+           fail registers: 107 of 4818 registers' next states differ from the RTL: writeback.bypass_data[123], ...
+
+SIGNOFF_SLICE_ECO_TAIL
+
+Sign-off's equiv and rtl compare each register's next state with every register free. The edit equals the patched
+RTL only while the bucket register holds what the table can hold (no gateway state of 7, at most one way hit with
+equal hit-flag copies), which ``make eco-slice-hand-proof`` assumes and whose checker step it proves, so both checks
+find the registers that the checker's results reach: the write-back's written entries, alert, push and RAM
+address, and 125 stage-0 registers (``s0_event``, ``s0_bucket``), whose loading the checker's results reach by a
+path that was not traced. The bench passes on the final
+netlist from reset, from three random starts and from all ones (gatesim, the twelve runs with ``+test=cod`` among
+them). The slice edit is therefore not signed off. An edit that is exact for every register value, so that it
+needs no property of the table, is the next attempt; it has not been written.
+
 Unchecked
 ---------
 
 The second round was run by hand from the first round's database with the commands that ``make eco-slice`` now
-runs, not by a fresh start of the target. Its sign-off and the top's edit on its views are in the Engineering
-change document.
+runs, not by a fresh start of the target. The top's edit on this slice's views is top ECO 2.
