@@ -153,11 +153,15 @@ Results
        setup +22.3 ps and hold +5.3 ps on the flow's extraction, proved equal to the patched synthesis on the final
        netlist (top ECO 2)
    * - Gate-level replay of the bench
-     - the frozen netlists pass four short runs (gate-sim-1); the run of ``+test=cod`` on the changed netlists was
-       stopped twice for want of memory and has not been made
+     - the frozen netlists pass four short runs (gate-sim-1). On the changed levels, sign-off's gatesim check ran
+       the slice's twelve bench runs, ``+test=cod`` among them, on the changed slice's final netlist (24 of 24).
+       ``make gate-sim`` on both changed netlists was stopped twice for want of memory
    * - Sign-off of ``dcr_slice-eco`` and ``dcr_top-eco``
-     - run by hand on slice ECO 4 and top ECO 2; frozen, crossings and lvs pass at both levels, and equiv at the
-       top; the runs had not ended when this was written
+     - run by hand on slice ECO 4 and top ECO 2. ``dcr_slice-eco``: SIGNOFF FAIL, 27 checks passed (frozen,
+       slack, drc, lvs, ir, gatesim with the directed run on the final netlist among them), equiv and rtl failed
+       since they take every register as free and the edit relies on the bucket register's two properties, and
+       record has no row yet. ``dcr_top-eco``: frozen, crossings, lvs and equiv passed; its levels check needs a
+       passing run of the changed slice
 
 The model checker gave one counterexample to the first reading of the quantity check: a gateway that reports a fill
 after the drop copy's cancel on disconnect gets ``COD_QTY_MISMATCH`` although the sides later agree. The Interface

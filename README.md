@@ -37,8 +37,12 @@ two properties of the bucket register whose checker step is proved by SAT (runs/
 frozen slice with no frozen cell moved and repaired in two rounds, it ends at setup +3.5 ps and hold +8.1 ps on the
 flow's extraction (runs/slice-eco-4.rst). At the top, the key restore's edit (6 cells, 240 cone inputs moved) is
 made on clean rebuild 3's top with the changed slice's views and ends at +22.3 ps and +5.3 ps (runs/top-eco-2.rst).
-The sign-off runs of `dcr_slice-eco` and `dcr_top-eco` had passed frozen, crossings, lvs and (at the top) equiv
-when this was written and had not ended. Release 1.0 is not made: it needs one clean `make signoff` run of a commit that builds the change this
+**The changed slice is not signed off**: its sign-off run ended in `SIGNOFF FAIL dcr_slice-eco` with 27 checks
+passed, among them frozen, slack (+3.5 ps), drc, lvs, ir and gatesim (the twelve bench runs, `+test=cod` among
+them, on the final netlist), and equiv, rtl and record failed. Sign-off compares each register's next state with
+every register free, and the hand-written edit equals the patched RTL only under the bucket register's two
+properties (signoff/pending). The changed top's run had passed frozen, crossings, lvs and equiv when this was
+written; its levels check needs a passing run of the changed slice. Release 1.0 is not made: it needs one clean `make signoff` run of a commit that builds the change this
 way, which has not been run.
 
 | Target | Specification | Measured | Source |
@@ -66,6 +70,8 @@ way, which has not been run.
 | Top static IR drop | 1.5% | 0.98% on VDD, 0.99% on VSS | signoff ir on clean-2 |
 | Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-2 |
 | Power at the workload | reported | slice 29.8 mW, top 151.5 mW with the slices | signoff power check on clean-2 |
+| Changed slice (cancel on disconnect) | every frozen target holds, signed off | setup +3.5 ps, hold +8.1 ps, DRC, LVS, IR, frozen placement and gatesim pass; equiv and rtl fail (the edit relies on two properties of the table); not signed off | signoff on slice-eco-4 |
+| Changed top | every frozen target holds, signed off | setup +22.3 ps and hold +5.3 ps on the flow's extraction; sign-off run open, its levels check needs the changed slice | top-eco-2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 20; top 27 and 19 caught, 1 and 2 proved equivalent by signoff, survivors 5, 22, 30 and 105 (30 and 105 proved equivalent by `make mutant-proofs`) | signoff mutants |
 | CI time | about 20 minutes | 17.4 minutes in a clean clone with an empty HOME (commit 36550d9), beside a sign-off run, its longest part the change's bench; 19 of 19 parts pass | `.ci/run` |
