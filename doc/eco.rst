@@ -155,7 +155,7 @@ Results
    * - Gate-level replay of the bench
      - the frozen netlists pass four short runs (gate-sim-1). On the changed levels, sign-off's gatesim check ran
        the slice's twelve bench runs, ``+test=cod`` among them, on the changed slice's final netlist (24 of 24).
-       ``make gate-sim`` on both changed netlists was stopped twice for want of memory
+       ``make gate-sim`` on both changed netlists was stopped three times for want of memory
    * - Sign-off of ``dcr_slice-eco`` and ``dcr_top-eco``
      - run by hand on slice ECO 4 and top ECO 2. ``dcr_slice-eco``: SIGNOFF FAIL, 27 checks passed (frozen,
        slack, drc, lvs, ir, gatesim with the directed run on the final netlist among them), equiv and rtl failed
