@@ -45,8 +45,15 @@ route-slice: cts-slice
 # A second repair on the routed level follows when the first left setup negative in the flow's final report: it
 # starts from the filled database with 30 ps of setup margin, since rerouting cost the first round up to 20 ps on the
 # slice, and 18.5 ps on the top in clean rebuild 2 (+11.9 ps on its estimates, -6.6 ps after)
+# The flow's GDS merge depends on a phony target, so its finish would stream the level again on every call, with new
+# date stamps; clean rebuilds 2 and 3 did so while the slice's sign-off read the GDS, and the top's levels check then
+# found no slice run on the copy the top had taken. Finish runs only when the routed database is newer than the GDS.
 define finish_level
-	$(1) finish
+	if [ -s $(3)/6_final.gds ] && [ $(3)/6_final.gds -nt $(3)/5_route.odb ]; then \
+	  echo "finish: $(3)/6_final.gds is newer than 5_route.odb"; \
+	else \
+	  $(1) finish; \
+	fi
 	if grep -q "^worst slack max -" $(2)/6_finish.rpt; then \
 	  cp $(3)/5_route.odb $(3)/5_2_route.odb && \
 	  $(1) DCR_ECO_SETUP_MARGIN=30 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \

@@ -56,11 +56,24 @@ machine made the first victim of the kernel's memory killer:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 53 s
-   PASS  structure    7 of 7 items passed, 59 s
+   PASS  slack        42 of 42 items passed, 2913 s
+   PASS  ir           2 of 2 items passed, 4194 s
+   PASS  drc          3 of 3 items passed, 5902 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dcr_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       18 of 19 items passed, 0 s
+           fail power_mw: 32.081, recorded as 151.45 (within 3.03)
+   figures: ... power_mw=32.081 period_ns=1.176 setup_slack_ns=0.022358 hold_slack_ns=0.006727 ...
+   SIGNOFF FAIL dcr_top (not signed off): 27 passed; failed: levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
-It had not ended when this record was written.
+The static drop is 0.80% on each rail. The levels check failed as in clean rebuild 2, and this run shows the cause,
+which clean rebuild 2's record put down to its restart. The make calls the slice's finish twice, once for the
+slice's views and once among the top's prerequisites, and the flow's GDS merge depends on a phony target, so the
+second call streamed the slice again at 21:26:15 (new date stamps) after its copy for the top had been taken at
+21:25:59, and as the slice's sign-off started. The top's macro GDS is therefore not the file that the slice's run
+judged. The Makefile now runs finish only when the routed database is newer than the GDS. The record check failed
+on the top's power (32.1 mW against the 151.45 mW of clean rebuild 2), which here counts no slice power; the
+cause was not traced.
 
 The project's own checks
 ------------------------

@@ -21,9 +21,12 @@ rebuild 2's (the router's pin access), so the run gives a top of its own, which 
 setup +22.4 ps and hold +6.7 ps on the flow's extraction after the second repair round. The make's sign-off of the
 top was stopped after 45 minutes, with seven checks passed, by a watcher meant to stop the make before the change,
 which matched a synthesis of the make's own fault cases instead. It was started again in the clone with the
-make's command, killed by the system for want of memory after seven more checks had passed, and started a third
-time; that run had not ended when this was written. So the top is not signed off by one uninterrupted `make
-signoff`, and its own sign-off verdict on clean rebuild 3 is open. The project's own
+make's command, killed by the system for want of memory, and started a third time, which ended in **`SIGNOFF FAIL
+dcr_top`: 27 checks passed (slack +22.4 ps and hold +6.7 ps, drc, lvs, ir, rtl, equiv, gatesim among them), and
+levels and record failed**. The make had streamed the slice's GDS a second time, with new date stamps, after the
+top had taken its copy, so no slice run had judged the copy (the cause of clean rebuild 2's levels failure too;
+the Makefile now streams a level only when its routed database is newer), and the record check read the top's
+power without the slices (32.1 mW). So the top is not signed off. The project's own
 checks pass on the rebuilt levels, flat timing across both levels included (setup +6.6 ps at SS, hold +6.7 ps at
 FF); the three the make did not reach were run by hand in the clone. `make views-check` failed in that run, at its
 commit; the models that now carry the derates (commit 50b9e45) pass it on clean rebuild 2's databases, and have
@@ -54,8 +57,8 @@ way, which has not been run.
 | Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9, again in clean-3's make run |
 | Slice placed timing | within about 5% of the period | +83.6 ps | slice-route-9 placement |
 | Top placed timing | within about 5% of the period | +32.2 ps | clean-3 placement (as clean-2) |
-| Top setup at SS | met | met, +16.0 ps | signoff on clean-2 |
-| Top hold | met | met at every corner and mode (+5.6 ps) | signoff on clean-2 |
+| Top setup at SS | met | met, +22.4 ps | signoff on clean-3 (that run failed levels and record) |
+| Top hold | met | met at every corner and mode (+6.7 ps) | signoff on clean-3 |
 | Flat timing across both levels | met | met in both modes at SS and FF: setup +6.6 ps at SS in `func`, hold +6.7 ps at FF | `make own-flat-timing` in clean-3's make run |
 | Top clock spread | within 5% of the period of the mean | signoff's clocks check passes over the top's own port registers at every corner; flat, the top's port registers 73.5 ps at SS and 49.2 ps at FF, every register of both levels 123.3 and 79.8 ps, the slices' clock pins within 14.3 ps at SS and 17.2 ps at FF | signoff clocks check, `make own-clocks` in clean-3's make run |
 | Slice clock spread | within 5% of the period of the mean | port registers 24.8 ps at SS, 22.4 ps at FF; every register 34.2 ps at SS, 30.8 ps at FF; signoff clocks check passes | `make own-clocks` and signoff on slice-route-9 |
@@ -67,9 +70,9 @@ way, which has not been run.
 | Slice static IR drop | 0.5% | 0.36% on VDD, 0.41% on VSS | signoff ir on slice-route-9 |
 | Slice DRC and LVS | clean | DRC, routing and LVS trace pass | signoff on slice-route-9 |
 | Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` in clean-3's make run |
-| Top static IR drop | 1.5% | 0.98% on VDD, 0.99% on VSS | signoff ir on clean-2 |
-| Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-2 |
-| Power at the workload | reported | slice 29.8 mW, top 151.5 mW with the slices | signoff power check on clean-2 |
+| Top static IR drop | 1.5% | 0.80% on VDD, 0.80% on VSS | signoff ir on clean-3 |
+| Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-3 |
+| Power at the workload | reported | slice 29.9 mW, top 151.5 mW with the slices (clean-2); clean-3's top run counted no slice power (32.1 mW) | signoff power check on clean-3 and clean-2 |
 | Changed slice (cancel on disconnect) | every frozen target holds, signed off | setup +3.5 ps, hold +8.1 ps, DRC, LVS, IR, frozen placement and gatesim pass; equiv and rtl fail (the edit relies on two properties of the table); not signed off | signoff on slice-eco-4 |
 | Changed top | every frozen target holds, signed off | setup +22.3 ps and hold +5.3 ps on the flow's extraction; sign-off run open, its levels check needs the changed slice | top-eco-2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
