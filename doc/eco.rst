@@ -160,8 +160,9 @@ Results
      - run by hand on slice ECO 4 and top ECO 2. ``dcr_slice-eco``: SIGNOFF FAIL, 27 checks passed (frozen,
        slack, drc, lvs, ir, gatesim with the directed run on the final netlist among them), equiv and rtl failed
        since they take every register as free and the edit relies on the bucket register's two properties, and
-       record has no row yet. ``dcr_top-eco``: frozen, crossings, lvs and equiv passed; its levels check needs a
-       passing run of the changed slice
+       record has no row yet. ``dcr_top-eco``: 26 checks passed when this was written (frozen with the four listed
+       removals, slack, lvs, ir, equiv, rtl, gatesim with the directed run among them), with drc and mutants still
+       running; its levels check needs a passing run of the changed slice
 
 The model checker gave one counterexample to the first reading of the quantity check: a gateway that reports a fill
 after the drop copy's cancel on disconnect gets ``COD_QTY_MISMATCH`` although the sides later agree. The Interface

@@ -49,5 +49,8 @@ by a short OpenROAD session (``read_db``, ``$net rename NAME_net`` for each new 
 ``write_verilog``), which changes no cell, pin or wire, before the sign-off run. A fresh ``make eco-top`` gives the
 names directly. That has not been run.
 
-The bench's gate-level replay on the changed netlists and the sign-off of ``dcr_top-eco`` are in the Engineering
-change document.
+``signoff run signoff/dcr_top-eco.toml`` on this run's database, by hand beside other runs, had passed 26 checks
+when this record was written, among them frozen (the four removals listed), slack, lvs, ir, equiv, rtl and gatesim,
+with drc and mutants still running. Its levels check needs a passing run of the changed slice, whose sign-off
+failed (slice ECO 4). The bench's gate-level replay on the changed netlists (``make gate-sim``) was stopped three
+times for want of memory.

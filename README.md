@@ -44,8 +44,9 @@ made on clean rebuild 3's top with the changed slice's views and ends at +22.3 p
 passed, among them frozen, slack (+3.5 ps), drc, lvs, ir and gatesim (the twelve bench runs, `+test=cod` among
 them, on the final netlist), and equiv, rtl and record failed. Sign-off compares each register's next state with
 every register free, and the hand-written edit equals the patched RTL only under the bucket register's two
-properties (signoff/pending). The changed top's run had passed frozen, crossings, lvs and equiv when this was
-written; its levels check needs a passing run of the changed slice. Release 1.0 is not made: it needs one clean `make signoff` run of a commit that builds the change this
+properties (signoff/pending). The changed top's run had passed 26 checks when this was written (frozen, slack,
+lvs, ir, equiv, rtl and gatesim among them), with drc and mutants still running; its levels check needs a passing
+run of the changed slice. Release 1.0 is not made: it needs one clean `make signoff` run of a commit that builds the change this
 way, which has not been run.
 
 | Target | Specification | Measured | Source |
@@ -74,7 +75,7 @@ way, which has not been run.
 | Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-3 |
 | Power at the workload | reported | slice 29.9 mW, top 151.5 mW with the slices (clean-2); clean-3's top run counted no slice power (32.1 mW) | signoff power check on clean-3 and clean-2 |
 | Changed slice (cancel on disconnect) | every frozen target holds, signed off | setup +3.5 ps, hold +8.1 ps, DRC, LVS, IR, frozen placement and gatesim pass; equiv and rtl fail (the edit relies on two properties of the table); not signed off | signoff on slice-eco-4 |
-| Changed top | every frozen target holds, signed off | setup +22.3 ps and hold +5.3 ps on the flow's extraction; sign-off run open, its levels check needs the changed slice | top-eco-2 |
+| Changed top | every frozen target holds, signed off | setup +22.3 ps and hold +5.3 ps on the flow's extraction; sign-off: 26 checks passed (slack, lvs, ir, equiv, rtl, gatesim), drc and mutants not finished, levels needs the changed slice | top-eco-2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 20; top 27 and 19 caught, 1 and 2 proved equivalent by signoff, survivors 5, 22, 30 and 105 (30 and 105 proved equivalent by `make mutant-proofs`) | signoff mutants |
 | CI time | about 20 minutes | 25 minutes in a clean clone with an empty HOME (commit 0ad1778), beside three sign-off runs; 18 of 19 parts passed, and coverage-top, whose compiler the kernel killed for want of memory, passed when run again alone in the same clone (16 minutes). 17.4 minutes with 19 of 19 on a quieter machine at commit 36550d9 | `.ci/run` |
