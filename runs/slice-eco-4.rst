@@ -96,7 +96,13 @@ the frozen start, ``-D eco`` at this run's), by hand, at four jobs beside other 
    FAIL  rtl          5 of 6 items passed, 8064 s
            fail registers: 107 of 4818 registers' next states differ from the RTL: writeback.bypass_data[123], ...
 
-SIGNOFF_SLICE_ECO_TAIL
+.. code-block:: text
+
+   figures: ... power_mw=29.869 period_ns=1.176 setup_slack_ns=0.003527 hold_slack_ns=0.008095 ...
+   SIGNOFF FAIL dcr_slice-eco (not signed off): 27 passed; failed: equiv, rtl, record; not applicable: antenna, rebuilt, levels, faults
+
+The record check failed because ``runs/signoff.csv`` has no row for ``dcr_slice-eco`` yet (a ``--record`` run
+writes it). DRC, LVS, the static drop and the mutants passed as well.
 
 Sign-off's equiv and rtl compare each register's next state with every register free. The edit equals the patched
 RTL only while the bucket register holds what the table can hold (no gateway state of 7, at most one way hit with
