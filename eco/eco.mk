@@ -35,7 +35,8 @@ eco-src-fault:
 	rm -rf $(ECO_FAULT)
 	mkdir -p $(ECO_FAULT)/patches
 	cp $(ECO_DIR)/*.patch $(ECO_FAULT)/patches/
-	sed -i '0,/^ .*is_reject = (ev_type == EV_REJECT);/s//  assign is_reject = (ev_type == EV_CANCEL);/' $(ECO_FAULT)/patches/rtl.patch
+	sed -i '0,/^ .*assign known = is_new | is_ack | is_partial | is_fill | is_cancel | is_reject;/s//   assign known = is_new | is_ack;/' \
+	  $(ECO_FAULT)/patches/rtl.patch
 	! cmp -s $(ECO_DIR)/rtl.patch $(ECO_FAULT)/patches/rtl.patch
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-src ECO_DIR=$(ECO_FAULT)/patches \
 	    ECO_SRC=$(ECO_FAULT)/src > $(ECO_FAULT)/eco-src.log 2>&1; then \

@@ -176,10 +176,6 @@ ECO_HAND_PATCH = $(ECO_HAND_SCRIPT) patch --database $(ECO_HAND)/database.v --du
 	--lef $(ECO_LEFS) --liberty $(ECO_LIBERTY)
 ECO_HAND_PROVE = $(ECO_HAND_SCRIPT) prove --database $(ECO_HAND)/database.v --frozen $(FROZEN_SYNTH) \
 	--patched $(PATCHED_SYNTH) --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY)
-# the bucket properties that the proof assumes, one step of the patched checker by SAT
-ECO_HAND_INVARIANTS = read_slang $(ECO_HAND)/rtl/dcr_pkg.sv $(ECO_HAND)/rtl/dcr_checker.sv $(1) \
-	--top checker_invariants; \
-	prep -top checker_invariants; flatten; opt -fast; sat -prove holds 1 -verify -timeout 600
 
 .PHONY: eco-slice-hand eco-slice-hand-proof eco-slice-hand-fault
 
@@ -202,15 +198,9 @@ eco-slice-hand-proof: SHELL = /bin/bash
 eco-slice-hand-proof: eco-slice-hand $(PATCHED_SYNTH)
 	$(ECO_HAND_PROVE) --patch $(ECO_WORK)/eco/patch.tsv --out $(ECO_HAND)/proof | tee $(ECO_HAND)/proof.log; \
 	  exit $${PIPESTATUS[0]}
-	rm -rf $(ECO_HAND)/rtl
-	cp -r rtl $(ECO_HAND)/rtl
-	patch -p1 -d $(ECO_HAND) --no-backup-if-mismatch < $(ECO_RTL_PATCH) > /dev/null
-	timeout 900 yosys -q -l $(ECO_HAND)/invariants.log -p "$(call ECO_HAND_INVARIANTS,eco/checker_invariants.sv)"
-	grep "SUCCESS" $(ECO_HAND)/invariants.log | sed 's/^/eco_hand: bucket invariants: /' | tee -a $(ECO_HAND)/proof.log
 
 # The proof must turn down a patch with one gate inverted, one with a load left on the frozen net and one that takes
-# over a scan input, the patch must stop on a tap that the database lacks, and the invariants' proof must fail when
-# two valid ways can hit at once
+# over a scan input, and the patch must stop on a tap that the database lacks
 eco-slice-hand-fault: SHELL = /bin/bash
 eco-slice-hand-fault: eco-slice-hand-proof
 	rm -rf $(ECO_HAND)/fault
@@ -233,12 +223,6 @@ eco-slice-hand-fault: eco-slice-hand-proof
 	fi
 	grep "no driven net eco_no_such_net" $(ECO_HAND)/fault/missing_tap.log \
 	  && echo "PASS eco_hand_missing_tap: the patch stops"
-	sed -f tests/cases/eco_hand_invariants.sed eco/checker_invariants.sv > $(ECO_HAND)/fault/invariants.sv
-	if timeout 900 yosys -q -l $(ECO_HAND)/fault/invariants.log \
-	    -p "$(call ECO_HAND_INVARIANTS,$(ECO_HAND)/fault/invariants.sv)" > /dev/null 2>&1; then \
-	  echo "FAIL eco_hand_invariants: the invariants held with hits that ignore the tag"; exit 1; \
-	fi
-	grep "model found: FAIL" $(ECO_HAND)/fault/invariants.log && echo "PASS eco_hand_invariants: a counterexample"
 
 # the changed slice's [frozen] table for sign-off, with the cells that the change swept as its exception
 .PHONY: eco-frozen-list

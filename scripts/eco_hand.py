@@ -18,9 +18,6 @@ from eco_diff import (Failure, Netlist, Prover, Simulation, endpoints, family, m
 PORT = re.compile(r"\(\*(.*?)\*\)\s*(input|output)\s+(?:logic\s+)?(?:\[(\d+):(\d+)\]\s+)?(\w+)", re.S)
 SETTING = re.compile(r"(\w+)\s*=\s*\"([^\"]*)\"")
 REFERENCE = re.compile(r"^(~?)([^\[/]+)(?:\[([\d:,]+)\])?(?:/(\w+))?$")
-WAYS = 4
-ENTRY_BITS = 128
-GW_STATE_LSB = 39
 
 
 def read_ports(path):
@@ -225,88 +222,6 @@ def apply_patch(netlist, rows, directions):
     return edited
 
 
-class Sanitizer:
-    """Values of the bucket register that the checker's proof leaves out. A gateway-side state of 7 is read as 0,
-    and while stage 2 holds an operation the three copies of the hit flags read as one vector with at most one bit
-    set, the lowest of the select copy's. Both netlists get the same gates."""
-
-    def __init__(self, directions):
-        self.directions = directions
-        self.count = 0
-
-    def gate(self, netlist, master, inputs, output):
-        pins = dict(inputs)
-        pins["Y"] = output
-        self.count += 1
-        netlist.add_cell(f"sanitize_{self.count}", master, pins, {pin: self.directions[master][pin] for pin in pins})
-        return output
-
-    def net(self, netlist, label):
-        self.count += 1
-        name = f"sanitize_{label}_{self.count}"
-        if name in netlist.drivers or name in netlist.loads:
-            raise Failure(f"{name} is already a net")
-        return name
-
-    def intercept(self, netlist, register):
-        """The register's output moves to a raw net, and its old net is driven by the gates that follow."""
-        master, pins, directions = netlist.cells[register]
-        pin = next(pin for pin in pins if directions[pin] == "OUTPUT")
-        if pin != "QN":
-            raise Failure(f"{register} has no QN output")
-        net = pins[pin]
-        raw = self.net(netlist, "raw")
-        pins[pin] = raw
-        del netlist.drivers[net]
-        netlist.drivers[raw] = (register, pin)
-        return raw, net
-
-    def apply(self, netlist, register_names):
-        find = {name.split("$")[0]: name for name in register_names}
-
-        def register(base, index=None):
-            key = base if index is None else f"{base}\\[{index}\\]"
-            if key not in find:
-                raise Failure(f"no register {key} to sanitize")
-            return find[key]
-
-        inverter, and2, and3, and4, or2, ao22 = (f"{kind}_ASAP7_75t_R" for kind in
-                                                  ("INVx1", "AND2x2", "AND3x1", "AND4x1", "OR2x2", "AO22x1"))
-
-        # gateway state 7 read as 0, on QN outputs
-        for way in range(WAYS):
-            lsb = way * ENTRY_BITS + GW_STATE_LSB
-            raw = {}
-            outputs = {}
-            for bit in range(3):
-                raw[bit], outputs[bit] = self.intercept(netlist, register("bucket_read.bucket", lsb + bit))
-            top = netlist.cells[register("bucket_read.bucket", lsb + 3)][1]["QN"]
-            low = [self.gate(netlist, inverter, {"A": raw[bit]}, self.net(netlist, "low")) for bit in range(3)]
-            seven = self.gate(netlist, and4, {"A": top, "B": low[0], "C": low[1], "D": low[2]},
-                              self.net(netlist, "seven"))
-            for bit in range(3):
-                self.gate(netlist, or2, {"A": raw[bit], "B": seven}, outputs[bit])
-
-        # hit copies while stage 2 is valid
-        valid_n = netlist.cells[register("s2_valid")][1]["QN"]
-        valid = self.gate(netlist, inverter, {"A": valid_n}, self.net(netlist, "valid"))
-        copies = [[register("bucket_read.hit", way), register("bucket_read.hit_select", way),
-                   register("bucket_read.hit_select", WAYS + way)] for way in range(WAYS)]
-        intercepted = {name: self.intercept(netlist, name) for group in copies for name in group}
-        select_n = [intercepted[group[1]][0] for group in copies]
-        for way, group in enumerate(copies):
-            selected = self.gate(netlist, inverter, {"A": select_n[way]}, self.net(netlist, "select"))
-            if way:
-                master = (and2, and3, and4)[way - 1]
-                inputs = {"A": selected}
-                inputs.update({"BCD"[lower]: select_n[lower] for lower in range(way)})
-                selected = self.gate(netlist, master, inputs, self.net(netlist, "lowest"))
-            single_n = self.gate(netlist, inverter, {"A": selected}, self.net(netlist, "single"))
-            for name in group:
-                raw, output = intercepted[name]
-                self.gate(netlist, ao22, {"A1": valid, "A2": single_n, "B1": valid_n, "B2": raw}, output)
-
-
 def prove(arguments, directions, functions):
     database = Netlist(arguments.database, directions)
     frozen = Netlist(arguments.frozen, directions)
@@ -348,13 +263,9 @@ def prove(arguments, directions, functions):
         print(f"eco_hand: {len(scan_pairs)} scan, scan enable and clock pins as in the database, "
               f"{len(scan_failed)} changed")
 
-        # every point of the patched synthesis against the edited database, both sanitized
-        sanitizer = Sanitizer(directions)
-        sanitizer.apply(edited, edited.registers())
-        patched_edit = Edited(patched)
-        sanitizer.apply(patched_edit, patched.registers())
+        # every point of the patched synthesis against the edited database, with every register free
         edited_points = endpoints(edited, same)
-        patched_points = endpoints(patched_edit, patched_name)
+        patched_points = endpoints(patched, patched_name)
         pairs = []
         names = {}
         for point, bits in sorted(patched_points.items()):
@@ -372,9 +283,9 @@ def prove(arguments, directions, functions):
 
         simulation = Simulation(functions)
         edited_word = simulation.words(edited, same)
-        patched_word = simulation.words(patched_edit, patched_name)
+        patched_word = simulation.words(patched, patched_name)
         differing = [pair for pair in pairs if edited_word(pair[0]) != patched_word(pair[1])]
-        prover = Prover(edited, patched_edit, same, patched_name, functions, work)
+        prover = Prover(edited, patched, same, patched_name, functions, work)
         for start in range(0, len(pairs), arguments.batch):
             failed = prover.unequal(pairs[start:start + arguments.batch])
             failures.extend(f"{names[pair][0]} {names[pair][1]}" for pair in failed)
