@@ -25,6 +25,20 @@ proc level_liberty_files {level corner} {
   return [concat [kit_liberty_files $corner] [macro_liberty_files {fakeram7_64x28 fakeregfile_128x64}] $view]
 }
 
+# a session of one corner (DCR_CORNER) on the level's database, parasitics and constraints; returns the corner
+proc open_corner {level spef sdc} {
+  set corner $::env(DCR_CORNER)
+  define_corners $corner
+  foreach file [level_liberty_files $level $corner] {
+    read_liberty -corner $corner $file
+  }
+  read_db $::env(DCR_DB)
+  read_spef $spef
+  check_parasitics
+  read_view_constraints $sdc
+  return $corner
+}
+
 switch $step {
   layout {
     read_db $::env(DCR_DB)
@@ -54,15 +68,7 @@ switch $step {
   }
 
   model {
-    set corner $::env(DCR_CORNER)
-    define_corners $corner
-    foreach file [level_liberty_files $level $corner] {
-      read_liberty -corner $corner $file
-    }
-    read_db $::env(DCR_DB)
-    read_spef $spef
-    check_parasitics
-    read_view_constraints $sdc
+    set corner [open_corner $level $spef $sdc]
 
     # the slice's inputs at the transitions that the top gives them
     if {$level eq "dcr_slice"} {
@@ -181,15 +187,7 @@ switch $step {
 
   context {
     # the mean over the slices of the transition at each of their inputs; the clock keeps its ideal edge
-    set corner $::env(DCR_CORNER)
-    define_corners $corner
-    foreach file [level_liberty_files $level $corner] {
-      read_liberty -corner $corner $file
-    }
-    read_db $::env(DCR_DB)
-    read_spef $spef
-    check_parasitics
-    read_view_constraints $sdc
+    set corner [open_corner $level $spef $sdc]
     set slices [get_cells -quiet -filter "ref_name == dcr_slice" *]
     if {![llength $slices]} {
       error "views: no dcr_slice in $level"
