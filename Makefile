@@ -161,7 +161,11 @@ SIGNOFF_STEPS = abstract-fault eco-fault balance-fault scan-shift-slice scan-shi
 	own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault \
 	views views-check views-check-fault views-derate-fault pin-orders-check pin-orders-fault eco-src-fault eco-slice-fault \
 	eco-slice-hand-fault eco-top-fault eco-test-model eco-lint gate-sim gate-sim-fault
-SIGNOFF_FROZEN = SCAN_DB=$(SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb PIN_DB=$(TOP_RESULTS)/6_final.odb
+SIGNOFF_FROZEN = SCAN_DB=$(SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb PIN_DB=$(TOP_RESULTS)/6_final.odb \
+	$(SIGNOFF_STEP_WORK)
+# the steps' own fault cases of the change run in folders apart from the change's layout, which is made beside them
+SIGNOFF_STEP_WORK = ECO_WORK=$(CURDIR)/build/eco_steps/slice ECO_TOP_WORK=$(CURDIR)/build/eco_steps/top \
+	ECO_SRC=build/eco_steps/src ECO_FAULT=build/eco_steps/fault
 # the changed levels, with folders of their own
 ECO_SIGNOFF_STEPS = scan-shift-slice scan-shift-top own-flat-timing own-clocks own-physical views views-check pin-orders-check gate-sim
 SIGNOFF_ECO = SCAN_DB=$(ECO_SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(ECO_TOP_RESULTS)/6_final.odb \
@@ -170,41 +174,61 @@ SIGNOFF_ECO = SCAN_DB=$(ECO_SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(ECO_TOP_RES
 	OWN_SLICE_VIEW=$(ECO_SLICE_VIEWS)/dcr_slice_slow.lib VIEWS_SLICE_DB=$(ECO_SLICE_RESULTS)/6_final.odb \
 	VIEWS_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb VIEWS_SLICE_LIB_DIR=$(ECO_SLICE_VIEWS) \
 	VIEWS_SLICE_OUT=build/views/dcr_slice_eco VIEWS_TOP_OUT=build/views/dcr_top_eco VIEWS_CHECK_DIR=build/views/check_eco \
-	PIN_DB=$(ECO_TOP_RESULTS)/6_final.odb PIN_CHECK_DIR=build/views/pins_eco GATE_SRC=$(ECO_SRC) GATE_DIR=build/gate/change \
+	PIN_DB=$(ECO_TOP_RESULTS)/6_final.odb PIN_CHECK_DIR=build/views/pins_eco GATE_DIR=build/gate/change \
+	ECO_SRC=build/eco/gate_src GATE_SRC=build/eco/gate_src \
 	GATE_SLICE_DB=$(ECO_SLICE_RESULTS)/6_final.odb GATE_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb \
 	GATE_TESTS="+test=cod +seed=1,+test=sequence +seed=6"
 SIGNOFF_CONFIGS = dcr_slice dcr_top dcr_slice-eco dcr_top-eco
 ECO_CONFIGS = dcr_slice-eco dcr_top-eco
 
-# the frozen levels are signed off and checked first; the change follows, so that a change that does not close
-# leaves the frozen results standing. The slice's sign-off runs beside the top's flow, and the top's beside the own
-# checks, each into its log under build/signoff, so that the cores are used and the run takes about five hours, not
-# six and a half; the top's sign-off starts only once the slice's has ended, since its levels check reads that run
+# The frozen slice is built first. The change's slice is then made beside the top's flow and the slice's sign-off,
+# and the changed top once the frozen top and the changed slice are routed. Each level's sign-off starts as soon as
+# its layout is made, beside the rest, and a top's only once its slice's has ended, since its levels check reads that
+# run. The own checks of the frozen levels run beside the top's sign-off, with the change's fault cases in folders
+# of their own; those of the changed levels run beside the changed top's sign-off, once the frozen levels' steps have
+# ended, with the change's sources copied apart from those that sign-off reads. Every job writes its log under
+# build/signoff, every step runs, and the target fails at the end if any failed. On eight threads for each flow and
+# four for each change and sign-off, the longest chain is the frozen slice, the changed slice, its sign-off and the
+# changed top's.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory abstract-slice
+	$(MAKE) --no-print-directory eco-src
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/dcr_slice.toml --out build/signoff/dcr_slice -j 4 > build/signoff/dcr_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory eco-views-slice > build/signoff/eco_slice.log 2>&1 & slice_change=$$!; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	wait $$slice || status=1; \
 	tail -3 build/signoff/dcr_slice.log; \
 	signoff run signoff/dcr_top.toml --out build/signoff/dcr_top -j 4 > build/signoff/dcr_top.log 2>&1 & top=$$!; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step $(SIGNOFF_FROZEN) || { echo "FAIL $$step"; status=1; }; \
-	done; \
+	( failed=0; for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step $(SIGNOFF_FROZEN) || { echo "FAIL $$step"; failed=1; }; \
+	  done; exit $$failed ) > build/signoff/steps.log 2>&1 & steps=$$!; \
+	if wait $$slice_change; then \
+	  signoff run signoff/dcr_slice-eco.toml --out build/signoff/dcr_slice-eco -j 4 > build/signoff/dcr_slice-eco.log 2>&1 & \
+	  slice_eco=$$!; \
+	  if $(MAKE) --no-print-directory eco-top > build/signoff/eco_top.log 2>&1; then \
+	    wait $$slice_eco || status=1; \
+	    tail -3 build/signoff/dcr_slice-eco.log; \
+	    signoff run signoff/dcr_top-eco.toml --out build/signoff/dcr_top-eco -j 4 > build/signoff/dcr_top-eco.log 2>&1 & \
+	    top_eco=$$!; \
+	    wait $$steps || status=1; steps=; \
+	    for step in $(ECO_SIGNOFF_STEPS); do \
+	      $(MAKE) --no-print-directory $$step $(SIGNOFF_ECO) || { echo "FAIL $$step on the change"; status=1; }; \
+	    done; \
+	    wait $$top_eco || status=1; \
+	    tail -3 build/signoff/dcr_top-eco.log; \
+	  else \
+	    echo "FAIL eco-top: the changed top was not made (build/signoff/eco_top.log)"; status=1; wait $$slice_eco; \
+	  fi; \
+	else \
+	  echo "FAIL eco-views-slice: the changed slice was not made (build/signoff/eco_slice.log)"; status=1; \
+	fi; \
 	wait $$top || status=1; \
 	tail -3 build/signoff/dcr_top.log; \
-	if $(MAKE) --no-print-directory eco-top; then \
-	  for config in $(ECO_CONFIGS); do \
-	    signoff run signoff/$$config.toml --out build/signoff/$$config -j 4 || status=1; \
-	  done; \
-	  for step in $(ECO_SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step $(SIGNOFF_ECO) || { echo "FAIL $$step on the change"; status=1; }; \
-	  done; \
-	else \
-	  echo "FAIL eco-top: the change's layout was not made, so neither changed level was signed off"; status=1; \
-	fi; \
+	[ -z "$$steps" ] || wait $$steps || status=1; \
+	grep "^FAIL\|^PASS" build/signoff/steps.log; \
 	exit $$status
 
 # the release bars on every level, once all four have passed

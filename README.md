@@ -178,8 +178,8 @@ signed off.
 
     make ci           # the test command: what CI runs (about 17 to 24 minutes in a clean clone)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
-    make signoff      # both levels to GDS, signoff's full run of both and the project's own checks, then the
-                      # change to GDS and its two configurations, outside CI (about 5 to 6 hours to the change)
+    make signoff      # both levels and the change to GDS, signoff's full run of all four and the project's own
+                      # checks, outside CI; the change is made beside the frozen top's flow and sign-off
     make release      # signoff's release bars on the four configurations, once all have passed
     make final-slice  # the slice to GDS, with the timing repair on the routed database ahead of fill
     make abstract-slice    # the slice's timing views, one corner a session, and its LEF and GDS for the top
