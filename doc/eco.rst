@@ -28,8 +28,8 @@ therefore also shortens the key restore to three cycles a scanner alert (Specifi
    * - ``eco/doc.patch``
      - Interface and Specification text of the change
    * - ``eco/rtl.patch``
-     - the checker (``dcr_checker``, ``dcr_pkg``) in the slice, and the key restore (``dcr_key_restore``) at the
-       top
+     - the checker (``dcr_checker``, ``dcr_pkg``) in the slice, written in the form that the routed slice's edit
+       takes (below), and the key restore (``dcr_key_restore``) at the top
    * - ``eco/tb.patch``
      - the testbench's reference model, the directed run ``+test=cod``, and the workload run with all four slices
        ageing at once
@@ -99,21 +99,14 @@ to the patched synthesis by ABC at every register's next state with scan off, ev
 save the scan outputs. It proves the scan inputs, scan enables and clocks of every register unchanged as well. A
 point left unproved, an undecided proof or a time-out fails the target.
 
-The proof takes the bucket register as free, so both netlists get the same gates ahead of it that narrow its values
-to two properties of the table:
-
-1. No way holds a gateway-side state of 7. Code 8 on the gateway stream is unknown and moves nothing, a fresh entry
-   starts at 0 or 1, a move writes the event type (1 to 6), every other write copies the state that was there, and
-   the table is cleared after reset.
-2. While stage 2 holds an operation, the three copies of the hit flags are equal and at most one way hits. The
-   copies load the same tag matches on the same edge, and stage 2 holds an operation only in the cycle after such a
-   load. Two valid ways of one bucket never hold the same tag, because a way is allocated only on a miss and no write
-   changes the tag of a valid way.
-
-Both properties hold for the bucket register because it always holds the bucket's current contents (Specification,
-Slice). The checker's part of the induction is proved by SAT on the patched checker in the same target: from a
-bucket with both properties and with hit flags that are the ways' tag matches, the written bucket has both
-properties again. The clear after reset and the read-after-write order of the pipeline are argued, not proved.
+The patched checker in ``eco/rtl.patch`` is written in the same form: the transition logic sees the event type and
+the ways' drop-copy states through the same two substitutions, and the same corrections follow at its results. Its
+written drop-copy state bit takes the correction in the allocate branch too in ways 2 and 3, as the frozen nets that
+the edit reads there select both branches; the term is 0 there whenever the hit flags' copies agree. The proof
+therefore holds with every register free: no property of the table is assumed. The checker's first form (a
+``matching`` compare of the two states, slice ECO 3) equalled this one only while no way held a gateway state of 7
+and the hit flags' copies agreed with at most one hit, which sign-off's equiv and rtl, taking every register free,
+rejected.
 
 ``make eco-top`` writes the changed slice's views, one corner a session, and requires its abstract to equal the
 frozen one. The frozen top is then timed and repaired on those views and streamed with the changed slice's GDS.
@@ -141,7 +134,8 @@ Results
    * - Slice netlist change
      - 624 registers' next state changed, 4,255 cells added, 2,856 swept (slice ECO 1); cut at the checker's
        signals, 2,889 to 3,373 cells by simulation, not proved equal (slice ECO 2); written by hand, 288 cells with
-       40 load pins and 50 D pins rewired, proved equal at 5,510 points under the two properties above (slice ECO 3)
+       40 load pins and 50 D pins rewired, proved equal at 5,510 points, first under two properties of the table
+       (slice ECO 3), then with every register free once the patched checker took the edit's form
    * - Slice layout change
      - the patch written by hand routed in the frozen slice with no frozen cell moved, then two repair rounds, the
        second by threshold-voltage swaps, buffers, splits and clones alone: 385 cells added, 5 removed (four spares
@@ -153,9 +147,10 @@ Results
        setup +22.3 ps and hold +5.3 ps on the flow's extraction, proved equal to the patched synthesis on the final
        netlist (top ECO 2)
    * - Gate-level replay of the bench
-     - the frozen netlists pass four short runs (gate-sim-1). On the changed levels, sign-off's gatesim check ran
-       the slice's twelve bench runs, ``+test=cod`` among them, on the changed slice's final netlist (24 of 24).
-       ``make gate-sim`` on both changed netlists was stopped three times for want of memory
+     - the frozen netlists pass four short runs (gate-sim-1). ``make gate-sim`` on slice ECO 4's and top ECO 2's
+       final netlists passes ``+test=cod +seed=1`` (4,967 cycles) and ``+test=sequence +seed=6`` with no mismatch
+       (gate-sim-2). Sign-off's gatesim check ran the slice's twelve bench runs, ``+test=cod`` among them, on the
+       changed slice's final netlist (24 of 24)
    * - Sign-off of ``dcr_slice-eco`` and ``dcr_top-eco``
      - run by hand on slice ECO 4 and top ECO 2. ``dcr_slice-eco``: SIGNOFF FAIL, 27 checks passed (frozen,
        slack, drc, lvs, ir, gatesim with the directed run on the final netlist among them), equiv and rtl failed

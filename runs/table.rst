@@ -343,6 +343,14 @@ placement violations otherwise.
      -
      -
      - 4 runs, 0 mismatches; fault cases fail
+   * - `gate-sim-2 <gate-sim-2.rst>`_
+     - the change's directed run and the sequence run replayed on slice ECO 4 and top ECO 2
+     -
+     -
+     -
+     -
+     -
+     - 2 runs, 0 mismatches
    * - `clean-3 <clean-3.rst>`_
      - make signoff from a clean clone of 68ac6aa, nothing brought in; the top's sign-off stopped and restarted by
        hand
