@@ -284,7 +284,7 @@
      for (int code = 0; code < 16; code++) begin
        if (code >= 1 && code <= 6) continue;
        for (int side = 0; side < 2; side++) begin
-@@ -2378,6 +2452,392 @@
+@@ -2378,6 +2452,409 @@
      read_all_counters();
    endtask
  
@@ -319,6 +319,8 @@
 +    logic [47:0] overfill_even;
 +    logic [47:0] aged_short;
 +    logic [47:0] aged_agree;
++    logic [47:0] way_keys [4];
++    int way_slot;
 +    int gw_session = 17;
 +    int dc_session = 42;
 +
@@ -442,6 +444,20 @@
 +    void'(send(1, twice, EV_FILL, 100));
 +    void'(send(1, twice, EV_CANCEL));
 +    void'(send(1, twice, EV_REJECT));
++
++    // one bucket with an order in each of its four ways, each disconnected on the drop copy and then canceled by the
++    // gateway: every way's DISCONNECTED must agree with CANCELED, so no alert
++    way_slot = empty_slot();
++    foreach (way_keys[w]) begin
++      way_keys[w] = key_in_slot(way_slot, active_seed);
++      claim(way_keys[w], way_slot);
++    end
++    foreach (way_keys[w]) begin
++      void'(send(0, way_keys[w], EV_NEW, 100));
++      void'(send(1, way_keys[w], EV_NEW, 100));
++      void'(send(1, way_keys[w], EV_CANCEL_ON_DISCONNECT, 100));
++      void'(send(0, way_keys[w], EV_CANCEL));
++    end
 +
 +    // code 8 is reserved on the gateway stream
 +    gw_code_alone = fresh_key();
@@ -615,6 +631,7 @@
 +    check_seen_count(overfill_even, 1);
 +    check_seen_count(aged_short, 0);
 +    check_seen_count(aged_agree, 0);
++    foreach (way_keys[w]) check_seen_count(way_keys[w], 0);
 +
 +    // random orders, some of whose drop copies end in a disconnect
 +    gen_seq_faults = 1'b0;
@@ -677,7 +694,7 @@
    task automatic run_bucket();
      logic [47:0] key;
      logic [47:0] keys [$];
-@@ -3759,26 +4219,22 @@
+@@ -3759,26 +4236,22 @@
      read_all_counters();
    endtask
  
@@ -716,7 +733,7 @@
      tod_step = 1;
      for (int i = 0; i < 1024; i++) begin
        slot = (i % 4) * 256 + i / 4;
-@@ -3858,10 +4314,9 @@
+@@ -3858,10 +4331,9 @@
        end
      for (int s = 0; s < 2; s++) begin
        cov_unknown[s] = 1'b0;
@@ -730,7 +747,7 @@
      end
      for (int i = 0; i < 16; i++) begin
        cov_code[i] = 1'b0;
-@@ -3881,6 +4336,7 @@
+@@ -3881,6 +4353,7 @@
        "axi": run_axi();
        "reset": run_reset();
        "backpressure": run_backpressure();

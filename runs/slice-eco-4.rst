@@ -114,6 +114,39 @@ netlist from reset, from three random starts and from all ones (gatesim, the twe
 them). The slice edit is therefore not signed off. An edit that is exact for every register value, so that it
 needs no property of the table, is the next attempt; it has not been written.
 
+Sign-off with the checker in the edit's form
+--------------------------------------------
+
+At commit 358b4cc the patched checker in ``eco/rtl.patch`` takes the form of the edit (the Engineering change
+document, the patch written by hand): the edit itself, this run's layout, is unchanged. ``make
+eco-slice-hand-proof`` now proves the edited database equal to the patched synthesis at all 5,510 points with every
+register free, in about 30 seconds, and its three fault cases still fail (46, 103 and 1 points unproved). Sign-off
+was run again by hand on this run's final database and GDS, with the new patched synthesis and the patched sources
+of commit 0f3ec66 (``-D work`` at clean rebuild 3's flow folder for the frozen start, ``-D eco`` at a folder holding
+the two, ``--record``), at four jobs beside clean rebuild 4 and other runs. It started at 03:58 and ended at 06:13:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 104 s
+   PASS  slack        36 of 36 items passed, 5892 s
+   PASS  equiv        6 of 6 items passed, 7113 s
+   PASS  rtl          6 of 6 items passed, 7254 s
+   PASS  gatesim      24 of 24 items passed, 7258 s
+   PASS  drc          3 of 3 items passed, 7345 s
+   PASS  mutants      2 of 2 items passed, 7384 s
+           note: survivor 9 (all): ../../var/cache/dcr-build/eco/src/rtl/dcr_checker.sv:89: transition_check.way_disconnected[3] stuck at 0 in '~way_disconnected[w]', in the logic of transition_check.bucket_checked
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=29529 ... power_mw=29.869 period_ns=1.176 setup_slack_ns=0.003527 hold_slack_ns=0.008095 timed_endpoints=25470 ...
+   SIGNOFF PASS dcr_slice-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(The times are those at which each check ended.) An ``--only equiv,rtl`` run on the same files had passed both in
+33 and 42 seconds. The mutants check passed its bars with one survivor in the new code: way 3's DISCONNECTED not
+read as CANCELED at the entry select and the agreement. The bench then had no order in DISCONNECTED beyond way 0 of
+a bucket. The directed run now fills one bucket with four orders, disconnects each on the drop copy and cancels each
+on the gateway, and expects no alert (a cancel and a disconnect agree); on the RTL with that mutant the gateway
+cancel of the fourth order raises ``STATE_MISMATCH``. That test came after this run, so this verdict is on the
+bench before it.
+
 Unchecked
 ---------
 
