@@ -12,6 +12,11 @@ ECO_LOGS = $(ECO_WORK)/logs/asap7/dcr_slice/base
 PATCHED_SYNTH ?= $(ECO_RESULTS)/1_2_yosys.v
 ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_CORES ?= 4
+# The first repair round after the edit uses the second round's moves and margin: threshold-voltage swaps, buffers,
+# load splits, clones and pin swaps, which grow no frozen cell, with 30 ps of setup margin. With the flow's default
+# moves, the round's resized frozen cells that did not fit got their old masters back, rerouting left -87.8 ps and a
+# second round was needed (slice ECO 4); with these moves one round ends at +6.9 ps in about half the time (slice ECO 5)
+ECO_FIRST_REPAIR ?= DCR_ECO_SETUP_MARGIN=30 DCR_ECO_REPAIR_MOVES=vt_swap,buffer,split,clone,swap
 # spare cells further than this from where a new cell is wanted are left alone (um)
 DCR_ECO_SPARE_REACH ?= 20
 # the edit comes from the cone diff (diff) or from the patch written by hand (hand)
@@ -74,7 +79,7 @@ eco-slice: $(if $(filter hand,$(ECO_PATCH_SOURCE)),eco-slice-hand-proof,eco-slic
 	cp $(ECO_LOGS)/5_3_fillcell.log $(ECO_LOGS)/5_3_eco_edit.log
 	if grep -q "^repair needed.1" $(ECO_REPORTS)/eco_summary.rpt; then \
 	  cp $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_2_route.odb && \
-	  $(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_repair.tcl do-5_3_fillcell && \
+	  $(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_repair.tcl $(ECO_FIRST_REPAIR) do-5_3_fillcell && \
 	  cp $(ECO_LOGS)/5_3_fillcell.log $(ECO_LOGS)/5_3_eco_repair.log; \
 	fi
 	$(ECO_FLOW) do-5_route do-5_route.sdc do-finish do-gds
