@@ -54,3 +54,31 @@ when this record was written, among them frozen (the four removals listed), slac
 with drc and mutants still running. Its levels check needs a passing run of the changed slice, whose sign-off
 failed (slice ECO 4). The bench's gate-level replay on the changed netlists (``make gate-sim``) was stopped three
 times for want of memory.
+
+Sign-off
+--------
+
+The run above was stopped by the session's end. ``signoff run signoff/dcr_top-eco.toml`` was run again by hand on
+this run's database (``-D work`` at clean rebuild 3's flow folder, ``-D eco`` at this run's, ``--record``), at four
+jobs beside other runs, after the changed slice's sign-off had passed (slice ECO 4, with the checker in the edit's
+form). It started at 06:13 and ended at about 08:52:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 134 s
+   PASS  equiv        6 of 6 items passed, 3615 s
+   PASS  slack        42 of 42 items passed, 3684 s
+   PASS  rtl          6 of 6 items passed, 7597 s
+   PASS  gatesim      24 of 24 items passed, 7749 s
+   PASS  drc          3 of 3 items passed, 9535 s
+   PASS  mutants      2 of 2 items passed, 9561 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... synth_cells=26093 die_area_um2=76303 ... power_mw=151.69 period_ns=1.176 setup_slack_ns=0.022273 hold_slack_ns=0.005304 ...
+   SIGNOFF PASS dcr_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its bench was the change's bench before the four-way case of the directed run (slice ECO 4's record). The mutants
+check passed its bars with survivors 5, 22 and 30 (those of the frozen top's draw), 106 (the frozen draw's 105, the
+read address register, proved equivalent by ``make mutant-proofs``) and 6, new in this draw: slice 1's alert queue
+taking a push into its output while it also loads a stored entry, which drops the pushed alert. The bench's
+random-ready flood reached one slice drawn at random; it now floods each slice in turn.
+
