@@ -376,3 +376,20 @@ placement violations otherwise.
      - 0 (incremental)
      - 0 router
      - 78 cells added, 4 removed, no frozen cell moved
+   * - `clean-4 <clean-4.rst>`_
+     - make signoff in a fresh clone of a28d3b2: the slice as slice route 9 a fourth time, signed off; the top's
+       routed repair stopped on 362 routing violations
+     - +4.3 (slice)
+     -
+     - +6.6 (slice)
+     -
+     - 362 at the top's repair
+     - slice SIGNOFF PASS; no top
+   * - `slice-eco-5 <slice-eco-5.rst>`_
+     - the hand-written change routed in slice route 9, one repair round with the second round's moves, GDS
+     - +6.9 (flow)
+     - 0
+     - +6.4 (flow)
+     - 0 (incremental)
+     - 0 router
+     - 388 cells added, 4 removed (spares), 62 resized, no frozen cell moved
