@@ -36,10 +36,14 @@ it must:
 The make went on without a top: its top sign-off, the own checks that need the top's database and the change's
 top all failed for want of it, and the run was stopped at 08:30 while it made the change's slice.
 
-**The frozen top is not rebuilt by this run, and neither level is signed off by it as a whole.** The repair now
-routes again the signal nets that a violation report names, at most twice, before it gives up (commit e404481).
-That was run on this clone's routed top by ``make final-top`` with the new script copied in; its outcome is in the
-section below when known.
+**The frozen top is not rebuilt by this run, and neither level is signed off by it as a whole.**
+
+A second attempt on this clone's routed top (``make final-top`` with a repair script that then routed again the 255
+signal nets named in the violation report, twice, before giving up) ended with the same 362 violations, so the
+violations do not lie between nets that the router may rip up. They are shorts (190), end-of-line keep-outs (115),
+spacing (44) and cut rules (13), nearly all below y = 20 um between x = 300 and 450 um on M2 to M4, at the south
+edge where the top's ports and their hold and scan-line buffers stand. The cause has not been found, and that
+change to the script was taken out again.
 
 Own checks
 ----------

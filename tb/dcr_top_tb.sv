@@ -3715,28 +3715,30 @@ module dcr_top_tb;
     traffic_stop();
     read_all_counters();
 
-    // random alert_ready against one slice at full rate, repeated DUPLICATEs on a few keys keep their order
-    slice = rand_below(4);
-    flood_hot.delete();
-    for (int i = 0; i < 3; i++) begin
-      flood_hot.push_back(fresh_key_in_slice(slice));
-      void'(send(0, flood_hot[i], EV_NEW, 20'd50));
-      void'(send(1, flood_hot[i], EV_NEW, 20'd50));
-    end
-    settle(40);
+    // random alert_ready against each slice in turn at full rate, repeated DUPLICATEs on a few keys keep their order.
+    // Every slice's queue then stores alerts and takes a push in the cycle that its output loads a stored one
+    for (slice = 0; slice < 4; slice++) begin
+      flood_hot.delete();
+      for (int i = 0; i < 3; i++) begin
+        flood_hot.push_back(fresh_key_in_slice(slice));
+        void'(send(0, flood_hot[i], EV_NEW, 20'd50));
+        void'(send(1, flood_hot[i], EV_NEW, 20'd50));
+      end
+      settle(40);
 
-    // a stall long enough to fill the merge queue, so random ready reaches the slice queue
-    for (int round = 0; round < 3; round++) begin
-      ready_mode = 1;
-      flood(slice, 400, 400);
-      ready_mode = 2;
-      ready_permille = 350 + 150 * round;
-      flood(slice, 600, 400);
+      // a stall long enough to fill the merge queue, so random ready reaches the slice queue
+      for (int round = 0; round < 3; round++) begin
+        ready_mode = 1;
+        flood(slice, 400, 400);
+        ready_mode = 2;
+        ready_permille = 350 + 150 * round;
+        flood(slice, 600, 400);
+      end
+      ready_mode = 0;
+      settle(40);
+      flood_hot.delete();
+      read_all_counters();
     end
-    ready_mode = 0;
-    settle(40);
-    flood_hot.delete();
-    read_all_counters();
 
     // the first stall finds how many events one slice holds, the second sends one more than that
     slice = rand_below(4);

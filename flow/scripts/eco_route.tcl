@@ -142,51 +142,10 @@ for {set round 0} {[dict size $touched]} {incr round} {
   }
 }
 
-# Violations that stay through every iteration lie between a net routed again and wires that the incremental router
-# keeps (clean rebuild 4's top: 362 from the fourth iteration on). The signal nets that the report names lose their
-# wires too, and the router runs again, at most twice.
-proc eco_violations {report} {
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set nets [dict create]
-  foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
-    dict set nets $name 1
-  }
-  return [list [regexp -all -line {^\s*violation type} $text] [dict keys $nets]]
-}
-for {set round 0} {$round < 2} {incr round} {
-  lassign [eco_violations $drc_report] violations names
-  if {!$violations} {
-    break
-  }
-  set nets {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map [list \\ {}] $name]]
-    }
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    lappend nets $net
-  }
-  if {![llength $nets]} {
-    break
-  }
-  puts "eco: $violations routing violations, [llength $nets] signal nets of theirs routed again"
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
-    dict set touched [$net getName] $net
-  }
-  file delete $drc_report
-  if {[catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1} message]} {
-    error "eco: detailed routing failed: $message"
-  }
-}
-
 # routing must be clean and every pin on its wire
-lassign [eco_violations $drc_report] violations
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
 set unrouted 0
 set open {}
 foreach net [eco_signal_nets] {

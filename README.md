@@ -18,9 +18,9 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 (runs/clean-4.rst, a fresh clone of commit a28d3b2, empty HOME) gave the slice as slice route 9 for the fourth time,
 byte for byte, and signed it off in the make's run (`SIGNOFF PASS dcr_slice`, 28 checks). The top's global routing
 differed again from the earlier rebuilds (the router's pin access, same inputs and threads), and its repair on the
-routed database stopped on 362 routing violations that stayed through every router iteration, so that run built no
-top. The repair now routes again the nets that the violation report names before it gives up (commit e404481); the
-frozen top that stands is clean rebuild 3's (runs/clean-3.rst: setup +22.4 ps, hold +6.7 ps, flat +6.6 / +6.7 ps),
+routed database stopped on 362 routing violations that stayed through every router iteration, also when the nets
+they name were routed again, so that run built no top; they lie at the south edge among the ports' buffers, and
+their cause has not been found. The frozen top that stands is clean rebuild 3's (runs/clean-3.rst: setup +22.4 ps, hold +6.7 ps, flat +6.6 / +6.7 ps),
 whose sign-off by hand in that clone passed 27 checks and failed levels and record for the reason listed in
 signoff/pending. The frozen RTL is that of commit 2b1615e.
 
