@@ -17,18 +17,18 @@ dcr_slice,wire_length_um,224330
 dcr_slice-eco,bench_alert_latency_cycles,15
 dcr_slice-eco,bench_events_per_kcycle,1000
 dcr_slice-eco,bench_longest_sweep_cycles,1798
-dcr_slice-eco,cell_area_um2,4299.03
+dcr_slice-eco,cell_area_um2,4299.54
 dcr_slice-eco,core_area_um2,13060.1
 dcr_slice-eco,die_area_um2,13319.6
 dcr_slice-eco,excepted_endpoints,4
 dcr_slice-eco,exceptions,2
-dcr_slice-eco,hold_slack_ns,0.008095
+dcr_slice-eco,hold_slack_ns,0.006429
 dcr_slice-eco,period_ns,1.176
-dcr_slice-eco,power_mw,29.869
-dcr_slice-eco,setup_slack_ns,0.003527
+dcr_slice-eco,power_mw,29.871
+dcr_slice-eco,setup_slack_ns,0.006896
 dcr_slice-eco,synth_cells,29529
 dcr_slice-eco,timed_endpoints,25470
-dcr_slice-eco,wire_length_um,228504
+dcr_slice-eco,wire_length_um,228585
 dcr_top,bench_alert_latency_cycles,15
 dcr_top,bench_events_per_kcycle,1000
 dcr_top,bench_longest_sweep_cycles,1800

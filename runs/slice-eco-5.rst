@@ -42,8 +42,27 @@ Sign-off
 --------
 
 ``signoff run signoff/dcr_slice-eco.toml`` on this run's database (``-D work`` at clean rebuild 3's flow folder, whose
-slice is byte for byte clean rebuild 4's, ``-D eco`` at this run's folder), in a copy of the working tree with the
-change's sources of commit ee1305a (the directed run with the four-way case), started at 08:05. Its result is
-recorded below when the run ends; until then this slice is not signed off.
+slice is byte for byte clean rebuild 4's, ``-D eco`` at this run's folder, ``--record``), in a copy of the working tree
+at commit ee1305a with the change's sources (the directed run with the four-way case), at four jobs beside clean
+rebuild 4, another sign-off run and a bench build. It started at 08:05 and ended at about 10:15:
 
-The top's edit has not been made on this slice's views; top ECO 2 is on slice ECO 4's.
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 4841 s
+   PASS  frozen       6 of 6 items passed, 4846 s
+           note: placement: frozen.except allows 4 changes
+   PASS  bench        15 of 15 items passed, 7251 s
+   PASS  equiv        6 of 6 items passed, 7311 s
+   PASS  rtl          6 of 6 items passed, 7482 s
+   PASS  gatesim      24 of 24 items passed, 7504 s
+   PASS  drc          3 of 3 items passed, 7661 s
+   PASS  mutants      2 of 2 items passed, 7696 s
+   figures: ... synth_cells=29529 ... cell_area_um2=4299.5 ... power_mw=29.871 period_ns=1.176 setup_slack_ns=0.006896 hold_slack_ns=0.006429 ...
+   SIGNOFF PASS dcr_slice-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The mutants check left no survivor. The lock check had no locked files beside the copy (N/A); in the project's
+checkout it passes. Its figures replace slice ECO 4's in ``runs/signoff.csv``, since the committed configuration and
+flow give this slice. The bench was that of commit ee1305a, before the random-ready flood on every slice (commit
+5b2dd38).
+
+The top's edit has not been made on this slice's views; top ECO 2, which signed off, is on slice ECO 4's.

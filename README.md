@@ -30,8 +30,8 @@ PASS dcr_top-eco`** (30 checks, levels on that slice run, top ECO 2, runs/top-ec
 runs/signoff.csv. The patched checker is written in the form that the hand-written slice edit takes, so the edit
 (288 cells) proves equal to the patched synthesis with every register free, and sign-off's equiv and rtl pass. The
 bench replayed on both changed netlists passes the directed run (runs/gate-sim-2.rst). The make's change flow now
-repairs in one round (slice ECO 5: +6.9 / +6.4 ps in half the time, runs/slice-eco-5.rst), whose sign-off had not
-ended when this was written; the top's edit has not been made on it. Both changed sign-offs above ran on the bench
+repairs in one round: slice ECO 5 (+6.9 / +6.4 ps in half the time, runs/slice-eco-5.rst) passed its own sign-off by
+hand as well (`SIGNOFF PASS dcr_slice-eco`, 28 checks, no mutant survivor); the top's edit has not been made on it. Both changed sign-offs above ran on the bench
 before its two newest cases (the four-way case of the directed run, added for a survivor of the slice run's draw, and
 the random-ready flood on every slice, for a survivor of the top run's draw).
 
@@ -64,7 +64,7 @@ changed slice, the two changed sign-offs) took about 1.5 + 1.5 + 2.2 + 2.6 hours
 | Top static IR drop | 1.5% | 0.80% on VDD, 0.80% on VSS | signoff ir on clean-3 |
 | Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-3 |
 | Power at the workload | reported | slice 29.9 mW, top 151.5 mW with the slices (clean-2); clean-3's top run counted no slice power (32.1 mW) | signoff power check on clean-3 and clean-2 |
-| Changed slice (cancel on disconnect) | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_slice-eco, 29 checks; setup +3.5 ps, hold +8.1 ps, equiv, rtl, DRC, LVS, IR, frozen placement, gatesim, mutants | signoff on slice-eco-4 (by hand) |
+| Changed slice (cancel on disconnect) | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_slice-eco; slice ECO 4 (29 checks, setup +3.5 ps, hold +8.1 ps) and slice ECO 5 (28 checks, setup +6.9 ps, hold +6.4 ps), equiv, rtl, DRC, LVS, IR, frozen placement, gatesim, mutants | signoff on slice-eco-4 and slice-eco-5 (by hand) |
 | Changed top | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_top-eco, 30 checks; setup +22.3 ps, hold +5.3 ps, power 151.7 mW with the slices, levels, DRC, LVS, IR | signoff on top-eco-2 (by hand) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 20; top 27 and 19 caught, 1 and 2 proved equivalent by signoff, survivors 5, 22, 30 and 105 (30 and 105 proved equivalent by `make mutant-proofs`) | signoff mutants |
