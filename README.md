@@ -68,7 +68,7 @@ changed slice, the two changed sign-offs) took about 1.5 + 1.5 + 2.2 + 2.6 hours
 | Changed top | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_top-eco, 30 checks; setup +22.3 ps, hold +5.3 ps, power 151.7 mW with the slices, levels, DRC, LVS, IR | signoff on top-eco-2 (by hand) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 20; top 27 and 19 caught, 1 and 2 proved equivalent by signoff, survivors 5, 22, 30 and 105 (30 and 105 proved equivalent by `make mutant-proofs`) | signoff mutants |
-| CI time | about 20 minutes | 25 minutes in a clean clone with an empty HOME (commit 0ad1778), beside three sign-off runs; 18 of 19 parts passed, and coverage-top, whose compiler the kernel killed for want of memory, passed when run again alone in the same clone (16 minutes). 17.4 minutes with 19 of 19 on a quieter machine at commit 36550d9 | `.ci/run` |
+| CI time | about 20 minutes | 18.5 minutes in a clean clone with an empty HOME (commit 0572bf9), 19 of 19 parts passed, on a quiet machine | `.ci/run` |
 
 The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins on the south edge):
 
