@@ -181,38 +181,43 @@ SIGNOFF_ECO = SCAN_DB=$(ECO_SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(ECO_TOP_RES
 SIGNOFF_CONFIGS = dcr_slice dcr_top dcr_slice-eco dcr_top-eco
 ECO_CONFIGS = dcr_slice-eco dcr_top-eco
 
-# The frozen slice is built first. The change's slice is then made beside the top's flow and the slice's sign-off,
-# and the changed top once the frozen top and the changed slice are routed. Each level's sign-off starts as soon as
-# its layout is made, beside the rest, and a top's only once its slice's has ended, since its levels check reads that
-# run. The own checks of the frozen levels run beside the top's sign-off, with the change's fault cases in folders
-# of their own; those of the changed levels run beside the changed top's sign-off, once the frozen levels' steps have
-# ended, with the change's sources copied apart from those that sign-off reads. Every job writes its log under
-# build/signoff, every step runs, and the target fails at the end if any failed. On eight threads for each flow and
-# four for each change and sign-off, the longest chain is the frozen slice, the changed slice, its sign-off and the
-# changed top's.
+# The frozen slice is built first. The change's slice is then made beside the top's flow and the slice's sign-off, and
+# the changed top once the frozen top and the changed slice are routed. Each level's sign-off starts as soon as its
+# layout is made, beside the rest (the changed slice's while the frozen top is still being made), and a top's only once
+# its slice's has ended, since its levels check reads that run. The own checks of the frozen levels run beside the top's
+# sign-off, with the change's fault cases in folders of their own; those of the changed levels run beside the changed
+# top's sign-off, once the frozen levels' steps have ended, with the change's sources copied apart from those that
+# sign-off reads. Every job writes its log under build/signoff, every step runs, and the target fails at the end if any
+# failed. On eight threads for each flow and four for each change and sign-off, the longest chain is the frozen slice,
+# the changed slice, its sign-off and the changed top's. The whole takes about eight hours: a make signoff that is
+# stopped goes on where it stopped when it is started again in the same folder, since the flows' stages, the changed top
+# and each level's passed sign-off are files that are made again only when what they read has changed.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory abstract-slice
 	$(MAKE) --no-print-directory eco-src
 	mkdir -p build/signoff
-	status=0; \
-	signoff run signoff/dcr_slice.toml --out build/signoff/dcr_slice -j 4 > build/signoff/dcr_slice.log 2>&1 & slice=$$!; \
+	status=0; slice_eco=; \
+	$(MAKE) --no-print-directory build/signoff/dcr_slice.passed & slice=$$!; \
 	$(MAKE) --no-print-directory eco-views-slice > build/signoff/eco_slice.log 2>&1 & slice_change=$$!; \
-	$(MAKE) --no-print-directory final-top || status=1; \
+	$(MAKE) --no-print-directory final-top & top_flow=$$!; \
+	if wait $$slice_change; then \
+	  $(MAKE) --no-print-directory build/signoff/dcr_slice-eco.passed & slice_eco=$$!; \
+	else \
+	  echo "FAIL eco-views-slice: the changed slice was not made (build/signoff/eco_slice.log)"; status=1; \
+	fi; \
+	wait $$top_flow || status=1; \
 	wait $$slice || status=1; \
 	tail -3 build/signoff/dcr_slice.log; \
-	signoff run signoff/dcr_top.toml --out build/signoff/dcr_top -j 4 > build/signoff/dcr_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory build/signoff/dcr_top.passed & top=$$!; \
 	( failed=0; for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step $(SIGNOFF_FROZEN) || { echo "FAIL $$step"; failed=1; }; \
 	  done; exit $$failed ) > build/signoff/steps.log 2>&1 & steps=$$!; \
-	if wait $$slice_change; then \
-	  signoff run signoff/dcr_slice-eco.toml --out build/signoff/dcr_slice-eco -j 4 > build/signoff/dcr_slice-eco.log 2>&1 & \
-	  slice_eco=$$!; \
+	if [ -n "$$slice_eco" ]; then \
 	  if $(MAKE) --no-print-directory eco-top > build/signoff/eco_top.log 2>&1; then \
 	    wait $$slice_eco || status=1; \
 	    tail -3 build/signoff/dcr_slice-eco.log; \
-	    signoff run signoff/dcr_top-eco.toml --out build/signoff/dcr_top-eco -j 4 > build/signoff/dcr_top-eco.log 2>&1 & \
-	    top_eco=$$!; \
+	    $(MAKE) --no-print-directory build/signoff/dcr_top-eco.passed & top_eco=$$!; \
 	    wait $$steps || status=1; steps=; \
 	    for step in $(ECO_SIGNOFF_STEPS); do \
 	      $(MAKE) --no-print-directory $$step $(SIGNOFF_ECO) || { echo "FAIL $$step on the change"; status=1; }; \
@@ -222,8 +227,6 @@ signoff:
 	  else \
 	    echo "FAIL eco-top: the changed top was not made (build/signoff/eco_top.log)"; status=1; wait $$slice_eco; \
 	  fi; \
-	else \
-	  echo "FAIL eco-views-slice: the changed slice was not made (build/signoff/eco_slice.log)"; status=1; \
 	fi; \
 	wait $$top || status=1; \
 	tail -3 build/signoff/dcr_top.log; \
@@ -243,3 +246,28 @@ include tests/proofs/proofs.mk
 include signoff.mk
 include views.mk
 include eco/eco.mk eco/eco_slice.mk eco/eco_top.mk gate.mk
+
+# A level's sign-off, marked as passed only when signoff exits with 0, and run again when any file that it reads is
+# newer than that mark: the committed sources, constraints and configurations, the level's layout and netlists,
+# those of the level it is built on, and the report of the slice's run that a top's levels check reads. The record
+# (runs/signoff.csv) is left out, since a run writes the figures that it does not yet find there
+SIGNOFF_JOBS ?= 4
+SIGNOFF_SOURCES = $(wildcard designs/*.json signoff/*.toml rtl/*.sv rtl/macros/*.v tb/*.sv \
+	flow/*/*.sdc eco/*.patch eco/*.eco)
+level_layout = $(addprefix $(1)/,1_2_yosys.v 6_final.odb 6_final.gds)
+signoff_level = rm -f $@; signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) \
+	> build/signoff/$(1).log 2>&1 && touch $@
+
+build/signoff/dcr_slice.passed: $(SIGNOFF_SOURCES) $(call level_layout,$(SLICE_RESULTS))
+	$(call signoff_level,dcr_slice)
+
+build/signoff/dcr_top.passed: $(SIGNOFF_SOURCES) $(call level_layout,$(TOP_RESULTS)) \
+	$(addprefix $(SLICE_VIEWS)/,dcr_slice.lef dcr_slice.gds dcr_slice_slow.lib) build/signoff/dcr_slice/report.json
+	$(call signoff_level,dcr_top)
+
+build/signoff/dcr_slice-eco.passed: $(SIGNOFF_SOURCES) $(call level_layout,$(ECO_SLICE_RESULTS)) $(SLICE_RESULTS)/6_final.odb
+	$(call signoff_level,dcr_slice-eco)
+
+build/signoff/dcr_top-eco.passed: $(SIGNOFF_SOURCES) $(call level_layout,$(ECO_TOP_RESULTS)) $(TOP_RESULTS)/6_final.odb \
+	$(addprefix $(ECO_SLICE_VIEWS)/,dcr_slice.lef dcr_slice.gds dcr_slice_slow.lib) build/signoff/dcr_slice-eco/report.json
+	$(call signoff_level,dcr_top-eco)

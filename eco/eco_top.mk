@@ -95,8 +95,14 @@ eco-top-fault: eco-top-diff
 # repair after routing follows in a session of its own, always, since the top is timed on the changed slice's views
 # from here on; frozen cells stay locked in it. Filler, finish and the stream with the changed slice's layout close
 # the top, and its final netlist must pass the same proof as the edit.
-eco-top: SHELL = /bin/bash
-eco-top: eco-views-slice eco-top-diff
+# It is made again when the frozen top, the changed slice's views, the edit's sources or its scripts have changed.
+eco-top: $(ECO_TOP_WORK)/eco-top.done
+
+$(ECO_TOP_WORK)/eco-top.done: SHELL = /bin/bash
+$(ECO_TOP_WORK)/eco-top.done: $(ECO_SLICE_VIEWS)/dcr_slice.lef $(ECO_TOP_FROZEN_DB) $(ECO_TOP_SOURCE) $(ECO_RTL_PATCH) \
+	$(addprefix flow/scripts/,eco_apply.tcl eco_top_repair.tcl eco_procs.tcl)
+	rm -f $@
+	$(MAKE) --no-print-directory eco-top-diff
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(ECO_TOP_FROZEN_DB) $(ECO_TOP_RESULTS)/5_2_route.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(ECO_TOP_RESULTS)/
@@ -114,3 +120,4 @@ eco-top: eco-views-slice eco-top-diff
 	  | tee $(ECO_TOP_EDIT)/final.log; exit $${PIPESTATUS[0]}
 	grep "^eco_top_diff" $(ECO_TOP_EDIT)/diff.log
 	sed 's/^/eco: /; s/\t/ /' $(ECO_TOP_REPORTS)/eco_summary.rpt
+	touch $@
