@@ -34,10 +34,17 @@ set regions [info exists ::clock_regions]
 # a net that feeds leaf buffers from far away, such as one whose leaves sit in a pair channel beyond an SRAM while
 # the tree placed its driver on the other side, is routed long on lower metal and clocks those leaves late: it
 # gets a buffer at the centre of its leaves, so that only one load hangs on the long wire
+# The leaf drivers are taken in the order of their names. Sorted as Tcl's handles, whose text holds the object's
+# address, their order changed from run to run: clean rebuilds 3 and 4 made the same 33 relays from the same placed
+# database, but in another order and so under other names, and the top's database differed from its clock tree on.
 set count 0
 set drivers {}
 if {!$regions} {
-  set drivers [lsort -unique [clock_leaves [[$block findBTerm clk] getNet]]]
+  set by_name [dict create]
+  foreach driver [clock_leaves [[$block findBTerm clk] getNet]] {
+    dict set by_name [$driver getName] $driver
+  }
+  set drivers [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 foreach driver $drivers {
   set feed [[$driver findITerm A] getNet]
