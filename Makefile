@@ -39,8 +39,13 @@ place-slice: floorplan-slice
 cts-slice: place-slice
 	$(SLICE) cts
 
+# A step that ends with the repair on the routed database (flow/scripts/eco_route.tcl) runs again in a fresh session
+# while that repair stops on pins without an access point and names them in 5_3_eco_pins.txt, at most twice
+# $(call eco_step_retry,COMMAND,RESULTS)
+eco_step_retry = $(1) || { test -s $(2)/5_3_eco_pins.txt && $(1); } || { test -s $(2)/5_3_eco_pins.txt && $(1); }
+
 route-slice: cts-slice
-	$(SLICE) route
+	$(call eco_step_retry,$(SLICE) route,$(SLICE_RESULTS))
 
 # A second repair on the routed level follows when the first left setup negative in the flow's final report: it
 # starts from the filled database with 30 ps of setup margin, since rerouting cost the first round up to 20 ps on the
@@ -56,7 +61,8 @@ define finish_level
 	fi
 	if grep -q "^worst slack max -" $(2)/6_finish.rpt; then \
 	  cp $(3)/5_route.odb $(3)/5_2_route.odb && \
-	  $(1) DCR_ECO_SETUP_MARGIN=30 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
+	  { $(call eco_step_retry,$(1) DCR_ECO_SETUP_MARGIN=30 do-5_3_fillcell,$(3)); } && \
+	  $(1) do-5_route do-5_route.sdc do-finish do-gds; \
 	fi
 endef
 
@@ -131,7 +137,7 @@ cts-top: place-top
 	$(TOP) cts
 
 route-top: cts-top
-	$(TOP) route
+	$(call eco_step_retry,$(TOP) route,$(TOP_RESULTS))
 
 final-top: route-top
 	$(call finish_level,$(TOP),$(TOP_REPORTS),$(TOP_RESULTS))

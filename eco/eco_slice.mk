@@ -16,7 +16,8 @@ ECO_CORES ?= 4
 # load splits, clones and pin swaps, which grow no frozen cell, with 30 ps of setup margin. With the flow's default
 # moves, the round's resized frozen cells that did not fit got their old masters back, rerouting left -87.8 ps and a
 # second round was needed (slice ECO 4); with these moves one round ends at +6.9 ps in about half the time (slice ECO 5)
-ECO_FIRST_REPAIR ?= DCR_ECO_SETUP_MARGIN=30 DCR_ECO_REPAIR_MOVES=vt_swap,buffer,split,clone,swap
+ECO_REPAIR_MOVES = vt_swap,buffer,split,clone,swap
+ECO_FIRST_REPAIR ?= DCR_ECO_SETUP_MARGIN=30 DCR_ECO_REPAIR_MOVES=$(ECO_REPAIR_MOVES)
 # spare cells further than this from where a new cell is wanted are left alone (um)
 DCR_ECO_SPARE_REACH ?= 20
 # the edit comes from the cone diff (diff) or from the patch written by hand (hand)
@@ -79,15 +80,16 @@ eco-slice: $(if $(filter hand,$(ECO_PATCH_SOURCE)),eco-slice-hand-proof,eco-slic
 	cp $(ECO_LOGS)/5_3_fillcell.log $(ECO_LOGS)/5_3_eco_edit.log
 	if grep -q "^repair needed.1" $(ECO_REPORTS)/eco_summary.rpt; then \
 	  cp $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_2_route.odb && \
-	  $(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_repair.tcl $(ECO_FIRST_REPAIR) do-5_3_fillcell && \
+	  { $(call eco_step_retry,$(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_repair.tcl $(ECO_FIRST_REPAIR) \
+	    do-5_3_fillcell,$(ECO_RESULTS)); } && \
 	  cp $(ECO_LOGS)/5_3_fillcell.log $(ECO_LOGS)/5_3_eco_repair.log; \
 	fi
 	$(ECO_FLOW) do-5_route do-5_route.sdc do-finish do-gds
 	if grep -q "^worst slack max -" $(ECO_REPORTS)/6_finish.rpt; then \
 	  cp $(ECO_REPORTS)/eco_summary.rpt $(ECO_REPORTS)/eco_summary_round1.rpt && \
 	  cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route.odb && \
-	  $(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_repair.tcl DCR_ECO_SETUP_MARGIN=30 \
-	    DCR_ECO_REPAIR_MOVES=vt_swap,buffer,split,clone,swap do-5_3_fillcell && \
+	  { $(call eco_step_retry,$(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_repair.tcl DCR_ECO_SETUP_MARGIN=30 \
+	    DCR_ECO_REPAIR_MOVES=$(ECO_REPAIR_MOVES) do-5_3_fillcell,$(ECO_RESULTS)); } && \
 	  cp $(ECO_LOGS)/5_3_fillcell.log $(ECO_LOGS)/5_3_eco_repair2.log && \
 	  $(ECO_FLOW) do-5_route do-5_route.sdc do-finish do-gds; \
 	fi

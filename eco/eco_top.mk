@@ -112,7 +112,7 @@ $(ECO_TOP_WORK)/eco-top.done: $(ECO_SLICE_VIEWS)/dcr_slice.lef $(ECO_TOP_FROZEN_
 	  DCR_ECO_SPARE_REACH=$(DCR_ECO_SPARE_REACH) DCR_ECO_FULL_ROUTE=0 do-5_3_fillcell
 	cp $(ECO_TOP_LOGS)/5_3_fillcell.log $(ECO_TOP_LOGS)/5_3_eco_edit.log
 	cp $(ECO_TOP_RESULTS)/5_3_fillcell.odb $(ECO_TOP_RESULTS)/5_2_route.odb
-	$(TOP_ECO) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_top_repair.tcl do-5_3_fillcell
+	$(call eco_step_retry,$(TOP_ECO) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_top_repair.tcl do-5_3_fillcell,$(ECO_TOP_RESULTS))
 	cp $(ECO_TOP_LOGS)/5_3_fillcell.log $(ECO_TOP_LOGS)/5_3_eco_repair.log
 	$(TOP_ECO) do-5_route do-5_route.sdc do-finish do-gds
 	for file in 6_final.odb 6_final.v 6_final.def 6_final.gds; do test -s $(ECO_TOP_RESULTS)/$$file || { echo "eco: no $$file"; exit 1; }; done

@@ -112,35 +112,53 @@ foreach net [eco_signal_nets] {
   }
 }
 
-# a pin of an untouched net can be left without an access point (DRT-1231): that net loses its wire too, and the
-# router runs again
+# A pin of an untouched net can be left without an access point (DRT-1231), which stops the router part way: that net
+# loses its wire too, and the router runs again. A second detailed_route in the session that the first stopped in
+# starts from what the stopped run left: on clean rebuild 4's top it stayed at 362 violations from its fourth iteration
+# to its last, each iteration taking no time, where a fresh session on the same database ended clean at its sixth. So
+# the step stops here and names the pins in 5_3_eco_pins.txt, and the Makefile runs the whole step again in a fresh
+# session (eco_step_retry), which repairs as this one did and takes those nets' wires before its router runs.
 set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+set pins_file $::env(RESULTS_DIR)/5_3_eco_pins.txt
 file delete $drc_report
+set earlier {}
+if {[file exists $pins_file]} {
+  set file [open $pins_file]
+  set earlier [split [string trim [read $file]] \n]
+  close $file
+}
+foreach pin $earlier {
+  set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+  puts "eco: [$net getName] routed again for $pin, named by an earlier run of this step"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set touched [$net getName] $net
+}
 if {![dict size $touched]} {
   close [open $drc_report w]
-}
-for {set round 0} {[dict size $touched]} {incr round} {
+} else {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1} message]
   set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $round == 2} {
-    error "eco: detailed routing failed: $message"
-  }
-  file delete $drc_report
-  foreach {match pin} $pins {
-    set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
-    if {[dict exists $touched [$net getName]]} {
-      error "eco: $pin has no access point on a net already routed again"
+  if {$failed} {
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+    if {![llength $pins]} {
+      error "eco: detailed routing failed: $message"
     }
-    puts "eco: [$net getName] routed again for $pin"
-    odb::dbWire_destroy [$net getWire]
-    dict set touched [$net getName] $net
+    foreach pin $pins {
+      set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+      if {[dict exists $touched [$net getName]]} {
+        error "eco: $pin has no access point on a net already routed again"
+      }
+    }
+    set file [open $pins_file w]
+    puts $file [join [concat $earlier $pins] \n]
+    close $file
+    error "eco: routing stopped on pins without an access point, named in $pins_file for the step's next run"
   }
 }
+file delete $pins_file
 
 # routing must be clean and every pin on its wire
 set file [open $drc_report]
