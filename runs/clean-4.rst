@@ -42,8 +42,10 @@ A second attempt on this clone's routed top (``make final-top`` with a repair sc
 signal nets named in the violation report, twice, before giving up) ended with the same 362 violations, so the
 violations do not lie between nets that the router may rip up. They are shorts (190), end-of-line keep-outs (115),
 spacing (44) and cut rules (13), nearly all below y = 20 um between x = 300 and 450 um on M2 to M4, at the south
-edge where the top's ports and their hold and scan-line buffers stand. The cause has not been found, and that
-change to the script was taken out again.
+edge where the top's ports and their hold and scan-line buffers stand. The cause was not found then, and that
+change to the script was taken out again. It was found afterwards (`top-repair-1 <top-repair-1.rst>`_): the second
+router run in the session where the first had stopped on DRT-1231 started from what the stopped run left, and a fresh
+session on the same database routed clean.
 
 Own checks
 ----------

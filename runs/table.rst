@@ -393,3 +393,12 @@ placement violations otherwise.
      - 0 (incremental)
      - 0 router
      - 388 cells added, 4 removed (spares), 62 resized, no frozen cell moved
+   * - `top-repair-1 <top-repair-1.rst>`_
+     - clean rebuild 4's routed top: its repair after routing run again, the router in a fresh session after DRT-1231;
+       the tree step run twice with the relays in name order
+     - -0.4 (flow, after the repair)
+     - -0.4
+     - +6.5 (flow)
+     - 0 (incremental)
+     - 0 router (362 in the run's own session)
+     - the same 13 cells as in clean rebuild 4; the tree step's database the same in both runs
