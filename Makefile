@@ -240,12 +240,19 @@ signoff:
 	grep "^FAIL\|^PASS" build/signoff/steps.log; \
 	exit $$status
 
-# the release bars on every level, once all four have passed
+# the release bars on every level, once all four have passed, the four runs beside each other (each top's levels
+# check reads its slice's run of make signoff, which judged the same layout), each into its own log
 .PHONY: release
 release:
+	mkdir -p build/signoff
+	status=0; pids=; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --release --out build/signoff/$$config-release -j 4 || exit 1; \
-	done
+	  signoff run signoff/$$config.toml --release --out build/signoff/$$config-release -j $(SIGNOFF_JOBS) \
+	    > build/signoff/$$config-release.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do tail -1 build/signoff/$$config-release.log; done; \
+	exit $$status
 
 include verify.mk
 include tests/proofs/proofs.mk
