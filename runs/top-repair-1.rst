@@ -83,6 +83,11 @@ rebuild 4's placed top with the fixed script (four threads each), gave the same 
    98a38c1cc5f3a32e634e8f344c85cef4  build/flow/results/asap7/dcr_top/cts1/4_1_cts.odb
    98a38c1cc5f3a32e634e8f344c85cef4  build/flow/results/asap7/dcr_top/cts2/4_1_cts.odb
 
-Whether the stages after the tree now repeat as well (global routing, detailed routing, the repairs) has not been run
-twice; the earlier records put the difference at global routing only because the tree step's figures agreed. The
+Clean rebuild 5 (eight threads, the fixed script) then made the same placed top and the same tree database again
+(MD5 98a38c1c). Its global routing stage and a second run of that stage from the same tree database in clean rebuild
+4's clone (eight threads) gave the same log line for line (463,374 um of wire, every repair figure), the same
+route.guide, the same 390,595 guides on the nets and the same DEF written from each database. The two databases still
+differ as files, in something that neither the DEF nor the guides show. Detailed routing and the repairs after it have
+not been run twice; the earlier records put the difference at global routing only because the tree step's figures
+agreed. The
 slice's tree has no relays (its regions take that path), which is why the slice repeated byte for byte.
