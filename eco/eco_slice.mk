@@ -73,10 +73,10 @@ eco-slice: $(if $(filter hand,$(ECO_PATCH_SOURCE)),eco-slice-hand-proof,eco-slic
 	cp $(FROZEN_SDC) $(ECO_RESULTS)/5_1_grt.sdc
 	chmod u+w $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_1_grt.sdc
 	[ "$(abspath $(PATCHED_SYNTH))" = "$(abspath $(ECO_RESULTS)/1_2_yosys.v)" ] || cp $(PATCHED_SYNTH) $(ECO_RESULTS)/1_2_yosys.v
-	rm -f $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*
-	$(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_apply.tcl DCR_ECO_PATCH=$(ECO_WORK)/eco/patch.tsv \
+	rm -f $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_3_eco_pins.txt
+	$(call eco_step_retry,$(ECO_FLOW) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_apply.tcl DCR_ECO_PATCH=$(ECO_WORK)/eco/patch.tsv \
 	  DCR_ECO_SPARE_REACH=$(DCR_ECO_SPARE_REACH) DCR_ECO_FULL_ROUTE=$(DCR_ECO_FULL_ROUTE) \
-	  DCR_ECO_ROUTE_SETTINGS=$(CURDIR)/flow/scripts/global_route_slice.tcl do-5_3_fillcell
+	  DCR_ECO_ROUTE_SETTINGS=$(CURDIR)/flow/scripts/global_route_slice.tcl do-5_3_fillcell,$(ECO_RESULTS))
 	cp $(ECO_LOGS)/5_3_fillcell.log $(ECO_LOGS)/5_3_eco_edit.log
 	if grep -q "^repair needed.1" $(ECO_REPORTS)/eco_summary.rpt; then \
 	  cp $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_2_route.odb && \

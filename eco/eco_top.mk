@@ -107,9 +107,9 @@ $(ECO_TOP_WORK)/eco-top.done: $(ECO_SLICE_VIEWS)/dcr_slice.lef $(ECO_TOP_FROZEN_
 	cp $(ECO_TOP_FROZEN_DB) $(ECO_TOP_RESULTS)/5_2_route.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(ECO_TOP_RESULTS)/
 	chmod u+w $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_1_grt.sdc
-	rm -f $(ECO_TOP_RESULTS)/5_3_fillcell.odb $(ECO_TOP_RESULTS)/5_route.* $(ECO_TOP_RESULTS)/6_*
-	$(TOP_ECO) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_apply.tcl DCR_ECO_PATCH=$(ECO_TOP_EDIT)/patch.tsv \
-	  DCR_ECO_SPARE_REACH=$(DCR_ECO_SPARE_REACH) DCR_ECO_FULL_ROUTE=0 do-5_3_fillcell
+	rm -f $(ECO_TOP_RESULTS)/5_3_fillcell.odb $(ECO_TOP_RESULTS)/5_route.* $(ECO_TOP_RESULTS)/6_* $(ECO_TOP_RESULTS)/5_3_eco_pins.txt
+	$(call eco_step_retry,$(TOP_ECO) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_apply.tcl DCR_ECO_PATCH=$(ECO_TOP_EDIT)/patch.tsv \
+	  DCR_ECO_SPARE_REACH=$(DCR_ECO_SPARE_REACH) DCR_ECO_FULL_ROUTE=0 do-5_3_fillcell,$(ECO_TOP_RESULTS))
 	cp $(ECO_TOP_LOGS)/5_3_fillcell.log $(ECO_TOP_LOGS)/5_3_eco_edit.log
 	cp $(ECO_TOP_RESULTS)/5_3_fillcell.odb $(ECO_TOP_RESULTS)/5_2_route.odb
 	$(call eco_step_retry,$(TOP_ECO) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/eco_top_repair.tcl do-5_3_fillcell,$(ECO_TOP_RESULTS))

@@ -510,34 +510,57 @@ proc eco_touched {cells connections} {
   return $touched
 }
 
-# a pin of an untouched net can be left without an access point (DRT-1231): that net loses its wire too, and the
-# router runs again
+# A pin of an untouched net can be left without an access point (DRT-1231), which stops the router part way: that net
+# loses its wire too, and the router runs again. A second detailed_route in the session where the first stopped starts
+# from what the stopped run left (the frozen top's routed repair stayed at 362 violations in clean rebuild 4, and this
+# edit on clean rebuild 5's top at 162), so the step names the pins in 5_3_eco_pins.txt and stops, and the Makefile
+# runs the whole step again in a fresh session (eco_step_retry), which makes the same edit and takes those nets' wires
+# before its router first runs.
+set ::eco_pins_file $::env(RESULTS_DIR)/5_3_eco_pins.txt
+set ::eco_pins_earlier {}
+if {[file exists $::eco_pins_file]} {
+  set file [open $::eco_pins_file]
+  set ::eco_pins_earlier [split [string trim [read $file]] \n]
+  close $file
+}
+set ::eco_pins_taken 0
+
 proc eco_detailed_route {report touched_name} {
   upvar $touched_name touched
   set block [ord::get_db_block]
   file delete $report
-  for {set round 0} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {![llength $pins] || $round == 2} {
-      eco_fail "detailed routing failed: $message"
-    }
-    file delete $report
-    foreach {match pin} $pins {
+  if {!$::eco_pins_taken} {
+    set ::eco_pins_taken 1
+    foreach pin $::eco_pins_earlier {
       set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
-      if {[dict exists $touched [$net getName]]} {
-        eco_fail "$pin has no access point on a net already routed again"
+      puts "eco: [$net getName] routed again for $pin, named by an earlier run of this step"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
-      puts "eco: [$net getName] routed again for $pin"
-      odb::dbWire_destroy [$net getWire]
       dict set touched [$net getName] $net
     }
   }
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    file delete $::eco_pins_file
+    return
+  }
+  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+  if {![llength $pins]} {
+    eco_fail "detailed routing failed: $message"
+  }
+  foreach pin $pins {
+    set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+    if {[dict exists $touched [$net getName]]} {
+      eco_fail "$pin has no access point on a net already routed again"
+    }
+  }
+  set file [open $::eco_pins_file w]
+  puts $file [join [concat $::eco_pins_earlier $pins] \n]
+  close $file
+  eco_fail "routing stopped on pins without an access point, named in $::eco_pins_file for the step's next run"
 }
 
 # the nets that changed since a snapshot are routed again, the router's other guides are put back, and the routing
