@@ -14,30 +14,42 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Neither level of the frozen design is signed off by one uninterrupted `make signoff`.** Clean rebuild 4
-(runs/clean-4.rst, a fresh clone of commit a28d3b2, empty HOME) gave the slice as slice route 9 for the fourth time,
-byte for byte, and signed it off in the make's run (`SIGNOFF PASS dcr_slice`, 28 checks). The top's global routing
-differed again from the earlier rebuilds (the router's pin access, same inputs and threads), and its repair on the
-routed database stopped on 362 routing violations that stayed through every router iteration, also when the nets
-they name were routed again, so that run built no top; they lie at the south edge among the ports' buffers, and
-their cause has not been found. The frozen top that stands is clean rebuild 3's (runs/clean-3.rst: setup +22.4 ps, hold +6.7 ps, flat +6.6 / +6.7 ps),
-whose sign-off by hand in that clone passed 27 checks and failed levels and record for the reason listed in
-signoff/pending. The frozen RTL is that of commit 2b1615e.
+**No `make signoff` has yet run to its end, so neither the frozen design nor the change is signed off by one run
+of it.** Clean rebuild 5 (runs/clean-5.rst, a fresh clone, empty HOME, commits up to 2fd46f0 brought in on the way)
+is that run, not finished: `make signoff` goes on where it stopped when it is started again in the same folder, and
+it is to be finished there. So far it gave:
+
+- the slice as slice route 9 for the fifth time, byte for byte, and **`SIGNOFF PASS dcr_slice`** (28 checks) in the
+  make's own run;
+- the changed slice as slice ECO 5 byte for byte, and **`SIGNOFF PASS dcr_slice-eco`** (29 checks) in the make's own
+  run;
+- a new frozen top, routed clean with setup +16.3 ps and hold +5.0 ps in the flow's final report, whose sign-off was
+  running when this was written; flat timing across both levels on it met in both modes at SS and FF (setup +6.6 ps
+  at SS in `func`, hold +2.6 ps at FF), and every own check of the frozen levels printed PASS;
+- the changed top's edit stopped on the router's stale state (below); it was being made again by hand in the clone
+  with the fix when this was written, and its sign-off has not run.
+
+Two causes of the earlier failed rebuilds were found and fixed in this run (runs/top-repair-1.rst). The 362 routing
+violations that stopped clean rebuild 4's top were left by a second router run in the session where the first had
+stopped on a pin without an access point (DRT-1231): a fresh session on the same database routed clean. The repair
+after routing and the change's edit now stop, name the pins, and are run again by the Makefile in a fresh session;
+clean rebuild 5's top took that path and routed clean. The top differed from rebuild to rebuild because its clock
+relays were made in the order of Tcl handles (memory addresses); in name order, the tree step and global routing
+repeat exactly from the same placed top. The frozen top that stands until clean rebuild 5's is signed off is clean
+rebuild 3's (runs/clean-3.rst: setup +22.4 ps, hold +6.7 ps, flat +6.6 / +6.7 ps), whose sign-off by hand passed 27
+checks and failed levels and record for the reason listed in signoff/pending. The frozen RTL is that of commit
+2b1615e.
 
 The cancel-on-disconnect change (the Engineering change document) is signed off at both levels by runs made by hand
-on those databases: **`SIGNOFF PASS dcr_slice-eco`** (29 checks, slice ECO 4, runs/slice-eco-4.rst) and **`SIGNOFF
-PASS dcr_top-eco`** (30 checks, levels on that slice run, top ECO 2, runs/top-eco-2.rst), both recorded in
-runs/signoff.csv. The patched checker is written in the form that the hand-written slice edit takes, so the edit
-(288 cells) proves equal to the patched synthesis with every register free, and sign-off's equiv and rtl pass. The
-bench replayed on both changed netlists passes the directed run (runs/gate-sim-2.rst). The make's change flow now
-repairs in one round: slice ECO 5 (+6.9 / +6.4 ps in half the time, runs/slice-eco-5.rst) passed its own sign-off by
-hand as well (`SIGNOFF PASS dcr_slice-eco`, 28 checks, no mutant survivor); the top's edit has not been made on it. Both changed sign-offs above ran on the bench
-before its two newest cases (the four-way case of the directed run, added for a survivor of the slice run's draw, and
-the random-ready flood on every slice, for a survivor of the top run's draw).
+on clean rebuild 3's databases: **`SIGNOFF PASS dcr_slice-eco`** (29 checks, slice ECO 4, runs/slice-eco-4.rst) and
+**`SIGNOFF PASS dcr_top-eco`** (30 checks, levels on that slice run, top ECO 2, runs/top-eco-2.rst). The patched
+checker is written in the form that the hand-written slice edit takes, so the edit (288 cells) proves equal to the
+patched synthesis with every register free, and sign-off's equiv and rtl pass. The bench replayed on both changed
+netlists passes the directed run (runs/gate-sim-2.rst). Slice ECO 5 (+6.9 / +6.4 ps, runs/slice-eco-5.rst), which the
+make now rebuilds, passed its sign-off by hand and again in clean rebuild 5.
 
-Release 1.0 is not made: it needs one `make signoff` that builds all four levels and signs them off, which has not
-run to its end. `make signoff` now makes the change beside the frozen levels; its longest chain (frozen slice,
-changed slice, the two changed sign-offs) took about 1.5 + 1.5 + 2.2 + 2.6 hours in this session's runs.
+Release 1.0 is not made: it needs that `make signoff` to end with all four levels signed off, and then `make
+release`, which runs the four release runs beside each other.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -78,10 +90,13 @@ Known weaknesses, each listed in the records:
 
 - No `make signoff` has run to its end. Clean rebuild 3's was stopped by a watcher of the run's own making, and its top
   was signed off by hand in the clone (27 passed, levels and record failed). Clean rebuild 4's top stopped at the
-  repair on the routed database with 362 routing violations. The top's global routing gave different results in
-  clean rebuilds 2, 3 and 4 from the same placed database at the same thread count (from the router's pin access
-  on), so a rebuild of the top is not repeatable and each one needs its own closure; the slice repeats byte for
-  byte. In a clone, sign-off's lock check had no locked files beside it to compare (N/A); in this checkout it passes.
+  repair on the routed database with 362 routing violations that the router's stale state left (runs/top-repair-1.rst,
+  fixed). Clean rebuild 5 is not finished. The whole run takes about eight hours, so it is
+  made to go on where it stopped. The top now repeats from placement through global routing; detailed routing
+  and the repairs after it have not been run twice on the same input. Why the router finds no access point on an
+  untouched pin after a repair or the change's edit (a scan-enable pin in clean rebuilds 4 and 5's repairs, a data
+  pin in clean rebuild 5's edit) is not known; the step's second run in a fresh session routes it. In a clone, sign-off's lock check had no locked files beside it to compare (N/A);
+  in this checkout it passes.
 - A sweep of the aging scanner exceeds 2,048 cycles once it carries more than about 180 revisits: in trial runs of
   the aging case outside the bench, 200 buckets of two old orders gave 2,195 cycles, 90 of three 2,103 and 90 of four
   2,523. Revisits take operation slots without counting against the visits due. This misses the aging requirement
@@ -167,8 +182,9 @@ signed off.
     make ci           # the test command: what CI runs (about 17 to 24 minutes in a clean clone)
     make model        # Murphi models of the lifecycle and the slice pipeline (about 6 minutes, outside CI)
     make signoff      # both levels and the change to GDS, signoff's full run of all four and the project's own
-                      # checks, outside CI; the change is made beside the frozen top's flow and sign-off
-    make release      # signoff's release bars on the four configurations, once all have passed
+                      # checks, outside CI (about eight hours); started again in the same folder it goes on where
+                      # it stopped, and a level's sign-off that passed is run again only when what it reads changed
+    make release      # signoff's release bars on the four configurations, beside each other, once all have passed
     make final-slice  # the slice to GDS, with the timing repair on the routed database ahead of fill
     make abstract-slice    # the slice's timing views, one corner a session, and its LEF and GDS for the top
     make final-top    # the top to GDS, on the slice's views
