@@ -64,8 +64,9 @@ other runs, and the change's repair round reads the routed database in its own s
 Not done: the cause of the pin without an access point itself. The flop lies at (230.2, 12.7) um, far from every
 changed cell (x 315 to 450 um, and two near the west edge), and its net kept its wire; why the router found no access
 point on it in the repair's run and did in the flow's own routing was not found. The change's edit step
-(``eco_apply.tcl``) still routes a second time in its own session after DRT-1231; it converged in the change's
-development runs and did not stop in slice ECO 5, but it has the same weakness.
+(``eco_apply.tcl``) still routed a second time in its own session after DRT-1231. In clean rebuild 5 the top's edit
+stopped with 162 violations counted and its second run stayed at exactly 162 to its last iteration, the same fault;
+commit 2fd46f0 gives it the same handling as the repair after routing.
 
 A top that differs from run to run
 ----------------------------------
