@@ -194,10 +194,11 @@ ECO_CONFIGS = dcr_slice-eco dcr_top-eco
 # sign-off, with the change's fault cases in folders of their own; those of the changed levels run beside the changed
 # top's sign-off, once the frozen levels' steps have ended, with the change's sources copied apart from those that
 # sign-off reads. Every job writes its log under build/signoff, every step runs, and the target fails at the end if any
-# failed. On eight threads for each flow and four for each change and sign-off, the longest chain is the frozen slice,
-# the changed slice, its sign-off and the changed top's. The whole takes about eight hours: a make signoff that is
-# stopped goes on where it stopped when it is started again in the same folder, since the flows' stages, the changed top
-# and each level's passed sign-off are files that are made again only when what they read has changed.
+# failed. On eight threads for each flow and four for each change and sign-off, the longest chain is the frozen slice
+# and the frozen top (1 h 17 and 2 h 10 in clean rebuild 5), then the changed top and its sign-off, which that run has
+# not yet timed whole. The whole takes about eight hours: a make signoff that is stopped goes on where it stopped when
+# it is started again in the same folder, since the flows' stages, the changed top and each level's passed sign-off are
+# files that are made again only when what they read has changed.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory abstract-slice
