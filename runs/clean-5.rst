@@ -2,9 +2,11 @@ Clean rebuild 5
 ===============
 
 ``make signoff NUM_CORES=8`` in a fresh clone with an empty build folder and an empty HOME, which builds every level,
-the change included, and signs off all four. The run is not finished: this record gives what it had made when it was
-stopped, and the make goes on from there in the same folder (the flows' stages, the changed top and each level's
-passed sign-off are files that it does not make again).
+the change included, and signs off all four. It signed off both frozen levels and the changed slice, and every own
+check of the frozen levels passed; it ended in failure at 20:36 because the changed top was not made. The changed top
+was then made again by hand in the clone with the fix, and the make is to be started again there, which goes on from
+what it has (the flows' stages, the changed top and each level's passed sign-off are files that it does not make
+again).
 
 How the run went
 ----------------
@@ -74,7 +76,20 @@ again, clean at the first try, and the top closed at 18:41, 2 hours 10 minutes a
    eco: after setup 16.3 ps (tns 0.0), hold 5.0 ps, 0 slew and 0 capacitance violations
    worst slack max 16.33   (the flow's final report)
 
-This top replaces clean rebuild 3's as the frozen top once it is signed off; until then clean rebuild 3's stands.
+Its sign-off, started at 18:41 beside the changed slice's sign-off and the own checks, passed at 20:36, levels
+included (the slice's run of this make says PASS on the same GDS), and so did its record against runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=4823.5 wire_length_um=4.1483e+05 power_mw=151.5 period_ns=1.176 setup_slack_ns=0.016327 hold_slack_ns=0.004977 ...
+   SIGNOFF PASS dcr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Among its items: drop 0.98% on VDD and 0.99% on VSS (1.5% allowed), the clocks check's port skew 39.0 ps at SS (58.8
+allowed), mutants 27 of 30 and 19 of 20 caught (survivors 5 and 22, as listed), lines and branches 100%, strip
+6.41:1. Commit 2fd46f0 came into the clone at 19:50 while this run went on; it changes only the change's edit script
+and the change's Makefile, which this run does not read. This top replaces clean rebuild 3's as the frozen top.
 
 The changed slice's sign-off
 ----------------------------
@@ -128,3 +143,17 @@ Physical: slice utilization 58.1%, pair channels 14.06 and 14.01 um, top strip 6
 both edges as committed, scan shift through the slice's 4 chains and the top's 20 (256 bits each, the exchanged-input
 case failing), the four-state Icarus run (``XCHECK PASS``) and the change's fault cases passed as well, each check with
 its fault case failing as it must.
+
+The make's end
+--------------
+
+``make signoff`` ended at 20:36 with ``FAIL eco-top: the changed top was not made``, after the top's sign-off and the
+frozen levels' steps had passed (84 PASS lines in build/signoff/steps.log and no failed step; the FAIL lines in it
+are those of the fault cases, each followed by its own PASS). The change's own checks on its layouts did not run.
+``make eco-top``, started by hand at 19:50 with commit 2fd46f0, stopped its edit as it must and ran it again in a fresh
+session, which took the wire of ``_17211_`` first:
+
+.. code-block:: text
+
+   Error: fillcell.tcl, 16 eco: routing stopped on pins without an access point, named in .../eco_top/results/asap7/dcr_top/base/5_3_eco_pins.txt for the step's next run
+   eco: _17211_ routed again for regs.seed\[20\]$_SDFFE_PN0P_/D, named by an earlier run of this step

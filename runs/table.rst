@@ -403,12 +403,12 @@ placement violations otherwise.
      - 0 router (362 in the run's own session)
      - the same 13 cells as in clean rebuild 4; the tree step's database the same in both runs
    * - `clean-5 <clean-5.rst>`_
-     - make signoff in a fresh clone (ebf62b7, then to 2fd46f0), not finished: the slice as slice route 9 a fifth time
-       and the changed slice as slice ECO 5, both signed off in the make; a new top, repeatable to global routing,
-       its routed repair run again in a fresh session after DRT-1231
+     - make signoff in a fresh clone (ebf62b7, then to 2fd46f0): the slice as slice route 9 a fifth time and the
+       changed slice as slice ECO 5; a new top, repeatable to global routing, its routed repair run again in a fresh
+       session after DRT-1231; ended in failure on the changed top's edit
      - +16.3 (top, flow)
      - 0
      - +5.0 (top, flow)
      - 0
      - 0 router (top); the changed top's edit stuck at 162 before 2fd46f0
-     - SIGNOFF PASS dcr_slice and dcr_slice-eco; top sign-off and the changed top not finished
+     - SIGNOFF PASS dcr_slice, dcr_top and dcr_slice-eco in the make; the changed top not made in it

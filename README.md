@@ -14,20 +14,18 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**No `make signoff` has yet run to its end, so neither the frozen design nor the change is signed off by one run
-of it.** Clean rebuild 5 (runs/clean-5.rst, a fresh clone, empty HOME, commits up to 2fd46f0 brought in on the way)
-is that run, not finished: `make signoff` goes on where it stopped when it is started again in the same folder, and
-it is to be finished there. So far it gave:
+**The frozen design is signed off by one `make signoff`:** clean rebuild 5 (runs/clean-5.rst, a fresh clone with an
+empty HOME; the frozen levels were built and signed off on commit 46ac911) gave **`SIGNOFF PASS dcr_slice`** (28
+checks) and **`SIGNOFF PASS dcr_top`** (29 checks, levels on the slice's run of the same make), flat timing across
+both levels met in both modes at SS and FF, and every own check of the frozen levels passed. The slice came out as
+slice route 9 for the fifth time, byte for byte; the top is new (setup +16.3 ps, hold +5.0 ps, 151.5 mW with the
+slices) and replaces clean rebuild 3's as the frozen top. The frozen RTL is that of commit 2b1615e.
 
-- the slice as slice route 9 for the fifth time, byte for byte, and **`SIGNOFF PASS dcr_slice`** (28 checks) in the
-  make's own run;
-- the changed slice as slice ECO 5 byte for byte, and **`SIGNOFF PASS dcr_slice-eco`** (29 checks) in the make's own
-  run;
-- a new frozen top, routed clean with setup +16.3 ps and hold +5.0 ps in the flow's final report, whose sign-off was
-  running when this was written; flat timing across both levels on it met in both modes at SS and FF (setup +6.6 ps
-  at SS in `func`, hold +2.6 ps at FF), and every own check of the frozen levels printed PASS;
-- the changed top's edit stopped on the router's stale state (below); it was being made again by hand in the clone
-  with the fix when this was written, and its sign-off has not run.
+That make itself ended in failure, on the change: the changed slice came out as slice ECO 5 byte for byte and passed
+(**`SIGNOFF PASS dcr_slice-eco`**, 29 checks, in the make), but the changed top's edit stopped on the router's stale
+state (below). With the fix (commit 2fd46f0) the changed top was being made again in the clone when this was
+written; its sign-off and the change's own checks have not run. `make signoff` goes on where it stopped when it is
+started again in the same folder, and is to be finished there.
 
 Two causes of the earlier failed rebuilds were found and fixed in this run (runs/top-repair-1.rst). The 362 routing
 violations that stopped clean rebuild 4's top were left by a second router run in the session where the first had
@@ -35,47 +33,44 @@ stopped on a pin without an access point (DRT-1231): a fresh session on the same
 after routing and the change's edit now stop, name the pins, and are run again by the Makefile in a fresh session;
 clean rebuild 5's top took that path and routed clean. The top differed from rebuild to rebuild because its clock
 relays were made in the order of Tcl handles (memory addresses); in name order, the tree step and global routing
-repeat exactly from the same placed top. The frozen top that stands until clean rebuild 5's is signed off is clean
-rebuild 3's (runs/clean-3.rst: setup +22.4 ps, hold +6.7 ps, flat +6.6 / +6.7 ps), whose sign-off by hand passed 27
-checks and failed levels and record for the reason listed in signoff/pending. The frozen RTL is that of commit
-2b1615e.
+repeat exactly from the same placed top.
 
-The cancel-on-disconnect change (the Engineering change document) is signed off at both levels by runs made by hand
-on clean rebuild 3's databases: **`SIGNOFF PASS dcr_slice-eco`** (29 checks, slice ECO 4, runs/slice-eco-4.rst) and
+On clean rebuild 3's databases, the cancel-on-disconnect change (the Engineering change document) was signed off at
+both levels by runs made by hand: **`SIGNOFF PASS dcr_slice-eco`** (29 checks, slice ECO 4, runs/slice-eco-4.rst) and
 **`SIGNOFF PASS dcr_top-eco`** (30 checks, levels on that slice run, top ECO 2, runs/top-eco-2.rst). The patched
 checker is written in the form that the hand-written slice edit takes, so the edit (288 cells) proves equal to the
 patched synthesis with every register free, and sign-off's equiv and rtl pass. The bench replayed on both changed
 netlists passes the directed run (runs/gate-sim-2.rst). Slice ECO 5 (+6.9 / +6.4 ps, runs/slice-eco-5.rst), which the
 make now rebuilds, passed its sign-off by hand and again in clean rebuild 5.
 
-Release 1.0 is not made: it needs that `make signoff` to end with all four levels signed off, and then `make
-release`, which runs the four release runs beside each other.
+Release 1.0 is not made: it needs that `make signoff` to end with all four levels signed off (the changed top's is
+the one left), and then `make release`, which runs the four release runs beside each other.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1`, signoff bench check |
 | Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2`, signoff bench check |
 | Aging sweep | the whole table every 2,048 cycles at full load | 1,800 cycles in the workload run, 1,729 with 90 buckets of two old orders; over 2,048 with more than about 180 revisits in a sweep, not met there | `FIGURE longest_sweep_cycles`, `+test=workload`, `+test=aging` |
-| Slice setup at SS, 1.176 ns | met | met, +4.3 ps | signoff on slice-route-9, again in clean-3's make run |
-| Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9, again in clean-3's make run |
+| Slice setup at SS, 1.176 ns | met | met, +4.3 ps | signoff on slice-route-9, again in clean-5's make run |
+| Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9, again in clean-5's make run |
 | Slice placed timing | within about 5% of the period | +83.6 ps | slice-route-9 placement |
-| Top placed timing | within about 5% of the period | +32.2 ps | clean-3 placement (as clean-2) |
-| Top setup at SS | met | met, +22.4 ps | signoff on clean-3 (that run failed levels and record) |
-| Top hold | met | met at every corner and mode (+6.7 ps) | signoff on clean-3 |
-| Flat timing across both levels | met | met in both modes at SS and FF: setup +6.6 ps at SS in `func`, hold +6.7 ps at FF | `make own-flat-timing` in clean-3's make run |
-| Top clock spread | within 5% of the period of the mean | signoff's clocks check passes over the top's own port registers at every corner; flat, the top's port registers 73.5 ps at SS and 49.2 ps at FF, every register of both levels 123.3 and 79.8 ps, the slices' clock pins within 14.3 ps at SS and 17.2 ps at FF | signoff clocks check, `make own-clocks` in clean-3's make run |
+| Top placed timing | within about 5% of the period | +32.2 ps | clean-3 placement (the same placed database in clean-4 and clean-5) |
+| Top setup at SS | met | met, +16.3 ps | signoff on clean-5, in its make run |
+| Top hold | met | met at every corner and mode (+5.0 ps) | signoff on clean-5, in its make run |
+| Flat timing across both levels | met | met in both modes at SS and FF: setup +6.6 ps at SS in `func`, hold +2.6 ps at FF | `make own-flat-timing` in clean-5's make run |
+| Top clock spread | within 5% of the period of the mean | signoff's clocks check passes over the top's own port registers at every corner (39.0 ps at SS); flat, the top's port registers 82.6 ps at SS and 54.3 ps at FF, every register of both levels 126.7 and 82.1 ps, the slices' clock pins within 9.7 ps at SS and 13.4 ps at FF | signoff clocks check, `make own-clocks` in clean-5's make run |
 | Slice clock spread | within 5% of the period of the mean | port registers 24.8 ps at SS, 22.4 ps at FF; every register 34.2 ps at SS, 30.8 ps at FF; signoff clocks check passes | `make own-clocks` and signoff on slice-route-9 |
 | Slice size | about 22,000 cells (plan) | 26,345 logic cells at synthesis, by unit in the specification | slice-route-9 synthesis |
-| Top size | about 12,000 cells (plan) | 24,293 logic cells at synthesis | clean-3 synthesis (as clean-2 and top route 6) |
+| Top size | about 12,000 cells (plan) | 24,293 logic cells at synthesis | clean-5 synthesis (as clean-2 to clean-4 and top route 6) |
 | Slice outline | at most 13,320 um2 | 13,320 um2 (156.114 x 85.32 um) | signoff goals |
 | Slice utilization | 54% at RTL freeze | 58.1% after routing | `make own-physical` on slice-route-9 |
-| SLVT share | at most 35% of cells | slice 5.6%, top 10.6%, routed | `make own-physical` in clean-3's make run |
+| SLVT share | at most 35% of cells | slice 5.6%, top 10.6%, routed | `make own-physical` in clean-5's make run |
 | Slice static IR drop | 0.5% | 0.36% on VDD, 0.41% on VSS | signoff ir on slice-route-9 |
 | Slice DRC and LVS | clean | DRC, routing and LVS trace pass | signoff on slice-route-9 |
-| Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` in clean-3's make run |
-| Top static IR drop | 1.5% | 0.80% on VDD, 0.80% on VSS | signoff ir on clean-3 |
-| Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-3 |
-| Power at the workload | reported | slice 29.9 mW, top 151.5 mW with the slices (clean-2); clean-3's top run counted no slice power (32.1 mW) | signoff power check on clean-3 and clean-2 |
+| Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` in clean-5's make run |
+| Top static IR drop | 1.5% | 0.98% on VDD, 0.99% on VSS | signoff ir on clean-5 |
+| Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-5 |
+| Power at the workload | reported | slice 29.9 mW, top 151.5 mW with the slices | signoff power check on clean-5 |
 | Changed slice (cancel on disconnect) | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_slice-eco; slice ECO 4 (29 checks, setup +3.5 ps, hold +8.1 ps) and slice ECO 5 (28 checks, setup +6.9 ps, hold +6.4 ps), equiv, rtl, DRC, LVS, IR, frozen placement, gatesim, mutants | signoff on slice-eco-4 and slice-eco-5 (by hand) |
 | Changed top | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_top-eco, 30 checks; setup +22.3 ps, hold +5.3 ps, power 151.7 mW with the slices, levels, DRC, LVS, IR | signoff on top-eco-2 (by hand) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
@@ -142,9 +137,9 @@ Known weaknesses, each listed in the records:
   so no test can fail it without a timing rule that the specification does not state. Mutant 5 (the reset of slice
   3's input valid) is argued, not proved, to be out of reach at the top. Mutants 24, 31, 105 and 108 are proved
   equivalent by `make mutant-proofs`.
-- Flat, the top's port registers spread over 73.5 ps at SS (clean rebuild 3), more than 5% of the period, where
-  sign-off, which counts only the top's own registers, passes its clocks check. The slices' clock pins came out
-  within 14.3 ps of each other at SS and 17.2 ps at FF.
+- Flat, the top's port registers spread over 82.6 ps at SS (clean rebuild 5), more than 5% of the period, where
+  sign-off, which counts only the top's own registers, passes its clocks check (39.0 ps). The slices' clock pins came
+  out within 9.7 ps of each other at SS and 13.4 ps at FF.
 - The slice's regions were balanced on placement estimates with M5's resistance. After routing the right channel
   reads 20 ps after the centre (286.6 against 266.7 ps, flow's extraction at SS), which the spread still allows.
   Global routing's hold repair in slice route 9 added 1,002 buffers (slice route 8: 7), 654 of them in the centre, and
