@@ -157,3 +157,8 @@ session, which took the wire of ``_17211_`` first:
 
    Error: fillcell.tcl, 16 eco: routing stopped on pins without an access point, named in .../eco_top/results/asap7/dcr_top/base/5_3_eco_pins.txt for the step's next run
    eco: _17211_ routed again for regs.seed\[20\]$_SDFFE_PN0P_/D, named by an earlier run of this step
+   Number of violations = 3054.  Number of violations = 175.  Number of violations = 134.  ...
+   eco: 0 routing violations, 0 nets unrouted, 0 open, 0 antenna violations
+
+The edit's second run routed clean; its repair round followed (76 cells, 1,424 nets to route again) and was running
+when this record was written.
