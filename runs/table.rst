@@ -412,3 +412,13 @@ placement violations otherwise.
      - 0
      - 0 router (top); the changed top's edit stuck at 162 before 2fd46f0
      - SIGNOFF PASS dcr_slice, dcr_top and dcr_slice-eco in the make; the changed top not made in it
+   * - `clean-6 <clean-6.rst>`_
+     - make signoff in a fresh clone of da492b3 on a slower machine: the slice as slice route 9 a sixth time and the
+       changed slice as slice ECO 5; the top repeatable to its routed repair (the same figures and the same missing
+       access point), whose second run in a fresh session stopped on another pin; unfinished at the record
+     - +4.3 (slice, signoff)
+     - 0
+     - +6.6 (slice, signoff)
+     - 0
+     - 0 router (slice, changed slice, top's first repair round at the step's third run)
+     - SIGNOFF PASS dcr_slice in the make; the rest not yet run

@@ -43,8 +43,16 @@ patched synthesis with every register free, and sign-off's equiv and rtl pass. T
 netlists passes the directed run (runs/gate-sim-2.rst). Slice ECO 5 (+6.9 / +6.4 ps, runs/slice-eco-5.rst), which the
 make now rebuilds, passed its sign-off by hand and again in clean rebuild 5.
 
-Release 1.0 is not made: it needs that `make signoff` to end with all four levels signed off (the changed top's is
-the one left), and then `make release`, which runs the four release runs beside each other.
+Clean rebuild 5's build folder did not survive to the next session, so the make was started anew in a fresh clone of
+da492b3 (clean rebuild 6, runs/clean-6.rst), on a machine where every stage took about twice as long. By the end of
+its first session it had rebuilt the slice as slice route 9 a sixth time and signed it off again (**`SIGNOFF PASS
+dcr_slice`**, 28 checks), rebuilt the changed slice as slice ECO 5, and routed the top with clean rebuild 5's figures;
+the top's repair after routing was in its second round after routing clean at its step's third run (the second stopped
+on another pin without an access point), and no other sign-off had ended.
+
+Release 1.0 is not made: it needs one `make signoff` to end with all four levels signed off (the changed top's is
+the one that no make has yet signed off), and then `make release`, which runs the four release runs beside each
+other.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -86,9 +94,12 @@ Known weaknesses, each listed in the records:
 - No `make signoff` has run to its end. Clean rebuild 3's was stopped by a watcher of the run's own making, and its top
   was signed off by hand in the clone (27 passed, levels and record failed). Clean rebuild 4's top stopped at the
   repair on the routed database with 362 routing violations that the router's stale state left (runs/top-repair-1.rst,
-  fixed). Clean rebuild 5 is not finished. The whole run takes about eight hours, so it is
-  made to go on where it stopped. The top now repeats from placement through global routing; detailed routing
-  and the repairs after it have not been run twice on the same input. Why the router finds no access point on an
+  fixed). Clean rebuild 5 is not finished, and its build folder is lost. Clean rebuild 6 had not ended at the
+  session's end. The whole run takes about eight hours on the earlier machine and about twice that on the later one, so it
+  is made to go on where it stopped. The top now repeats from placement through global routing, and clean rebuild 6's detailed
+  routing and its repair gave clean rebuild 5's figures and the same missing access point (not compared byte for
+  byte); the repair's second router run in a fresh session then stopped on another pin in clean rebuild 6 where it had
+  routed clean in clean rebuild 5, so that run does not repeat, and the Makefile runs the step a third time. Why the router finds no access point on an
   untouched pin after a repair or the change's edit (a scan-enable pin in clean rebuilds 4 and 5's repairs, a data
   pin in clean rebuild 5's edit) is not known; the step's second run in a fresh session routes it. In a clone, sign-off's lock check had no locked files beside it to compare (N/A);
   in this checkout it passes.
