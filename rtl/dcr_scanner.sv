@@ -6,6 +6,7 @@ module dcr_scanner
   input  logic                   grant,
   input  logic                   done,
   input  logic                   again,
+  input  logic                   held,
   output logic                   clearing,
   output logic [BUCKET_BITS-1:0] clear_bucket,
   output logic                   clear_done,
@@ -18,7 +19,9 @@ module dcr_scanner
   logic                   revisit;
   logic [BUCKET_BITS-1:0] bucket;
   logic [2:0]             pace;
-  logic [3:0]             due;
+  logic [8:0]             due;
+  logic                   revisit_debt;
+  logic                   keep_all;
   logic                   tick;
   logic                   add_due;
   logic                   take_due;
@@ -26,19 +29,26 @@ module dcr_scanner
   logic                   advance;
 
   // one visit falls due every seven cycles, so that a sweep stays within
-  // 2,048 cycles while events hold the slots ahead of up to three owed visits
+  // 2,048 cycles while events hold the slots ahead of up to three owed visits.
+  // From 15 owed visits up, a tick is kept only while a revisit is owed or
+  // under way, or has been since the count was last below 15, and the alert
+  // room does not hold the slots (held): a debt that revisits build is
+  // repaid in full, one that an alert stall builds stops at 15. The count
+  // stops at 511, which only revisits of full buckets sustained over
+  // several sweeps reach.
   assign tick = clear_done & (pace == 3'd6);
-  assign add_due = tick & (due != 4'd15);
+  assign keep_all = (revisit | revisit_debt) & ~held;
+  assign add_due = tick & ((due < 9'd15) | keep_all) & (due != 9'd511);
 
   // the next visit may issue in the cycle its predecessor reports back
   assign owe_revisit = done ? again : revisit;
   assign advance = done & ~again;
   assign visit_bucket = advance ? bucket + 1'b1 : bucket;
-  assign visit_req = clear_done & (~busy | done) & (owe_revisit | (due != 4'd0));
+  assign visit_req = clear_done & (~busy | done) & (owe_revisit | (due != 9'd0));
   assign take_due = grant & ~owe_revisit;
 
   // four owed visits put the scanner ahead of events
-  assign visit_urgent = due[3] | due[2];
+  assign visit_urgent = due >= 9'd4;
 
   // table clear
   always_ff @(posedge clk) begin
@@ -59,7 +69,8 @@ module dcr_scanner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pace <= 3'd0;
-      due <= 4'd0;
+      due <= 9'd0;
+      revisit_debt <= 1'b0;
       busy <= 1'b0;
       revisit <= 1'b0;
       bucket <= '0;
@@ -69,7 +80,8 @@ module dcr_scanner
       end else if (clear_done) begin
         pace <= pace + 3'd1;
       end
-      due <= due + {3'd0, add_due} - {3'd0, take_due};
+      due <= due + {8'd0, add_due} - {8'd0, take_due};
+      revisit_debt <= (revisit_debt | revisit) & (due >= 9'd15);
       if (grant) begin
         busy <= 1'b1;
       end else if (done) begin

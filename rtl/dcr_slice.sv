@@ -87,6 +87,7 @@ module dcr_slice
   logic                   grant_visit;
   logic                   visit_done;
   logic                   visit_again;
+  logic                   alert_room;
 
   dcr_scanner scanner (
     .clk          (clk),
@@ -94,6 +95,7 @@ module dcr_slice
     .grant        (grant_visit),
     .done         (visit_done),
     .again        (visit_again),
+    .held         (~alert_room),
     .clearing     (clearing),
     .clear_bucket (clear_bucket),
     .clear_done   (clear_done),
@@ -108,7 +110,6 @@ module dcr_slice
   logic                   s0_valid;
   logic                   s1_valid;
   logic                   s2_valid;
-  logic                   alert_room;
   logic                   slot_free;
   logic                   issue;
   logic [BUCKET_BITS-1:0] issue_bucket;
