@@ -63,7 +63,8 @@ Resets
 
 Both resets are asynchronous inputs, synchronized inside the block, and the minimum lengths hold with the clocks
 running. After ``rst_n`` software programs the hash seed, time scale and age threshold and writes ``CONTROL.START``.
-The event readies rise once every slice has cleared its table, about 300 cycles after the reset ends.
+The event readies rise once every slice has cleared its table, at most 264 ``clk`` cycles after ``rst_n`` rises
+when the start has been written by then.
 ``axi_rst_n`` alone can be used to recover the AXI4-Lite interface without disturbing traffic.
 
 Port budgets

@@ -271,7 +271,8 @@ Detail of order alerts (every code but ``SEQ_GAP`` and ``SEQ_DUPLICATE``):
      - second quantity compared
    * - 127:123
      - ``flags``
-     - the entry's flags after the event (`Table entry`_), 0 where there is no entry
+     - the entry's flags after the event (`Table entry`_), 0 where there is no entry. For ``AGED``, the entry's
+       flags with ``aged`` set, also when the visit retires it
 
 Detail of sequence alerts (``SEQ_GAP`` and ``SEQ_DUPLICATE``):
 
@@ -605,7 +606,8 @@ free.
 
 Each slice's scanner has a visit due every seven cycles, so a sweep of its 256 buckets takes 1,792 cycles, and every
 bucket is visited at least once every 2,048 cycles at full load, although events take the free slots ahead of the
-scanner until it owes four visits. Revisits come in addition: a revisit does not count as one of the visits due.
+scanner until it owes four visits. This holds at any event rate. The exceptions are revisits and visits held for
+alert room, as stated below. Revisits come in addition: a revisit does not count as one of the visits due.
 A revisit still takes an operation slot, so a sweep with many revisits is longer. The testbench measures the sweep
 from the moment every bucket holds an old order to the visit of the last one: 1,800 cycles in the workload run and
 1,729 with 90 buckets of two old orders (``+test=workload +seed=1``, ``+test=aging +seed=5``). In trial runs of the
@@ -673,8 +675,9 @@ Ordering between streams and slices
 -----------------------------------
 
 The two streams are merged into one sequence of events for the table. Events of one stream keep their order. When
-both streams offer an event in the same cycle, the order between them is free. All events of one order key go to one
-slice and one bucket, and a bucket processes its events in the merged order. A scanner visit and an event on one
+both streams offer an event in the same cycle, the order between them is free. Events accepted in different cycles
+enter the merged sequence in the order of acceptance. All events of one order key go to one slice and one bucket,
+and a bucket processes its events in the merged order. A scanner visit and an event on one
 bucket take effect in the order in which they were issued; the order between them is free. Alerts of different
 events may leave in any order; alerts raised for one key in one slice leave in the order in which they were raised.
 An ingress alert and the slice alert of the same event may leave in either order.
@@ -686,7 +689,8 @@ After ``rst_n``, ``gw_ready`` and ``dc_ready`` stay low. Software writes ``HASH_
 ``TIME_SCALE`` and ``AGE_THRESHOLD`` as needed, and then writes 1 to ``CONTROL.START``. The start copies the seed
 and time scale into the active settings, which stay fixed until the next ``rst_n``. The slices clear their tables after
 every ``rst_n`` (256 bucket writes in each). Events are accepted once the start has been written and every slice has
-finished its clear. ``STATUS.RUNNING`` then reads 1.
+finished its clear. ``STATUS.RUNNING`` then reads 1. With the start written before the clears end, ``gw_ready`` and
+``dc_ready`` rise at most 264 cycles after ``rst_n`` rises.
 
 A write to ``HASH_SEED_*`` or ``TIME_SCALE`` while running changes the register but not the active setting.
 ``AGE_THRESHOLD`` takes effect on visits that issue more than eight cycles after the write reaches the ``clk``
@@ -822,12 +826,12 @@ Resets
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - Clears only the AXI4-Lite handshake logic: a transfer in flight is abandoned and every AXI valid and ready is
-       low until the reset ends. Configuration, counters, the table and traffic on the event and alert ports go on
-       unchanged.
+       low until the reset ends. A write that was already taken still acts once, and only its response is lost.
+       Configuration, counters, the table and traffic on the event and alert ports go on unchanged.
 
 Both resets are synchronized inside the block and may be asserted at any time, together or apart. A reset ends when
-its input rises; the block takes transfers again at most 8 cycles of its clock after that, or, for events, once
-started and cleared.
+its input rises; the block takes transfers again at most 8 cycles of that reset's own clock (``clk`` for ``rst_n``,
+``axi_clk`` for ``axi_rst_n``) after that, or, for events, once started and cleared.
 
 Slice ports
 -----------
@@ -946,3 +950,7 @@ Latency
 The latency of an alert is the number of ``clk`` rising edges from the edge at which its event is accepted to the
 first edge at which ``alert_valid`` is high with that alert, when every queue is empty and ``alert_ready`` is high.
 It is at most 15.
+
+Under load no bound is given. An alert waits for as long as the alert port is stalled, and behind the alerts ahead
+of it on the alert buses. Once the queues on its way are full, the block stops taking events, and no alert is
+dropped.

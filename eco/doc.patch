@@ -65,7 +65,7 @@
  
  Alert layout
  ------------
-@@ -355,12 +357,12 @@
+@@ -356,12 +358,12 @@
     * - 10
       - ``STATE_MISMATCH``
       - slice
@@ -80,7 +80,7 @@
       - gateway's cumulative fill, drop copy's cumulative fill
     * - 12
       - ``AGED``
-@@ -368,10 +370,11 @@
+@@ -369,10 +371,11 @@
       - the sides have disagreed for longer than the threshold (`Aging and retirement`_)
       - gateway's cumulative fill, drop copy's cumulative fill
     * - 13
@@ -96,7 +96,7 @@
     * - 14, 15
       - reserved
       -
-@@ -380,8 +383,8 @@
+@@ -381,8 +384,8 @@
  
  An event raises at most one alert at the ingress and at most one in its slice. Where an event meets several of the
  conditions in a slice, the first of ``EVENT_UNKNOWN``, ``TABLE_FULL``, ``MISSING``, ``DUPLICATE``, ``ILLEGAL``,
@@ -107,7 +107,7 @@
  
  Order table
  -----------
-@@ -474,9 +477,9 @@
+@@ -475,9 +478,9 @@
       - 4, terminal
       - ``REJECT`` seen
     * - 7
@@ -119,7 +119,7 @@
     * - 8 to 15
       - unused
       -
-@@ -549,8 +552,16 @@
+@@ -550,8 +553,16 @@
       - ``ILLEGAL``
       - ``ILLEGAL``
       - ``DUPLICATE``
@@ -136,7 +136,7 @@
  ``PARTIAL_FILL`` and ``FILL`` add the event's ``qty`` to the side's cumulative fill whenever they move the state.
  
  An event that finds no entry:
-@@ -569,12 +580,59 @@
+@@ -570,12 +581,60 @@
  After any event that leaves both sides terminal, ``STATE_MISMATCH`` or ``FILL_MISMATCH`` is raised as stated there.
  These checks apply only when the event raised none of the alerts ahead of them in the order above.
  
@@ -182,8 +182,9 @@
 +
 +``DISCONNECTED`` is a terminal state of rank 4 for agreement, the time stamp, aging and retirement. An entry whose
 +gateway side later reports ``CANCEL`` with the same cumulative fill agrees and is retired quietly once old. If the
-+gateway side stays live, the drop-copy side leads, and the entry raises ``AGED`` once old and is retired at that
-+visit.
++gateway side stays live, the drop-copy side leads, and the entry is retired once old, at the visit that raises
++``AGED`` for it. Where an ``AGED`` has already been queued since the sides last agreed, no second one is raised,
++and the entry is retired quietly at the first visit once old.
 +
  Agreement and the time stamp
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,9 +200,9 @@
  
  When an event changes an entry, ``stamp`` and ``aged`` are updated as follows, in this order:
  
-@@ -607,7 +665,7 @@
- bucket is visited at least once every 2,048 cycles at full load, although events take the free slots ahead of the
- scanner until it owes four visits. Revisits come in addition: a revisit does not count as one of the visits due.
+@@ -609,7 +668,7 @@
+ scanner until it owes four visits. This holds at any event rate. The exceptions are revisits and visits held for
+ alert room, as stated below. Revisits come in addition: a revisit does not count as one of the visits due.
  A revisit still takes an operation slot, so a sweep with many revisits is longer. The testbench measures the sweep
 -from the moment every bucket holds an old order to the visit of the last one: 1,800 cycles in the workload run and
 +from the moment every bucket holds an old order to the visit of the last one: 1,798 cycles in the workload run, which ages all four slices at once, and
