@@ -53,7 +53,7 @@ gate-sim:
 	  cat $$files rtl/macros/*.v $(CURDIR)/scripts/gate_probe.sv $(CURDIR)/scripts/gate_ports.svh | md5sum > $(abspath $(GATE_BENCH_DIR))/sources.new && \
 	  if ! cmp -s $(abspath $(GATE_BENCH_DIR))/sources.new $(abspath $(GATE_BENCH_DIR))/sources.md5 || [ ! -x $(abspath $(GATE_BENCH_DIR))/obj/bench ]; then \
 	    rm -rf $(abspath $(GATE_BENCH_DIR))/obj; \
-	    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4 \
+	    $(BENCH_VERILATOR) -j 4 \
 	      --Mdir $(abspath $(GATE_BENCH_DIR))/obj -o bench --top-module dcr_top_tb -I$(CURDIR)/scripts -Irtl \
 	      rtl/macros/*.v $$files $(CURDIR)/scripts/gate_probe.sv > $(abspath $(GATE_BENCH_DIR))/build.log 2>&1 || \
 	      { tail -30 $(abspath $(GATE_BENCH_DIR))/build.log; exit 1; }; \

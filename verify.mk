@@ -28,9 +28,48 @@ bench:
 mutants:
 	$(MAKE) --no-print-directory -k -j 2 ci-mutants-slice ci-mutants-top
 
+# The aging sweep's directed runs, on a bench build of their own, since signoff's bench takes at most twelve runs.
+# Each run must end in BENCH PASS, and a sweep over 2,048 cycles fails it.
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
+SWEEP_DIR ?= build/sweep
+SWEEP_RUNS = +test=sweep_load +seed=1,+test=sweep_load +seed=2,+test=sweep_load +seed=3,+test=sweep_load +seed=4,\
+	+test=sweep_runs +seed=1,+test=dense_aging +seed=1
+# the same cases with the orders turning old later in the scanner's sweep, where the bound is not met (known miss)
+SWEEP_PHASES = 0 128 256 384 512 640 768 896 1024 1152 1280 1408 1536 1664
+
+.PHONY: sweep sweep-phase
+$(SWEEP_DIR)/obj/bench: $(RTL_TOP_FILES) tb/dcr_top_tb.sv designs/dcr_top.json
+	rm -rf $(SWEEP_DIR)/obj
+	mkdir -p $(SWEEP_DIR)
+	files="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/dcr_top.json)" && \
+	  $(BENCH_VERILATOR) -j 2 --Mdir $(SWEEP_DIR)/obj -o bench --top-module dcr_top_tb -Irtl rtl/macros/*.v $$files \
+	  > $(SWEEP_DIR)/build.log 2>&1 || { tail -30 $(SWEEP_DIR)/build.log; exit 1; }
+
+# $(call sweep_run,PLUSARGS,LOG): one run into its log, then its verdict and figures
+sweep_run = $(SWEEP_DIR)/obj/bench $(1) > $(2) 2>&1; \
+	if grep -q "^BENCH PASS" $(2); then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	echo "$$verdict sweep $(1): $$(grep -h '^FIGURE' $(2) | cut -d' ' -f2- | tr '\n' ' ')"
+
+sweep: $(SWEEP_DIR)/obj/bench
+	status=0; index=0; \
+	for run in $$(echo "$(SWEEP_RUNS)" | tr ' ,' '@ '); do \
+	  index=$$((index + 1)); plusargs=$$(echo $$run | tr '@' ' '); \
+	  $(call sweep_run,$$plusargs,$(SWEEP_DIR)/run$$index.log); \
+	done; \
+	exit $$status
+
+sweep-phase: $(SWEEP_DIR)/obj/bench
+	status=0; \
+	for phase in $(SWEEP_PHASES); do \
+	  for test in sweep_load sweep_runs; do \
+	    $(call sweep_run,+test=$$test +seed=1 +phase=$$phase,$(SWEEP_DIR)/$$test.$$phase.log); \
+	  done; \
+	done; \
+	exit $$status
+
 # The test command. Its parts run side by side, each into build/ci/PART.log with a fixed number of threads, about
 # twelve at a time. The target fails at the end if any part failed or did not run.
-CI_PARTS = model xcheck proofs proofs-fault bench-slice bench-top coverage-slice coverage-top mutants-slice mutants-top \
+CI_PARTS = model xcheck proofs proofs-fault bench-slice bench-top coverage-slice coverage-top mutants-slice mutants-top sweep \
 	slice-global slice-placed slice-views top-synth flow-check floorplan early-slice early-top eco
 CI_STATUS = $(patsubst %,build/ci/%.status,$(CI_PARTS))
 
@@ -63,6 +102,7 @@ CI_COMMAND_model = $(PYTHON) -m pytest -q tests
 CI_COMMAND_xcheck = $(MAKE) -j1 --no-print-directory xcheck
 CI_COMMAND_proofs = $(MAKE) -j1 --no-print-directory proofs
 CI_COMMAND_proofs-fault = $(MAKE) -j1 --no-print-directory proofs-fault
+CI_COMMAND_sweep = $(MAKE) -j1 --no-print-directory sweep
 CI_COMMAND_bench-slice = signoff run signoff/dcr_slice.toml --only lock,design,bench --out build/signoff/bench_slice -j 1
 CI_COMMAND_bench-top = signoff run signoff/dcr_top.toml --only lock,design,bench --out build/signoff/bench_top -j 1
 CI_COMMAND_coverage-slice = signoff run signoff/dcr_slice.toml --only coverage --out build/signoff/coverage_slice -j 1

@@ -1371,6 +1371,7 @@ module dcr_top_tb;
   bit gen_enable [2] = '{1'b0, 1'b0};
   int gen_live_target = 1000;
   int gen_mutation = 20;
+  int gen_spare_ticks = 64;
   int gen_abandon_every = 0;
   int gen_abandon_left = 0;
   int gen_urgent_ticks = 3000;
@@ -1483,7 +1484,7 @@ module dcr_top_tb;
     if (!entries.exists(key)) return 1'b1;
     e = entries[key];
     if (agree(e) && !one_terminal(e)) return 1'b1;
-    return !(coarse_at(c) + ahead + 64 > coarse_at(e.stamp_lo) + thr_low(c));
+    return !(coarse_at(c) + ahead + longint'(gen_spare_ticks) > coarse_at(e.stamp_lo) + thr_low(c));
   endfunction
 
   function automatic bit gen_usable(int id, int s, longint c);
@@ -3147,6 +3148,266 @@ module dcr_top_tb;
     tod_step = 1;
   endtask
 
+  // sweep bound runs, each after a reset of eight cycles
+  task automatic sweep_boot(logic [5:0] scale, logic [15:0] thr);
+    cycles(8);
+    release_resets();
+    configure(48'(rand64()), scale, thr);
+    start_block();
+  endtask
+
+  // both streams refused at once
+  bit refusal_on = 1'b0;
+  longint refusal_span = 0;
+  longint refusal_longest = 0;
+
+  always @(posedge clk)
+    if (refusal_on) begin
+      refusal_span = (gw_valid && !gw_ready && dc_valid && !dc_ready) ? refusal_span + 1 : 0;
+      if (refusal_span > refusal_longest) refusal_longest = refusal_span;
+    end
+
+  // tod, held while the orders were stamped, moves to the first coarse tick at which they are old and then runs on by
+  // step a cycle. The tick is returned
+  function automatic longint unsigned release_tod(longint unsigned step);
+    int shift = scale_eff();
+    longint unsigned old_tick = (tod >> shift) + 64'(age_thr) + 64'd1;
+    tod_jump = (old_tick << shift) - tod - step;
+    tod_step = step;
+    return old_tick;
+  endfunction
+
+  function automatic longint first_cycle_at(longint unsigned tick, longint from);
+    for (longint c = from; c < tod_at.size(); c++) if (coarse_at(c) >= tick) return c;
+    return -1;
+  endfunction
+
+  // a NEW on one stream for each order, per_bucket orders in each of the first crowded buckets of the slice and one in
+  // each other bucket
+  task automatic place_marks(int slice, int crowded, int per_bucket, output logic [47:0] marks [$]);
+    logic [47:0] key;
+    int slot;
+    marks.delete();
+    for (int bucket = 0; bucket < 256; bucket++)
+      for (int i = 0; i < ((bucket < crowded) ? per_bucket : 1); i++) begin
+        slot = slice * 256 + bucket;
+        key = key_in_slot(slot, active_seed);
+        claim(key, slot);
+        marks.push_back(key);
+        void'(send(marks.size() % 2 == 1, key, EV_NEW, 20'd10));
+      end
+    settle(80);
+  endtask
+
+  function automatic bit all_flagged(logic [47:0] keys [$]);
+    foreach (keys[i]) if (!aged_at.exists(keys[i])) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_flagged(logic [47:0] keys [$], int limit);
+    int missed = 0;
+    for (int waited = 0; waited < limit && !all_flagged(keys); waited += 8) cycles(8);
+    foreach (keys[i]) if (!aged_at.exists(keys[i])) missed++;
+    if (missed > 0) fail($sformatf("%0d old orders never flagged within %0d cycles", missed, limit));
+  endtask
+
+  // cycles from the tod sample of a visit to the transfer of its AGED. The sample is found from the alert's time, so
+  // the coarse time must move on every cycle
+  function automatic longint alert_path(logic [47:0] key);
+    logic [127:0] d;
+    if (!aged_at.exists(key)) return -1;
+    foreach (seen_of[key][i]) begin
+      d = seen_of[key][i];
+      if (d[51:48] != AL_AGED) continue;
+      for (longint c = aged_at[key]; c >= 0 && c > aged_at[key] - 256; c--)
+        if (16'(coarse_at(c)) == d[74:59]) return aged_at[key] - c;
+    end
+    return -1;
+  endfunction
+
+  // A coarse tick of 4,096 cycles cannot time a visit, so the way of a scanner alert to the port is measured first,
+  // on eight closed one-sided orders that their visits flag and retire while the coarse time moves on every cycle.
+  // Only this slice sends scanner alerts, one per visit at most, so the way stays the same under load
+  task automatic time_alert_path(int slice, output longint path);
+    logic [47:0] keys [$];
+    longint low = -1;
+    longint high = -1;
+    longint found;
+    int slot;
+    tod_step = 0;
+    cycles(16);
+    for (int i = 0; i < 8; i++) begin
+      slot = empty_slot(slice);
+      keys.push_back(key_in_slot(slot, active_seed));
+      claim(keys[i], slot);
+      void'(send(0, keys[i], EV_NEW, 20'd10));
+      void'(send(0, keys[i], EV_REJECT));
+    end
+    settle(80);
+    void'(release_tod(64'd1 << scale_eff()));
+    wait_flagged(keys, 2600);
+    tod_step = 0;
+    cycles(16);
+    foreach (keys[i]) begin
+      found = alert_path(keys[i]);
+      if (i == 0 || found < low) low = found;
+      if (i == 0 || found > high) high = found;
+    end
+    if (low < 0 || low != high) fail($sformatf("scanner alerts of slice %0d took %0d to %0d cycles to the port", slice, low, high));
+    note($sformatf("slice %0d: an AGED leaves the port %0d cycles after the tod sample of its visit", slice, low));
+    path = low;
+  endtask
+
+  // the first AGED of the last bucket, placed at its visit by the way measured before and counted from the edge at
+  // which every bucket holds an old order. Each alert's time must match that of its visit
+  function automatic longint port_sweep(logic [47:0] keys [$], longint path, longint edge_at);
+    longint first [int];
+    longint visit;
+    longint worst = 0;
+    logic [127:0] d;
+    int slot;
+    foreach (keys[i]) begin
+      if (!aged_at.exists(keys[i])) continue;
+      visit = aged_at[keys[i]] - path;
+      foreach (seen_of[keys[i]][j]) begin
+        d = seen_of[keys[i]][j];
+        if (d[51:48] == AL_AGED && d[74:59] != 16'(coarse_at(visit)))
+          fail($sformatf("AGED for %h carries time %h, not that of a visit %0d cycles before the port", keys[i], d[74:59], path));
+      end
+      slot = slot_of(keys[i]);
+      if (!first.exists(slot) || visit < first[slot]) first[slot] = visit;
+    end
+    foreach (first[slot]) if (first[slot] - edge_at > worst) worst = first[slot] - edge_at;
+    return worst;
+  endfunction
+
+  // four old orders in each of buckets 0 to 44 of a slice and one in each other (135 revisits), then random order
+  // lifecycles without faults at one event a cycle. None of them ages, since a coarse tick is 4,096 cycles
+  task automatic run_sweep_load();
+    int slice;
+    logic [47:0] marks [$];
+    longint path;
+    longint from;
+    longint taken;
+    longint figure;
+    longint sweep;
+    longint unsigned old_tick;
+
+    sweep_boot(6'd12, 16'd1);
+    dir_session = '{26, 27};
+    slice = rand_below(4);
+    time_alert_path(slice, path);
+    place_marks(slice, 45, 4, marks);
+
+    gen_seq_faults = 1'b0;
+    gen_spare_ticks = 0;
+    cycles(sweep_phase());
+    from = cycle;
+    old_tick = release_tod(64'd1);
+    taken = accepted_total;
+    traffic(1000, 0, 1);
+    cycles(2047);
+    figure = ((accepted_total - taken) * 1000 + 1024) / 2048;
+    wait_flagged(marks, 3000);
+    traffic_stop();
+
+    sweep = port_sweep(marks, path, first_cycle_at(old_tick, from));
+    note($sformatf("slice %0d: %0d old orders in 256 buckets under full load, last bucket visited %0d cycles after they became old",
+                   slice, marks.size(), sweep));
+    print_figure("load_events_per_kcycle", figure);
+    print_sweep(sweep);
+    read_all_counters();
+  endtask
+
+  // cycles to wait before the orders turn old (+phase=N), which moves the scanner's position at that moment
+  function automatic int sweep_phase();
+    int phase = 0;
+    void'($value$plusargs("phase=%d", phase));
+    return phase;
+  endfunction
+
+  // three old orders in each of buckets 0 to 89 of a slice and one in each other (180 revisits), without traffic. The
+  // coarse time moves on every cycle once they are old, so each AGED carries the cycle of its visit
+  task automatic run_sweep_runs();
+    int slice;
+    logic [47:0] marks [$];
+    longint low = -1;
+    longint high = -1;
+    longint found;
+    longint sweep;
+    longint unsigned old_tick;
+
+    sweep_boot(6'd12, 16'd1);
+    dir_session = '{28, 29};
+    slice = rand_below(4);
+    tod_step = 0;
+    cycles(16);
+    place_marks(slice, 90, 3, marks);
+    cycles(sweep_phase());
+    old_tick = release_tod(64'd1 << scale_eff());
+    wait_flagged(marks, 3000);
+    tod_step = 0;
+    settle(40);
+
+    foreach (marks[i]) begin
+      found = alert_path(marks[i]);
+      if (i == 0 || found < low) low = found;
+      if (i == 0 || found > high) high = found;
+    end
+    sweep = longest_wait(marks, 16'(old_tick));
+    note($sformatf("slice %0d: %0d old orders in 256 buckets without traffic, last bucket visited %0d cycles after they became old, AGED at the port %0d to %0d cycles after the visit",
+                   slice, marks.size(), sweep, low, high));
+    print_sweep(sweep);
+    read_all_counters();
+  endtask
+
+  // two old, disagreeing orders in every bucket of every slice, then full load on all four for 8,192 cycles. TIME_SCALE
+  // 0 gives each AGED the cycle of its visit, and with a threshold of 8,000 no order of the traffic ages in that time
+  task automatic run_dense_aging();
+    logic [47:0] marks [$];
+    logic [47:0] slice_marks [$];
+    logic [47:0] key;
+    logic [15:0] old_from;
+    longint taken;
+    longint figure;
+    int slot;
+
+    sweep_boot(6'd0, 16'd8000);
+    dir_session = '{30, 31};
+    tod_step = 0;
+    cycles(16);
+    for (int i = 0; i < 2048; i++) begin
+      slot = (i % 4) * 256 + (i / 4) % 256;
+      key = key_in_slot(slot, active_seed);
+      claim(key, slot);
+      marks.push_back(key);
+      void'(send(i % 2 == 1, key, EV_NEW, 20'd10));
+    end
+    settle(200);
+
+    gen_seq_faults = 1'b0;
+    old_from = 16'(release_tod(64'd1));
+    taken = accepted_total;
+    refusal_on = 1'b1;
+    traffic(800, 0, 1);
+    cycles(8191);
+    figure = ((accepted_total - taken) * 1000 + 4096) / 8192;
+    wait_flagged(marks, 8000);
+    traffic_stop();
+    refusal_on = 1'b0;
+
+    note($sformatf("streams idle %0d/%0d cycles, held beyond the cycle after a transfer %0d/%0d cycles over the run",
+                   stream_idle[0], stream_idle[1], stream_wait[0], stream_wait[1]));
+    print_figure("dense_events_per_kcycle", figure);
+    for (int s = 0; s < 4; s++) begin
+      slice_marks.delete();
+      foreach (marks[i]) if (slot_of(marks[i]) / 256 == s) slice_marks.push_back(marks[i]);
+      print_figure($sformatf("sweep_cycles_slice%0d", s), longest_wait(slice_marks, old_from));
+    end
+    print_figure("longest_refusal_cycles", refusal_longest);
+    read_all_counters();
+  endtask
+
   function automatic event_t raw_event(logic [47:0] key, logic [3:0] kind, logic [19:0] qty, int session, logic [27:0] seq);
     event_t ev;
     ev.reserved = 22'(rand64());
@@ -3879,6 +4140,9 @@ module dcr_top_tb;
       "lifecycle": run_lifecycle();
       "bucket": run_bucket();
       "aging": run_aging();
+      "sweep_load": run_sweep_load();
+      "sweep_runs": run_sweep_runs();
+      "dense_aging": run_dense_aging();
       "sequence": run_sequence();
       "axi": run_axi();
       "reset": run_reset();
