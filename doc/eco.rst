@@ -99,6 +99,15 @@ to the patched synthesis by ABC at every register's next state with scan off, ev
 save the scan outputs. It proves the scan inputs, scan enables and clocks of every register unchanged as well. A
 point left unproved, an undecided proof or a time-out fails the target.
 
+The patch was written for the frozen layout of commit 9b65616 and is kept as ``eco/frozen-9b65616/slice_hand.v``,
+which runs at that commit. The scanner's mend changed the frozen RTL, and synthesis then numbered and grouped the
+checker's gates differently, so ``make eco-retap`` carries the patch over to the current frozen database as
+``eco/slice_hand.v``. ``scripts/eco_retap.py`` finds each tapped net by function in the new database (random
+simulation, then a proof by ABC), flips the patch's polarity masks where only the inverse of a net exists, and
+chooses the load pins that each changed bit takes over by simulation against the patched synthesis, with ABC's
+counterexamples added until none is left. The moved way's taps gained a polarity mask of their own for this. The
+carried patch then passes the same proof: 295 cells, 37 load pins and 50 register pins rewired, 5,516 points equal.
+
 The patched checker in ``eco/rtl.patch`` is written in the same form: the transition logic sees the event type and
 the ways' drop-copy states through the same two substitutions, and the same corrections follow at its results. Its
 written drop-copy state bit takes the correction in the allocate branch too in ways 2 and 3, as the frozen nets that

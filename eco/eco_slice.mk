@@ -184,6 +184,31 @@ ECO_HAND_PATCH = $(ECO_HAND_SCRIPT) patch --database $(ECO_HAND)/database.v --du
 ECO_HAND_PROVE = $(ECO_HAND_SCRIPT) prove --database $(ECO_HAND)/database.v --frozen $(FROZEN_SYNTH) \
 	--patched $(PATCHED_SYNTH) --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY)
 
+# eco/slice_hand.v is written by scripts/eco_retap.py from the patch written by hand for the layout of commit
+# 9b65616 (eco/frozen-9b65616/slice_hand.v): each tap and load of that layout's synthesis is found by function in the
+# frozen database, and the load pins that the changed bits take over are chosen so that the patch proves equal to the
+# patched synthesis. The synthesis of that commit is made from git in a folder of its own.
+ECO_RETAP_COMMIT = 9b65616
+ECO_RETAP = $(CURDIR)/build/retap
+ECO_RETAP_REFERENCE = $(ECO_RETAP)/old/work/results/asap7/dcr_slice/base/1_2_yosys.v
+
+.PHONY: eco-retap
+eco-retap: SHELL = /bin/bash
+eco-retap: $(PATCHED_SYNTH)
+	rm -rf $(ECO_RETAP)
+	mkdir -p $(ECO_RETAP)/old
+	git archive $(ECO_RETAP_COMMIT) | tar -x -C $(ECO_RETAP)/old
+	$(MAKE) --no-print-directory -C $(ECO_RETAP)/old synth-slice WORK_HOME=$(ECO_RETAP)/old/work NUM_CORES=2 \
+	  > $(ECO_RETAP)/synth.log 2>&1 || (tail -20 $(ECO_RETAP)/synth.log; exit 1)
+	printf 'read_db %s\nwrite_verilog %s\n' $(FROZEN_DB) $(ECO_RETAP)/database.v > $(ECO_RETAP)/database.tcl
+	openroad -no_init -no_splash -exit $(ECO_RETAP)/database.tcl > $(ECO_RETAP)/database.log 2>&1 \
+	  || (tail -20 $(ECO_RETAP)/database.log; exit 1)
+	/usr/bin/python3 scripts/eco_retap.py --source eco/frozen-$(ECO_RETAP_COMMIT)/slice_hand.v \
+	  --reference $(ECO_RETAP_REFERENCE) --target $(ECO_RETAP)/database.v --patched $(PATCHED_SYNTH) \
+	  --out $(ECO_RETAP)/slice_hand.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --map-liberty $(ECO_HAND_LIBERTY) \
+	  | tee $(ECO_RETAP)/retap.log; exit $${PIPESTATUS[0]}
+	cmp $(ECO_RETAP)/slice_hand.v eco/slice_hand.v && echo "eco-retap: eco/slice_hand.v as committed"
+
 .PHONY: eco-slice-hand eco-slice-hand-proof eco-slice-hand-fault
 
 eco-slice-hand: SHELL = /bin/bash
