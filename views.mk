@@ -78,29 +78,39 @@ views-check:
 	    || { tail -5 $(VIEWS_CHECK_DIR)/flat_$$corner.log; echo "FAIL view_check $$corner: flat session stopped" \
 	         > $(VIEWS_CHECK_DIR)/$$corner.log; status=1; continue; }; \
 	  /usr/bin/python3 scripts/view_check.py $(VIEWS_TOLERANCE) $(VIEWS_TOP_OUT)/dcr_top_$$corner.lib \
-	    $(VIEWS_CHECK_DIR)/flat_$$corner.tsv > $(VIEWS_CHECK_DIR)/$$corner.log 2>&1 || status=1; \
+	    $(VIEWS_TOP_OUT)/dcr_top_$${corner}_early.lib $(VIEWS_CHECK_DIR)/flat_$$corner.tsv > $(VIEWS_CHECK_DIR)/$$corner.log 2>&1 \
+	    || status=1; \
 	done; \
 	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/$(corner).log); \
 	grep -h "^PASS view_check\|^FAIL view_check" $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/$(corner).log); \
 	exit $$status
 
-# the slow model with the clock-to-output arcs of one port moved by 50 ps against the figures of views-check, which
-# must fail on that port; the port must meet the tolerance in the model as written, or the case shows nothing
+# the slow model with the clock-to-output arcs of one port moved 50 ps late, and the early model with them moved 50 ps
+# early, against the figures of views-check, each of which must fail on that port; the port must meet the tolerance
+# in the models as written, or the cases show nothing
 VIEWS_FAULT_PORT = alert_data[0]
+VIEWS_FAULT_DIR = $(VIEWS_CHECK_DIR)/fault
 views-check-fault:
 	test -s $(VIEWS_CHECK_DIR)/flat_slow.tsv || { echo "FAIL view_check_fault: run make views-check first"; exit 1; }
-	mkdir -p $(VIEWS_CHECK_DIR)/fault
-	tclsh tests/cases/view_model_fault.tcl $(VIEWS_TOP_OUT)/dcr_top_slow.lib '$(VIEWS_FAULT_PORT)' rising_edge 50 \
-	  $(VIEWS_CHECK_DIR)/fault/dcr_top_slow.lib
+	mkdir -p $(VIEWS_FAULT_DIR)/late $(VIEWS_FAULT_DIR)/early
 	if grep -F "FAIL $(VIEWS_FAULT_PORT) slow output" $(VIEWS_CHECK_DIR)/slow.log; then \
 	  echo "FAIL view_check_fault: $(VIEWS_FAULT_PORT) fails without the fault"; exit 1; \
 	fi
-	if /usr/bin/python3 scripts/view_check.py $(VIEWS_TOLERANCE) $(VIEWS_CHECK_DIR)/fault/dcr_top_slow.lib \
-	    $(VIEWS_CHECK_DIR)/flat_slow.tsv > $(VIEWS_CHECK_DIR)/fault/slow.log 2>&1; then \
-	  echo "FAIL view_check_fault: an output arc 50 ps late passed"; exit 1; \
-	fi
-	grep -F "FAIL $(VIEWS_FAULT_PORT) slow output" $(VIEWS_CHECK_DIR)/fault/slow.log \
-	  && echo "PASS view_check_fault: the moved arcs of $(VIEWS_FAULT_PORT) fail"
+	tclsh tests/cases/view_model_fault.tcl $(VIEWS_TOP_OUT)/dcr_top_slow.lib '$(VIEWS_FAULT_PORT)' rising_edge 50 \
+	  $(VIEWS_FAULT_DIR)/late/dcr_top_slow.lib
+	cp $(VIEWS_TOP_OUT)/dcr_top_slow_early.lib $(VIEWS_FAULT_DIR)/late/
+	tclsh tests/cases/view_model_fault.tcl $(VIEWS_TOP_OUT)/dcr_top_slow_early.lib '$(VIEWS_FAULT_PORT)' rising_edge -50 \
+	  $(VIEWS_FAULT_DIR)/early/dcr_top_slow_early.lib
+	cp $(VIEWS_TOP_OUT)/dcr_top_slow.lib $(VIEWS_FAULT_DIR)/early/
+	for case in late:max early:min; do \
+	  name=$${case%%:*}; side=$${case##*:}; \
+	  if /usr/bin/python3 scripts/view_check.py $(VIEWS_TOLERANCE) $(VIEWS_FAULT_DIR)/$$name/dcr_top_slow.lib \
+	      $(VIEWS_FAULT_DIR)/$$name/dcr_top_slow_early.lib $(VIEWS_CHECK_DIR)/flat_slow.tsv > $(VIEWS_FAULT_DIR)/$$name/slow.log 2>&1; then \
+	    echo "FAIL view_check_fault: an output arc 50 ps $$name passed"; exit 1; \
+	  fi; \
+	  grep -F "FAIL $(VIEWS_FAULT_PORT) slow output_$$side" $(VIEWS_FAULT_DIR)/$$name/slow.log \
+	    && echo "PASS view_check_fault: the $$name arcs of $(VIEWS_FAULT_PORT) moved by 50 ps fail" || exit 1; \
+	done
 
 # the top's slow model from the slice views that the top was built on, which lack the slice's derates and must stop
 # the session before the top's own derates are taken off them

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Compare a level's Liberty model with the flat figures that scripts/view_check.tcl wrote for the same corner.
 
-usage: view_check.py TOLERANCE_PS MODEL.lib FIGURES.tsv
+usage: view_check.py TOLERANCE_PS MODEL.lib EARLY_MODEL.lib FIGURES.tsv
+
+The late clock-to-output arcs and the setup and hold arcs come from MODEL.lib, the early clock-to-output arcs, which
+hold analysis reads, from EARLY_MODEL.lib.
 """
 import re
 import sys
@@ -82,52 +85,49 @@ def model_arcs(path):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) != 5:
         sys.exit(__doc__)
     tolerance = float(sys.argv[1])
-    arcs = model_arcs(sys.argv[2])
-    rows = [line.rstrip("\n").split("\t") for line in open(sys.argv[3]) if line.strip()]
+    models = {"late": model_arcs(sys.argv[2]), "early": model_arcs(sys.argv[3])}
+    rows = [line.rstrip("\n").split("\t") for line in open(sys.argv[4]) if line.strip()]
     if not rows:
-        print("FAIL view_check: no flat figures in %s" % sys.argv[3])
+        print("FAIL view_check: no flat figures in %s" % sys.argv[4])
         return 1
-
-    failures = 0
-    earliest = {}
     for row in rows:
         if len(row) != 7:
             print("FAIL view_check: unparsed line %r" % "\t".join(row))
             return 1
-        if row[2] == "output_min":
-            earliest[(row[0], row[3], row[4])] = float(row[5])
 
-    print("%-16s %-7s %-6s %-8s %-4s %9s %9s %8s  %s" % ("port", "corner", "check", "clock", "edge", "model", "flat",
-                                                         "model-flat", "flat earliest"))
+    kinds = {"setup": ("late", "setup"), "hold": ("late", "hold"), "output_max": ("late", "output"),
+             "output_min": ("early", "output")}
+    failures = 0
+    print("%-16s %-7s %-10s %-8s %-4s %9s %9s %10s" % ("port", "corner", "check", "clock", "edge", "model", "flat",
+                                                     "model-flat"))
     for port, corner, check, clock, edge, value, where in rows:
-        if check == "output_min":
-            continue
+        if check not in kinds:
+            print("FAIL view_check: unknown check %s at %s" % (check, port))
+            return 1
         flat = float(value)
-        kind = "output" if check == "output_max" else check
-        table = arcs.get((port, kind, clock, edge))
+        model_name, kind = kinds[check]
+        table = models[model_name].get((port, kind, clock, edge))
         if table is None:
-            print("FAIL %s %s %s %s %s: no arc in the model, flat %.1f ps" % (port, corner, kind, clock, edge, flat))
+            print("FAIL %s %s %s %s %s: no arc in the %s model, flat %.1f ps" % (port, corner, check, clock, edge,
+                                                                               model_name, flat))
             failures += 1
             continue
         model = table_at(table, float(where)) if kind == "output" else table_at(table, 0.0)
         difference = model - flat
-        note = ""
-        if kind == "output":
-            note = "%.1f" % earliest.get((port, clock, edge), float("nan"))
-        print("%-16s %-7s %-6s %-8s %-4s %9.1f %9.1f %8.1f  %s" % (port, corner, kind, clock, edge, model, flat,
-                                                                 difference, note))
+        print("%-16s %-7s %-10s %-8s %-4s %9.1f %9.1f %10.1f" % (port, corner, check, clock, edge, model, flat,
+                                                                 difference))
         if abs(difference) > tolerance:
             print("FAIL %s %s %s %s %s: model %.1f ps, flat %.1f ps, %+.1f ps beyond %.1f" %
-                  (port, corner, kind, clock, edge, model, flat, difference, tolerance))
+                  (port, corner, check, clock, edge, model, flat, difference, tolerance))
             failures += 1
-    compared = len([row for row in rows if row[2] != "output_min"])
     if failures:
-        print("FAIL view_check %s: %d of %d arcs beyond %.1f ps" % (rows[0][1], failures, compared, tolerance))
+        print("FAIL view_check %s: %d of %d arcs beyond %.1f ps" % (rows[0][1], failures, len(rows), tolerance))
         return 1
-    print("PASS view_check %s: %d arcs within %.1f ps of flat" % (rows[0][1], compared, tolerance))
+    print("PASS view_check %s: %d arcs within %.1f ps of flat, %d of them early" %
+          (rows[0][1], len(rows), tolerance, len([row for row in rows if row[2] == "output_min"])))
     return 0
 
 

@@ -165,10 +165,11 @@ proc port_figures {port} {
 }
 
 # every arc of the written model as in port_figures, keyed {pin type related edge} like model_tables, with the
-# clock tree paths (earliest and latest register clock pin of each clock) besides. models gives the tables of the
-# cells that are timing models themselves, whose own clock tree paths are added at their clock pins.
+# clock tree paths (earliest and latest register clock pin of each clock) besides, and each output's earliest clock
+# to output keyed rising_edge_early. models gives the tables of the cells that are timing models themselves, whose
+# own clock tree paths are added at their clock pins.
 proc arc_figures {{models {}}} {
-  set types {setup setup_rising hold hold_rising output_max rising_edge}
+  set types {setup setup_rising hold hold_rising output_max rising_edge output_min rising_edge_early}
   set figures {}
   set sources {}
   foreach clock [all_clocks] {

@@ -18,25 +18,53 @@ proc level_liberty_files {level corner} {
   if {$level eq "dcr_slice"} {
     return [concat [kit_liberty_files $corner] [macro_liberty_files fakeram_256x128]]
   }
-  set view $::env(DCR_SLICE_LIBS)/dcr_slice_$corner.lib
+  return [concat [kit_liberty_files $corner] [macro_liberty_files {fakeram7_64x28 fakeregfile_128x64}] \
+    [slice_view $corner]]
+}
+
+proc slice_view {corner {suffix ""}} {
+  set view $::env(DCR_SLICE_LIBS)/dcr_slice_$corner$suffix.lib
   if {![file readable $view] || [file size $view] == 0} {
     error "views: no slice view $view"
   }
-  return [concat [kit_liberty_files $corner] [macro_liberty_files {fakeram7_64x28 fakeregfile_128x64}] $view]
+  return $view
 }
 
-# a session of one corner (DCR_CORNER) on the level's database, parasitics and constraints; returns the corner
-proc open_corner {level spef sdc} {
+# A session of one corner (DCR_CORNER) on the level's database, parasitics and constraints; returns the corner. The
+# top's models read the slice's late view for max and its early view for min analysis.
+proc open_corner {level spef sdc {early 0}} {
   set corner $::env(DCR_CORNER)
   define_corners $corner
+  set ::early_view ""
   foreach file [level_liberty_files $level $corner] {
-    read_liberty -corner $corner $file
+    set early_file [file rootname $file]_early.lib
+    if {$early && $level eq "dcr_top" && $file eq [slice_view $corner] && [file readable $early_file]} {
+      read_liberty -corner $corner -max $file
+      read_liberty -corner $corner -min $early_file
+      set ::early_view $early_file
+    } else {
+      read_liberty -corner $corner $file
+    }
   }
   read_db $::env(DCR_DB)
   read_spef $spef
   check_parasitics
   read_view_constraints $sdc
   return $corner
+}
+
+# a model's lines under its library name, marked as carrying the derates
+proc write_model {view lines library} {
+  set text [join $lines \n]
+  if {![regsub {library\s*\("?[^)"]*"?\)} $text "library ($library)" text]} {
+    error "views: no library line in $view"
+  }
+  if {![regsub {\n  comment\s*: "[^"]*";} $text "\n  comment : \"$::derate_mark\";" text]} {
+    error "views: no comment line in $view"
+  }
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
 }
 
 switch $step {
@@ -68,7 +96,7 @@ switch $step {
   }
 
   model {
-    set corner [open_corner $level $spef $sdc]
+    set corner [open_corner $level $spef $sdc [expr {$level eq "dcr_top"}]]
 
     # the slice's inputs at the transitions that the top gives them
     if {$level eq "dcr_slice"} {
@@ -90,12 +118,15 @@ switch $step {
     # The slice's views carry its own derates, so the top's must not derate their arcs once more
     set models {}
     if {$level eq "dcr_top"} {
-      set file [lindex [level_liberty_files $level $corner] end]
+      set file [slice_view $corner]
       set channel [open $file]
       set text [read $channel]
       close $channel
       if {![string match "*comment : \"$derate_mark\";*" $text]} {
         error "views: $file lacks the slice's derates"
+      }
+      if {$::early_view eq ""} {
+        error "views: no early slice view beside $file"
       }
       dict set models dcr_slice [lindex [model_tables [split $text \n]] 0]
       set_timing_derate -early 1.0 -cell_delay [get_lib_cells */dcr_slice]
@@ -174,15 +205,28 @@ switch $step {
       puts [format "views: %s %d arcs, %+.1f to %+.1f ps" $name [llength $values] [tcl::mathfunc::min {*}$values] \
         [tcl::mathfunc::max {*}$values]]
     }
-    set lines [lindex [model_tables $lines $shifts] 1]
-    set marked [regsub {\n  comment\s*: "[^"]*";} [join $lines \n] "\n  comment : \"$derate_mark\";" text]
-    if {!$marked} {
-      error "views: no comment line in $view"
-    }
-    set file [open $view w]
-    puts -nonewline $file $text
-    close $file
+    write_model $view [lindex [model_tables $lines $shifts] 1] ${level}_$corner
     puts "views: $view written, $supplies supply pins taken out, [dict size $shifts] arcs moved"
+
+    # The model has one clock-to-output table, which the late figure fills. A copy for hold analysis (read_liberty
+    # -min) takes each output's earliest derated figure at the same load and keeps every other arc.
+    set early_shifts $shifts
+    dict for {key table} $tables {
+      if {[lindex $key 1] ne "rising_edge"} {
+        continue
+      }
+      set early_key [lreplace $key 1 1 rising_edge_early]
+      if {![dict exists $derated $early_key]} {
+        error "views: no early path in this session for the arc $key"
+      }
+      lassign [dict get $derated $early_key] value load
+      set model [table_at {*}$table $load]
+      dict set early_shifts $key [expr {$value - $model}]
+      puts [format "views: %s %s %s %s early moved by %+.2f ps" {*}$key [expr {$value - $model}]]
+    }
+    set early_model $out/${level}_${corner}_early.lib
+    write_model $early_model [lindex [model_tables $lines $early_shifts] 1] ${level}_${corner}_early
+    puts "views: $early_model written for hold analysis"
   }
 
   context {
