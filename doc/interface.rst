@@ -606,15 +606,51 @@ free.
 
 Each slice's scanner has a visit due every seven cycles, so a sweep of its 256 buckets takes 1,792 cycles, and every
 bucket is visited at least once every 2,048 cycles at full load, although events take the free slots ahead of the
-scanner until it owes four visits. This holds at any event rate. The exceptions are revisits and visits held for
-alert room, as stated below. Revisits come in addition: a revisit does not count as one of the visits due.
-A revisit still takes an operation slot, so a sweep with many revisits is longer. The testbench measures the sweep
-from the moment every bucket holds an old order to the visit of the last one: 1,800 cycles in the workload run and
-1,729 with 90 buckets of two old orders (``+test=workload +seed=1``, ``+test=aging +seed=5``). In trial runs of the
-aging case that are not part of the bench, 200 buckets of two old orders, or 90 of three, stretched one slice's
-sweep to 2,195 and 2,103 cycles, beyond the 2,048-cycle bound. The bound therefore holds only while a sweep carries
-fewer than about 180 revisits. Visits are issued only
-when the slice's alert queue has room reserved for their alert, so a stalled alert port delays aging but loses nothing.
+scanner until it owes four visits. This holds at any event rate. Revisits come in addition: a revisit does not count
+as one of the visits due, but it takes an operation slot and waits for the result of the visit before it. The
+scanner counts every visit that falls due while revisits hold it back, up to 511, and repays them ahead of events
+afterwards. Visits are issued only when the slice's alert queue has room reserved for their alert, so a stalled
+alert port delays aging but loses nothing. While the alert room holds the slots back, no visit is counted beyond 15,
+so that a long stall does not leave events blocked for long once it ends.
+
+The scanner never visits ahead of its pace, so the time that revisits take is made up only by the slack of the pace
+in the rest of the sweep. The bound holds where the revisits fall early in a sweep, counted from the scanner's
+position when the orders turn old, and is missed where many of them fall late. It is also missed where the alert
+room holds the scanners back for long, as with two old orders in every bucket of every slice (Design review,
+row 45). The testbench measures a sweep from the moment every bucket holds an old order to the visit of the last
+one, on the RTL:
+
+.. list-table:: Longest sweep of one slice
+   :header-rows: 1
+   :widths: 52 22 26
+
+   * - Old orders and load
+     - Cycles
+     - Run
+   * - as left by random keys at full load
+     - 1,800
+     - ``+test=workload +seed=1``
+   * - two in each of 90 buckets
+     - 1,729
+     - ``+test=aging +seed=5``
+   * - four in each of buckets 0 to 44 and one in every other bucket of one slice (135 revisits), full load
+     - 1,793 to 1,874
+     - ``+test=sweep_load``, seeds 1 to 4
+   * - the same, turning old at 14 points of the sweep
+     - 1,785 to 2,179, over 2,048 at 4 points
+     - ``make sweep-phase``
+   * - three in each of buckets 0 to 89 and one in every other bucket of one slice (180 revisits), no traffic
+     - 1,962
+     - ``+test=sweep_runs +seed=1``
+   * - the same, turning old at 14 points of the sweep
+     - 1,791 to 2,238, over 2,048 at 6 points
+     - ``make sweep-phase``
+   * - two in every bucket of all four slices, full load
+     - 4,048 to 4,063 in slices 0 and 3, 2,064 and 2,065 in slices 1 and 2
+     - ``+test=dense_aging +seed=1``
+
+With two old orders in every bucket of all four slices, the block accepts 519 events per 1,000 cycles over the
+8,192 cycles after the orders turn old, and refuses both streams for 3,924 cycles in a row.
 
 For the age to be read correctly, ``AGE_THRESHOLD`` plus the number of coarse ticks in 2,048 cycles must stay below
 2\ :sup:`16`. The block does not check this.

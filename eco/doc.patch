@@ -200,12 +200,29 @@
  
  When an event changes an entry, ``stamp`` and ``aged`` are updated as follows, in this order:
  
-@@ -609,7 +668,7 @@
- scanner until it owes four visits. This holds at any event rate. The exceptions are revisits and visits held for
- alert room, as stated below. Revisits come in addition: a revisit does not count as one of the visits due.
- A revisit still takes an operation slot, so a sweep with many revisits is longer. The testbench measures the sweep
--from the moment every bucket holds an old order to the visit of the last one: 1,800 cycles in the workload run and
-+from the moment every bucket holds an old order to the visit of the last one: 1,798 cycles in the workload run, which ages all four slices at once, and
- 1,729 with 90 buckets of two old orders (``+test=workload +seed=1``, ``+test=aging +seed=5``). In trial runs of the
- aging case that are not part of the bench, 200 buckets of two old orders, or 90 of three, stretched one slice's
- sweep to 2,195 and 2,103 cycles, beyond the 2,048-cycle bound. The bound therefore holds only while a sweep carries
+@@ -627,8 +686,8 @@
+    * - Old orders and load
+      - Cycles
+      - Run
+-   * - as left by random keys at full load
+-     - 1,800
++   * - as left by random keys at full load, all four slices at once
++     - 1,798
+      - ``+test=workload +seed=1``
+    * - two in each of 90 buckets
+      - 1,729
+@@ -646,11 +705,11 @@
+      - 1,791 to 2,238, over 2,048 at 6 points
+      - ``make sweep-phase``
+    * - two in every bucket of all four slices, full load
+-     - 4,048 to 4,063 in slices 0 and 3, 2,064 and 2,065 in slices 1 and 2
++     - 3,370 and 3,374 in slices 1 and 3, 2,065 in slices 0 and 2
+      - ``+test=dense_aging +seed=1``
+ 
+-With two old orders in every bucket of all four slices, the block accepts 519 events per 1,000 cycles over the
+-8,192 cycles after the orders turn old, and refuses both streams for 3,924 cycles in a row.
++With two old orders in every bucket of all four slices, the block accepts 739 events per 1,000 cycles over the
++8,192 cycles after the orders turn old, and refuses both streams for 1,950 cycles in a row.
+ 
+ For the age to be read correctly, ``AGE_THRESHOLD`` plus the number of coarse ticks in 2,048 cycles must stay below
+ 2\ :sup:`16`. The block does not check this.
