@@ -266,22 +266,23 @@ include eco/eco.mk eco/eco_slice.mk eco/eco_top.mk gate.mk
 # those of the level it is built on, and the report of the slice's run that a top's levels check reads. The record
 # (runs/signoff.csv) is left out, since a run writes the figures that it does not yet find there
 SIGNOFF_JOBS ?= 4
-SIGNOFF_SOURCES = $(wildcard designs/*.json signoff/*.toml rtl/*.sv rtl/macros/*.v tb/*.sv \
-	flow/*/*.sdc eco/*.patch eco/*.eco)
+SIGNOFF_SOURCES = $(wildcard designs/*.json rtl/*.sv rtl/macros/*.v tb/*.sv flow/*/*.sdc eco/*.patch eco/*.eco)
+# a level's configuration and the files it includes
+signoff_config = signoff/$(1).toml $(addprefix signoff/$(firstword $(subst -, ,$(1))).,common.toml limits.toml)
 level_layout = $(addprefix $(1)/,1_2_yosys.v 6_final.odb 6_final.gds)
 signoff_level = rm -f $@; signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) \
 	> build/signoff/$(1).log 2>&1 && touch $@
 
-build/signoff/dcr_slice.passed: $(SIGNOFF_SOURCES) $(call level_layout,$(SLICE_RESULTS))
+build/signoff/dcr_slice.passed: $(SIGNOFF_SOURCES) $(call signoff_config,dcr_slice) $(call level_layout,$(SLICE_RESULTS))
 	$(call signoff_level,dcr_slice)
 
-build/signoff/dcr_top.passed: $(SIGNOFF_SOURCES) $(call level_layout,$(TOP_RESULTS)) \
+build/signoff/dcr_top.passed: $(SIGNOFF_SOURCES) $(call signoff_config,dcr_top) $(call level_layout,$(TOP_RESULTS)) \
 	$(addprefix $(SLICE_VIEWS)/,dcr_slice.lef dcr_slice.gds dcr_slice_slow.lib) build/signoff/dcr_slice/report.json
 	$(call signoff_level,dcr_top)
 
-build/signoff/dcr_slice-eco.passed: $(SIGNOFF_SOURCES) $(call level_layout,$(ECO_SLICE_RESULTS)) $(SLICE_RESULTS)/6_final.odb
+build/signoff/dcr_slice-eco.passed: $(SIGNOFF_SOURCES) $(call signoff_config,dcr_slice-eco) $(call level_layout,$(ECO_SLICE_RESULTS)) $(SLICE_RESULTS)/6_final.odb
 	$(call signoff_level,dcr_slice-eco)
 
-build/signoff/dcr_top-eco.passed: $(SIGNOFF_SOURCES) $(call level_layout,$(ECO_TOP_RESULTS)) $(TOP_RESULTS)/6_final.odb \
+build/signoff/dcr_top-eco.passed: $(SIGNOFF_SOURCES) $(call signoff_config,dcr_top-eco) $(call level_layout,$(ECO_TOP_RESULTS)) $(TOP_RESULTS)/6_final.odb \
 	$(addprefix $(ECO_SLICE_VIEWS)/,dcr_slice.lef dcr_slice.gds dcr_slice_slow.lib) build/signoff/dcr_slice-eco/report.json
 	$(call signoff_level,dcr_top-eco)
