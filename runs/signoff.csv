@@ -1,65 +1,1 @@
 name,figure,value
-dcr_slice,bench_alert_latency_cycles,15
-dcr_slice,bench_events_per_kcycle,1000
-dcr_slice,bench_longest_sweep_cycles,1800
-dcr_slice,cell_area_um2,4258.95
-dcr_slice,core_area_um2,13060.1
-dcr_slice,die_area_um2,13319.6
-dcr_slice,excepted_endpoints,4
-dcr_slice,exceptions,2
-dcr_slice,hold_slack_ns,0.006646
-dcr_slice,period_ns,1.176
-dcr_slice,power_mw,29.8417
-dcr_slice,setup_slack_ns,0.004304
-dcr_slice,synth_cells,28966
-dcr_slice,timed_endpoints,25474
-dcr_slice,wire_length_um,224330
-dcr_slice-eco,bench_alert_latency_cycles,15
-dcr_slice-eco,bench_events_per_kcycle,1000
-dcr_slice-eco,bench_longest_sweep_cycles,1798
-dcr_slice-eco,cell_area_um2,4299.54
-dcr_slice-eco,core_area_um2,13060.1
-dcr_slice-eco,die_area_um2,13319.6
-dcr_slice-eco,excepted_endpoints,4
-dcr_slice-eco,exceptions,2
-dcr_slice-eco,hold_slack_ns,0.006429
-dcr_slice-eco,period_ns,1.176
-dcr_slice-eco,power_mw,29.871
-dcr_slice-eco,setup_slack_ns,0.006896
-dcr_slice-eco,synth_cells,29529
-dcr_slice-eco,timed_endpoints,25470
-dcr_slice-eco,wire_length_um,228585
-dcr_top,bench_alert_latency_cycles,15
-dcr_top,bench_events_per_kcycle,1000
-dcr_top,bench_longest_sweep_cycles,1800
-dcr_top,cell_area_um2,4815.12
-dcr_top,core_area_um2,75431.1
-dcr_top,die_area_um2,76303.2
-dcr_top,excepted_endpoints,36
-dcr_top,exceptions,4
-dcr_top,hold_slack_ns,0.00563
-dcr_top,max_delays_ns,1
-dcr_top,period_ns,1.176
-dcr_top,power_mw,151.452
-dcr_top,setup_slack_ns,0.016027
-dcr_top,strip_aspect,6.41287
-dcr_top,synth_cells,26219
-dcr_top,timed_endpoints,26492
-dcr_top,wire_length_um,414609
-dcr_top-eco,bench_alert_latency_cycles,15
-dcr_top-eco,bench_events_per_kcycle,1000
-dcr_top-eco,bench_longest_sweep_cycles,1798
-dcr_top-eco,cell_area_um2,4825.11
-dcr_top-eco,core_area_um2,75431.1
-dcr_top-eco,die_area_um2,76303.2
-dcr_top-eco,excepted_endpoints,36
-dcr_top-eco,exceptions,4
-dcr_top-eco,hold_slack_ns,0.005304
-dcr_top-eco,max_delays_ns,1
-dcr_top-eco,period_ns,1.176
-dcr_top-eco,power_mw,151.693
-dcr_top-eco,setup_slack_ns,0.022273
-dcr_top-eco,strip_aspect,6.41287
-dcr_top-eco,synth_cells,26093
-dcr_top-eco,timed_endpoints,26492
-dcr_top-eco,wire_length_um,421620
