@@ -457,3 +457,77 @@ restore carries at most 1/3 of a scanner alert a cycle after the change.
      - To be judged by the top's timing once the change is in its layout. A synthesis estimate put the rounds'
        arrival at 571 ps (frozen 586 ps).
      - None yet.
+
+Review of the scanner's count of owed visits
+--------------------------------------------
+
+The change that keeps every visit due while revisits hold the scanner, stops the count at 15 while the alert room
+holds the slots back and tops it out at 511 was reviewed from the requirements and the changed Specification and
+Interface alone. The reviewer's cases were run on a slice-level bench of its own, outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 53
+     - The bench times a sweep from the moment the orders turn old, while the requirement bounds the time between
+       two visits of each bucket. With four old orders in each of buckets 0 to 44 and no traffic, bucket 45 waits
+       2,197 cycles between visits and buckets 45 to 94 all exceed 2,048; with three in each of buckets 0 to 89,
+       bucket 90 waits 2,242. About 26 full buckets in a row (78 revisits) are enough to miss the bound, and a whole
+       slice of old, disagreeing orders gives 4,058 cycles.
+     - high
+     - Open. A scanner that visits ahead of its pace in idle slots, with a bounded credit, or one visit that flags
+       every old way, would remove it; the bench should hold the time between visits of each bucket.
+     - ``make sweep-phase`` shows part of it (up to 2,238 cycles); the time between visits is not yet measured.
+   * - 54
+     - A debt built by revisits is repaid ahead of events at one event every four cycles in that slice. A full slice
+       of one-sided orders aged at once (``AGE_THRESHOLD`` written from 1,000 to 0) builds a count of 325 and holds
+       the slice, and through the merged order both streams, at that rate for about 7,000 cycles, where the count's
+       stop at 15 had limited the repayment to about 140 cycles. A burst of one event every two cycles then meets no
+       credit.
+     - high
+     - Open. Cap the count at what one pass of the table needs (256), or leave events every other slot while
+       repaying, and state the rate and length of a repayment.
+     - None in the repository's bench.
+   * - 55
+     - A count held at 511 drops visits due without a sign, and anything above 256 repays visits to buckets seen
+       less than 1,100 cycles before.
+     - medium
+     - Open, with row 54.
+     - None.
+   * - 56
+     - The stop at 15 is taken from the alert room in the cycle a visit falls due. Room is low whenever alerts
+       drain more slowly than visits make them, as when the two slices of one alert bus age together, not only when
+       the port stalls: with alerts taken one cycle in five, 84 of 857 visits due were dropped while revisits held
+       the scanner.
+     - medium
+     - Open. Base the stop on a stall of the port over the whole interval, or state the rule as built.
+     - None.
+   * - 57
+     - The rule for ``AGE_THRESHOLD`` against the wrap of the age counts on the 2,048-cycle bound, which rows 53 and
+       45 show missed: with the coarse time moving every cycle and ``AGE_THRESHOLD`` at 63,000, an order visited
+       4,063 cycles after it turned old reads as 1,527 and is not flagged.
+     - medium
+     - Open. State the rule against a guaranteed longest time between visits.
+     - None.
+   * - 58
+     - CI's sweep runs hold only the placements that pass, and the dense case's 4,063 cycles is reported, not held.
+     - low
+     - The miss is listed in signoff/pending and in the README.
+     - ``make sweep``, ``make sweep-phase``.
+   * - 59
+     - The README's targets table still gave the earlier limit of about 180 revisits.
+     - low
+     - Text, corrected.
+     - None.
+   * - 60
+     - When the last revisit of a run ends in the cycle the count reaches 15, the next visit due at 15 is dropped
+       until another revisit starts, at most a visit or two a crossing.
+     - remark
+     - Open.
+     - None.

@@ -255,7 +255,9 @@ such as the top after a change (``build/views/dcr_top_eco``).
    * - ``LEVEL.lef``
      - abstract: outline, pins, and every used layer obstructed
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing models at SS, TT and FF, each written in a session of its own
+     - timing models at SS, TT and FF, each written in a session of its own, for setup analysis
+   * - ``LEVEL_CORNER_early.lib``
+     - the same models with each output's earliest clock to output, for hold analysis
    * - ``LEVEL_CORNER.insertion``
      - mean ``clk`` arrival at the level's registers in ps, from the same session as the model
    * - ``dcr_slice_CORNER.transitions``
@@ -271,8 +273,9 @@ such as the top after a change (``build/views/dcr_top_eco``).
 The timing models are written from the ``shift`` constraints, which hold no port by case analysis and cut no path
 from a port, so ``scan_en`` and ``scan_in`` keep their arcs. The arcs do not depend on the periods. The constraints'
 driving cell is left out, because the model would otherwise count the driver of the clock port into every arc.
-Setup and hold arcs are single values. Clock-to-output arcs are tables over the total capacitance on the output net
-and serve late and early analysis alike.
+Setup and hold arcs are single values. Clock-to-output arcs are tables over the total capacitance on the output net.
+Each model has an early copy, ``LEVEL_CORNER_early.lib``, for hold analysis (``read_liberty -min``): its
+clock-to-output tables hold each output's earliest derated figure, and its other arcs are those of the model.
 
 The arcs carry the timing derates of the level's constraints (±5% on cells and nets, ±10% on the SRAMs), which the
 model writer leaves out. Each arc is moved by what the derates add to the worst path of its port in the session that
@@ -291,8 +294,10 @@ mean over the four slices, which a session of the top on the slice views that th
 slice's clock latency rose by 15 ps, while flat timing agreed with the ideal edge to about 3 ps.
 
 ``make views-check`` compares the top's models with flat timing of both levels, with the derates, at sample ports
-of every interface, and fails where an arc differs from flat by more than 10 ps. On the frozen databases of clean
-rebuild 2 it passes at SS, TT and FF with 90 arcs each. At ports whose paths stay in the top, both sessions time the
+of every interface, and fails where an arc differs from flat by more than 10 ps. The early copies' clock-to-output
+arcs are compared with the earliest flat arrival in the same way. On the frozen databases of clean rebuild 2 it
+passed at SS, TT and FF with 90 arcs each, before the early copies existed; on rebuild 7's frozen databases it passes
+with 112 arcs at each corner, 22 of them early. At ports whose paths stay in the top, both sessions time the
 same paths, so these arcs show that the arcs were moved correctly rather than test the model. The scan ports reach
 into the slices and test the slice's models as well.
 
@@ -355,5 +360,4 @@ Known misses
 - The uncontended alert latency is exactly 15 cycles, the limit.
 - The timing models carry the derates by a shift of each arc to its port's worst path. At ports whose paths stay in
   the top, model and flat timing then agree by construction, so ``make views-check`` tests the models there only
-  through the scan ports, which reach into the slices. Output tables are exact at the constraints' load only, and
-  output arcs hold the late, derated figure for early analysis too.
+  through the scan ports, which reach into the slices. Output tables are exact at the constraints' load only.

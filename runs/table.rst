@@ -422,3 +422,12 @@ placement violations otherwise.
      - 0
      - 0 router (slice, changed slice, top's first repair round at the step's third run)
      - SIGNOFF PASS dcr_slice in the make; the rest not yet run
+   * - `rebuild-7 <rebuild-7.rst>`_
+     - the scanner's change laid out: slice and top routed, the changed slice made with the carried hand patch;
+       make signoff unfinished at the record
+     - +30.9 (slice, signoff), +11.8 (top, flow), +8.4 (changed slice, flow)
+     - 0
+     - +5.4 (slice, signoff), +5.6 (top, flow), +5.1 (changed slice, flow)
+     - 0 (slice and top after extra iterations)
+     - 0 router (slice; top at the repair step's second run)
+     - slice 29,012 cells; sign-off 27 passed, record failed (old layout's figures)

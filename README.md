@@ -14,51 +14,32 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**The frozen design is signed off by one `make signoff`:** clean rebuild 5 (runs/clean-5.rst, a fresh clone with an
-empty HOME; the frozen levels were built and signed off on commit 46ac911) gave **`SIGNOFF PASS dcr_slice`** (28
-checks) and **`SIGNOFF PASS dcr_top`** (29 checks, levels on the slice's run of the same make), flat timing across
-both levels met in both modes at SS and FF, and every own check of the frozen levels passed. The slice came out as
-slice route 9 for the fifth time, byte for byte; the top is new (setup +16.3 ps, hold +5.0 ps, 151.5 mW with the
-slices) and replaces clean rebuild 3's as the frozen top. The frozen RTL is that of commit 2b1615e.
+**The RTL changed after the last signed-off layouts:** the aging scanner now keeps every visit due while revisits
+hold it back (commit 2731f64, the Interface's Aging and retirement section), so every level was laid out again from
+that RTL in rebuild 7 (runs/rebuild-7.rst), on a faster machine. The signed-off figures in the table below that name
+clean-5, slice-route-9, slice-eco-4/5 or top-eco-2 are those of the old RTL's layouts (commit 9b65616 and before);
+they are kept as the last signed-off results, not as results of this RTL.
 
-That make itself ended in failure, on the change: the changed slice came out as slice ECO 5 byte for byte and passed
-(**`SIGNOFF PASS dcr_slice-eco`**, 29 checks, in the make), but the changed top's edit stopped on the router's stale
-state (below). With the fix (commit 2fd46f0) the changed top was being made again in the clone when this was
-written; its sign-off and the change's own checks have not run. `make signoff` goes on where it stopped when it is
-started again in the same folder, and is to be finished there.
+Rebuild 7 so far: the slice routed clean with +30.2 ps setup in the flow (placement +122.2 ps), and its sign-off gave
+27 passed checks with setup +30.9 ps and hold +5.4 ps, failing only the record check, whose figures were those of the
+old layout (taken out so that the next run records the new ones). The top routed clean with +11.8 ps setup and +5.6
+ps hold in the flow, its repair after routing stopping once on a pin without an access point and routing clean in its
+step's second run. The change's hand patch was carried over to the new layout by `make eco-retap` and proved equal to
+the patched synthesis at 5,516 points; the changed slice came out at +8.4 ps setup and +5.1 ps hold with no frozen
+cell moved. The top's views with their new early copies passed `make views-check` at SS, TT and FF (112 arcs each,
+22 of them early) and its fault cases. `make signoff` was running when this was written; no level of the new RTL is
+signed off yet.
 
-Two causes of the earlier failed rebuilds were found and fixed in this run (runs/top-repair-1.rst). The 362 routing
-violations that stopped clean rebuild 4's top were left by a second router run in the session where the first had
-stopped on a pin without an access point (DRT-1231): a fresh session on the same database routed clean. The repair
-after routing and the change's edit now stop, name the pins, and are run again by the Makefile in a fresh session;
-clean rebuild 5's top took that path and routed clean. The top differed from rebuild to rebuild because its clock
-relays were made in the order of Tcl handles (memory addresses); in name order, the tree step and global routing
-repeat exactly from the same placed top.
-
-On clean rebuild 3's databases, the cancel-on-disconnect change (the Engineering change document) was signed off at
-both levels by runs made by hand: **`SIGNOFF PASS dcr_slice-eco`** (29 checks, slice ECO 4, runs/slice-eco-4.rst) and
-**`SIGNOFF PASS dcr_top-eco`** (30 checks, levels on that slice run, top ECO 2, runs/top-eco-2.rst). The patched
-checker is written in the form that the hand-written slice edit takes, so the edit (288 cells) proves equal to the
-patched synthesis with every register free, and sign-off's equiv and rtl pass. The bench replayed on both changed
-netlists passes the directed run (runs/gate-sim-2.rst). Slice ECO 5 (+6.9 / +6.4 ps, runs/slice-eco-5.rst), which the
-make now rebuilds, passed its sign-off by hand and again in clean rebuild 5.
-
-Clean rebuild 5's build folder did not survive to the next session, so the make was started anew in a fresh clone of
-da492b3 (clean rebuild 6, runs/clean-6.rst), on a machine where every stage took about twice as long. By the end of
-its first session it had rebuilt the slice as slice route 9 a sixth time and signed it off again (**`SIGNOFF PASS
-dcr_slice`**, 28 checks), rebuilt the changed slice as slice ECO 5, and routed the top with clean rebuild 5's figures;
-the top's repair after routing was in its second round after routing clean at its step's third run (the second stopped
-on another pin without an access point), and no other sign-off had ended.
-
-Release 1.0 is not made: it needs one `make signoff` to end with all four levels signed off (the changed top's is
-the one that no make has yet signed off), and then `make release`, which runs the four release runs beside each
-other.
+The review of the scanner change (Design review, rows 53 to 60) found that the sweep bound is missed in more cases
+than the bench measures and that the repayment of a large debt can hold a slice's events back for thousands of
+cycles, so the scanner is to change again before the release. Release 1.0 needs one `make signoff` with all four
+levels signed off, then `make release`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1`, signoff bench check |
 | Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2`, signoff bench check |
-| Aging sweep | the whole table every 2,048 cycles at full load | 1,800 cycles in the workload run, 1,729 with 90 buckets of two old orders; over 2,048 with more than about 180 revisits in a sweep, not met there | `FIGURE longest_sweep_cycles`, `+test=workload`, `+test=aging` |
+| Aging sweep | the whole table every 2,048 cycles at full load | 1,800 cycles in the workload run, 1,729 with 90 buckets of two old orders, 1,793 to 1,874 with 135 revisits at full load, 1,962 with 180 revisits in a row; not met where many revisits fall late in a sweep (up to 2,238 cycles) or with two old orders in every bucket (4,063), and not measured as the time between visits of each bucket (review row 53) | `+test=workload`, `+test=aging`, `make sweep`, `make sweep-phase` on the RTL |
 | Slice setup at SS, 1.176 ns | met | met, +4.3 ps | signoff on slice-route-9, again in clean-5's make run |
 | Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9, again in clean-5's make run |
 | Slice placed timing | within about 5% of the period | +83.6 ps | slice-route-9 placement |
@@ -103,10 +84,17 @@ Known weaknesses, each listed in the records:
   untouched pin after a repair or the change's edit (a scan-enable pin in clean rebuilds 4 and 5's repairs, a data
   pin in clean rebuild 5's edit) is not known; the step's second run in a fresh session routes it. In a clone, sign-off's lock check had no locked files beside it to compare (N/A);
   in this checkout it passes.
-- A sweep of the aging scanner exceeds 2,048 cycles once it carries more than about 180 revisits: in trial runs of
-  the aging case outside the bench, 200 buckets of two old orders gave 2,195 cycles, 90 of three 2,103 and 90 of four
-  2,523. Revisits take operation slots without counting against the visits due. This misses the aging requirement
-  in those cases and needs an RTL change to the scanner, which the frozen RTL does not have.
+- The aging scanner now counts every visit due while revisits hold it back (commit 2731f64), which brought the
+  issue's two cases from 2,096 to 2,135 cycles down to 1,793 to 1,962. It still never visits ahead of its pace, so a
+  sweep exceeds 2,048 cycles where many revisits fall late in it: 1,785 to 2,179 cycles with 135 revisits and 1,791 to
+  2,238 with 180 in a row, over 14 positions of the sweep (`make sweep-phase`, 10 of 28 runs fail, a listed miss).
+  With two old orders in every bucket of all four slices the sweeps take up to 4,063 cycles and the block accepts 519
+  events per 1,000 cycles (739 and 3,374 cycles with the change; `+test=dense_aging +seed=1`). The review of the
+  change (rows 53 to 60) found that the bench times a sweep from the moment the orders turn old rather than between
+  two visits of each bucket (2,197 cycles at bucket 45 where the bench reads 1,793), that the repayment of a debt of
+  up to 511 visits holds a slice at one event every four cycles for thousands of cycles (a full slice aged at once:
+  about 7,000 cycles, against about 140 with the count stopped at 15), and that the stop at 15 also acts when the
+  alerts merely drain slowly. These are open, and the RTL is to change again.
 - In the frozen design, with all four slices' tables ageing at once (as after a cancel on disconnect of a large
   session), the key restores pass one scanner alert every four cycles on each bus against the 2/7 a cycle that two
   slices ask for. One slice then runs out of alert room, its urgent visits take every slot until its credits are
@@ -128,8 +116,10 @@ Known weaknesses, each listed in the records:
   bound is reasoned, not checked. The aged flag's allowance is not widened.
 - The hand-off timing models (`make views`) carry the derates by a shift of each arc to its port's worst path in
   the session that writes it. At ports whose paths stay in the top, model and flat timing then agree by
-  construction, so `make views-check` (every arc within 10 ps at SS, TT and FF) tests the models there only through
-  the scan ports, which reach into the slices. Output tables are exact at the constraints' load only. The slice
+  construction, so `make views-check` (every arc within 10 ps at SS, TT and FF, the early copies' clock-to-output
+  arcs against flat earliest arrival among them) tests the models there only through the scan ports, which reach
+  into the slices. Output tables are exact at the constraints' load only. The early copies were checked on rebuild
+  7's frozen levels only (112 arcs a corner, 22 early), not yet on a signed-off layout. The slice
   views that the top is built and signed off on (`build/dcr_slice`) are still written without the derates, so
   sign-off of the top is optimistic at the slice pins by about 5% of the slices' own delays; flat timing, which
   derates every cell and net, meets.
