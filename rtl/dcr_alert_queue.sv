@@ -9,6 +9,8 @@ module dcr_alert_queue
   input  logic [ALERT_BITS-1:0] push_data,
   input  logic                  push_restore,
   output logic                  room,
+  output logic                  spare,
+  output logic                  stalled,
   output logic                  al_valid,
   input  logic                  al_ready,
   output logic [ALERT_BITS-1:0] al_data,
@@ -29,6 +31,7 @@ module dcr_alert_queue
   logic                take_stored;
   logic                take_push;
   logic                store_push;
+  logic [5:0]          wait_count;
 
   assign stored = (stored_count != 3'd0);
   assign pop = al_valid & al_ready;
@@ -40,6 +43,12 @@ module dcr_alert_queue
   // entries held plus operations in flight, at most eight
   assign room = ~committed[3];
 
+  // at most three entries held or in flight leaves room for events beside visits made ahead of the scanner's pace
+  assign spare = ~committed[3] & ~committed[2];
+
+  // no alert has left the queue for 63 cycles while one waited
+  assign stalled = &wait_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       al_valid <= 1'b0;
@@ -47,6 +56,7 @@ module dcr_alert_queue
       read_ptr <= 3'd0;
       stored_count <= 3'd0;
       committed <= 4'd0;
+      wait_count <= 6'd0;
     end else begin
       if (out_load) begin
         al_valid <= stored | push;
@@ -59,6 +69,11 @@ module dcr_alert_queue
       end
       stored_count <= stored_count + {2'd0, store_push} - {2'd0, take_stored};
       committed <= committed + {3'd0, reserve} - {3'd0, unreserve} - {3'd0, pop};
+      if (~al_valid | al_ready) begin
+        wait_count <= 6'd0;
+      end else if (~stalled) begin
+        wait_count <= wait_count + 6'd1;
+      end
     end
   end
 

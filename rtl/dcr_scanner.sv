@@ -6,7 +6,10 @@ module dcr_scanner
   input  logic                   grant,
   input  logic                   done,
   input  logic                   again,
-  input  logic                   held,
+  input  logic [BUCKET_BITS-1:0] done_bucket,
+  input  logic                   spare,
+  input  logic                   alerted,
+  input  logic                   stalled,
   output logic                   clearing,
   output logic [BUCKET_BITS-1:0] clear_bucket,
   output logic                   clear_done,
@@ -15,40 +18,42 @@ module dcr_scanner
   output logic [BUCKET_BITS-1:0] visit_bucket
 );
 
-  logic                   busy;
-  logic                   revisit;
   logic [BUCKET_BITS-1:0] bucket;
   logic [2:0]             pace;
-  logic [8:0]             due;
-  logic                   revisit_debt;
-  logic                   keep_all;
+  logic [7:0]             due;
   logic                   tick;
   logic                   add_due;
   logic                   take_due;
-  logic                   owe_revisit;
-  logic                   advance;
+  logic                   revisit;
+  logic [BUCKET_BITS-1:0] revisit_bucket;
+  logic                   take_revisit;
+  logic [1:0]             owed;
+  logic [BUCKET_BITS-1:0] owed_bucket [2];
+  logic                   quiet;
 
-  // one visit falls due every seven cycles, so that a sweep stays within
-  // 2,048 cycles while events hold the slots ahead of up to three owed visits.
-  // From 15 owed visits up, a tick is kept only while a revisit is owed or
-  // under way, or has been since the count was last below 15, and the alert
-  // room does not hold the slots (held): a debt that revisits build is
-  // repaid in full, one that an alert stall builds stops at 15. The count
-  // stops at 511, which only revisits of full buckets sustained over
-  // several sweeps reach.
+  // One visit falls due every seven cycles, and the count of owed visits keeps every one up to 255, a whole sweep,
+  // so that revisits and events delay visits but lose none. Once the alert port has been stalled long enough to
+  // hold the slice's alert queue (stalled), no visit is counted beyond 15, so that a long stall leaves no long debt.
   assign tick = clear_done & (pace == 3'd6);
-  assign keep_all = (revisit | revisit_debt) & ~held;
-  assign add_due = tick & ((due < 9'd15) | keep_all) & (due != 9'd511);
+  assign add_due = tick & (due != 8'd255) & ((due < 8'd15) | ~stalled);
 
-  // the next visit may issue in the cycle its predecessor reports back
-  assign owe_revisit = done ? again : revisit;
-  assign advance = done & ~again;
-  assign visit_bucket = advance ? bucket + 1'b1 : bucket;
-  assign visit_req = clear_done & (~busy | done) & (owe_revisit | (due != 9'd0));
-  assign take_due = grant & ~owe_revisit;
+  // A revisit is owed from the cycle its visit reports back, and goes ahead of the next bucket. Two visits can be
+  // under way, since the pipeline takes an operation every second cycle and reports it back four cycles after issue,
+  // so at most two revisits are ever owed.
+  assign revisit = owed[0] | (done & again);
+  assign revisit_bucket = owed[0] ? owed_bucket[0] : done_bucket;
+  assign take_revisit = grant & revisit;
+
+  // Beside the visits due, the next bucket is visited ahead of the scanner's pace in any slot that no event wants,
+  // while the alert queue has room to spare and the last visit to report back raised no alert (quiet). A visit that
+  // raises an alert returns the scanner to its pace, so that its alerts leave the alert bus the room that events
+  // need. A visit ahead of the pace does not reduce the count.
+  assign visit_req = clear_done & (revisit | (due != 8'd0) | (spare & quiet));
+  assign visit_bucket = revisit ? revisit_bucket : bucket;
+  assign take_due = grant & ~revisit & (due != 8'd0);
 
   // four owed visits put the scanner ahead of events
-  assign visit_urgent = due >= 9'd4;
+  assign visit_urgent = due >= 8'd4;
 
   // table clear
   always_ff @(posedge clk) begin
@@ -69,28 +74,47 @@ module dcr_scanner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pace <= 3'd0;
-      due <= 9'd0;
-      revisit_debt <= 1'b0;
-      busy <= 1'b0;
-      revisit <= 1'b0;
+      due <= 8'd0;
       bucket <= '0;
+      quiet <= 1'b1;
     end else begin
       if (tick) begin
         pace <= 3'd0;
       end else if (clear_done) begin
         pace <= pace + 3'd1;
       end
-      due <= due + {8'd0, add_due} - {8'd0, take_due};
-      revisit_debt <= (revisit_debt | revisit) & (due >= 9'd15);
-      if (grant) begin
-        busy <= 1'b1;
-      end else if (done) begin
-        busy <= 1'b0;
+      due <= due + {7'd0, add_due} - {7'd0, take_due};
+      if (grant & ~revisit) begin
+        bucket <= bucket + 1'b1;
       end
       if (done) begin
-        revisit <= again;
-        bucket <= visit_bucket;
+        quiet <= ~alerted;
       end
+    end
+  end
+
+  // owed revisits, oldest first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= 2'b00;
+    end else begin
+      case ({done & again, take_revisit})
+        2'b10: owed <= {owed[0], 1'b1};
+        2'b01: owed <= {1'b0, owed[1]};
+        default: owed <= owed;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case ({done & again, take_revisit, owed})
+      4'b1000, 4'b1101: owed_bucket[0] <= done_bucket;
+      4'b1001: owed_bucket[1] <= done_bucket;
+      4'b0111, 4'b1111: owed_bucket[0] <= owed_bucket[1];
+      default: ;
+    endcase
+    if ({done & again, take_revisit, owed} == 4'b1111) begin
+      owed_bucket[1] <= done_bucket;
     end
   end
 

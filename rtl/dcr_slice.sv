@@ -87,7 +87,11 @@ module dcr_slice
   logic                   grant_visit;
   logic                   visit_done;
   logic                   visit_again;
+  logic [BUCKET_BITS-1:0] done_bucket;
   logic                   alert_room;
+  logic                   alert_spare;
+  logic                   push;
+  logic                   alert_stalled;
 
   dcr_scanner scanner (
     .clk          (clk),
@@ -95,7 +99,10 @@ module dcr_slice
     .grant        (grant_visit),
     .done         (visit_done),
     .again        (visit_again),
-    .held         (~alert_room),
+    .done_bucket  (done_bucket),
+    .spare        (alert_spare),
+    .alerted      (push),
+    .stalled      (alert_stalled),
     .clearing     (clearing),
     .clear_bucket (clear_bucket),
     .clear_done   (clear_done),
@@ -114,8 +121,12 @@ module dcr_slice
   logic                   issue;
   logic [BUCKET_BITS-1:0] issue_bucket;
 
+  // an urgent visit goes ahead of a waiting event only if the last operation was not a visit, so that events keep
+  // at least every other slot while the scanner repays owed visits
+  logic                   last_visit;
+
   assign slot_free = clear_done & ~s0_valid & ~s2_valid & alert_room;
-  assign grant_visit = slot_free & visit_req & (visit_urgent | ~head_valid);
+  assign grant_visit = slot_free & visit_req & ((visit_urgent & ~last_visit) | ~head_valid);
   assign grant_event = slot_free & head_valid & ~grant_visit;
   assign issue = grant_visit | grant_event;
   assign issue_bucket = grant_visit ? visit_bucket : head_event[BUCKET_BITS-1:0];
@@ -137,10 +148,14 @@ module dcr_slice
       s0_valid <= 1'b0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
+      last_visit <= 1'b0;
     end else begin
       s0_valid <= issue;
       s1_valid <= s0_valid;
       s2_valid <= s1_valid;
+      if (issue) begin
+        last_visit <= grant_visit;
+      end
     end
   end
 
@@ -248,7 +263,6 @@ module dcr_slice
   );
 
   // write-back
-  logic                  push;
   logic [ALERT_BITS-1:0] push_data;
   logic                  push_restore;
   logic                  unreserve;
@@ -283,6 +297,7 @@ module dcr_slice
     .unreserve     (unreserve),
     .visit_done    (visit_done),
     .visit_again   (visit_again),
+    .visit_bucket  (done_bucket),
     .retired       (retired),
     .retired_count (retired_count)
   );
@@ -297,6 +312,8 @@ module dcr_slice
     .push_data    (push_data),
     .push_restore (push_restore),
     .room         (alert_room),
+    .spare        (alert_spare),
+    .stalled      (alert_stalled),
     .al_valid     (al_valid),
     .al_ready     (al_ready),
     .al_data      (al_data),

@@ -30,6 +30,7 @@ module dcr_writeback
   output logic                            unreserve,
   output logic                            visit_done,
   output logic                            visit_again,
+  output logic [BUCKET_BITS-1:0]          visit_bucket,
   output logic                            retired,
   output logic [2:0]                      retired_count
 );
@@ -89,6 +90,7 @@ module dcr_writeback
       push_data <= alert_data;
       push_restore <= alert_restore;
       visit_again <= again;
+      visit_bucket <= result_bucket;
       retired_count <= retire_count;
     end
   end
