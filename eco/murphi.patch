@@ -1,16 +1,14 @@
 diff -ruN a/model/README.rst b/model/README.rst
---- a/model/README.rst
-+++ b/model/README.rst
-@@ -3,26 +3,33 @@
- 
+--- a/model/README.rst	2026-12-30 03:40:52.064027891 +0000
++++ b/model/README.rst	2026-12-30 03:40:52.066555585 +0000
+@@ -4,25 +4,32 @@
  The order lifecycle and the slice pipeline are described in two Murphi models, which are checked with Rumur
  (Debian package ``rumur``). ``run_models.sh`` is the body of ``make model``. It generates and compiles both
--verifiers under ``build/model`` with four threads and stuck-state deadlock detection, runs them, and then runs five
--weakened copies that must each fail with a known message. It exits non-zero when any of the seven runs goes wrong,
--including a run that passes 300 s (120 s for a weakened copy).
-+verifiers under ``build/model`` with four threads and stuck-state deadlock detection, runs them, and then runs six
-+weakened copies that must each fail with a known message. It exits non-zero when any of the eight runs goes wrong,
-+including a run that passes 600 s (120 s for a weakened copy).
+ verifiers under ``build/model`` (or the folder named by ``MODEL_BUILD``) with four threads and stuck-state deadlock
+-detection, runs them, and then runs six weakened copies that must each fail with a known message. It exits non-zero
+-when any of the eight runs goes wrong, including a run that passes 300 s (120 s for a weakened copy).
++detection, runs them, and then runs seven weakened copies that must each fail with a known message. It exits non-zero
++when any of the nine runs goes wrong, including a run that passes 600 s (120 s for a weakened copy).
  
  Lifecycle model
  ---------------
@@ -73,7 +71,7 @@ diff -ruN a/model/README.rst b/model/README.rst
  
  Not modelled: the alert detail fields, time values, a second session on a stream, other keys in the bucket (reduced to
  the full-bucket choice), reserved codes 9 to 14 (same path as 15) and a ``qty`` other than 0 on ``ACK``,
-@@ -87,21 +101,25 @@
+@@ -98,21 +112,25 @@
       - Time
       - Result
     * - lifecycle
@@ -83,9 +81,9 @@ diff -ruN a/model/README.rst b/model/README.rst
 +     - 257 s
       - no error
     * - pipeline
-      - 1,872,367
-      - 155 s
-      - no error. Exploration takes 38 s, and the liveness proof runs on one thread
+      - 2,673,311
+      - 157 s
+      - no error. Exploration takes 37 s, and the liveness proof runs on one thread
     * - wrapped fill comparison
 -     - 814
 +     - 1,634
@@ -101,9 +99,9 @@ diff -ruN a/model/README.rst b/model/README.rst
 +     - < 1 s
 +     - caught, ``COD_QTY_MISMATCH`` does not follow the open quantity
     * - no bypass
-      - 164
+      - 138
       - < 1 s
-@@ -140,6 +158,13 @@
+@@ -155,6 +173,13 @@
  #. Alert stall. With ``alert_ready`` low, send one slice a burst of events that each raise ``MISSING`` (``ACK`` of
     unknown keys), more than its alert queue holds. The block must stop taking events, and after ``alert_ready``
     rises every alert must leave, with ``ALERTS`` equal to the number of events.
@@ -118,8 +116,8 @@ diff -ruN a/model/README.rst b/model/README.rst
  Decisions
  ---------
 diff -ruN a/model/lifecycle.m b/model/lifecycle.m
---- a/model/lifecycle.m
-+++ b/model/lifecycle.m
+--- a/model/lifecycle.m	2026-12-30 03:40:52.074992324 +0000
++++ b/model/lifecycle.m	2026-12-30 03:40:52.078347407 +0000
 @@ -10,7 +10,7 @@
    LOSS_MAX: 3;
    SCRIPT_MAX: 5;
@@ -529,11 +527,11 @@ diff -ruN a/model/lifecycle.m b/model/lifecycle.m
  invariant "fills stay zero before the first fill step"
    entry.valid -> forall side: Side do
 diff -ruN a/model/run_models.sh b/model/run_models.sh
---- a/model/run_models.sh
-+++ b/model/run_models.sh
+--- a/model/run_models.sh	2026-12-30 03:40:52.069083499 +0000
++++ b/model/run_models.sh	2026-12-30 03:40:52.072057829 +0000
 @@ -4,7 +4,7 @@
  root=$(cd "$(dirname "$0")/.." && pwd)
- out="$root/build/model"
+ out="${MODEL_BUILD:-$root/build/model}"
  threads=4
 -limit=300
 +limit=600

@@ -14,6 +14,8 @@ type
   Side: 0..1;
   QueueCount: 0..QUEUE_SIZE;
   Reserved: 0..2;
+  OwedCount: 0..2;
+  OwedSlot: 0..1;
 
   Progress: enum { NONE, LIVE, DONE };
   Kind: enum { OPEN, CLOSE };
@@ -51,6 +53,7 @@ type
     op: Operation;
     data: Bucket;
     hit: array [Way] of boolean;
+    again: boolean;
   end;
 
   -- issue choices: events first, then visits by old mask, then nothing
@@ -66,7 +69,9 @@ var
   queue_count: QueueCount;
   reserved: Reserved;
   scan_bucket: BucketIndex;
-  scan_busy: boolean;
+  owed: array [OwedSlot] of BucketIndex;
+  owed_count: OwedCount;
+  owing: array [BucketIndex] of OwedCount;
 
 -- functions
 
@@ -167,6 +172,12 @@ begin
         endif;
       endif;
     endfor;
+
+    -- Bucket 1 holds no entry but stands for the buckets whose entries are not modelled, so its visit reports a
+    -- remaining candidate by the free old bit of way 0.
+    if op.bucket = 1 then
+      again := op.old[0];
+    endif;
     return;
   endif;
 
@@ -241,7 +252,11 @@ begin
   endif;
   op.visit := choice >= KEYS * 4;
   if op.visit then
-    op.bucket := scan_bucket;
+    if owed_count > 0 then
+      op.bucket := owed[0];
+    else
+      op.bucket := scan_bucket;
+    endif;
     for w: Way do
       op.old[w] := ((choice - KEYS * 4) / (w + 1)) % 2 = 1;
     endfor;
@@ -266,6 +281,29 @@ begin
   queue_count := queue_count + 1;
 end;
 
+-- owed revisits, oldest first
+-- A count per bucket (owing) is kept beside the list, so that every revisit is checked against the reports that
+-- owed one.
+
+procedure Owe(bucket: BucketIndex);
+begin
+  assert owed_count < 2 "more than two revisits owed";
+  owed[owed_count] := bucket;
+  owed_count := owed_count + 1;
+  owing[bucket] := owing[bucket] + 1;
+end;
+
+procedure Repay(bucket: BucketIndex);
+begin
+  assert owing[bucket] > 0 "revisit of a bucket that owes none";
+  owing[bucket] := owing[bucket] - 1;
+  if owed_count = 2 then
+    owed[0] := owed[1];
+  endif;
+  undefine owed[owed_count - 1];
+  owed_count := owed_count - 1;
+end;
+
 -- one clock edge
 -- An operation reads its bucket at the even issue edge, compares tags at the
 -- odd edge after it, has its checker result registered at the next even edge
@@ -275,7 +313,6 @@ end;
 ruleset choice: Choice; ready: boolean do
   rule "clock edge"
     (choice = KEYS * 4 + 4 | phase = EVEN)
-    & (choice >= KEYS * 4 & choice < KEYS * 4 + 4 -> !scan_busy)
     & (choice < KEYS * 4 + 4 -> queue_count + reserved < QUEUE_SIZE)
   ==>
   var op: Operation; data: Bucket; alert: Alert; again: boolean; hit: array [Way] of boolean;
@@ -284,6 +321,12 @@ ruleset choice: Choice; ready: boolean do
     pushed := false;
 
     if phase = EVEN then
+      -- A visit reports from the write-back register, one edge after its checker result, so the first visit of the
+      -- next bucket can issue before the report and two visits are then in flight.
+      if write_stage.op.valid & write_stage.op.visit & write_stage.again then
+        Owe(write_stage.op.bucket);
+      endif;
+
       -- checker result into the write-back register
       ClearStage(write_stage);
       if compare_stage.op.valid then
@@ -293,14 +336,18 @@ ruleset choice: Choice; ready: boolean do
         assert alert = compare_stage.op.expect_alert "alert differs from the reference";
         write_stage.op := compare_stage.op;
         write_stage.data := data;
+        write_stage.again := again;
+
+        -- Fields that neither the write-back nor the bypass reads are cleared, so that states differ only in what
+        -- later edges use.
+        undefine write_stage.op.key;
+        undefine write_stage.op.side;
+        undefine write_stage.op.kind;
+        undefine write_stage.op.old;
+        undefine write_stage.op.expect_alert;
+
         pushed := alert.code != NO_ALERT;
         reserved := reserved - 1;
-        if compare_stage.op.visit then
-          scan_busy := false;
-          if !again then
-            scan_bucket := (scan_bucket + 1) % BUCKETS;
-          endif;
-        endif;
       endif;
       ClearStage(compare_stage);
 
@@ -317,7 +364,11 @@ ruleset choice: Choice; ready: boolean do
         op.expect_alert := alert;
         reserved := reserved + 1;
         if op.visit then
-          scan_busy := true;
+          if owed_count > 0 then
+            Repay(op.bucket);
+          else
+            scan_bucket := (scan_bucket + 1) % BUCKETS;
+          endif;
         endif;
       endif;
       read_stage := op;
@@ -373,7 +424,11 @@ begin
   queue_count := 0;
   reserved := 0;
   scan_bucket := 0;
-  scan_busy := false;
+  undefine owed;
+  owed_count := 0;
+  for b: BucketIndex do
+    owing[b] := 0;
+  endfor;
 end;
 
 -- properties
@@ -390,5 +445,5 @@ invariant "reservations cover the operations in flight"
 liveness "pipeline drains and the alert queue empties"
   !read_stage.valid & !compare_stage.op.valid & !write_stage.op.valid & queue_count = 0;
 
-liveness "the scanner can issue its next visit"
-  phase = EVEN & !scan_busy & queue_count + reserved < QUEUE_SIZE;
+liveness "the scanner can issue the next bucket's first visit"
+  phase = EVEN & owed_count = 0 & queue_count + reserved < QUEUE_SIZE;

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/model"
+out="${MODEL_BUILD:-$root/build/model}"
 threads=4
 limit=300
 mutant_limit=120
@@ -78,6 +78,8 @@ mutant pipeline_any_bucket pipeline 's/write_stage.op.bucket = read_stage.bucket
   'differs from the reference'
 mutant pipeline_no_reservation pipeline 's/queue_count + reserved < QUEUE_SIZE/queue_count < QUEUE_SIZE/' \
   'alert pushed into a full queue'
+mutant pipeline_stale_revisit pipeline 's/op.bucket := owed\[0\];/op.bucket := scan_bucket;/' \
+  'revisit of a bucket that owes none'
 
 echo "models: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
