@@ -8,7 +8,6 @@ module dcr_scanner
   input  logic                   again,
   input  logic [BUCKET_BITS-1:0] done_bucket,
   input  logic                   spare,
-  input  logic                   alerted,
   input  logic                   stalled,
   output logic                   clearing,
   output logic [BUCKET_BITS-1:0] clear_bucket,
@@ -29,7 +28,6 @@ module dcr_scanner
   logic                   take_revisit;
   logic [1:0]             owed;
   logic [BUCKET_BITS-1:0] owed_bucket [2];
-  logic                   quiet;
 
   // One visit falls due every seven cycles, and the count of owed visits keeps every one up to 255, a whole sweep,
   // so that revisits and events delay visits but lose none. Once the alert port has been stalled long enough to
@@ -44,11 +42,9 @@ module dcr_scanner
   assign revisit_bucket = owed[0] ? owed_bucket[0] : done_bucket;
   assign take_revisit = grant & revisit;
 
-  // Beside the visits due, the next bucket is visited ahead of the scanner's pace in any slot that no event wants,
-  // while the alert queue has room to spare and the last visit to report back raised no alert (quiet). A visit that
-  // raises an alert returns the scanner to its pace, so that its alerts leave the alert bus the room that events
-  // need. A visit ahead of the pace does not reduce the count.
-  assign visit_req = clear_done & (revisit | (due != 8'd0) | (spare & quiet));
+  // Beside the visits due, the next bucket is visited ahead of the scanner's pace in any slot that no event wants
+  // while the alert queue has room to spare. Such a visit does not reduce the count.
+  assign visit_req = clear_done & (revisit | (due != 8'd0) | spare);
   assign visit_bucket = revisit ? revisit_bucket : bucket;
   assign take_due = grant & ~revisit & (due != 8'd0);
 
@@ -76,7 +72,6 @@ module dcr_scanner
       pace <= 3'd0;
       due <= 8'd0;
       bucket <= '0;
-      quiet <= 1'b1;
     end else begin
       if (tick) begin
         pace <= 3'd0;
@@ -86,9 +81,6 @@ module dcr_scanner
       due <= due + {7'd0, add_due} - {7'd0, take_due};
       if (grant & ~revisit) begin
         bucket <= bucket + 1'b1;
-      end
-      if (done) begin
-        quiet <= ~alerted;
       end
     end
   end

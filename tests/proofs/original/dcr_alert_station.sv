@@ -141,7 +141,7 @@ module dcr_alert_station_original
       skid_valid <= 1'b0;
     end else begin
       ready <= ready_next;
-      if (|grant) begin
+      if (found) begin
         last <= winner;
       end
       skid_valid <= skid_valid_next;

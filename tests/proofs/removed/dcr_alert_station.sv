@@ -135,7 +135,7 @@ module dcr_alert_station_removed
       skid_valid <= 1'b0;
     end else begin
       ready <= ready_next;
-      if (|grant) begin
+      if (found) begin
         last <= winner;
       end
       skid_valid <= skid_valid_next;
