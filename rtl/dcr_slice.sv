@@ -119,13 +119,12 @@ module dcr_slice
   logic                   issue;
   logic [BUCKET_BITS-1:0] issue_bucket;
 
-  // an urgent visit goes ahead of a waiting event only if neither of the last two operations was a visit, so that
-  // events keep two slots in three while the scanner repays owed visits
+  // an urgent visit goes ahead of a waiting event only if the last operation was not a visit, so that events keep
+  // at least every other slot while the scanner repays owed visits
   logic                   last_visit;
-  logic                   prior_visit;
 
   assign slot_free = clear_done & ~s0_valid & ~s2_valid & alert_room;
-  assign grant_visit = slot_free & visit_req & ((visit_urgent & ~last_visit & ~prior_visit) | ~head_valid);
+  assign grant_visit = slot_free & visit_req & ((visit_urgent & ~last_visit) | ~head_valid);
   assign grant_event = slot_free & head_valid & ~grant_visit;
   assign issue = grant_visit | grant_event;
   assign issue_bucket = grant_visit ? visit_bucket : head_event[BUCKET_BITS-1:0];
@@ -148,14 +147,12 @@ module dcr_slice
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       last_visit <= 1'b0;
-      prior_visit <= 1'b0;
     end else begin
       s0_valid <= issue;
       s1_valid <= s0_valid;
       s2_valid <= s1_valid;
       if (issue) begin
         last_visit <= grant_visit;
-        prior_visit <= last_visit;
       end
     end
   end
