@@ -29,21 +29,32 @@ mutants:
 	$(MAKE) --no-print-directory -k -j 2 ci-mutants-slice ci-mutants-top
 
 # The aging sweep's directed runs, on a bench build of their own, since signoff's bench takes at most twelve runs.
-# Each run must end in BENCH PASS, and a sweep over 2,048 cycles fails it.
+# This build alone compiles the visit monitor, which reads the scanners inside the slices. Each run must end in
+# BENCH PASS. A sweep over 2,048 cycles fails every run but hot_slice, retune and dense_aging, which only print their
+# figures. A gap over 2,048 cycles between two visits of one bucket fails the same runs (workload and aging claim it
+# only with +visit_claim=1, since signoff's bench runs them without the monitor).
 BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 SWEEP_DIR ?= build/sweep
-SWEEP_RUNS = +test=sweep_load +seed=1,+test=sweep_load +seed=2,+test=sweep_load +seed=3,+test=sweep_load +seed=4,\
-	+test=sweep_runs +seed=1,+test=dense_aging +seed=1
-# the same cases with the orders turning old later in the scanner's sweep, where the bound is not met (known miss)
-SWEEP_PHASES = 0 128 256 384 512 640 768 896 1024 1152 1280 1408 1536 1664
+SWEEP_JOBS ?= 2
+SWEEP_RUNS = +test=sweep_load +seed=1,+test=sweep_load +seed=2,\
+	+test=sweep_load +seed=3,+test=sweep_load +seed=4,+test=sweep_runs +seed=1,\
+	+test=dense_aging +seed=1,+test=sweep_full +seed=1,+test=sweep_full +seed=2,\
+	+test=hot_slice +seed=1,+test=retune +seed=1,+test=workload +seed=1 +visit_claim=1,+test=aging +seed=5 +visit_claim=1
+
+# The sweep cases held to the time between two visits of each bucket as well as to the sweep, with the orders turning
+# old at other points of the scanner's round. It takes about half an hour on one thread, so it is not part of CI. An
+# idle scanner comes round in about 512 cycles, so later phases would find it at the same buckets.
+SWEEP_PHASES = 0 64 128 192 256 320 384 448
+# further sweep cases, as TEST.SEED, at phase 0
+SWEEP_PHASE_CASES = sweep_load.4 sweep_full.1 sweep_full.2
 
 .PHONY: sweep sweep-phase
-$(SWEEP_DIR)/obj/bench: $(RTL_TOP_FILES) tb/dcr_top_tb.sv designs/dcr_top.json
+$(SWEEP_DIR)/obj/bench: $(RTL_TOP_FILES) tb/dcr_top_tb.sv tb/dcr_visit_monitor.sv designs/dcr_top.json
 	rm -rf $(SWEEP_DIR)/obj
 	mkdir -p $(SWEEP_DIR)
 	files="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/dcr_top.json)" && \
-	  $(BENCH_VERILATOR) -j 2 --Mdir $(SWEEP_DIR)/obj -o bench --top-module dcr_top_tb -Irtl rtl/macros/*.v $$files \
-	  > $(SWEEP_DIR)/build.log 2>&1 || { tail -30 $(SWEEP_DIR)/build.log; exit 1; }
+	  $(BENCH_VERILATOR) -j $(SWEEP_JOBS) +define+VISIT_MONITOR --Mdir $(SWEEP_DIR)/obj -o bench --top-module dcr_top_tb -Irtl \
+	  rtl/macros/*.v $$files tb/dcr_visit_monitor.sv > $(SWEEP_DIR)/build.log 2>&1 || { tail -30 $(SWEEP_DIR)/build.log; exit 1; }
 
 # $(call sweep_run,PLUSARGS,LOG): one run into its log, then its verdict and figures
 sweep_run = $(SWEEP_DIR)/obj/bench $(1) > $(2) 2>&1; \
@@ -62,8 +73,11 @@ sweep-phase: $(SWEEP_DIR)/obj/bench
 	status=0; \
 	for phase in $(SWEEP_PHASES); do \
 	  for test in sweep_load sweep_runs; do \
-	    $(call sweep_run,+test=$$test +seed=1 +phase=$$phase,$(SWEEP_DIR)/$$test.$$phase.log); \
+	    $(call sweep_run,+test=$$test +seed=1 +phase=$$phase,$(SWEEP_DIR)/$$test.1.$$phase.log); \
 	  done; \
+	done; \
+	for case in $(SWEEP_PHASE_CASES); do \
+	  $(call sweep_run,+test=$${case%.*} +seed=$${case#*.} +phase=0,$(SWEEP_DIR)/$$case.0.log); \
 	done; \
 	exit $$status
 

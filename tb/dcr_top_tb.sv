@@ -1372,6 +1372,7 @@ module dcr_top_tb;
   int gen_live_target = 1000;
   int gen_mutation = 20;
   int gen_spare_ticks = 64;
+  int gen_slice = -1;
   int gen_abandon_every = 0;
   int gen_abandon_left = 0;
   int gen_urgent_ticks = 3000;
@@ -1542,7 +1543,7 @@ module dcr_top_tb;
     int id;
     if (ord_count >= MAX_ORDERS) return 1'b0;
     for (int i = 0; i < 64; i++) begin
-      key = 48'(rand64());
+      key = (gen_slice >= 0) ? key_in_slot(gen_slice * 256 + rand_below(256), active_seed) : 48'(rand64());
       slot = slot_of(key);
       if (slot_load(slot, c) <= 3) begin
         id = ord_count++;
@@ -2089,6 +2090,67 @@ module dcr_top_tb;
     note($sformatf("longest sweep %0d cycles, limit %0d", sweep, SCAN_ROUND));
     if (sweep > SCAN_ROUND) fail($sformatf("a sweep took %0d cycles, more than %0d", sweep, SCAN_ROUND));
     print_figure("longest_sweep_cycles", sweep);
+  endfunction
+
+  // Scanner visits, watched inside the slices. Only the sweep bench defines VISIT_MONITOR and compiles the monitor,
+  // so that signoff's bench and the gate-level runs keep to the ports.
+`ifdef VISIT_MONITOR
+  longint visit_longest [4];
+  int visit_longest_bucket [4];
+  longint visit_longest_end [4];
+  longint visit_intervals [4];
+  longint visit_open [4];
+  int visit_open_bucket [4];
+
+  for (genvar s = 0; s < 4; s++) begin : visit_watch
+    dcr_visit_monitor monitor (
+      .clk            (clk),
+      .rst_n          (dut.slice[s].core.scanner.rst_n),
+      .clear_done     (dut.slice[s].core.scanner.clear_done),
+      .grant          (dut.slice[s].core.scanner.grant),
+      .bucket         (dut.slice[s].core.scanner.visit_bucket),
+      .longest        (visit_longest[s]),
+      .longest_bucket (visit_longest_bucket[s]),
+      .longest_end    (visit_longest_end[s]),
+      .intervals      (visit_intervals[s]),
+      .open_longest   (visit_open[s]),
+      .open_bucket    (visit_open_bucket[s])
+    );
+  end
+`endif
+
+  // the longest time between two visits of one bucket in each slice since the last reset, and the longest wait still
+  // open, both held to SCAN_ROUND (+visit_limit=N) where the run claims the bound. +visit_claim=0 only prints them,
+  // and +visit_claim=1 holds a run that would only print them. The slice holding the run's old orders (marked) gets a
+  // figure of its own
+  function automatic void report_visits(bit claimed, int marked = -1);
+    int limit = SCAN_ROUND;
+    int claim;
+    void'($value$plusargs("visit_limit=%d", limit));
+    if ($value$plusargs("visit_claim=%d", claim)) claimed = (claim != 0);
+`ifdef VISIT_MONITOR
+    for (int s = 0; s < 4; s++) begin
+      if (visit_intervals[s] == 0) begin
+        fail($sformatf("slice %0d: no bucket was visited twice, the visit interval was not measured", s));
+        continue;
+      end
+      note($sformatf("slice %0d: %0d visit intervals, longest %0d cycles for bucket %0d ending at cycle %0d, longest open wait %0d cycles for bucket %0d%s",
+                     s, visit_intervals[s], visit_longest[s], visit_longest_bucket[s], visit_longest_end[s],
+                     visit_open[s], visit_open_bucket[s], claimed ? $sformatf(", limit %0d", limit) : ", not claimed"));
+      print_figure($sformatf("visit_interval_slice%0d", s), visit_longest[s]);
+      print_figure($sformatf("visit_interval_bucket_slice%0d", s), visit_longest_bucket[s]);
+      if (s == marked) print_figure("visit_interval_marked", visit_longest[s]);
+      if (claimed && visit_longest[s] > limit)
+        fail($sformatf("slice %0d: bucket %0d went %0d cycles between two visits, more than %0d", s,
+                       visit_longest_bucket[s], visit_longest[s], limit));
+      if (claimed && visit_open[s] > limit)
+        fail($sformatf("slice %0d: bucket %0d not visited for the last %0d cycles, more than %0d", s,
+                       visit_open_bucket[s], visit_open[s], limit));
+    end
+`else
+    if (claimed) fail("the visit bound cannot be checked in a bench built without VISIT_MONITOR");
+    else note("no visit figures in a bench built without VISIT_MONITOR");
+`endif
   endfunction
 
   // runs
@@ -2999,6 +3061,7 @@ module dcr_top_tb;
     settle(40);
     sweep_case();
     read_all_counters();
+    report_visits(1'b0);
   endtask
 
   // one sweep of a slice under full event load after a long alert stall, with an old order in every bucket that has
@@ -3227,13 +3290,16 @@ module dcr_top_tb;
 
   // A coarse tick of 4,096 cycles cannot time a visit, so the way of a scanner alert to the port is measured first,
   // on eight closed one-sided orders that their visits flag and retire while the coarse time moves on every cycle.
-  // Only this slice sends scanner alerts, one per visit at most, so the way stays the same under load
+  // Visits two cycles apart can each raise an alert, and these wait for each other at the key restore, so the
+  // shortest way seen is taken as that of an alert that waited for none
   task automatic time_alert_path(int slice, output longint path);
     logic [47:0] keys [$];
     longint low = -1;
     longint high = -1;
     longint found;
     int slot;
+    int measured = 0;
+    int spread_limit;
     tod_step = 0;
     cycles(16);
     for (int i = 0; i < 8; i++) begin
@@ -3250,16 +3316,33 @@ module dcr_top_tb;
     cycles(16);
     foreach (keys[i]) begin
       found = alert_path(keys[i]);
-      if (i == 0 || found < low) low = found;
-      if (i == 0 || found > high) high = found;
+      if (found < 0) begin
+        fail($sformatf("slice %0d: no AGED of order %h matches the tod sample of a visit, so its way to the port was not measured",
+                       slice, keys[i]));
+        continue;
+      end
+      if (low < 0 || found < low) low = found;
+      if (found > high) high = found;
+      measured++;
     end
-    if (low < 0 || low != high) fail($sformatf("scanner alerts of slice %0d took %0d to %0d cycles to the port", slice, low, high));
-    note($sformatf("slice %0d: an AGED leaves the port %0d cycles after the tod sample of its visit", slice, low));
+
+    // The key restore takes a scanner alert every fourth cycle and the pipeline issues a visit every second cycle at
+    // most, so each alert queued ahead adds two cycles at most. A spread beyond two cycles for each of the other
+    // alerts means they waited on something else.
+    spread_limit = 2 * (keys.size() - 1);
+    if (low >= 0) begin
+      note($sformatf("slice %0d: an AGED leaves the port %0d cycles after the tod sample of its visit, %0d to %0d over %0d alerts, spread %0d, limit %0d",
+                     slice, low, low, high, measured, high - low, spread_limit));
+      if (high - low > spread_limit)
+        fail($sformatf("scanner alerts of slice %0d took %0d to %0d cycles to the port, a spread over %0d", slice, low, high,
+                       spread_limit));
+    end
     path = low;
   endtask
 
-  // the first AGED of the last bucket, placed at its visit by the way measured before and counted from the edge at
-  // which every bucket holds an old order. Each alert's time must match that of its visit
+  // the first AGED of the last bucket, placed at its visit by the shortest way measured before and counted from the
+  // edge at which every bucket holds an old order. An alert that queued behind others places its visit late, so the
+  // figure is an upper bound of the sweep. Each alert must carry the coarse time of the cycle so found
   function automatic longint port_sweep(logic [47:0] keys [$], longint path, longint edge_at);
     longint first [int];
     longint visit;
@@ -3282,8 +3365,10 @@ module dcr_top_tb;
   endfunction
 
   // four old orders in each of buckets 0 to 44 of a slice and one in each other (135 revisits), then random order
-  // lifecycles without faults at one event a cycle. None of them ages, since a coarse tick is 4,096 cycles
-  task automatic run_sweep_load();
+  // lifecycles without faults at one event a cycle. None of them ages, since a coarse tick is 4,096 cycles.
+  // With hot set, every key of the traffic falls in that slice, which then has an event waiting for nearly every slot
+  // over 4,096 cycles. The bound is not claimed there
+  task automatic run_sweep_load(bit hot);
     int slice;
     logic [47:0] marks [$];
     longint path;
@@ -3292,31 +3377,41 @@ module dcr_top_tb;
     longint figure;
     longint sweep;
     longint unsigned old_tick;
+    int window = hot ? 4096 : 2048;
 
     sweep_boot(6'd12, 16'd1);
-    dir_session = '{26, 27};
+    if (hot) dir_session = '{32, 33};
+    else dir_session = '{26, 27};
     slice = rand_below(4);
     time_alert_path(slice, path);
     place_marks(slice, 45, 4, marks);
 
     gen_seq_faults = 1'b0;
     gen_spare_ticks = 0;
+    if (hot) gen_slice = slice;
     cycles(sweep_phase());
     from = cycle;
     old_tick = release_tod(64'd1);
     taken = accepted_total;
-    traffic(1000, 0, 1);
-    cycles(2047);
-    figure = ((accepted_total - taken) * 1000 + 1024) / 2048;
-    wait_flagged(marks, 3000);
+    traffic(hot ? 200 : 1000, 0, 1);
+    cycles(window - 1);
+    figure = ((accepted_total - taken) * 1000 + window / 2) / window;
+    wait_flagged(marks, hot ? 6000 : 3000);
     traffic_stop();
+    gen_slice = -1;
 
     sweep = port_sweep(marks, path, first_cycle_at(old_tick, from));
-    note($sformatf("slice %0d: %0d old orders in 256 buckets under full load, last bucket visited %0d cycles after they became old",
-                   slice, marks.size(), sweep));
-    print_figure("load_events_per_kcycle", figure);
-    print_sweep(sweep);
+    note($sformatf("slice %0d: %0d old orders in 256 buckets under %s, last bucket visited %0d cycles after they became old",
+                   slice, marks.size(), hot ? "traffic into this slice alone" : "full load", sweep));
+    if (hot) begin
+      print_figure("hot_events_per_kcycle", figure);
+      print_figure("longest_sweep_cycles", sweep);
+    end else begin
+      print_figure("load_events_per_kcycle", figure);
+      print_sweep(sweep);
+    end
     read_all_counters();
+    report_visits(!hot, slice);
   endtask
 
   // cycles to wait before the orders turn old (+phase=N), which moves the scanner's position at that moment
@@ -3326,9 +3421,10 @@ module dcr_top_tb;
     return phase;
   endfunction
 
-  // three old orders in each of buckets 0 to 89 of a slice and one in each other (180 revisits), without traffic. The
-  // coarse time moves on every cycle once they are old, so each AGED carries the cycle of its visit
-  task automatic run_sweep_runs();
+  // per_bucket old orders in each of the first crowded buckets of a slice and one in each other, without traffic: three
+  // in buckets 0 to 89 (180 revisits) for sweep_runs, four in buckets 0 to 44 (135 revisits) for sweep_full. The coarse
+  // time moves on every cycle once they are old, so each AGED carries the cycle of its visit
+  task automatic run_sweep_runs(int crowded, int per_bucket);
     int slice;
     logic [47:0] marks [$];
     longint low = -1;
@@ -3338,11 +3434,12 @@ module dcr_top_tb;
     longint unsigned old_tick;
 
     sweep_boot(6'd12, 16'd1);
-    dir_session = '{28, 29};
+    if (per_bucket == 3) dir_session = '{28, 29};
+    else dir_session = '{34, 35};
     slice = rand_below(4);
     tod_step = 0;
     cycles(16);
-    place_marks(slice, 90, 3, marks);
+    place_marks(slice, crowded, per_bucket, marks);
     cycles(sweep_phase());
     old_tick = release_tod(64'd1 << scale_eff());
     wait_flagged(marks, 3000);
@@ -3359,6 +3456,7 @@ module dcr_top_tb;
                    slice, marks.size(), sweep, low, high));
     print_sweep(sweep);
     read_all_counters();
+    report_visits(1'b1, slice);
   endtask
 
   // two old, disagreeing orders in every bucket of every slice, then full load on all four for 8,192 cycles. TIME_SCALE
@@ -3406,6 +3504,83 @@ module dcr_top_tb;
     end
     print_figure("longest_refusal_cycles", refusal_longest);
     read_all_counters();
+    report_visits(1'b0);
+  endtask
+
+  // Four one-sided orders in every bucket of one slice, stamped with tod held under AGE_THRESHOLD 1,000, then a write
+  // of AGE_THRESHOLD 0 under full load on all slices, so that all 1,024 turn old at once. TIME_SCALE 16 gives a coarse
+  // tick of 65,536 cycles, which the run does not leave once tod moves on. The bound is not claimed here, because the
+  // slice's 1,024 AGED alerts alone take about 4,100 cycles at the alert port
+  task automatic run_retune();
+    int slice;
+    logic [47:0] marks [$];
+    logic [47:0] key;
+    longint written;
+    longint taken;
+    longint figure;
+    longint last = 0;
+    longint mark_cycle;
+    int slot;
+    int shift;
+
+    sweep_boot(6'd16, 16'd1000);
+    dir_session = '{36, 37};
+    slice = rand_below(4);
+    tod_step = 0;
+    cycles(16);
+    for (int i = 0; i < 1024; i++) begin
+      slot = slice * 256 + i % 256;
+      key = key_in_slot(slot, active_seed);
+      claim(key, slot);
+      marks.push_back(key);
+      void'(send(i % 2 == 1, key, EV_NEW, 20'd10));
+    end
+    settle(80);
+
+    // tod to the start of the next coarse tick
+    shift = scale_eff();
+    tod_jump = (((tod >> shift) + 64'd1) << shift) - tod;
+    tod_step = 1;
+    cycles(64);
+
+    // The generator keeps a tick of margin before an order could turn old, which under a threshold of 0 would end
+    // every order at its first event. None can turn old within this tick, so the margin is taken back.
+    gen_seq_faults = 1'b0;
+    gen_spare_ticks = -1;
+    traffic(1000, 0, 1);
+    cycles(511);
+
+    mark_cycle = cycle;
+    fork
+      reg_write(REG_AGE_THRESHOLD, 32'd0);
+    join_none
+    while (thr_change < mark_cycle) @(tick);
+    written = thr_change;
+    taken = accepted_total;
+    refusal_span = 0;
+    refusal_longest = 0;
+    refusal_on = 1'b1;
+    cycles(8192);
+    figure = ((accepted_total - taken) * 1000 + 4096) / 8192;
+    refusal_on = 1'b0;
+    wait_flagged(marks, 4000);
+    traffic_stop();
+
+    foreach (marks[i]) begin
+      if (!aged_count_of.exists(marks[i]) || aged_count_of[marks[i]] != 1)
+        fail($sformatf("order %h raised %0d AGED alerts, not exactly one", marks[i],
+                       aged_count_of.exists(marks[i]) ? aged_count_of[marks[i]] : 0));
+      else if (aged_at[marks[i]] - written > last) last = aged_at[marks[i]] - written;
+    end
+    note($sformatf("slice %0d: 1024 one-sided orders turned old by the threshold write at cycle %0d, the last AGED left the port %0d cycles later",
+                   slice, written, last));
+    note($sformatf("streams idle %0d/%0d cycles, held beyond the cycle after a transfer %0d/%0d cycles over the run",
+                   stream_idle[0], stream_idle[1], stream_wait[0], stream_wait[1]));
+    print_figure("retune_events_per_kcycle", figure);
+    print_figure("longest_refusal_cycles", refusal_longest);
+    print_figure("last_aged_cycles", last);
+    read_all_counters();
+    report_visits(1'b0, slice);
   endtask
 
   function automatic event_t raw_event(logic [47:0] key, logic [3:0] kind, logic [19:0] qty, int session, logic [27:0] seq);
@@ -4097,6 +4272,7 @@ module dcr_top_tb;
     read_all_counters();
     print_figure("events_per_kcycle", figure);
     print_sweep(sweep);
+    report_visits(1'b0);
   endtask
 
   // test selection
@@ -4140,9 +4316,12 @@ module dcr_top_tb;
       "lifecycle": run_lifecycle();
       "bucket": run_bucket();
       "aging": run_aging();
-      "sweep_load": run_sweep_load();
-      "sweep_runs": run_sweep_runs();
+      "sweep_load": run_sweep_load(1'b0);
+      "sweep_runs": run_sweep_runs(90, 3);
       "dense_aging": run_dense_aging();
+      "sweep_full": run_sweep_runs(45, 4);
+      "hot_slice": run_sweep_load(1'b1);
+      "retune": run_retune();
       "sequence": run_sequence();
       "axi": run_axi();
       "reset": run_reset();
