@@ -87,7 +87,8 @@
       "+test=sequence +seed=6",
       "+test=axi +seed=7",
       "+test=reset +seed=8",
-      "+test=backpressure +seed=9"
+      "+test=backpressure +seed=9",
+      "+test=hot_slice +seed=1"
     ],
     "seconds": 40
   },
