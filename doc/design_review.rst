@@ -481,9 +481,9 @@ Interface alone. The reviewer's cases were run on a slice-level bench of its own
        bucket 90 waits 2,242. About 26 full buckets in a row (78 revisits) are enough to miss the bound, and a whole
        slice of old, disagreeing orders gives 4,058 cycles.
      - high
-     - Open. A scanner that visits ahead of its pace in idle slots, with a bounded credit, or one visit that flags
-       every old way, would remove it; the bench should hold the time between visits of each bucket.
-     - ``make sweep-phase`` shows part of it (up to 2,238 cycles); the time between visits is not yet measured.
+     - The scanner now visits ahead of its pace in free slots while its alert queue has room to spare, with two
+       visits under way, and the bench's visit monitor holds the time between visits of each bucket (rows 61 to 63).
+     - ``make sweep`` (``sweep_load``, ``sweep_runs``, ``sweep_full``), ``make sweep-phase``.
    * - 54
      - A debt built by revisits is repaid ahead of events at one event every four cycles in that slice. A full slice
        of one-sided orders aged at once (``AGE_THRESHOLD`` written from 1,000 to 0) builds a count of 325 and holds
@@ -491,14 +491,14 @@ Interface alone. The reviewer's cases were run on a slice-level bench of its own
        stop at 15 had limited the repayment to about 140 cycles. A burst of one event every two cycles then meets no
        credit.
      - high
-     - Open. Cap the count at what one pass of the table needs (256), or leave events every other slot while
-       repaying, and state the rate and length of a repayment.
-     - None in the repository's bench.
+     - The count stops at 255, and the Interface states the rate and length of a repayment. A share of two slots in
+       three for events was tried and taken back (row 64).
+     - ``+test=retune`` in ``make sweep`` (print only).
    * - 55
      - A count held at 511 drops visits due without a sign, and anything above 256 repays visits to buckets seen
        less than 1,100 cycles before.
      - medium
-     - Open, with row 54.
+     - The count stops at 255, below one sweep of visits.
      - None.
    * - 56
      - The stop at 15 is taken from the alert room in the cycle a visit falls due. Room is low whenever alerts
@@ -506,14 +506,15 @@ Interface alone. The reviewer's cases were run on a slice-level bench of its own
        the port stalls: with alerts taken one cycle in five, 84 of 857 visits due were dropped while revisits held
        the scanner.
      - medium
-     - Open. Base the stop on a stall of the port over the whole interval, or state the rule as built.
-     - None.
+     - The stop at 15 now acts only once no alert has left the slice's queue for 63 cycles while one waited. Row 64
+       shows what a slow drain still does.
+     - ``+test=backpressure``.
    * - 57
      - The rule for ``AGE_THRESHOLD`` against the wrap of the age counts on the 2,048-cycle bound, which rows 53 and
        45 show missed: with the coarse time moving every cycle and ``AGE_THRESHOLD`` at 63,000, an order visited
        4,063 cycles after it turned old reads as 1,527 and is not flagged.
      - medium
-     - Open. State the rule against a guaranteed longest time between visits.
+     - The rule is stated against the longest time between two visits that the Interface gives for each load.
      - None.
    * - 58
      - CI's sweep runs hold only the placements that pass, and the dense case's 4,063 cycles is reported, not held.
@@ -529,5 +530,92 @@ Interface alone. The reviewer's cases were run on a slice-level bench of its own
      - When the last revisit of a run ends in the cycle the count reaches 15, the next visit due at 15 is dropped
        until another revisit starts, at most a visit or two a crossing.
      - remark
+     - Gone with the rule that kept a tick by the revisits under way.
+     - None.
+
+Review of the scanner's visits ahead of its pace
+------------------------------------------------
+
+The change that lets the scanner visit ahead of its pace, keeps two visits under way with the owed revisits ahead of
+the next bucket, counts owed visits up to 255 and stops the count at 15 only after a stall of the alert port was
+reviewed from the requirements and the changed Interface and Specification, with the RTL and the testbench at hand.
+At that point the scanner went ahead of its pace only after a visit that had raised no alert. The reviewer's cases
+ran on copies of the testbench outside the repository, with probes of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 61
+     - With two old orders in every bucket of all four slices at full load, one slice of each alert bus sent no
+       alert for about 2,000 cycles, and the block refused both streams for 1,949 cycles in a row. The alert
+       station moved its round-robin pointer only on a transfer into its output register, so while the skid was
+       full the same source got every ready.
+     - high
+     - The pointer moves on every accepted transfer. The longest refusal in that case fell to 5 cycles on the
+       frozen restore and to none on the change's.
+     - ``+test=dense_aging`` in ``make sweep``; the station proofs (``make proofs``).
+   * - 62
+     - The frozen key restore passes a scanner alert every fourth cycle, so two slices that raise an alert at every
+       visit due ask for 8/7 of a bus. The Specification said the buses had room for the scanner's alerts at its
+       pace.
+     - high
+     - The text is corrected. The change's three-cycle restore carries 6/7 of a bus at that pace; the frozen
+       design's shortfall stays a known miss of the frozen layout.
+     - The change's ``+test=workload`` (every slice ageing at once).
+   * - 63
+     - With visits ahead of the pace only after a quiet visit, the time between two visits of a bucket was 2,087 to
+       2,140 cycles in ``sweep_full``, ``sweep_runs`` and ``sweep_load`` seeds 1 and 4, and the text gave no number
+       for "few enough alerts".
+     - high
+     - The scanner now goes ahead of its pace whenever its alert queue has room to spare, and the Interface gives
+       the measured sweeps by load, where every visit raises an alert among them.
+     - ``make sweep``, ``make sweep-phase``.
+   * - 64
+     - An alert port that takes an alert one cycle in five for 4,000 cycles builds a count of 255 that the 63-cycle
+       stall rule never sees. The repayment then holds the slice at one event every four cycles, which is its
+       whole share at full load, and the block took 920 events in the next 1,024 cycles (on the reviewed RTL with
+       the station fix of row 61).
+     - medium
+     - Open. Events were given two slots in three while the count is repaid, but that stretched the sweep after a
+       port stall in ``+test=aging +seed=5`` to 2,091 cycles, and it was taken back.
+     - None.
+   * - 65
+     - The quiet flag lagged two visits, so two ``AGED`` alerts could issue two cycles apart, and the bench's check
+       that every scanner alert takes the same way to the port failed (``sweep_load`` seeds 2 and 4).
+     - low
+     - The quiet rule is gone. The bench takes the lowest way seen as that of an alert that waited for none and
+       bounds the spread.
+     - ``make sweep``.
+   * - 66
+     - "Owes four visits" counts the visits due only, not the revisits owed.
+     - remark
+     - Stated in the Interface.
+     - None.
+   * - 67
+     - The count's stop at 255 was called one sweep, which is 256 visits.
+     - remark
+     - Text corrected.
+     - None.
+   * - 68
+     - The queue model of the Throughput section takes one departure a slot and leaves out the scanner's share of
+       the slots.
+     - remark
      - Open.
+     - ``+test=workload`` measures 1,000 events per 1,000 cycles.
+   * - 69
+     - The rule on ``AGE_THRESHOLD`` and the wrap of the age must use the longest time between visits that is
+       reached, up to 4,137 cycles in the reviewer's cases.
+     - remark
+     - Stated against the longest time between visits by load.
+     - None.
+   * - 70
+     - Idle slices read their way memories every second cycle, which changes the activity of the power analysis.
+     - remark
+     - The sign-off's power figure takes fixed activity, so it is not changed. Stated here.
      - None.

@@ -340,14 +340,14 @@ early analysis too, while flat timing puts the earliest arrival 83 to 135 ps bef
 Known misses
 ------------
 
-- A sweep of the aging scanner exceeds 2,048 cycles where many revisits fall late in it, counted from the scanner's
-  position when the orders turn old: up to 2,179 cycles with four old orders in each of 45 buckets of a slice at
-  full load, and up to 2,238 with three in each of 90 buckets in a row and no traffic (``make sweep-phase``, RTL
-  testbench). With two old orders in every bucket of all four slices the sweeps take 4,048 to 4,063 cycles, the
-  block accepts 519 events per 1,000 cycles and refuses both streams for 3,924 cycles in a row
-  (``+test=dense_aging +seed=1``); with the change, 3,370 to 3,374 cycles, 739 events and 1,950 cycles.
+- The aging scanner's time between two visits of a bucket exceeds 2,048 cycles with two old orders in every bucket
+  of every slice (4,021 to 4,032 cycles, the block accepting 711 events per 1,000 cycles; ``+test=dense_aging``),
+  when 1,024 orders of one slice age at once (4,054; ``+test=retune``) and when both streams send into one slice
+  (2,152; ``+test=hot_slice``), all on the RTL testbench. The Interface, section Aging and retirement, gives the
+  cases that meet it.
 - With all four slices' tables ageing at once, as after a cancel on disconnect of a large session, the frozen
-  design accepts only 899 to 912 events per 1,000 cycles. The change carries the fix, in its RTL and in the
+  design accepted only 899 to 912 events per 1,000 cycles with the scanner before commit ff8c819 (not yet measured
+  on this RTL). The change carries the fix, in its RTL and in the
   changed top's layout (top ECO 2).
 - The delivered top is clean rebuild 3's. ``make`` rebuilds it from a clean checkout, but its global routing gave
   slightly different results in clean rebuilds 2 and 3 from the same placed database, so a rebuild is not byte for

@@ -597,63 +597,90 @@ greater than ``AGE_THRESHOLD``. The aging scanner visits every bucket of its sli
 - Every valid, old entry with at least one terminal side is retired (its ``valid`` bit is cleared), provided that
   its sides agree, or it was ``aged`` before the visit, or it is the way chosen above.
 - If another way of the bucket is still old, disagreeing and not ``aged`` after the visit, the scanner visits the same
-  bucket again before it moves on.
+  bucket again, ahead of any bucket it has not yet begun.
 
 So an order both of whose sides have closed in agreement stays in the table until it is older than the threshold, and
 a late event for it finds the entry (``DUPLICATE`` or ``ILLEGAL``). A later event finds no entry and raises
 ``MISSING``. Whether an event that arrives between the age passing the threshold and the next visit finds the entry is
 free.
 
-Each slice's scanner has a visit due every seven cycles, so a sweep of its 256 buckets takes 1,792 cycles, and every
-bucket is visited at least once every 2,048 cycles at full load, although events take the free slots ahead of the
-scanner until it owes four visits. This holds at any event rate. Revisits come in addition: a revisit does not count
-as one of the visits due, but it takes an operation slot and waits for the result of the visit before it. The
-scanner counts every visit that falls due while revisits hold it back, up to 511, and repays them ahead of events
-afterwards. Visits are issued only when the slice's alert queue has room reserved for their alert, so a stalled
-alert port delays aging but loses nothing. While the alert room holds the slots back, no visit is counted beyond 15,
-so that a long stall does not leave events blocked for long once it ends.
+Each slice's scanner has a visit due every seven cycles, which sweeps its 256 buckets in 1,792 cycles. Events take
+the free slots ahead of the scanner until it owes four visits. From then on a visit goes ahead of a waiting event
+whenever the last operation issued was not a visit, so the slice still takes an event every four cycles while the
+scanner catches up. Beside the visits due, the scanner visits the next bucket in any slot that no event wants while
+its slice's alert queue holds at most three alerts and reservations. Such a visit does not count as one of the
+visits due. An idle slice therefore comes round its table in about 512 cycles.
 
-The scanner never visits ahead of its pace, so the time that revisits take is made up only by the slack of the pace
-in the rest of the sweep. The bound holds where the revisits fall early in a sweep, counted from the scanner's
-position when the orders turn old, and is missed where many of them fall late. It is also missed where the alert
-room holds the scanners back for long, as with two old orders in every bucket of every slice (Design review,
-row 45). The testbench measures a sweep from the moment every bucket holds an old order to the visit of the last
-one, on the RTL:
+Two visits can be under way at once, since the pipeline takes an operation every second cycle and reports it four
+cycles after its issue. A revisit is owed from the cycle its visit reports back and goes ahead of the next bucket. It
+takes an operation slot like any visit, but does not count as one of the visits due, and the four owed visits that
+give the scanner priority count visits due only. The scanner counts every visit that falls due and is not yet made,
+up to 255, and repays them as above. While an event waits in every slot, that is one visit every four cycles against
+one due every seven, so a count of 255 takes about 2,400 cycles to repay, and the slice takes one event every four
+cycles meanwhile. Visits are issued only when the slice's alert queue has room reserved for their alert, so a
+stalled alert port delays aging but loses nothing. Once no alert has left the slice's queue for 63 cycles while one
+waited, no visit is counted beyond 15, so that a long stall leaves no long debt behind it.
 
-.. list-table:: Longest sweep of one slice
+Every bucket is visited at least once every 2,048 cycles at any event rate, as long as the alert buses carry the
+visits' alerts. The key restore of a half-strip alert bus passes a scanner alert every fourth cycle, shared by the
+bus's two slices, so where most visits raise an alert the sweep is bounded by that rate rather than by the slots.
+The testbench gives two measures: the longest time between two visits of one bucket, taken from the scanner's issue
+in the RTL, and the time from the moment every bucket holds an old order to the first ``AGED`` of the last bucket,
+taken at the alert port (an upper bound, since an alert that queued behind another reaches the port late).
+
+.. list-table:: Sweeps of one slice
    :header-rows: 1
-   :widths: 52 22 26
+   :widths: 46 16 16 22
 
    * - Old orders and load
-     - Cycles
+     - Between visits
+     - From turning old
      - Run
    * - as left by random keys at full load
-     - 1,800
+     - 1,180 to 1,224
+     - 1,167
      - ``+test=workload +seed=1``
-   * - two in each of 90 buckets
-     - 1,729
+   * - two in each of 90 buckets, swept after a stall of the alert port, full load
+     - 1,988
+     - 1,727
      - ``+test=aging +seed=5``
    * - four in each of buckets 0 to 44 and one in every other bucket of one slice (135 revisits), full load
-     - 1,793 to 1,874
+     - 1,946 to 1,996
+     - 1,560 to 1,578
      - ``+test=sweep_load``, seeds 1 to 4
-   * - the same, turning old at 14 points of the sweep
-     - 1,785 to 2,179, over 2,048 at 4 points
-     - ``make sweep-phase``
-   * - three in each of buckets 0 to 89 and one in every other bucket of one slice (180 revisits), no traffic
-     - 1,962
+   * - three in each of buckets 0 to 89 and one in every other bucket (180 revisits), no traffic
+     - 2,002
+     - 1,708
      - ``+test=sweep_runs +seed=1``
-   * - the same, turning old at 14 points of the sweep
-     - 1,791 to 2,238, over 2,048 at 6 points
-     - ``make sweep-phase``
+   * - four in each of buckets 0 to 44 and one in every other bucket, no traffic
+     - 1,898
+     - 1,542
+     - ``+test=sweep_full +seed=1``
+   * - the same 45 buckets of four, both streams sending into that slice
+     - 2,152
+     - 1,800
+     - ``+test=hot_slice +seed=1``
    * - two in every bucket of all four slices, full load
-     - 4,048 to 4,063 in slices 0 and 3, 2,064 and 2,065 in slices 1 and 2
+     - 4,021 to 4,032
+     - 4,006 to 4,019
      - ``+test=dense_aging +seed=1``
+   * - four one-sided orders in every bucket of one slice, aged at once by a write of ``AGE_THRESHOLD``
+     - 4,054
+     -
+     - ``+test=retune +seed=1``
 
-With two old orders in every bucket of all four slices, the block accepts 519 events per 1,000 cycles over the
-8,192 cycles after the orders turn old, and refuses both streams for 3,924 cycles in a row.
+The orders of each case turn old at one instant. ``make sweep-phase`` moves that instant through the scanner's round
+(phases 0 to 448 of ``sweep_load`` and ``sweep_runs``), and its 19 runs stay within 2,048 cycles, at most 2,002 between
+visits and 1,708 from turning old. The bound is missed with two old orders in every bucket of
+every slice, where each bus's restore must carry 1,024 scanner alerts, in the retune case, whose slice raises 1,024
+alerts at once, and in the slice of the hot case, whose events leave the scanner only its visits due. In the dense case the block accepts 711 events per 1,000 cycles over
+the 8,192 cycles after the orders turn old, and refuses both streams for at most 8 cycles in a row. In the hot case
+the slice takes 330 events per 1,000 cycles. In the retune case the last of the 1,024 ``AGED`` alerts leaves 4,102
+cycles after the write, and the other three slices take 997 events per 1,000 cycles at full load meanwhile.
 
-For the age to be read correctly, ``AGE_THRESHOLD`` plus the number of coarse ticks in 2,048 cycles must stay below
-2\ :sup:`16`. The block does not check this.
+For the age to be read correctly, ``AGE_THRESHOLD`` plus the number of coarse ticks in the longest time between two
+visits of a bucket must stay below 2\ :sup:`16`. That time is given above for the loads measured, and no bucket is
+visited while the alert port is stalled. The block does not check this.
 
 Hash
 ----

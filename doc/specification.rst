@@ -123,7 +123,8 @@ Top
        and drives the bus east and west along the spine
    * - alert station
      - ``dcr_alert_station``
-     - a registered stage of a half-strip alert bus that lets one local source join it by round-robin arbitration.
+     - a registered stage of a half-strip alert bus that lets one local source join it by round-robin arbitration,
+       whose pointer moves on every accepted transfer.
        The ingress station keeps a copy of its output valid flag that only steers the merge's data select
    * - key restore
      - ``dcr_key_restore``
@@ -230,8 +231,9 @@ Throughput
 
 At full load the block takes one event a cycle, each stream one every two cycles, and each slice a quarter of them on
 average. A slice has one operation slot every two cycles, so events use half its slots. The scanner needs one visit
-every eight cycles to cover its 256 buckets every 2,048 cycles; it has one due every seven, so that the slots that
-events take ahead of it never stretch a sweep past 2,048 cycles, and uses 29% of the slots. With random keys the
+every eight cycles to cover its 256 buckets every 2,048 cycles. It has one due every seven, 29% of the slots, so
+that the slots that events take ahead of it never stretch a sweep past 2,048 cycles, and it takes any further slot
+that no event wants while its alert queue has room to spare. With random keys the
 number of events waiting in a slice moves like a queue whose arrivals per two-cycle slot are 0, 1 or 2 with
 probabilities 9/16, 6/16 and 1/16 against one departure, so long queues are rare, but the credit loop (launch, slice
 input register, queue, credit register and back) holds about four credits in flight. With eight credits per slice the
@@ -731,7 +733,8 @@ points that the models had to settle are now rules of the Interface:
 - A ``NEW`` with ``qty`` 0 is accepted. A ``FILL`` of 0 completes it, and any ``PARTIAL_FILL`` raises
   ``FILL_ERROR``.
 - Every operation reserves room for its alert at issue, and a visit decides which ways are old when its checker
-  runs. The scanner waits for the result of a visit before it issues the next one, because a revisit depends on it.
+  runs. A revisit depends on the result of the visit before it, so it is owed from the cycle that visit reports
+  back, and the next bucket's visit may issue in between.
 
 Each counterexample is a directed test of the testbench: the fill carry and the hidden fill mismatch in the
 ``lifecycle`` run, the sequence window edge in ``sequence``, back-to-back events on one bucket and on a neighbouring

@@ -13,7 +13,7 @@
  Before the table, each stream passes its own ingress, which checks the session sequence number of every event
  against the last one seen in that session. The two streams are then merged into one event bus along the spine,
  which reaches all four slices. Alerts return west on two half-strip buses to a 128-entry alert queue in front of
-@@ -238,6 +244,18 @@
+@@ -240,6 +246,18 @@
  testbench's workload run (``+test=workload``, seeds 1 to 5) lost 9 to 13 cycles in 16,384 on two of five seeds (999 events per 1,000 cycles); with sixteen it lost none
  on eight seeds. Each slice therefore has sixteen credits and a sixteen-entry input queue.
  
@@ -32,7 +32,7 @@
  Memories
  --------
  
-@@ -702,7 +720,9 @@
+@@ -704,7 +722,9 @@
  event a cycle with random keys over at least 1,000 live orders for at least 16,000 cycles and reports the accepted
  events per 1,000 cycles; a directed run measures the uncontended alert latency. The order lifecycle and the slice's
  read-modify-write pipeline with its bypass and scanner are model-checked in Murphi, and a transaction-level reference
@@ -200,29 +200,3 @@
  
  When an event changes an entry, ``stamp`` and ``aged`` are updated as follows, in this order:
  
-@@ -627,8 +686,8 @@
-    * - Old orders and load
-      - Cycles
-      - Run
--   * - as left by random keys at full load
--     - 1,800
-+   * - as left by random keys at full load, all four slices at once
-+     - 1,798
-      - ``+test=workload +seed=1``
-    * - two in each of 90 buckets
-      - 1,729
-@@ -646,11 +705,11 @@
-      - 1,791 to 2,238, over 2,048 at 6 points
-      - ``make sweep-phase``
-    * - two in every bucket of all four slices, full load
--     - 4,048 to 4,063 in slices 0 and 3, 2,064 and 2,065 in slices 1 and 2
-+     - 3,370 and 3,374 in slices 1 and 3, 2,065 in slices 0 and 2
-      - ``+test=dense_aging +seed=1``
- 
--With two old orders in every bucket of all four slices, the block accepts 519 events per 1,000 cycles over the
--8,192 cycles after the orders turn old, and refuses both streams for 3,924 cycles in a row.
-+With two old orders in every bucket of all four slices, the block accepts 739 events per 1,000 cycles over the
-+8,192 cycles after the orders turn old, and refuses both streams for 1,950 cycles in a row.
- 
- For the age to be read correctly, ``AGE_THRESHOLD`` plus the number of coarse ticks in 2,048 cycles must stay below
- 2\ :sup:`16`. The block does not check this.

@@ -14,32 +14,24 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**The RTL changed after the last signed-off layouts:** the aging scanner now keeps every visit due while revisits
-hold it back (commit 2731f64, the Interface's Aging and retirement section), so every level was laid out again from
-that RTL in rebuild 7 (runs/rebuild-7.rst), on a faster machine. The signed-off figures in the table below that name
-clean-5, slice-route-9, slice-eco-4/5 or top-eco-2 are those of the old RTL's layouts (commit 9b65616 and before);
-they are kept as the last signed-off results, not as results of this RTL.
+**The RTL changed after the last signed-off layouts:** the aging scanner and the alert stations changed (commits
+ff8c819 to b089004, the Interface's Aging and retirement section): the scanner visits ahead of its pace in free
+slots while its alert queue has room, keeps two visits under way with owed revisits ahead of the next bucket, and
+counts owed visits up to 255; the stations' round-robin pointer moves on every accepted transfer. The signed-off
+figures in the table below that name clean-5, slice-route-9, slice-eco-4/5 or top-eco-2 are those of the old RTL's
+layouts (commit 9b65616 and before); they are kept as the last signed-off results, not as results of this RTL.
+Rebuild 7 (runs/rebuild-7.rst) laid out the RTL of commit 2731f64, whose slice sign-off passed every check but the
+record; it is superseded. Rebuild 8, of this RTL, was under way in the slice's flow when this was written, and no
+level of it is laid out or signed off yet.
 
-Rebuild 7 so far: the slice routed clean with +30.2 ps setup in the flow (placement +122.2 ps), and its sign-off gave
-27 passed checks with setup +30.9 ps and hold +5.4 ps, failing only the record check, whose figures were those of the
-old layout (taken out so that the next run records the new ones). The top routed clean with +11.8 ps setup and +5.6
-ps hold in the flow, its repair after routing stopping once on a pin without an access point and routing clean in its
-step's second run. The change's hand patch was carried over to the new layout by `make eco-retap` and proved equal to
-the patched synthesis at 5,516 points; the changed slice came out at +8.4 ps setup and +5.1 ps hold with no frozen
-cell moved. The top's views with their new early copies passed `make views-check` at SS, TT and FF (112 arcs each,
-22 of them early) and its fault cases. `make signoff` was running when this was written; no level of the new RTL is
-signed off yet.
-
-The review of the scanner change (Design review, rows 53 to 60) found that the sweep bound is missed in more cases
-than the bench measures and that the repayment of a large debt can hold a slice's events back for thousands of
-cycles, so the scanner is to change again before the release. Release 1.0 needs one `make signoff` with all four
-levels signed off, then `make release`.
+Release 1.0 needs the new layout of every level, `make eco-retap` on it, one `make signoff` with all four levels
+signed off, then `make release`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1`, signoff bench check |
 | Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2`, signoff bench check |
-| Aging sweep | the whole table every 2,048 cycles at full load | 1,800 cycles in the workload run, 1,729 with 90 buckets of two old orders, 1,793 to 1,874 with 135 revisits at full load, 1,962 with 180 revisits in a row; not met where many revisits fall late in a sweep (up to 2,238 cycles) or with two old orders in every bucket (4,063), and not measured as the time between visits of each bucket (review row 53) | `+test=workload`, `+test=aging`, `make sweep`, `make sweep-phase` on the RTL |
+| Aging sweep | the whole table every 2,048 cycles at full load | longest time between two visits of a bucket 1,224 cycles in the workload run, 1,988 after an alert stall, 1,946 to 1,996 with 135 revisits at full load, 2,002 with 180 revisits and no traffic, at most 2,002 over `make sweep-phase`; not met with two old orders in every bucket of every slice (4,032), 1,024 alerts of one slice at once (4,054) or both streams sending into one slice (2,152) | `make sweep` (CI) and `make sweep-phase` on the RTL |
 | Slice setup at SS, 1.176 ns | met | met, +4.3 ps | signoff on slice-route-9, again in clean-5's make run |
 | Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9, again in clean-5's make run |
 | Slice placed timing | within about 5% of the period | +83.6 ps | slice-route-9 placement |
@@ -84,23 +76,20 @@ Known weaknesses, each listed in the records:
   untouched pin after a repair or the change's edit (a scan-enable pin in clean rebuilds 4 and 5's repairs, a data
   pin in clean rebuild 5's edit) is not known; the step's second run in a fresh session routes it. In a clone, sign-off's lock check had no locked files beside it to compare (N/A);
   in this checkout it passes.
-- The aging scanner now counts every visit due while revisits hold it back (commit 2731f64), which brought the
-  issue's two cases from 2,096 to 2,135 cycles down to 1,793 to 1,962. It still never visits ahead of its pace, so a
-  sweep exceeds 2,048 cycles where many revisits fall late in it: 1,785 to 2,179 cycles with 135 revisits and 1,791 to
-  2,238 with 180 in a row, over 14 positions of the sweep (`make sweep-phase`, 10 of 28 runs fail, a listed miss).
-  With two old orders in every bucket of all four slices the sweeps take up to 4,063 cycles and the block accepts 519
-  events per 1,000 cycles (739 and 3,374 cycles with the change; `+test=dense_aging +seed=1`). The review of the
-  change (rows 53 to 60) found that the bench times a sweep from the moment the orders turn old rather than between
-  two visits of each bucket (2,197 cycles at bucket 45 where the bench reads 1,793), that the repayment of a debt of
-  up to 511 visits holds a slice at one event every four cycles for thousands of cycles (a full slice aged at once:
-  about 7,000 cycles, against about 140 with the count stopped at 15), and that the stop at 15 also acts when the
-  alerts merely drain slowly. These are open, and the RTL is to change again.
+- The aging sweep misses 2,048 cycles between two visits of a bucket where the alert buses cannot carry the visits'
+  alerts or events leave the scanner no slot beyond its visits due: two old orders in every bucket of every slice
+  (4,021 to 4,032 cycles, 711 events per 1,000 cycles; `+test=dense_aging`), 1,024 orders of one slice aged at once
+  (4,054; `+test=retune`) and both streams sending into one slice (2,152, the slice taking 330 events per 1,000
+  cycles; `+test=hot_slice`). An alert port that drains slowly for long can still build a count of 255 owed visits,
+  whose repayment holds a slice at one event every four cycles (Design review, row 64). The Interface's Aging and
+  retirement section gives every case. The change's text (eco/doc.patch, the Specification's paragraph on the key
+  restore) still gives the trial figures of the scanner before commit ff8c819; they are to be measured again.
 - In the frozen design, with all four slices' tables ageing at once (as after a cancel on disconnect of a large
   session), the key restores pass one scanner alert every four cycles on each bus against the 2/7 a cycle that two
   slices ask for. One slice then runs out of alert room, its urgent visits take every slot until its credits are
   spent, and the block stops taking events for about 1,400 cycles: 899 to 912 events per 1,000 cycles and sweeps of
   2,095 to 2,123 cycles on seeds 1 to 8 of trial runs of the workload with all four slices ageing at once (a bench
-  copy outside the repository), against 1,000 and 2,048. The frozen bench's workload ages the two slices of
+  copy outside the repository), against 1,000 and 2,048 (measured on the scanner before commit ff8c819, not yet on this RTL). The frozen bench's workload ages the two slices of
   each bus 2,500 cycles apart, so it does not meet this load; the change's bench ages all four at once and reads
   1,000 events and a sweep of 1,798 cycles on the patched RTL (`+test=workload +seed=1`, CI). The change's RTL patch shortens the restore to three
   cycles (1,000 events and sweeps of 1,789 to 1,801 cycles on the same seeds), which the changed top's layout now carries, and
