@@ -88,7 +88,7 @@
       "+test=axi +seed=7",
       "+test=reset +seed=8",
       "+test=backpressure +seed=9",
-      "+test=hot_slice +seed=1"
+      "+test=hot_slice +seed=3"
     ],
     "seconds": 40
   },

@@ -3403,6 +3403,10 @@ module dcr_top_tb;
     sweep = port_sweep(marks, path, first_cycle_at(old_tick, from));
     note($sformatf("slice %0d: %0d old orders in 256 buckets under %s, last bucket visited %0d cycles after they became old",
                    slice, marks.size(), hot ? "traffic into this slice alone" : "full load", sweep));
+    // visits go ahead of a waiting event only while four are owed, and the pace (one slot in 3.5) with the revisits
+    // (about one in 13 here) leaves events well over one slot in two; a scanner that is always urgent holds them to
+    // exactly one in two, 250 events per 1,000 cycles
+    if (hot && figure < 280) fail($sformatf("the slice took %0d events per 1,000 cycles under traffic into it alone, fewer than 280", figure));
     if (hot) begin
       print_figure("hot_events_per_kcycle", figure);
       print_figure("longest_sweep_cycles", sweep);
