@@ -9,13 +9,13 @@
 module slice_hand (
   (* tap = "s2_event[0]/QN" *)
   input  logic        side_n,
-  (* tap = "_15465_ _15468_ _15471_ _15473_" *)
-  input  logic [3:0]  type_code,
+  (* tap = "_04343_ _15555_ _15558_ _15561_" *)
+  input  logic [3:0]  type_code_taps,
   (* tap = "s2_event[4:1]/QN" *)
   input  logic [3:0]  type_n,
-  (* tap = "_15404_ _04338_ _04337_ _04336_ s2_event[26:25]/QN _15421_ s2_event[23:20]/QN _04328_ s2_event[18:17]/QN _15443_ _15446_ _15449_ _15451_ _15454_ _15456_" *)
+  (* tap = "_15487_ _15492_ _04367_ _15497_ s2_event[26:25]/QN _04363_ s2_event[23:20]/QN _15522_ s2_event[18:17]/QN _15529_ _15532_ _15536_ _15539_ _04351_ _15544_" *)
   input  logic [19:0] qty_taps,
-  (* tap = "_19343_" *)
+  (* tap = "_20680_" *)
   input  logic        valid,
   (* tap = "s2_visit/QN" *)
   input  logic        visit_n,
@@ -25,22 +25,22 @@ module slice_hand (
   input  logic [15:0] way_dc_n,
 
   // the hit entry's fields, each bit on the frozen net of either polarity
-  (* tap = "_19322_ _21069_ _21047_ _21050_" *)
+  (* tap = "_20635_ _20638_ _21266_ _20741_" *)
   input  logic [3:0]  entry_dc_taps,
-  (* tap = "_21134_ _21068_ _21046_ _21049_" *)
+  (* tap = "_20732_ _21293_ _20724_ _20737_" *)
   input  logic [3:0]  entry_gw_taps,
-  (* tap = "_21547_ _21561_ _21570_ _21578_ _21587_ _21597_ _21606_ _21615_ _21624_ _21633_ _21646_ _21657_ _21667_ _21676_ _21685_ _21696_ _21705_ _21714_ _21723_ _21732_" *)
+  (* tap = "_23348_ _21698_ _21708_ _21717_ _21726_ _21738_ _21747_ _21755_ _21763_ _21773_ _21782_ _21791_ _21800_ _21810_ _21819_ _21830_ _21839_ _21848_ _21855_ _23305_" *)
   input  logic [19:0] order_qty_n,
-  (* tap = "_21004_ _21030_ _20753_ _20851_ _20845_ _20939_ _21113_ _21189_ _20877_ _20992_ _20959_ _20874_ _20883_ _21176_ _20920_ _20880_ _20932_ _20946_ _20944_ _20913_" *)
+  (* tap = "_21207_ _21012_ _20969_ _20929_ _21034_ _21301_ _20891_ _20864_ _21106_ _21156_ _21167_ _21078_ _21142_ _21340_ _20944_ _21084_ _21123_ _21323_ _21324_ _21130_" *)
   input  logic [19:0] gw_fill_taps,
 
   // checker outcome
-  (* tap = "_19336_" *)
-  input  logic        moved,
-  (* tap = "_23335_" *)
+  (* tap = "_20641_" *)
+  input  logic        moved_taps,
+  (* tap = "_23449_" *)
   input  logic        duplicate,
-  (* tap = "_20577_ _22125_ _22486_ _22837_" *)
-  input  logic [3:0]  moved_way_taps,
+  (* tap = "_21512_ _22255_ _22651_ _22990_" *)
+  input  logic [3:0]  moved_way,
 
   // next state of the write-back registers as frozen
   (* tap = "writeback.bypass_data[428]/D writeback.bypass_data[300]/D writeback.bypass_data[172]/D writeback.bypass_data[44]/D" *)
@@ -57,13 +57,13 @@ module slice_hand (
   input  logic [19:0] qty_b_frozen,
 
   // the event type seen by the checker, both polarities. Bit 1 is 0 in both a cancel and code 8, so its loads stay.
-  (* replaces = "s2_event[4:1]/QN", loads = "_39903_/B _44292_/D; _39868_/B _39907_/B _39908_/C _41187_/C _41652_/A _44396_/A2 _44433_/A; ; _39885_/B _39887_/A _39908_/A _41188_/A1 _42419_/A1 _44292_/A" *)
+  (* replaces = "s2_event[4:1]/QN", loads = "_41287_/C _41303_/B _44581_/D _44645_/B; _41264_/B _41392_/A _41393_/A _44476_/A2 _44477_/B; ; _41280_/B _41282_/A _41418_/A1 _44581_/A" *)
   output logic [3:0]  type_checked_n,
-  (* replaces = "~s2_event[4:1]/QN", loads = "_39910_/A _41189_/A _44391_/A _44401_/A _44433_/B; _39888_/A2 _41655_/A _44292_/C; ; _39913_/A _41187_/A _41646_/A _42437_/A1 _44398_/B _44429_/A" *)
+  (* replaces = "~s2_event[4:1]/QN", loads = "; _41283_/A2 _44581_/C _44645_/A; ; _41287_/A1 _41414_/A1 _44479_/B _44637_/A" *)
   output logic [3:0]  type_checked,
 
   // drop-copy state bit 1 of each way, for the entry select and the way's agreement
-  (* replaces = "bucket_read.bucket[428]/QN bucket_read.bucket[300]/QN bucket_read.bucket[172]/QN bucket_read.bucket[44]/QN", loads = "_39876_/A2 _40755_/B; _39876_/B2 _41069_/B; _39875_/B2 _40278_/B; _39875_/A1 _40256_/B" *)
+  (* replaces = "bucket_read.bucket[428]/QN bucket_read.bucket[300]/QN bucket_read.bucket[172]/QN bucket_read.bucket[44]/QN", loads = "_41235_/B _41271_/A2; _40931_/B _41271_/B2; _40416_/B _41270_/B2; _40384_/B _41270_/A1" *)
   output logic [3:0]  way_dc1_checked_n,
 
   (* drives = "writeback.bypass_data[428]/D writeback.bypass_data[300]/D writeback.bypass_data[172]/D writeback.bypass_data[44]/D" *)
@@ -80,11 +80,12 @@ module slice_hand (
   output logic [19:0] qty_b_next
 );
 
-  localparam logic [19:0] QTY_INVERTED = 20'b01111101111111000000;
-  localparam logic [3:0] ENTRY_DC_INVERTED = 4'b1001;
-  localparam logic [3:0] ENTRY_GW_INVERTED = 4'b1010;
-  localparam logic [19:0] GW_FILL_INVERTED = 20'b11100001001110111000;
-  localparam logic [3:0] MOVED_WAY_INVERTED = 4'b0001;
+  localparam logic [19:0] QTY_INVERTED = 20'b00101111111011000010;
+  localparam logic [3:0] ENTRY_DC_INVERTED = 4'b1100;
+  localparam logic [3:0] ENTRY_GW_INVERTED = 4'b1011;
+  localparam logic [19:0] GW_FILL_INVERTED = 20'b11111011001010010000;
+  localparam logic [3:0] TYPE_CODE_INVERTED = 4'b1000;
+  localparam logic  MOVED_INVERTED = 1'b1;
 
   logic        valid_event;
   logic        side;
@@ -93,7 +94,8 @@ module slice_hand (
   logic [3:0]  entry_dc;
   logic [3:0]  entry_gw;
   logic [19:0] gw_fill;
-  logic [3:0]  moved_way;
+  logic        moved;
+  logic [3:0]  type_code;
 
   assign valid_event = valid & visit_n;
   assign side = ~side_n;
@@ -102,7 +104,8 @@ module slice_hand (
   assign entry_dc = entry_dc_taps ^ ENTRY_DC_INVERTED;
   assign entry_gw = entry_gw_taps ^ ENTRY_GW_INVERTED;
   assign gw_fill = gw_fill_taps ^ GW_FILL_INVERTED;
-  assign moved_way = moved_way_taps ^ MOVED_WAY_INVERTED;
+  assign moved = moved_taps ^ MOVED_INVERTED;
+  assign type_code = type_code_taps ^ TYPE_CODE_INVERTED;
 
   // cancel on disconnect enters the checker as a cancel. These gates sit ahead of the checker's own logic, so they
   // are written by hand in two levels. A type bit changes only when none of the terms of its OR is set.

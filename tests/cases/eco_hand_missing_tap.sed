@@ -1,2 +1,2 @@
 # the hand patch reading the checker's move from a net that the database lacks
-s/(\* tap = "_19336_" \*)/(* tap = "eco_no_such_net" *)/
+s/(\* tap = "_20641_" \*)/(* tap = "eco_no_such_net" *)/
