@@ -183,7 +183,7 @@
        cand[1] = prior[key];
        n = 2;
      end
-@@ -1375,6 +1422,7 @@
+@@ -1377,6 +1424,7 @@
    int gen_abandon_left = 0;
    int gen_urgent_ticks = 3000;
    bit gen_seq_faults = 1'b1;
@@ -191,7 +191,7 @@
    logic [47:0] hot_keys [$];
    int ord_count = 0;
    logic [47:0] ord_key [MAX_ORDERS];
-@@ -1416,6 +1464,8 @@
+@@ -1418,6 +1466,8 @@
      int shape = rand_below(100);
      int n = 0;
      int side;
@@ -200,7 +200,7 @@
  
      kinds[n] = EV_NEW;
      qtys[n++] = q;
-@@ -1474,6 +1524,22 @@
+@@ -1476,6 +1526,22 @@
      end
      if (chance(gen_mutation / 2)) ord_qty[id][1][0] = q + 20'd1;
      if (chance(gen_mutation / 2) && kinds[n - 1] == EV_FILL) ord_qty[id][1][n - 1] = qtys[n - 1] + 20'd1;
@@ -223,7 +223,7 @@
    endfunction
  
    function automatic bit gen_safe(logic [47:0] key, longint c);
-@@ -1693,12 +1759,17 @@
+@@ -1695,12 +1761,17 @@
  
    function automatic void sample_events(longint c);
      bit take [2];
@@ -242,7 +242,7 @@
      for (int s = 0; s < 2; s++)
        if (take[s] && (!started || c <= start_cycle))
          fail($sformatf("stream %0d accepted an event before the start was written", s));
-@@ -1753,6 +1824,7 @@
+@@ -1755,6 +1826,7 @@
        sample_events(c);
        check_core_outputs(c);
      end
@@ -250,7 +250,7 @@
      if (rst_edges == 1) begin
        model_core_reset();
        alert_head = 1'b0;
-@@ -2039,8 +2111,10 @@
+@@ -2041,8 +2113,10 @@
      return seen_of.exists(key) ? seen_of[key].size() : 0;
    endfunction
  
@@ -262,7 +262,7 @@
      logic [127:0] d;
      if (seen_count(key) <= index) begin
        fail($sformatf("key %h: alert %0d (code %0d) not seen", key, index, code));
-@@ -2048,9 +2122,9 @@
+@@ -2050,9 +2124,9 @@
      end
      d = seen_of[key][index];
      if (d[51:48] != code || d[52] != side || d[78:75] != gw_state || d[82:79] != dc_state || d[102:83] != qty_a ||
@@ -275,7 +275,7 @@
    endfunction
  
    function automatic void check_seen_count(logic [47:0] key, int count);
-@@ -2182,7 +2256,7 @@
+@@ -2249,7 +2323,7 @@
            void'(send(side == 1, key, 4'(kind), probe));
          end
  
@@ -284,7 +284,7 @@
      for (int code = 0; code < 16; code++) begin
        if (code >= 1 && code <= 6) continue;
        for (int side = 0; side < 2; side++) begin
-@@ -2378,6 +2452,409 @@
+@@ -2445,6 +2519,409 @@
      read_all_counters();
    endtask
  
@@ -694,20 +694,22 @@
    task automatic run_bucket();
      logic [47:0] key;
      logic [47:0] keys [$];
-@@ -3759,26 +4236,22 @@
+@@ -4226,28 +4703,22 @@
      read_all_counters();
    endtask
  
 -  // one order in every bucket, closed on its side and stamped with tod held, so that every bucket of a slice holds an
 -  // old order from one instant on and the visits that flag and retire them show the slice's sweep at the alert port.
--  // The two slices of one alert bus turn old 2,500 cycles apart, because its key restore passes one scanner alert in
--  // about four cycles, fewer than two slices' visits
+-  // The two slices of one alert bus turn old 2,500 cycles apart (+age_stagger=N, 0 ages all four at once), because its
+-  // key restore passes one scanner alert in about four cycles, fewer than two slices' visits
 +  // one order in every bucket, closed on its side and stamped with tod held, so that every bucket of every slice
 +  // holds an old order from one instant on and the visits that flag and retire them show each slice's sweep at the
 +  // alert port. All four slices age at once, so both slices of an alert bus send scanner alerts through its key
 +  // restore together
    task automatic mark_buckets(output logic [47:0] marks [1024], output logic [15:0] old_from [4]);
      int slot;
+-    int stagger = 2500;
+-    void'($value$plusargs("age_stagger=%d", stagger));
      tod_step = 0;
 -    for (int half = 0; half < 2; half++) begin
 -      cycles(16);
@@ -720,7 +722,7 @@
 -      settle(200);
 -      old_from[half] = 16'(coarse_at(cycle) + 64'(age_thr) + 64'd1);
 -      old_from[half + 2] = old_from[half];
--      tod_jump = 64'd2500;
+-      tod_jump = 64'(stagger);
 +    cycles(16);
 +    for (int i = 0; i < 1024; i++) begin
 +      slot = (i % 4) * 256 + i / 4;
@@ -733,7 +735,7 @@
      tod_step = 1;
      for (int i = 0; i < 1024; i++) begin
        slot = (i % 4) * 256 + i / 4;
-@@ -3858,10 +4331,9 @@
+@@ -4328,10 +4799,9 @@
        end
      for (int s = 0; s < 2; s++) begin
        cov_unknown[s] = 1'b0;
@@ -747,7 +749,7 @@
      end
      for (int i = 0; i < 16; i++) begin
        cov_code[i] = 1'b0;
-@@ -3881,6 +4353,7 @@
+@@ -4357,6 +4827,7 @@
        "axi": run_axi();
        "reset": run_reset();
        "backpressure": run_backpressure();

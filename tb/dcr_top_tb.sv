@@ -2101,6 +2101,7 @@ module dcr_top_tb;
   longint visit_intervals [4];
   longint visit_open [4];
   int visit_open_bucket [4];
+  int visit_last_bucket [4];
 
   for (genvar s = 0; s < 4; s++) begin : visit_watch
     dcr_visit_monitor monitor (
@@ -2116,6 +2117,9 @@ module dcr_top_tb;
       .open_longest   (visit_open[s]),
       .open_bucket    (visit_open_bucket[s])
     );
+
+    always @(posedge clk)
+      if (dut.slice[s].core.scanner.grant) visit_last_bucket[s] = int'(dut.slice[s].core.scanner.visit_bucket);
   end
 `endif
 
@@ -3384,12 +3388,12 @@ module dcr_top_tb;
     else dir_session = '{26, 27};
     slice = rand_below(4);
     time_alert_path(slice, path);
-    place_marks(slice, 45, 4, marks);
+    place_marks(slice, sweep_crowded(45), 4, marks);
 
     gen_seq_faults = 1'b0;
     gen_spare_ticks = 0;
     if (hot) gen_slice = slice;
-    cycles(sweep_phase());
+    sweep_wait(slice);
     from = cycle;
     old_tick = release_tod(64'd1);
     taken = accepted_total;
@@ -3425,6 +3429,27 @@ module dcr_top_tb;
     return phase;
   endfunction
 
+  // +phase_bucket=N waits first for the slice's scanner to issue a visit of bucket N, which fixes the position
+  task automatic sweep_wait(int slice);
+    int bucket;
+    if ($value$plusargs("phase_bucket=%d", bucket)) begin
+`ifdef VISIT_MONITOR
+      visit_last_bucket[slice] = -1;
+      while (visit_last_bucket[slice] != bucket) @(tick);
+      note($sformatf("slice %0d: scanner issued a visit of bucket %0d", slice, bucket));
+`else
+      fail("+phase_bucket needs a bench built with VISIT_MONITOR");
+`endif
+    end
+    cycles(sweep_phase());
+  endtask
+
+  // number of buckets with more than one old order (+crowded=N)
+  function automatic int sweep_crowded(int crowded);
+    void'($value$plusargs("crowded=%d", crowded));
+    return crowded;
+  endfunction
+
   // per_bucket old orders in each of the first crowded buckets of a slice and one in each other, without traffic: three
   // in buckets 0 to 89 (180 revisits) for sweep_runs, four in buckets 0 to 44 (135 revisits) for sweep_full. The coarse
   // time moves on every cycle once they are old, so each AGED carries the cycle of its visit
@@ -3443,8 +3468,8 @@ module dcr_top_tb;
     slice = rand_below(4);
     tod_step = 0;
     cycles(16);
-    place_marks(slice, crowded, per_bucket, marks);
-    cycles(sweep_phase());
+    place_marks(slice, sweep_crowded(crowded), per_bucket, marks);
+    sweep_wait(slice);
     old_tick = release_tod(64'd1 << scale_eff());
     wait_flagged(marks, 3000);
     tod_step = 0;
@@ -4203,10 +4228,12 @@ module dcr_top_tb;
 
   // one order in every bucket, closed on its side and stamped with tod held, so that every bucket of a slice holds an
   // old order from one instant on and the visits that flag and retire them show the slice's sweep at the alert port.
-  // The two slices of one alert bus turn old 2,500 cycles apart, because its key restore passes one scanner alert in
-  // about four cycles, fewer than two slices' visits
+  // The two slices of one alert bus turn old 2,500 cycles apart (+age_stagger=N, 0 ages all four at once), because its
+  // key restore passes one scanner alert in about four cycles, fewer than two slices' visits
   task automatic mark_buckets(output logic [47:0] marks [1024], output logic [15:0] old_from [4]);
     int slot;
+    int stagger = 2500;
+    void'($value$plusargs("age_stagger=%d", stagger));
     tod_step = 0;
     for (int half = 0; half < 2; half++) begin
       cycles(16);
@@ -4219,7 +4246,7 @@ module dcr_top_tb;
       settle(200);
       old_from[half] = 16'(coarse_at(cycle) + 64'(age_thr) + 64'd1);
       old_from[half + 2] = old_from[half];
-      tod_jump = 64'd2500;
+      tod_jump = 64'(stagger);
     end
     tod_step = 1;
     for (int i = 0; i < 1024; i++) begin
