@@ -414,7 +414,8 @@ restore carries at most 1/3 of a scanner alert a cycle after the change.
      - high
      - Open. A restore whose inverse is pipelined, so that scanner alerts can follow one another every cycle, or a
        scanner that yields its priority while it waits for alert room, would remove it. Neither is made.
-     - None; the workload run ages one order a bucket.
+     - ``+test=dense_aging`` in ``make sweep`` (print only). Seeds 1 to 4 sweep in 3,997 to 4,034 cycles on the
+       frozen restore and 3,000 to 3,033 on the change's (Interface, Aging and retirement).
    * - 46
      - With every slice ageing, one bus cycle in seven is left for event alerts, and on the east bus the ingress
        units' alerts share it. At full load with one event in three raising an alert (1/6 a bus), acceptance falls

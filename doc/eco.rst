@@ -15,9 +15,10 @@ copy moves the drop-copy side to the terminal state ``DISCONNECTED`` (7) from an
 ``CANCELED`` matches a drop-copy side in ``DISCONNECTED``. On the gateway stream the code stays reserved.
 
 A cancel on disconnect of a large session ages many orders in every slice at once. With all four slices ageing
-together, the frozen top's key restores passed one scanner alert every four cycles on each alert bus, against the
-2/7 a cycle that two slices ask for, and the block accepted only 899 to 912 events per 1,000 cycles. The change
-therefore also shortens the key restore to three cycles a scanner alert (Specification, throughput).
+together, the frozen top's key restores pass one scanner alert every four cycles on each alert bus, against the 2/7 a
+cycle that two slices ask for, and the block accepts 938 to 947 events per 1,000 cycles (the testbench's workload with
+``+age_stagger=0``, seeds 1 to 4). The change therefore also shortens the key restore to three cycles a scanner alert
+(Specification, throughput).
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +136,8 @@ Results
      - Result
    * - Bench on the patched RTL
      - 12 runs pass with ``+test=cod`` (signoff's bench check, 16 of 16 items, in CI). The workload run ages
-       all four slices at once and reads 1,000 events per 1,000 cycles with a longest sweep of 1,798 cycles
+       all four slices at once and reads 1,000 events per 1,000 cycles with a longest sweep of 1,564 cycles
+       (``+test=workload +seed=1``)
    * - Python model
      - 214 tests pass (``make eco-test-model``)
    * - Murphi lifecycle model

@@ -340,15 +340,17 @@ early analysis too, while flat timing puts the earliest arrival 83 to 135 ps bef
 Known misses
 ------------
 
-- The aging scanner's time between two visits of a bucket exceeds 2,048 cycles with two old orders in every bucket
-  of every slice (4,021 to 4,032 cycles, the block accepting 711 events per 1,000 cycles; ``+test=dense_aging``),
-  when 1,024 orders of one slice age at once (4,054; ``+test=retune``) and when both streams send into one slice
-  (2,152; ``+test=hot_slice``), all on the RTL testbench. The Interface, section Aging and retirement, gives the
-  cases that meet it.
-- With all four slices' tables ageing at once, as after a cancel on disconnect of a large session, the frozen
-  design accepted only 899 to 912 events per 1,000 cycles with the scanner before commit ff8c819 (not yet measured
-  on this RTL). The change carries the fix, in its RTL and in the
-  changed top's layout (top ECO 2).
+- The aging sweep takes longer than 2,048 cycles, on the RTL testbench, where a slice's sweep raises more scanner
+  alerts than its bus's key restore passes in that time, and where both streams send into one slice. With 90 buckets
+  of four old orders in one slice the frozen restore takes 2,077 to 2,101 cycles at full load and 2,045 to 2,069
+  without traffic, and the change's restore meets the bound (at most 1,746). With two old orders in every bucket of
+  every slice the sweep takes 3,997 to 4,034 cycles and the block accepts 702 to 728 events per 1,000 cycles on the
+  frozen restore, 3,000 to 3,033 cycles and 836 to 856 events on the change's. When 1,024 orders of one slice age at
+  once it takes 4,054 cycles (the change's restore 3,040), and with both streams sending into one slice up to 2,214
+  on both. The Interface, section Aging and retirement, gives every case with its run.
+- With one old order in every bucket of all four slices, as after a cancel on disconnect of a large session, the
+  frozen design accepts 938 to 947 events per 1,000 cycles (``+test=workload +age_stagger=0``, seeds 1 to 4). The
+  change carries the fix (1,000 events), in its RTL and in the changed top's layout.
 - The delivered top is clean rebuild 3's. ``make`` rebuilds it from a clean checkout, but its global routing gave
   slightly different results in clean rebuilds 2 and 3 from the same placed database, so a rebuild is not byte for
   byte repeatable.

@@ -621,12 +621,15 @@ cycles meanwhile. Visits are issued only when the slice's alert queue has room r
 stalled alert port delays aging but loses nothing. Once no alert has left the slice's queue for 63 cycles while one
 waited, no visit is counted beyond 15, so that a long stall leaves no long debt behind it.
 
-Every bucket is visited at least once every 2,048 cycles at any event rate, as long as the alert buses carry the
-visits' alerts. The key restore of a half-strip alert bus passes a scanner alert every fourth cycle, shared by the
-bus's two slices, so where most visits raise an alert the sweep is bounded by that rate rather than by the slots.
-The testbench gives two measures: the longest time between two visits of one bucket, taken from the scanner's issue
-in the RTL, and the time from the moment every bucket holds an old order to the first ``AGED`` of the last bucket,
-taken at the alert port (an upper bound, since an alert that queued behind another reaches the port late).
+Every bucket is visited at least once every 2,048 cycles as long as the slots that events leave and the alert bus
+carry the sweep's visits and their alerts. The key restore of a half-strip alert bus passes a scanner alert every
+fourth cycle, shared by the bus's two slices, so a slice whose sweep raises more than about 512 alerts takes longer
+than 2,048 cycles, with or without traffic. A slice into which both streams send leaves the scanner only its visits
+due and the urgent visits' share of the slots, so there revisits lengthen the sweep beyond the bound. The testbench
+gives two measures: the longest time between two visits of one bucket, taken from the scanner's issue in the RTL, and
+the time from the moment every bucket holds an old order to the first ``AGED`` of the last bucket, taken at the alert
+port (an upper bound, since an alert that queued behind another reaches the port late). The figures below are those
+of this RTL, on the testbench's sweep build.
 
 .. list-table:: Sweeps of one slice
    :header-rows: 1
@@ -656,14 +659,28 @@ taken at the alert port (an upper bound, since an alert that queued behind anoth
      - 1,898
      - 1,542
      - ``+test=sweep_full +seed=1``
-   * - the same 45 buckets of four, both streams sending into that slice
-     - 2,152
-     - 1,800
-     - ``+test=hot_slice +seed=1``
+   * - four in each of buckets 0 to 89 and one in every other bucket (526 visits, 270 of them revisits), full load,
+       the crowded buckets first or last in the sweep
+     - 2,052 to 2,080
+     - 2,077 to 2,101
+     - ``+test=sweep_load +crowded=90 +phase=512``, ``+phase_bucket=252`` and ``86``, seeds 1 to 4
+   * - the same 90 buckets of four, no traffic
+     - 2,050 to 2,074
+     - 2,045 to 2,069
+     - ``+test=sweep_full``, the same options
+   * - the 45 buckets of four, both streams sending into that slice, at 16 positions of the scanner when the orders
+       turn old
+     - 1,808 to 2,214
+     - 1,797 to 2,209
+     - ``+test=hot_slice +seed=1 +phase=512``, ``+phase_bucket`` from 12 to 252 in steps of 16
+   * - one in every bucket of all four slices, full load
+     - 1,984 to 2,032
+     - 1,965 to 2,016
+     - ``+test=workload +age_stagger=0``, seeds 1 to 4
    * - two in every bucket of all four slices, full load
-     - 4,021 to 4,032
-     - 4,006 to 4,019
-     - ``+test=dense_aging +seed=1``
+     - 4,014 to 4,034
+     - 3,997 to 4,027
+     - ``+test=dense_aging``, seeds 1 to 4
    * - four one-sided orders in every bucket of one slice, aged at once by a write of ``AGE_THRESHOLD``
      - 4,054
      -
@@ -671,12 +688,19 @@ taken at the alert port (an upper bound, since an alert that queued behind anoth
 
 The orders of each case turn old at one instant. ``make sweep-phase`` moves that instant through the scanner's round
 (phases 0 to 448 of ``sweep_load`` and ``sweep_runs``), and its 19 runs stay within 2,048 cycles, at most 2,002 between
-visits and 1,708 from turning old. The bound is missed with two old orders in every bucket of
-every slice, where each bus's restore must carry 1,024 scanner alerts, in the retune case, whose slice raises 1,024
-alerts at once, and in the slice of the hot case, whose events leave the scanner only its visits due. In the dense case the block accepts 711 events per 1,000 cycles over
-the 8,192 cycles after the orders turn old, and refuses both streams for at most 8 cycles in a row. In the hot case
-the slice takes 330 events per 1,000 cycles. In the retune case the last of the 1,024 ``AGED`` alerts leaves 4,102
-cycles after the write, and the other three slices take 997 events per 1,000 cycles at full load meanwhile.
+visits and 1,708 from turning old. ``+phase_bucket=N`` holds the instant until the scanner has visited bucket ``N``,
+and ``+phase=512`` adds one idle round of the scanner before it.
+
+The bound is missed where the bus cannot carry the sweep's alerts: with 90 buckets of four, whose 526 alerts take
+at least 2,104 cycles, with two old orders in every bucket of every slice, where each bus carries 1,024 scanner
+alerts, and in the retune case, whose slice raises 1,024 alerts at once. It is also missed in the slice of the hot
+case, where the sweep is longest with the crowded buckets last (``+phase_bucket=44``: 2,214 cycles between visits,
+2,209 from turning old) and stays within 2,048 cycles only where the scanner reaches them early in its round. In the
+dense case the block accepts 702 to 728 events per 1,000 cycles over the 8,192 cycles after the orders turn old, and
+refuses both streams for at most 8 cycles in a row. With one old order in every bucket of all four slices it accepts
+938 to 947 events per 1,000 cycles. In the hot case the slice takes 329 to 330 events per 1,000 cycles. In the retune
+case the last of the 1,024 ``AGED`` alerts leaves 4,102 cycles after the write, and the other three slices take 997
+events per 1,000 cycles at full load meanwhile.
 
 For the age to be read correctly, ``AGE_THRESHOLD`` plus the number of coarse ticks in the longest time between two
 visits of a bucket must stay below 2\ :sup:`16`. That time is given above for the loads measured, and no bucket is

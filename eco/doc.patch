@@ -23,11 +23,11 @@
 +cycles. When every bucket of both slices on a bus holds a disagreeing order past the age threshold, as after the
 +cancel on disconnect of a large session, every visit raises ``AGED`` and the two slices ask for 2/7 of an alert a
 +cycle, which leaves one bus cycle in seven for event alerts. The frozen design started the rounds from the hold
-+register and held the bus for four cycles, which carries at most 1/4 of an alert a cycle, less than 2/7: one slice
-+then ran short of alert room, its urgent visits took every slot until its credits ran out, and the block stopped
-+taking events. In trial runs of the testbench's workload with all four slices ageing at once (seeds 1 to 8), the
-+frozen restore accepted 899 to 912 events per 1,000 cycles with sweeps of 2,095 to 2,123 cycles, and the changed one
-+1,000 events with sweeps of 1,789 to 1,801 cycles.
++register and held the bus for four cycles, which carries at most 1/4 of an alert a cycle, less than 2/7, so one
++slice runs short of alert room and the block takes fewer events. In the testbench's workload with all four slices
++ageing at once (seeds 1 to 4), the frozen restore accepts 938 to 947 events per 1,000 cycles (``+age_stagger=0``)
++with sweeps of up to 2,016 cycles from turning old, and the changed one 1,000 events with sweeps of up to 1,590
++cycles.
 +
  Memories
  --------
@@ -200,3 +200,118 @@
  
  When an event changes an entry, ``stamp`` and ``aged`` are updated as follows, in this order:
  
+@@ -623,13 +682,13 @@
+ 
+ Every bucket is visited at least once every 2,048 cycles as long as the slots that events leave and the alert bus
+ carry the sweep's visits and their alerts. The key restore of a half-strip alert bus passes a scanner alert every
+-fourth cycle, shared by the bus's two slices, so a slice whose sweep raises more than about 512 alerts takes longer
++third cycle, shared by the bus's two slices, so a slice whose sweep raises more than about 680 alerts takes longer
+ than 2,048 cycles, with or without traffic. A slice into which both streams send leaves the scanner only its visits
+ due and the urgent visits' share of the slots, so there revisits lengthen the sweep beyond the bound. The testbench
+ gives two measures: the longest time between two visits of one bucket, taken from the scanner's issue in the RTL, and
+ the time from the moment every bucket holds an old order to the first ``AGED`` of the last bucket, taken at the alert
+ port (an upper bound, since an alert that queued behind another reaches the port late). The figures below are those
+-of this RTL, on the testbench's sweep build.
++of the changed RTL, on the changed testbench's sweep build.
+ 
+ .. list-table:: Sweeps of one slice
+    :header-rows: 1
+@@ -639,68 +698,63 @@
+      - Between visits
+      - From turning old
+      - Run
+-   * - as left by random keys at full load
+-     - 1,180 to 1,224
+-     - 1,167
+-     - ``+test=workload +seed=1``
++   * - one in every bucket of all four slices, full load
++     - 1,473 to 1,613
++     - 1,464 to 1,590
++     - ``+test=workload``, seeds 1 to 4
+    * - two in each of 90 buckets, swept after a stall of the alert port, full load
+-     - 1,988
+-     - 1,727
++     - 1,956
++     - 1,721
+      - ``+test=aging +seed=5``
+    * - four in each of buckets 0 to 44 and one in every other bucket of one slice (135 revisits), full load
+-     - 1,946 to 1,996
+-     - 1,560 to 1,578
++     - 1,808 to 1,952
++     - 1,314 to 1,424
+      - ``+test=sweep_load``, seeds 1 to 4
+    * - three in each of buckets 0 to 89 and one in every other bucket (180 revisits), no traffic
+-     - 2,002
+-     - 1,708
++     - 1,688
++     - 1,295
+      - ``+test=sweep_runs +seed=1``
+    * - four in each of buckets 0 to 44 and one in every other bucket, no traffic
+-     - 1,898
+-     - 1,542
++     - 1,658
++     - 1,161
+      - ``+test=sweep_full +seed=1``
+    * - four in each of buckets 0 to 89 and one in every other bucket (526 visits, 270 of them revisits), full load,
+        the crowded buckets first or last in the sweep
+-     - 2,052 to 2,080
+-     - 2,077 to 2,101
++     - 1,580 to 1,746
++     - 1,581 to 1,738
+      - ``+test=sweep_load +crowded=90 +phase=512``, ``+phase_bucket=252`` and ``86``, seeds 1 to 4
+    * - the same 90 buckets of four, no traffic
+-     - 2,050 to 2,074
+-     - 2,045 to 2,069
++     - 1,564 to 1,570
++     - 1,531 to 1,567
+      - ``+test=sweep_full``, the same options
+    * - the 45 buckets of four, both streams sending into that slice, at 16 positions of the scanner when the orders
+        turn old
+      - 1,808 to 2,214
+      - 1,797 to 2,209
+      - ``+test=hot_slice +seed=1 +phase=512``, ``+phase_bucket`` from 12 to 252 in steps of 16
+-   * - one in every bucket of all four slices, full load
+-     - 1,984 to 2,032
+-     - 1,965 to 2,016
+-     - ``+test=workload +age_stagger=0``, seeds 1 to 4
+    * - two in every bucket of all four slices, full load
+-     - 4,014 to 4,034
+-     - 3,997 to 4,027
++     - 3,011 to 3,033
++     - 3,000 to 3,030
+      - ``+test=dense_aging``, seeds 1 to 4
+    * - four one-sided orders in every bucket of one slice, aged at once by a write of ``AGE_THRESHOLD``
+-     - 4,054
++     - 3,040
+      -
+      - ``+test=retune +seed=1``
+ 
+ The orders of each case turn old at one instant. ``make sweep-phase`` moves that instant through the scanner's round
+-(phases 0 to 448 of ``sweep_load`` and ``sweep_runs``), and its 19 runs stay within 2,048 cycles, at most 2,002 between
+-visits and 1,708 from turning old. ``+phase_bucket=N`` holds the instant until the scanner has visited bucket ``N``,
++(phases 0 to 448 of ``sweep_load`` and ``sweep_runs``), and its 19 runs stay within 2,048 cycles, at most 1,952 between
++visits and 1,424 from turning old. ``+phase_bucket=N`` holds the instant until the scanner has visited bucket ``N``,
+ and ``+phase=512`` adds one idle round of the scanner before it.
+ 
+-The bound is missed where the bus cannot carry the sweep's alerts: with 90 buckets of four, whose 526 alerts take
+-at least 2,104 cycles, with two old orders in every bucket of every slice, where each bus carries 1,024 scanner
+-alerts, and in the retune case, whose slice raises 1,024 alerts at once. It is also missed in the slice of the hot
+-case, where the sweep is longest with the crowded buckets last (``+phase_bucket=44``: 2,214 cycles between visits,
+-2,209 from turning old) and stays within 2,048 cycles only where the scanner reaches them early in its round. In the
+-dense case the block accepts 702 to 728 events per 1,000 cycles over the 8,192 cycles after the orders turn old, and
+-refuses both streams for at most 8 cycles in a row. With one old order in every bucket of all four slices it accepts
+-938 to 947 events per 1,000 cycles. In the hot case the slice takes 329 to 330 events per 1,000 cycles. In the retune
+-case the last of the 1,024 ``AGED`` alerts leaves 4,102 cycles after the write, and the other three slices take 997
+-events per 1,000 cycles at full load meanwhile.
++The bound is missed where the bus cannot carry the sweep's alerts: with two old orders in every bucket of every
++slice, where each bus carries 1,024 scanner alerts, and in the retune case, whose slice raises 1,024 alerts at once.
++It is also missed in the slice of the hot case, where the sweep is longest with the crowded buckets last
++(``+phase_bucket=44``: 2,214 cycles between visits, 2,209 from turning old) and stays within 2,048 cycles only where
++the scanner reaches them early in its round. In the dense case the block accepts 836 to 856 events per 1,000 cycles
++over the 8,192 cycles after the orders turn old, and refuses both streams for at most 5 cycles in a row. With one old
++order in every bucket of all four slices it accepts 1,000 events per 1,000 cycles. In the hot case the slice takes
++329 to 330 events per 1,000 cycles. In the retune case the last of the 1,024 ``AGED`` alerts leaves 3,078 cycles
++after the write, and the other three slices take 997 events per 1,000 cycles at full load meanwhile.
+ 
+ For the age to be read correctly, ``AGE_THRESHOLD`` plus the number of coarse ticks in the longest time between two
+ visits of a bucket must stay below 2\ :sup:`16`. That time is given above for the loads measured, and no bucket is

@@ -31,7 +31,7 @@ signed off, then `make release`.
 |---|---|---|---|
 | Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1`, signoff bench check |
 | Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2`, signoff bench check |
-| Aging sweep | the whole table every 2,048 cycles at full load | longest time between two visits of a bucket 1,224 cycles in the workload run, 1,988 after an alert stall, 1,946 to 1,996 with 135 revisits at full load, 2,002 with 180 revisits and no traffic, at most 2,002 over `make sweep-phase`; not met with two old orders in every bucket of every slice (4,032), 1,024 alerts of one slice at once (4,054) or both streams sending into one slice (2,152) | `make sweep` (CI) and `make sweep-phase` on the RTL |
+| Aging sweep | the whole table every 2,048 cycles at full load | longest time between two visits of a bucket 1,224 cycles in the workload run, 1,988 after an alert stall, 1,946 to 1,996 with 135 revisits at full load, 2,002 with 180 revisits and no traffic, at most 2,002 over `make sweep-phase`, 2,032 with all four slices ageing at once; not met with 90 buckets of four old orders in one slice (2,052 to 2,080, the change's restore 1,746), two old orders in every bucket of every slice (4,034, changed 3,033), 1,024 orders of one slice aged at once (4,054, changed 3,040) or both streams sending into one slice (2,214) | `make sweep` (CI), `make sweep-phase` and the Interface's runs on the RTL testbench |
 | Slice setup at SS, 1.176 ns | met | met, +4.3 ps | signoff on slice-route-9, again in clean-5's make run |
 | Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9, again in clean-5's make run |
 | Slice placed timing | within about 5% of the period | +83.6 ps | slice-route-9 placement |
@@ -76,28 +76,23 @@ Known weaknesses, each listed in the records:
   untouched pin after a repair or the change's edit (a scan-enable pin in clean rebuilds 4 and 5's repairs, a data
   pin in clean rebuild 5's edit) is not known; the step's second run in a fresh session routes it. In a clone, sign-off's lock check had no locked files beside it to compare (N/A);
   in this checkout it passes.
-- The aging sweep misses 2,048 cycles between two visits of a bucket where the alert buses cannot carry the visits'
-  alerts or events leave the scanner no slot beyond its visits due: two old orders in every bucket of every slice
-  (4,021 to 4,032 cycles, 711 events per 1,000 cycles; `+test=dense_aging`), 1,024 orders of one slice aged at once
-  (4,054; `+test=retune`) and both streams sending into one slice (2,152, the slice taking 330 events per 1,000
-  cycles; `+test=hot_slice`). An alert port that drains slowly for long can still build a count of 255 owed visits,
-  whose repayment holds a slice at one event every four cycles (Design review, row 64). The Interface's Aging and
-  retirement section gives every case. The change's text (eco/doc.patch, the Specification's paragraph on the key
-  restore) still gives the trial figures of the scanner before commit ff8c819; they are to be measured again.
-- In the frozen design, with all four slices' tables ageing at once (as after a cancel on disconnect of a large
-  session), the key restores pass one scanner alert every four cycles on each bus against the 2/7 a cycle that two
-  slices ask for. One slice then runs out of alert room, its urgent visits take every slot until its credits are
-  spent, and the block stops taking events for about 1,400 cycles: 899 to 912 events per 1,000 cycles and sweeps of
-  2,095 to 2,123 cycles on seeds 1 to 8 of trial runs of the workload with all four slices ageing at once (a bench
-  copy outside the repository), against 1,000 and 2,048 (measured on the scanner before commit ff8c819, not yet on this RTL). The frozen bench's workload ages the two slices of
-  each bus 2,500 cycles apart, so it does not meet this load; the change's bench ages all four at once and reads
-  1,000 events and a sweep of 1,798 cycles on the patched RTL (`+test=workload +seed=1`, CI). The change's RTL patch shortens the restore to three
-  cycles (1,000 events and sweeps of 1,789 to 1,801 cycles on the same seeds), which the changed top's layout now carries, and
-  with two old orders in every bucket a bus would still need 1/2 an alert a cycle against the 1/3 it carries
-  (review row 45), which only a pipelined restore or a scanner that yields would meet. The
-  unexpected `TABLE_FULL` of one such trial was traced to the bench's model, which assumed every event processed
-  within 64 cycles of acceptance; with the streams held it waited 1,411 cycles, and the design's outcome is one the
-  Interface allows.
+- The aging sweep takes longer than 2,048 cycles where a slice's sweep raises more scanner alerts than its bus's
+  key restore passes in that time (one every fourth cycle frozen, every third cycle changed), and where both streams
+  send into one slice. On this RTL's testbench: 90 buckets of four old orders in one slice, 2,077 to 2,101 cycles
+  from turning old at full load and 2,045 to 2,069 without traffic on the frozen restore (the change's: at most
+  1,746); two old orders in every bucket of every slice, 3,997 to 4,034 cycles and 702 to 728 events per 1,000
+  cycles frozen, 3,000 to 3,033 cycles and 836 to 856 events changed, both streams refused for at most 8 and 5
+  cycles in a row (review row 45); 1,024 orders of one slice aged at once, 4,054 cycles (changed 3,040); both
+  streams sending into one slice, up to 2,214 cycles between visits on both, with the crowded buckets last in the
+  sweep. An alert port that drains slowly for long can still build a count of 255 owed visits, whose repayment holds
+  a slice at one event every four cycles (Design review, row 64). The Interface's Aging and retirement section gives
+  every case with its run, and the change's text gives the changed restore's.
+- With one old order in every bucket of all four slices (as after a cancel on disconnect of a large session), the
+  frozen design accepts 938 to 947 events per 1,000 cycles, with sweeps of up to 2,016 cycles from turning old
+  (`+test=workload +age_stagger=0`, seeds 1 to 4). The frozen bench's default workload ages the two slices of each
+  bus 2,500 cycles apart and reads 1,000. The change's RTL patch shortens the restore to three cycles and keeps 1,000
+  events with sweeps of up to 1,590 cycles (the change's `+test=workload`, seeds 1 to 4), and the changed top's
+  layout carries it.
 - The change's bench widens its model's window for when an event is processed by the cycles the streams were
   held. A probe on the frozen restore saw events wait up to 85 cycles in a slice's queue beyond those held cycles,
   more than the 64 the model allows; no model error followed on seeds 1 to 8, and with the changed restore the
