@@ -21,7 +21,18 @@ foreach net [eco_signal_nets] {
 
 # nets that the repair changes get estimates from their global routes, every other net keeps its extracted values
 global_route -start_incremental
+utl::teeStringBegin
 estimate_parasitics -global_routing
+set log [utl::teeStringEnd]
+
+# A net whose stored guides miss a pin stops repair_design (RSZ-0074). The frozen slice of rebuild 8 kept the old
+# guides of two nets on cells that its own repair round had resized, so the repair leaves such nets alone
+set stale [lsort -unique [lmap {match name} \
+  [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $log] {set name}]]
+if {[llength $stale]} {
+  puts "eco: global routes of [llength $stale] nets miss a pin, which the repair leaves alone: $stale"
+  set_dont_touch [get_nets $stale]
+}
 eco_extract 5_3_eco_before
 eco_report before
 set hold_before [worst_slack -min]
@@ -36,6 +47,9 @@ if {[info exists ::env(DCR_ECO_REPAIR_MOVES)] && $::env(DCR_ECO_REPAIR_MOVES) ne
 }
 repair_timing -setup -setup_margin $::env(DCR_ECO_SETUP_MARGIN) -skip_last_gasp -verbose {*}$moves
 repair_timing -hold -hold_margin $::env(DCR_ECO_HOLD_MARGIN) -verbose
+if {[llength $stale]} {
+  unset_dont_touch [get_nets $stale]
+}
 eco_report repaired
 
 # legalize new and resized cells only
