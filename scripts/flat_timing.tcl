@@ -186,6 +186,33 @@ foreach {check side} {setup max hold min} {
     [format "WNS %.1f ps, TNS %.1f ps, worst endpoint %s" $wns $tns [lindex $ends 0 1]]
 }
 
+# paths between clk and axi_clk: their slack is the phase error that the chip may give the two pins. axi_clk
+# leading clk moves an axi_clk launch earlier and an axi_clk capture earlier, so it spends the hold slack into clk
+# and the setup slack out of it; lagging spends the other two
+if {$mode eq "func" && [llength [get_clocks -quiet axi_clk]]} {
+  set cross [dict create]
+  foreach {from to} {axi_clk clk clk axi_clk} {
+    foreach {check side} {setup max hold min} {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        result crossing 0 "no $check path from $from to $to"
+        continue
+      }
+      set path [lindex $paths 0]
+      dict set cross $from,$to,$check [get_property $path slack]
+      puts [format "  crossing %s to %s %s: %8.1f ps at %s" $from $to $check [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {[dict size $cross] == 4} {
+    set lead [expr {min([dict get $cross axi_clk,clk,hold], [dict get $cross clk,axi_clk,setup])}]
+    set lag [expr {min([dict get $cross axi_clk,clk,setup], [dict get $cross clk,axi_clk,hold])}]
+    result crossing [expr {$lead >= 0.0 && $lag >= 0.0}] \
+      [format "axi_clk may lead clk at the pins by %.1f ps and lag it by %.1f ps" $lead $lag]
+  }
+}
+
 # worst paths in full
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
