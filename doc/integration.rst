@@ -30,13 +30,21 @@ Clocks
      - 2.352 ns
      - 70 ps
      - 8 ps
-     -
+     - 564.4 ps
 
 ``axi_clk`` must come from the chip clock controller as ``clk`` divided by two, with both rising together at time
 zero, because every path between them is timed as synchronous. The block contains no synchronizer between the two.
 The arrival given is the mean clock arrival at the top's own ``clk`` registers behind the pin, as the slow-corner
 views give it, and every ``clk`` budget below counts from that arrival rather than from the pin. ``axi_clk``
-budgets count likewise from its own registers' mean arrival.
+budgets count likewise from its own registers' mean arrival (the figure above is that of rebuild 8's top in flat
+timing, ``make own-clocks``).
+
+Because the paths between the two clocks are timed with both pins in phase, the chip must deliver them within the
+slack of those paths. On rebuild 8's top in flat timing of both levels (``make own-flat-timing``), ``axi_clk`` may
+arrive at its pin at most 39.6 ps before ``clk`` at SS and 5.3 ps at FF, bound by the hold of the seed registers
+that take a written value into ``clk``, and at most 79.9 ps after ``clk`` at SS and 30.6 ps at FF, bound by the hold
+of the read data taken into ``axi_clk``. A larger phase error can make a register write act in the wrong cycle or
+never, while the slave still answers ``OKAY``.
 
 Scan shift runs at 10 ns on both clock ports. ``scan_en`` must be held low in functional operation: it is timed only
 at the scan clock, so it may change only while the clocks run at 10 ns. In ``func`` the setup of ``scan_in`` is not

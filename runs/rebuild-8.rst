@@ -1,0 +1,93 @@
+Rebuild 8
+=========
+
+Every level laid out again for the RTL of commit b089004 (the scanner's visits ahead of its pace, two visits under
+way, owed visits counted to 255, and the alert stations' pointer), in a clone of main under ``/work`` beside the
+locked limits, so that sign-off's lock check compares them. The slice was made with ``make abstract-slice
+NUM_CORES=8`` in an earlier session; the later commits of this session (testbench options, documents, the change's
+patches) were pulled in before the sign-offs. The RTL is the same in all of them.
+
+The slice
+---------
+
+Synthesis gave 29,167 cells. Detailed placement read +100.9 ps, global routing 286,364 um without overflow with 4 hold
+buffers (+9.5 ps setup, +12.9 ps hold on its estimates), and detailed routing ended clean at its eighth iteration
+after 29 minutes. The flow's first finish report read -32.7 ps, so the repair round with 30 ps of margin ran on the
+routed database:
+
+.. code-block:: text
+
+   eco: before setup -32.7 ps (tns -921.8), hold 8.7 ps, 41 slew and 0 capacitance violations
+   eco: repaired setup 29.2 ps (tns 0.0), hold 8.7 ps, 0 slew and 0 capacitance violations
+   eco: 10 cells new, resized or moved, 132 cells within half a micron, 331 nets to route again
+   eco: 0 routing violations, 0 nets unrouted, 0 open, 0 antenna violations
+   eco: after setup 23.9 ps (tns 0.0), hold 8.6 ps, 0 slew and 0 capacitance violations
+
+The flow's final report reads ``worst slack max 23.88``. ``make build/signoff/dcr_slice.passed`` passed 28 checks and
+failed only the record, since the record of every level had been emptied for the new layouts:
+
+.. code-block:: text
+
+   figures: ... synth_cells=29163 ... power_mw=30.769 period_ns=1.176 setup_slack_ns=0.023883 hold_slack_ns=0.008018
+   SIGNOFF FAIL dcr_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first run of it was stopped part way when the testbench options were pulled in, since the bench check reads the
+testbench, and run again. The sign-off with ``--record`` followed; its outcome is given below.
+
+The changed slice
+-----------------
+
+``make eco-retap`` carried the hand patch over to the new database: 71 of 71 nets found, 5,545 points proved against
+the patched synthesis. The fault cases of the hand patch were given the new names (``_20641_`` for the checker's move,
+``_40384_`` for way 0's agreement compare). The edit took nine spare cells (five reused in place, four replaced by
+AO21 cells), which the changed slice's frozen table now names, and left setup at -761.8 ps.
+
+The repair round then stopped at once:
+
+.. code-block:: text
+
+   [WARNING EST-0026] Missing route to pin _42052_/A in net _21263_.
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_41939_/Y' and net '_21263_' at grid (85215, 63555): found route to 1 pins, expected 2
+
+The stored global routes of two frozen nets (``_21263_``, ``_21376_``) miss pins of cells that the frozen slice's own
+repair round had resized (``_42052_``, ``_43081_``, ``_43542_``). Marking them for the global router again within the
+repair's session did not reroute them, and ending and restarting the incremental routing left the parasitics in a
+state the estimator refused (EST-0104). ``flow/scripts/eco_route.tcl`` now sets such nets dont_touch for the repair.
+Where no net lacks a pin, as in every earlier run, the step is unchanged. The repair round was then run again from
+the edit's database with the same command as the Makefile's:
+
+.. code-block:: text
+
+   eco: global routes of 2 nets miss a pin, which the repair leaves alone: _21263_ _21376_
+   eco: before setup -761.8 ps (tns -35839.2), hold 8.1 ps, 93 slew and 1 capacitance violations
+   eco: repaired setup 35.9 ps (tns 0.0), hold 8.1 ps, 0 slew and 0 capacitance violations
+   eco: setup after (ps) 18.8
+   eco: hold after (ps) 8.2
+
+Routing ended clean, 409 cells added, 4 removed, 46 resized, no frozen cell moved, and the flow's final report reads
+``worst slack max 18.79``. The views step then stopped:
+
+.. code-block:: text
+
+   eco: the changed slice's abstract differs from the frozen one
+
+Every obstruction of the changed slice's abstract reaches 85.181 um where the frozen one's reaches 85.064 um (12
+lines of the LEF). No cell stands above 84.78 um in either database, so a rerouted wire in the 0.26 um below the
+slice's top edge widens the occupied box. The top is routed against the frozen abstract and may use that strip, so
+the changed slice is not made and not signed off. A routing blockage over the strip that the frozen slice leaves free
+would keep the reroute out of it; it is not yet written.
+
+The top
+-------
+
+Detailed placement +6.2 ps, global routing 468,774 um (+10.7 ps setup, +15.0 ps hold on its estimates), detailed
+routing clean after 35 minutes. The repair after routing stopped twice on pins without an access point, each routed
+in the next fresh session as the Makefile provides:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin gw_ingress.hasher.half\[46\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin dc_ingress.event_slot\[1\]\[56\]$_DFFE_PP_/SI does not have access point
+
+The third session was killed by the machine's memory watcher of the session's own making while a CI run went beside
+it, and the step was started again.

@@ -20,21 +20,24 @@ slots while its alert queue has room, keeps two visits under way with owed revis
 counts owed visits up to 255; the stations' round-robin pointer moves on every accepted transfer. The signed-off
 figures in the table below that name clean-5, slice-route-9, slice-eco-4/5 or top-eco-2 are those of the old RTL's
 layouts (commit 9b65616 and before); they are kept as the last signed-off results, not as results of this RTL.
-Rebuild 7 (runs/rebuild-7.rst) laid out the RTL of commit 2731f64, whose slice sign-off passed every check but the
-record; it is superseded. Rebuild 8, of this RTL, was under way in the slice's flow when this was written, and no
-level of it is laid out or signed off yet.
 
-Release 1.0 needs the new layout of every level, `make eco-retap` on it, one `make signoff` with all four levels
-signed off, then `make release`.
+Rebuild 8 (runs/rebuild-8.rst) lays out this RTL. The frozen slice is signed off: SIGNOFF PASS dcr_slice, 28 checks,
+setup +23.9 ps and hold +8.0 ps, its figures in runs/signoff.csv. The frozen top is routed clean (setup +12.2 ps, hold
++3.2 ps in the flow's report), and its sign-off was running when this was written. Flat timing of both levels (`make
+own-flat-timing`) misses hold by 1.4 ps at FF at the write enable of the alert queue's SRAM
+(`merge.queue.bank[1].macro/wen_in`), in both modes, and meets everything else (setup +12.2 ps at SS). The changed
+slice's edit routes clean and meets timing (+18.8 ps setup, +8.2 ps hold in the flow's report), but a rerouted wire
+widens its abstract by 0.12 um at the top edge, so `make eco-views-slice` stops and neither changed level is made or
+signed off on this RTL. Release 1.0 needs both changed levels signed off, then `make release`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1`, signoff bench check |
 | Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2`, signoff bench check |
 | Aging sweep | the whole table every 2,048 cycles at full load | longest time between two visits of a bucket 1,224 cycles in the workload run, 1,988 after an alert stall, 1,946 to 1,996 with 135 revisits at full load, 2,002 with 180 revisits and no traffic, at most 2,002 over `make sweep-phase`, 2,032 with all four slices ageing at once; not met with 90 buckets of four old orders in one slice (2,052 to 2,080, the change's restore 1,746), two old orders in every bucket of every slice (4,034, changed 3,033), 1,024 orders of one slice aged at once (4,054, changed 3,040) or both streams sending into one slice (2,214) | `make sweep` (CI), `make sweep-phase` and the Interface's runs on the RTL testbench |
-| Slice setup at SS, 1.176 ns | met | met, +4.3 ps | signoff on slice-route-9, again in clean-5's make run |
-| Slice hold | met | met at every corner and mode (+6.6 ps) | signoff on slice-route-9, again in clean-5's make run |
-| Slice placed timing | within about 5% of the period | +83.6 ps | slice-route-9 placement |
+| Slice setup at SS, 1.176 ns | met | met, +23.9 ps | signoff on rebuild 8's slice (SIGNOFF PASS, recorded) |
+| Slice hold | met | met at every corner and mode (+8.0 ps) | signoff on rebuild 8's slice |
+| Slice placed timing | within about 5% of the period | +100.9 ps | rebuild 8's slice placement |
 | Top placed timing | within about 5% of the period | +32.2 ps | clean-3 placement (the same placed database in clean-4 and clean-5) |
 | Top setup at SS | met | met, +16.3 ps | signoff on clean-5, in its make run |
 | Top hold | met | met at every corner and mode (+5.0 ps) | signoff on clean-5, in its make run |
@@ -47,7 +50,7 @@ signed off, then `make release`.
 | Slice utilization | 54% at RTL freeze | 58.1% after routing | `make own-physical` on slice-route-9 |
 | SLVT share | at most 35% of cells | slice 5.6%, top 10.6%, routed | `make own-physical` in clean-5's make run |
 | Slice static IR drop | 0.5% | 0.36% on VDD, 0.41% on VSS | signoff ir on slice-route-9 |
-| Slice DRC and LVS | clean | DRC, routing and LVS trace pass | signoff on slice-route-9 |
+| Slice DRC and LVS | clean | DRC, routing and LVS trace pass | signoff on rebuild 8's slice |
 | Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` in clean-5's make run |
 | Top static IR drop | 1.5% | 0.98% on VDD, 0.99% on VSS | signoff ir on clean-5 |
 | Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-5 |
