@@ -362,6 +362,8 @@ Known misses
 - The delivered top is clean rebuild 3's. ``make`` rebuilds it from a clean checkout, but its global routing gave
   slightly different results in clean rebuilds 2 and 3 from the same placed database, so a rebuild is not byte for
   byte repeatable.
+- In flat timing of rebuild 8's levels, hold at FF misses by 1.4 ps at the write enable of one SRAM of the top's
+  alert queue (``merge.queue.bank[1].macro/wen_in``). No repair has been made.
 - The top's mutant 22 survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the
   interface allows.
 - Flat, the top's port registers spread over 73.5 ps at SS (clean rebuild 3), more than 5% of the period, where

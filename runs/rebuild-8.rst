@@ -32,7 +32,13 @@ failed only the record, since the record of every level had been emptied for the
    SIGNOFF FAIL dcr_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The first run of it was stopped part way when the testbench options were pulled in, since the bench check reads the
-testbench, and run again. The sign-off with ``--record`` followed; its outcome is given below.
+testbench, and run again. The sign-off with ``--record`` (``-j 6``) then passed and wrote the slice's rows of
+runs/signoff.csv:
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dcr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The changed slice
 -----------------
@@ -91,3 +97,26 @@ in the next fresh session as the Makefile provides:
 
 The third session was killed by the machine's memory watcher of the session's own making while a CI run went beside
 it, and the step was started again.
+
+The third session routed both nets clean, and the flow's final report reads ``worst slack max 12.24`` (hold +3.2 ps on
+the repair's extraction). The top's sign-off was started with ``--record`` and ``-j 8`` while the slice's was still
+running, so that it would end within the session.
+
+Flat timing and clocks
+----------------------
+
+``make own-flat-timing`` on the routed levels (both netlists, each slice's parasitics under its own path) fails hold at
+FF in both modes by 1.4 ps at one SRAM pin of the top's alert queue and passes everything else:
+
+.. code-block:: text
+
+   PASS setup func slow: WNS 12.2 ps, TNS 0.0 ps, worst endpoint dc_ingress.alert_slot[1][64]$_DFFE_PP_/D
+   PASS hold func slow: WNS 14.9 ps, TNS 0.0 ps, worst endpoint gw_ingress.capture_key[38]$_DFF_P_/D
+   FAIL hold func fast: WNS -1.4 ps, TNS -2.7 ps, worst endpoint merge.queue.bank[1].macro/wen_in
+   PASS crossing func slow: axi_clk may lead clk at the pins by 39.6 ps and lag it by 79.9 ps
+   PASS crossing func fast: axi_clk may lead clk at the pins by 5.3 ps and lag it by 30.6 ps
+
+No hold buffer was added: a repair of the routed top and its sign-off again did not fit in the session. ``make
+own-clocks`` gives the mean register arrival at SS as 544.0 ps on ``clk`` (every register of both levels) and 564.4 ps
+on ``axi_clk``, the slices' clock pins 324.3 to 360.2 ps (spread 35.9 ps), and the top's ``clk`` port registers 508.4
+to 604.7 ps.

@@ -41,7 +41,7 @@ signed off on this RTL. Release 1.0 needs both changed levels signed off, then `
 | Top placed timing | within about 5% of the period | +32.2 ps | clean-3 placement (the same placed database in clean-4 and clean-5) |
 | Top setup at SS | met | met, +16.3 ps | signoff on clean-5, in its make run |
 | Top hold | met | met at every corner and mode (+5.0 ps) | signoff on clean-5, in its make run |
-| Flat timing across both levels | met | met in both modes at SS and FF: setup +6.6 ps at SS in `func`, hold +2.6 ps at FF | `make own-flat-timing` in clean-5's make run |
+| Flat timing across both levels | met | rebuild 8: setup met in both modes (+12.2 ps at SS in `func`), hold missed by 1.4 ps at FF in both modes at `merge.queue.bank[1].macro/wen_in`, met at SS (+14.9 ps); clean-5: met, hold +2.6 ps at FF | `make own-flat-timing` on rebuild 8's levels; clean-5's make run |
 | Top clock spread | within 5% of the period of the mean | signoff's clocks check passes over the top's own port registers at every corner (39.0 ps at SS); flat, the top's port registers 82.6 ps at SS and 54.3 ps at FF, every register of both levels 126.7 and 82.1 ps, the slices' clock pins within 9.7 ps at SS and 13.4 ps at FF | signoff clocks check, `make own-clocks` in clean-5's make run |
 | Slice clock spread | within 5% of the period of the mean | port registers 24.8 ps at SS, 22.4 ps at FF; every register 34.2 ps at SS, 30.8 ps at FF; signoff clocks check passes | `make own-clocks` and signoff on slice-route-9 |
 | Slice size | about 22,000 cells (plan) | 26,345 logic cells at synthesis, by unit in the specification | slice-route-9 synthesis |
@@ -125,6 +125,9 @@ Known weaknesses, each listed in the records:
   so no test can fail it without a timing rule that the specification does not state. Mutant 5 (the reset of slice
   3's input valid) is argued, not proved, to be out of reach at the top. Mutants 24, 31, 105 and 108 are proved
   equivalent by `make mutant-proofs`.
+- Flat timing of rebuild 8's levels misses hold by 1.4 ps at FF, in both modes, at the write enable of one SRAM of
+  the top's alert queue (`merge.queue.bank[1].macro/wen_in`), where the top's own sign-off reads the slices from
+  their views. No hold buffer was added by a repair of the routed top (runs/rebuild-8.rst).
 - Flat, the top's port registers spread over 82.6 ps at SS (clean rebuild 5), more than 5% of the period, where
   sign-off, which counts only the top's own registers, passes its clocks check (39.0 ps). The slices' clock pins came
   out within 9.7 ps of each other at SS and 13.4 ps at FF.
