@@ -304,8 +304,11 @@ slice's clock latency rose by 15 ps, while flat timing agreed with the ideal edg
 ``make views-check`` compares the top's models with flat timing of both levels, with the derates, at sample ports
 of every interface, and fails where an arc differs from flat by more than 10 ps. The early copies' clock-to-output
 arcs are compared with the earliest flat arrival in the same way. On the frozen databases of clean rebuild 2 it
-passed at SS, TT and FF with 90 arcs each, before the early copies existed; on rebuild 7's frozen databases it passes
-with 112 arcs at each corner, 22 of them early. At ports whose paths stay in the top, both sessions time the
+passed at SS, TT and FF with 90 arcs each, before the early copies existed, and on rebuild 7's frozen databases with
+112 arcs at each corner, 22 of them early. On rebuild 8's databases it passes at FF and fails at SS (7 of 112 arcs)
+and TT (2 of 112), all at scan ports whose paths run through the slices: ``scan_in[0]`` by up to 17.2 ps at SS,
+``scan_en`` by 10.2 ps, and ``scan_out[0]``'s late and early clock-to-output arcs by 11.1 and 12.5 ps at SS and 10.2
+and 10.6 ps at TT, the model later than flat. At ports whose paths stay in the top, both sessions time the
 same paths, so these arcs show that the arcs were moved correctly rather than test the model. The scan ports reach
 into the slices and test the slice's models as well.
 
@@ -373,3 +376,5 @@ Known misses
 - The timing models carry the derates by a shift of each arc to its port's worst path. At ports whose paths stay in
   the top, model and flat timing then agree by construction, so ``make views-check`` tests the models there only
   through the scan ports, which reach into the slices. Output tables are exact at the constraints' load only.
+  On rebuild 8's databases the scan ports' arcs differ from flat by up to 17.2 ps at SS (views-check fails at SS
+  and TT), the early clock-to-output arc of ``scan_out[0]`` among them.

@@ -103,10 +103,12 @@ Known weaknesses, each listed in the records:
   bound is reasoned, not checked. The aged flag's allowance is not widened.
 - The hand-off timing models (`make views`) carry the derates by a shift of each arc to its port's worst path in
   the session that writes it. At ports whose paths stay in the top, model and flat timing then agree by
-  construction, so `make views-check` (every arc within 10 ps at SS, TT and FF, the early copies' clock-to-output
-  arcs against flat earliest arrival among them) tests the models there only through the scan ports, which reach
-  into the slices. Output tables are exact at the constraints' load only. The early copies were checked on rebuild
-  7's frozen levels only (112 arcs a corner, 22 early), not yet on a signed-off layout. The slice
+  construction, so `make views-check` (each arc within 10 ps of flat, the early copies' clock-to-output arcs against
+  flat earliest arrival among them) tests the models there only through the scan ports, which reach into the
+  slices. Output tables are exact at the constraints' load only. On rebuild 8's levels views-check passes at FF
+  (112 arcs, 22 early) and fails at SS (7 of 112 arcs) and TT (2): the scan ports' arcs through the slices differ
+  from flat by up to 17.2 ps (`scan_in[0]` hold at SS), and the early clock-to-output arc of `scan_out[0]` reads
+  12.5 ps late at SS and 10.6 ps at TT. The cause has not been found. The slice
   views that the top is built and signed off on (`build/dcr_slice`) are still written without the derates, so
   sign-off of the top is optimistic at the slice pins by about 5% of the slices' own delays; flat timing, which
   derates every cell and net, meets.
