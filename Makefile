@@ -166,7 +166,7 @@ top-%:
 SIGNOFF_STEPS = abstract-fault eco-fault balance-fault scan-shift-slice scan-shift-slice-fault scan-shift-top scan-shift-top-fault xcheck \
 	own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault \
 	views views-check views-check-fault views-derate-fault pin-orders-check pin-orders-fault eco-src-fault eco-slice-fault \
-	eco-slice-hand-fault eco-top-fault eco-test-model eco-lint gate-sim gate-sim-fault
+	eco-slice-hand-fault eco-abstract-fault eco-top-fault eco-test-model eco-lint gate-sim gate-sim-fault
 SIGNOFF_FROZEN = SCAN_DB=$(SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb PIN_DB=$(TOP_RESULTS)/6_final.odb \
 	$(SIGNOFF_STEP_WORK)
 # the steps' own fault cases of the change run in folders apart from the change's layout, which is made beside them

@@ -32,7 +32,7 @@ ECO_LEFS = $(addprefix $(ECO_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap
 ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(addprefix $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	SEQ_$(vt)_SS_nldm_220123.lib)) $(ECO_PLATFORM)/lib/NLDM/fakeram_256x128.lib
-ECO_FLOW = $(SLICE) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES)
+ECO_FLOW = $(SLICE) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) DCR_ECO_FENCE=1
 ECO_DIFF = /usr/bin/python3 scripts/eco_diff.py --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY)
 ECO_RTL_FILES = $(addprefix $(ECO_WORK)/,$(ECO_DESIGN_FILES))
 ECO_DESIGN_FILES = $(shell /usr/bin/python3 -c 'import json; print(" ".join(json.load(open("designs/dcr_slice.json"))["files"]))')

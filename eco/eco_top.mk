@@ -32,8 +32,9 @@ $(ECO_SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(wildcard eco/*.
 	$(MAKE) --no-print-directory eco-slice-synth
 	$(MAKE) --no-print-directory eco-slice
 
-# views of the changed slice, one corner a session. The top keeps its wires over the slice, so the abstract must be
-# the frozen one
+# views of the changed slice, one corner a session. The top keeps its wires over the slice, so the changed slice's
+# pins and outline must be the frozen ones and its obstructions within the frozen ones, and the views carry the
+# frozen abstract
 eco-views-slice: $(ECO_SLICE_VIEWS)/dcr_slice.lef
 
 $(ECO_SLICE_VIEWS)/dcr_slice.lef: $(ECO_SLICE_RESULTS)/6_final.odb flow/dcr_slice/dcr_slice.sdc flow/scripts/abstract.tcl
@@ -41,12 +42,11 @@ $(ECO_SLICE_VIEWS)/dcr_slice.lef: $(ECO_SLICE_RESULTS)/6_final.odb flow/dcr_slic
 	$(SLICE_ECO) CORNERS=slow ABSTRACT_SOURCE=6_final do-abstract
 	$(SLICE_ECO) CORNERS=fast ABSTRACT_SOURCE=6_final do-abstract
 	$(SLICE_ECO) CORNERS=typical ABSTRACT_SOURCE=6_final do-abstract
-	cmp $(ECO_SLICE_RESULTS)/dcr_slice.lef $(SLICE_RESULTS)/dcr_slice.lef || \
-	  { echo "eco: the changed slice's abstract differs from the frozen one"; exit 1; }
+	/usr/bin/python3 scripts/abstract_within.py $(SLICE_RESULTS)/dcr_slice.lef $(ECO_SLICE_RESULTS)/dcr_slice.lef
 	cp $(ECO_SLICE_RESULTS)/dcr_slice_slow.lib $(ECO_SLICE_RESULTS)/dcr_slice_fast.lib $(ECO_SLICE_RESULTS)/dcr_slice_typical.lib $(ECO_SLICE_VIEWS)/
 	cp $(ECO_SLICE_RESULTS)/dcr_slice_slow.insertion $(ECO_SLICE_RESULTS)/dcr_slice_fast.insertion $(ECO_SLICE_RESULTS)/dcr_slice_typical.insertion $(ECO_SLICE_VIEWS)/
 	cp $(ECO_SLICE_RESULTS)/6_final.gds $(ECO_SLICE_VIEWS)/dcr_slice.gds
-	cp $(ECO_SLICE_RESULTS)/dcr_slice.lef $(ECO_SLICE_VIEWS)/
+	cp $(SLICE_RESULTS)/dcr_slice.lef $(ECO_SLICE_VIEWS)/
 
 # the key restore's edit, written from its patch source against the frozen routed top's own netlist, and proved
 # equal to the patched synthesis at every point save the top's scan outputs, which synthesis does not have
@@ -121,3 +121,12 @@ $(ECO_TOP_WORK)/eco-top.done: $(ECO_SLICE_VIEWS)/dcr_slice.lef $(ECO_TOP_FROZEN_
 	grep "^eco_top_diff" $(ECO_TOP_EDIT)/diff.log
 	sed 's/^/eco: /; s/\t/ /' $(ECO_TOP_REPORTS)/eco_summary.rpt
 	touch $@
+
+# the check of the changed slice's abstract on one whose obstructions reach past the frozen ones, which must fail
+.PHONY: eco-abstract-fault
+eco-abstract-fault:
+	mkdir -p build/eco/fault
+	sed -f tests/cases/abstract_wider.sed $(SLICE_RESULTS)/dcr_slice.lef > build/eco/fault/dcr_slice_wider.lef
+	if /usr/bin/python3 scripts/abstract_within.py $(SLICE_RESULTS)/dcr_slice.lef build/eco/fault/dcr_slice_wider.lef; then \
+	  echo "FAIL eco_abstract_fault: a wider abstract passed"; exit 1; fi
+	@echo "PASS eco_abstract_fault: a wider abstract fails"

@@ -80,8 +80,17 @@ Routing ended clean, 409 cells added, 4 removed, 46 resized, no frozen cell move
 Every obstruction of the changed slice's abstract reaches 85.181 um where the frozen one's reaches 85.064 um (12
 lines of the LEF). No cell stands above 84.78 um in either database, so a rerouted wire in the 0.26 um below the
 slice's top edge widens the occupied box. The top is routed against the frozen abstract and may use that strip, so
-the changed slice is not made and not signed off. A routing blockage over the strip that the frozen slice leaves free
-would keep the reroute out of it; it is not yet written.
+the changed slice was not made. With ``DCR_ECO_FENCE`` (set by the change's flow) the edit and repair sessions now put
+routing obstructions over the strips between the occupied box that the session starts from and the die's edge for
+the detailed router, and take them away afterwards. ``make eco-views-slice`` checks with
+``scripts/abstract_within.py`` that the changed abstract has the frozen pins and outline and obstructions within the
+frozen ones, and the changed slice's views carry the frozen abstract; ``make eco-abstract-fault`` shows the check
+failing on an abstract widened to 85.3 um. The changed slice was laid out again that way from its synthesis:
+
+.. code-block:: text
+
+   eco: router kept inside 540 0 155574 85064 by 30 obstructions
+   eco: router kept inside 540 0 155574 85019 by 30 obstructions
 
 The top
 -------
@@ -100,7 +109,32 @@ it, and the step was started again.
 
 The third session routed both nets clean, and the flow's final report reads ``worst slack max 12.24`` (hold +3.2 ps on
 the repair's extraction). The top's sign-off was started with ``--record`` and ``-j 8`` while the slice's was still
-running, so that it would end within the session.
+running, so that it would end within the session; its levels check, near the end, read the slice's finished run.
+It passed in about an hour:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3670 s
+   PASS  mutants      2 of 2 items passed, 3711 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... synth_cells=26170 ... wire_length_um=4.1353e+05 power_mw=155.15 period_ns=1.176 setup_slack_ns=0.012236 hold_slack_ns=0.003166 ... strip_aspect=6.4129
+   SIGNOFF PASS dcr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Views
+-----
+
+``make views views-check`` on the frozen levels passes at FF (112 arcs, 22 of them early) and fails at SS and TT, all
+at scan ports whose paths run through the slices:
+
+.. code-block:: text
+
+   FAIL scan_in[0] slow hold clk fall: model 278.3 ps, flat 295.4 ps, -17.2 ps beyond 10.0
+   FAIL scan_out[0] slow output_min clk fall: model 637.4 ps, flat 624.9 ps, +12.5 ps beyond 10.0
+   FAIL view_check slow: 7 of 112 arcs beyond 10.0 ps
+   FAIL view_check typical: 2 of 112 arcs beyond 10.0 ps
+   PASS view_check fast: 112 arcs within 10.0 ps of flat, 22 of them early
+
+On rebuild 7's databases the same check passed at every corner. The cause has not been found.
 
 Flat timing and clocks
 ----------------------

@@ -14,3 +14,21 @@ dcr_slice,setup_slack_ns,0.023883
 dcr_slice,synth_cells,29163
 dcr_slice,timed_endpoints,25645
 dcr_slice,wire_length_um,228534
+dcr_top,bench_alert_latency_cycles,15
+dcr_top,bench_events_per_kcycle,1000
+dcr_top,bench_hot_events_per_kcycle,330
+dcr_top,bench_longest_sweep_cycles,1167
+dcr_top,cell_area_um2,4774.41
+dcr_top,core_area_um2,75431.1
+dcr_top,die_area_um2,76303.2
+dcr_top,excepted_endpoints,36
+dcr_top,exceptions,4
+dcr_top,hold_slack_ns,0.003166
+dcr_top,max_delays_ns,1
+dcr_top,period_ns,1.176
+dcr_top,power_mw,155.153
+dcr_top,setup_slack_ns,0.012236
+dcr_top,strip_aspect,6.41287
+dcr_top,synth_cells,26170
+dcr_top,timed_endpoints,26492
+dcr_top,wire_length_um,413527

@@ -1,6 +1,7 @@
 # functional eco on the routed slice: the edit written by scripts/eco_diff.py, placed on spare cells or beside
 # its loads and routed, without moving a frozen cell; flow/scripts/eco_repair.tcl repairs it in a round of its own
 source $::env(DCR_SCRIPTS)/eco_procs.tcl
+eco_fence_take
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -540,9 +541,11 @@ proc eco_detailed_route {report touched_name} {
       dict set touched [$net getName] $net
     }
   }
+  eco_fence_begin
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1} message]
   set log [utl::teeStringEnd]
+  eco_fence_end
   if {!$failed} {
     file delete $::eco_pins_file
     return

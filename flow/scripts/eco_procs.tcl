@@ -182,3 +182,41 @@ proc eco_summary {frozen figures} {
   }
   close $file
 }
+
+# The changed slice must keep the frozen abstract, which the top is routed against, so with DCR_ECO_FENCE set the
+# router keeps out of the strips between the occupied box that the session starts from (eco_fence_take) and the die's edge. The
+# obstructions are taken away again after routing, since they would widen the abstract themselves.
+proc eco_fence_take {} {
+  set box [[ord::get_db_block] getBBox]
+  set ::eco_fence_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc eco_fence_begin {} {
+  set ::eco_fence {}
+  if {![info exists ::env(DCR_ECO_FENCE)] || !$::env(DCR_ECO_FENCE)} {
+    return
+  }
+  set block [ord::get_db_block]
+  lassign $::eco_fence_box left bottom right top
+  set die [$block getDieArea]
+  set strips [list [$die xMin] $top [$die xMax] [$die yMax] [$die xMin] [$die yMin] [$die xMax] $bottom \
+    [$die xMin] [$die yMin] $left [$die yMax] $right [$die yMin] [$die xMax] [$die yMax]]
+  foreach layer [[$block getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    foreach {x1 y1 x2 y2} $strips {
+      if {$x2 > $x1 && $y2 > $y1} {
+        lappend ::eco_fence [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  puts "eco: router kept inside [join $::eco_fence_box] by [llength $::eco_fence] obstructions"
+}
+
+proc eco_fence_end {} {
+  foreach obstruction $::eco_fence {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::eco_fence {}
+}

@@ -1,4 +1,5 @@
 source $::env(DCR_SCRIPTS)/eco_procs.tcl
+eco_fence_take
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -152,9 +153,11 @@ foreach pin $earlier {
 if {![dict size $touched]} {
   close [open $drc_report w]
 } else {
+  eco_fence_begin
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1} message]
   set log [utl::teeStringEnd]
+  eco_fence_end
   if {$failed} {
     set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
     if {![llength $pins]} {

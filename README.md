@@ -21,14 +21,15 @@ counts owed visits up to 255; the stations' round-robin pointer moves on every a
 figures in the table below that name clean-5, slice-route-9, slice-eco-4/5 or top-eco-2 are those of the old RTL's
 layouts (commit 9b65616 and before); they are kept as the last signed-off results, not as results of this RTL.
 
-Rebuild 8 (runs/rebuild-8.rst) lays out this RTL. The frozen slice is signed off: SIGNOFF PASS dcr_slice, 28 checks,
-setup +23.9 ps and hold +8.0 ps, its figures in runs/signoff.csv. The frozen top is routed clean (setup +12.2 ps, hold
-+3.2 ps in the flow's report), and its sign-off was running when this was written. Flat timing of both levels (`make
-own-flat-timing`) misses hold by 1.4 ps at FF at the write enable of the alert queue's SRAM
-(`merge.queue.bank[1].macro/wen_in`), in both modes, and meets everything else (setup +12.2 ps at SS). The changed
-slice's edit routes clean and meets timing (+18.8 ps setup, +8.2 ps hold in the flow's report), but a rerouted wire
-widens its abstract by 0.12 um at the top edge, so `make eco-views-slice` stops and neither changed level is made or
-signed off on this RTL. Release 1.0 needs both changed levels signed off, then `make release`.
+Rebuild 8 (runs/rebuild-8.rst) lays out this RTL, and both frozen levels are signed off on it: SIGNOFF PASS dcr_slice
+(28 checks, setup +23.9 ps, hold +8.0 ps) and SIGNOFF PASS dcr_top (29 checks, setup +12.2 ps, hold +3.2 ps), each run
+with its figures recorded in runs/signoff.csv. Flat timing of both levels (`make own-flat-timing`) misses hold by 1.4
+ps at FF at the write enable of one SRAM of the alert queue (`merge.queue.bank[1].macro/wen_in`), in both modes, and
+meets everything else (setup +12.2 ps at SS). The changed slice's first edit met timing (+18.8 ps setup, +8.2 ps hold
+in the flow's report) but a rerouted wire widened its abstract at the top edge, which the top is routed against. The
+edit now keeps its router inside the frozen slice's occupied box and the views step checks that the changed abstract
+lies within the frozen one; the changed slice was being laid out again that way when this was written, and neither
+changed level is signed off on this RTL. Release 1.0 needs both changed levels signed off, then `make release`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -38,9 +39,9 @@ signed off on this RTL. Release 1.0 needs both changed levels signed off, then `
 | Slice setup at SS, 1.176 ns | met | met, +23.9 ps | signoff on rebuild 8's slice (SIGNOFF PASS, recorded) |
 | Slice hold | met | met at every corner and mode (+8.0 ps) | signoff on rebuild 8's slice |
 | Slice placed timing | within about 5% of the period | +100.9 ps | rebuild 8's slice placement |
-| Top placed timing | within about 5% of the period | +32.2 ps | clean-3 placement (the same placed database in clean-4 and clean-5) |
-| Top setup at SS | met | met, +16.3 ps | signoff on clean-5, in its make run |
-| Top hold | met | met at every corner and mode (+5.0 ps) | signoff on clean-5, in its make run |
+| Top placed timing | within about 5% of the period | +6.2 ps | rebuild 8's top placement |
+| Top setup at SS | met | met, +12.2 ps | signoff on rebuild 8's top (SIGNOFF PASS, recorded) |
+| Top hold | met | met at every corner and mode (+3.2 ps) | signoff on rebuild 8's top |
 | Flat timing across both levels | met | rebuild 8: setup met in both modes (+12.2 ps at SS in `func`), hold missed by 1.4 ps at FF in both modes at `merge.queue.bank[1].macro/wen_in`, met at SS (+14.9 ps); clean-5: met, hold +2.6 ps at FF | `make own-flat-timing` on rebuild 8's levels; clean-5's make run |
 | Top clock spread | within 5% of the period of the mean | signoff's clocks check passes over the top's own port registers at every corner (39.0 ps at SS); flat, the top's port registers 82.6 ps at SS and 54.3 ps at FF, every register of both levels 126.7 and 82.1 ps, the slices' clock pins within 9.7 ps at SS and 13.4 ps at FF | signoff clocks check, `make own-clocks` in clean-5's make run |
 | Slice clock spread | within 5% of the period of the mean | port registers 24.8 ps at SS, 22.4 ps at FF; every register 34.2 ps at SS, 30.8 ps at FF; signoff clocks check passes | `make own-clocks` and signoff on slice-route-9 |
@@ -52,9 +53,9 @@ signed off on this RTL. Release 1.0 needs both changed levels signed off, then `
 | Slice static IR drop | 0.5% | 0.36% on VDD, 0.41% on VSS | signoff ir on slice-route-9 |
 | Slice DRC and LVS | clean | DRC, routing and LVS trace pass | signoff on rebuild 8's slice |
 | Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` in clean-5's make run |
-| Top static IR drop | 1.5% | 0.98% on VDD, 0.99% on VSS | signoff ir on clean-5 |
-| Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on clean-5 |
-| Power at the workload | reported | slice 29.9 mW, top 151.5 mW with the slices | signoff power check on clean-5 |
+| Top static IR drop | 1.5% | passes on rebuild 8's top; 0.98% on VDD, 0.99% on VSS on clean-5 | signoff ir |
+| Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on rebuild 8's top |
+| Power at the workload | reported | slice 30.8 mW, top 155.2 mW with the slices | signoff power check on rebuild 8 |
 | Changed slice (cancel on disconnect) | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_slice-eco; slice ECO 4 (29 checks, setup +3.5 ps, hold +8.1 ps) and slice ECO 5 (28 checks, setup +6.9 ps, hold +6.4 ps), equiv, rtl, DRC, LVS, IR, frozen placement, gatesim, mutants | signoff on slice-eco-4 and slice-eco-5 (by hand) |
 | Changed top | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_top-eco, 30 checks; setup +22.3 ps, hold +5.3 ps, power 151.7 mW with the slices, levels, DRC, LVS, IR | signoff on top-eco-2 (by hand) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
