@@ -91,6 +91,19 @@ failing on an abstract widened to 85.3 um. The changed slice was laid out again 
 
    eco: router kept inside 540 0 155574 85064 by 30 obstructions
    eco: router kept inside 540 0 155574 85019 by 30 obstructions
+   eco: setup after (ps) -0.9
+   eco: hold after (ps) 8.0
+   eco: router kept inside 540 0 155574 84983 by 30 obstructions
+   eco: setup after (ps) 31.8
+   eco: hold after (ps) 7.9
+   PASS abstract_within: pins and outline as frozen, 12 obstructions within the frozen ones
+
+The first repair round ended 0.9 ps short, so the Makefile's second round (30 ps of margin, threshold voltages,
+buffers, splits, clones and pin swaps) ran and the flow's final report reads ``worst slack max 31.79``: 418 cells
+added, 4 removed, 53 resized, no frozen cell moved, nine spare cells used. The run that the Makefile started still
+held the byte compare of the abstracts and stopped there; ``make eco-views-slice`` was then run again with the new
+check, which passed. Its sign-off (``signoff run signoff/dcr_slice-eco.toml --record -j 12``, after ``make
+eco-src``) was running when this record was written. The changed top was not made.
 
 The top
 -------

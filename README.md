@@ -25,11 +25,12 @@ Rebuild 8 (runs/rebuild-8.rst) lays out this RTL, and both frozen levels are sig
 (28 checks, setup +23.9 ps, hold +8.0 ps) and SIGNOFF PASS dcr_top (29 checks, setup +12.2 ps, hold +3.2 ps), each run
 with its figures recorded in runs/signoff.csv. Flat timing of both levels (`make own-flat-timing`) misses hold by 1.4
 ps at FF at the write enable of one SRAM of the alert queue (`merge.queue.bank[1].macro/wen_in`), in both modes, and
-meets everything else (setup +12.2 ps at SS). The changed slice's first edit met timing (+18.8 ps setup, +8.2 ps hold
-in the flow's report) but a rerouted wire widened its abstract at the top edge, which the top is routed against. The
-edit now keeps its router inside the frozen slice's occupied box and the views step checks that the changed abstract
-lies within the frozen one; the changed slice was being laid out again that way when this was written, and neither
-changed level is signed off on this RTL. Release 1.0 needs both changed levels signed off, then `make release`.
+meets everything else (setup +12.2 ps at SS). The changed slice's first edit widened its abstract at the top edge,
+which the top is routed against. The edit now keeps its router inside the frozen slice's occupied box and the views
+step checks that the changed abstract lies within the frozen one. Laid out again that way, the changed slice meets
+timing in the flow's report (+31.8 ps setup, +7.9 ps hold after a second repair round) and its abstract passes; its
+sign-off was running when this was written. The changed top is not made on this RTL. Release 1.0 needs both changed
+levels signed off, then `make release`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
