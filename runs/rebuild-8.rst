@@ -167,3 +167,11 @@ No hold buffer was added: a repair of the routed top and its sign-off again did 
 own-clocks`` gives the mean register arrival at SS as 544.0 ps on ``clk`` (every register of both levels) and 564.4 ps
 on ``axi_clk``, the slices' clock pins 324.3 to 360.2 ps (spread 35.9 ps), and the top's ``clk`` port registers 508.4
 to 604.7 ps.
+
+Not finished
+------------
+
+When this record was written the changed slice's sign-off and ``make eco-top`` (the key restore's edit on the routed
+top) were running in the clone, which had been moved to ``/var/cache``. The changed top's sign-off, ``make signoff``
+as one run, the own checks on the changed levels (scan shift, physical, gate-level runs) and ``make release`` were not
+run on this RTL. Flat timing's hold miss at FF and views-check's misses at SS and TT are not repaired.
