@@ -15,6 +15,5 @@ gds = "$eco/results/asap7/dcr_slice/base/6_final.gds"
 [frozen]
 start = "$work/results/asap7/dcr_slice/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["spare_c0_g2_3", "spare_c0_g2_4", "spare_c0_g2_6", "spare_c2_g2_2", "spare_c2_g2_3", "spare_c2_g2_5",
-          "spare_c2_g2_6", "spare_c2_g2_8", "spare_c2_g2_9"]
-reason = "the change is made on the signed-off slice, which keeps its ports, pins and outline for the top and every placed cell; nine spare cells give their places to new gates of the change"
+except = ["spare_c0_g2_6", "spare_c2_g2_3", "spare_c2_g2_6", "spare_c2_g2_8"]
+reason = "the change is made on the signed-off slice, which keeps its ports, pins and outline for the top and every placed cell; four spare cells give their places to new gates of the change, and five more are rewired in place"
