@@ -168,10 +168,32 @@ own-clocks`` gives the mean register arrival at SS as 544.0 ps on ``clk`` (every
 on ``axi_clk``, the slices' clock pins 324.3 to 360.2 ps (spread 35.9 ps), and the top's ``clk`` port registers 508.4
 to 604.7 ps.
 
+The changed slice's first sign-off run failed its frozen check, which found five of the nine listed spare cells
+unchanged in place (those that the edit rewires keep their place and master):
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed, 71 s
+           fail listed: 5 frozen.except names that match no change: spare_c0_g2_3, spare_c0_g2_4, spare_c2_g2_2, spare_c2_g2_5, spare_c2_g2_9
+
+The frozen table now lists the four replaced spares, and the run was started again, this time with the clone moved to
+``/var/cache`` (its lock check therefore N/A); the frozen check then passed (6 of 6).
+
+The changed top
+---------------
+
+``make eco-top`` stopped at its first step:
+
+.. code-block:: text
+
+   eco_top_diff: eco/key_restore.eco:8: buffer place7692 of east_restore.hold_data[34] sits in the cone
+
+The key restore's edit source names cells of the earlier top's layout, and rebuild 8's placement put a repair buffer
+in that cone, so the edit has to be written again for the new top before the changed top can be made.
+
 Not finished
 ------------
 
-When this record was written the changed slice's sign-off and ``make eco-top`` (the key restore's edit on the routed
-top) were running in the clone, which had been moved to ``/var/cache``. The changed top's sign-off, ``make signoff``
+When this record was written the changed slice's sign-off was running. The changed top's sign-off, ``make signoff``
 as one run, the own checks on the changed levels (scan shift, physical, gate-level runs) and ``make release`` were not
 run on this RTL. Flat timing's hold miss at FF and views-check's misses at SS and TT are not repaired.

@@ -29,8 +29,9 @@ meets everything else (setup +12.2 ps at SS). The changed slice's first edit wid
 which the top is routed against. The edit now keeps its router inside the frozen slice's occupied box and the views
 step checks that the changed abstract lies within the frozen one. Laid out again that way, the changed slice meets
 timing in the flow's report (+31.8 ps setup, +7.9 ps hold after a second repair round) and its abstract passes; its
-sign-off was running when this was written. The changed top is not made on this RTL. Release 1.0 needs both changed
-levels signed off, then `make release`.
+sign-off was running when this was written. The changed top is not made on this RTL: the key restore's edit source
+(eco/key_restore.eco) names cells of the earlier top and stops on a repair buffer of rebuild 8 in its cone, so it has
+to be written again for the new top. Release 1.0 needs both changed levels signed off, then `make release`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
