@@ -191,9 +191,17 @@ The changed top
 The key restore's edit source names cells of the earlier top's layout, and rebuild 8's placement put a repair buffer
 in that cone, so the edit has to be written again for the new top before the changed top can be made.
 
+It passed:
+
+.. code-block:: text
+
+   figures: ... synth_cells=29432 ... power_mw=30.859 period_ns=1.176 setup_slack_ns=0.031786 hold_slack_ns=0.007265
+   SIGNOFF PASS dcr_slice-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
 Not finished
 ------------
 
-When this record was written the changed slice's sign-off was running. The changed top's sign-off, ``make signoff``
-as one run, the own checks on the changed levels (scan shift, physical, gate-level runs) and ``make release`` were not
-run on this RTL. Flat timing's hold miss at FF and views-check's misses at SS and TT are not repaired.
+The changed top and its sign-off, ``make signoff`` as one run, the own checks on the changed levels (scan shift,
+physical, gate-level runs) and ``make release`` were not run on this RTL. Flat timing's hold miss at FF and
+views-check's misses at SS and TT are not repaired. The lock check of the changed slice's run is N/A, since the clone
+no longer stood beside the locked limits.

@@ -14,6 +14,21 @@ dcr_slice,setup_slack_ns,0.023883
 dcr_slice,synth_cells,29163
 dcr_slice,timed_endpoints,25645
 dcr_slice,wire_length_um,228534
+dcr_slice-eco,bench_alert_latency_cycles,15
+dcr_slice-eco,bench_events_per_kcycle,1000
+dcr_slice-eco,bench_longest_sweep_cycles,1564
+dcr_slice-eco,cell_area_um2,4328.55
+dcr_slice-eco,core_area_um2,13060.1
+dcr_slice-eco,die_area_um2,13319.6
+dcr_slice-eco,excepted_endpoints,4
+dcr_slice-eco,exceptions,2
+dcr_slice-eco,hold_slack_ns,0.007265
+dcr_slice-eco,period_ns,1.176
+dcr_slice-eco,power_mw,30.8595
+dcr_slice-eco,setup_slack_ns,0.031786
+dcr_slice-eco,synth_cells,29432
+dcr_slice-eco,timed_endpoints,25645
+dcr_slice-eco,wire_length_um,231884
 dcr_top,bench_alert_latency_cycles,15
 dcr_top,bench_events_per_kcycle,1000
 dcr_top,bench_hot_events_per_kcycle,330

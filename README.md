@@ -27,11 +27,12 @@ with its figures recorded in runs/signoff.csv. Flat timing of both levels (`make
 ps at FF at the write enable of one SRAM of the alert queue (`merge.queue.bank[1].macro/wen_in`), in both modes, and
 meets everything else (setup +12.2 ps at SS). The changed slice's first edit widened its abstract at the top edge,
 which the top is routed against. The edit now keeps its router inside the frozen slice's occupied box and the views
-step checks that the changed abstract lies within the frozen one. Laid out again that way, the changed slice meets
-timing in the flow's report (+31.8 ps setup, +7.9 ps hold after a second repair round) and its abstract passes; its
-sign-off was running when this was written. The changed top is not made on this RTL: the key restore's edit source
-(eco/key_restore.eco) names cells of the earlier top and stops on a repair buffer of rebuild 8 in its cone, so it has
-to be written again for the new top. Release 1.0 needs both changed levels signed off, then `make release`.
+step checks that the changed abstract lies within the frozen one. Laid out again that way, the changed slice is signed
+off: SIGNOFF PASS dcr_slice-eco (28 checks, setup +31.8 ps, hold +7.3 ps, frozen placement kept but for four replaced
+spare cells, recorded; its lock check N/A, since the clone had by then been moved away from the locked limits). The
+changed top is not made on this RTL: the key restore's edit source (eco/key_restore.eco) names cells of the earlier
+top and stops on a repair buffer of rebuild 8 in its cone, so it has to be written again for the new top. Release 1.0
+needs both changed levels signed off, then `make release`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -58,7 +59,7 @@ to be written again for the new top. Release 1.0 needs both changed levels signe
 | Top static IR drop | 1.5% | passes on rebuild 8's top; 0.98% on VDD, 0.99% on VSS on clean-5 | signoff ir |
 | Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on rebuild 8's top |
 | Power at the workload | reported | slice 30.8 mW, top 155.2 mW with the slices | signoff power check on rebuild 8 |
-| Changed slice (cancel on disconnect) | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_slice-eco; slice ECO 4 (29 checks, setup +3.5 ps, hold +8.1 ps) and slice ECO 5 (28 checks, setup +6.9 ps, hold +6.4 ps), equiv, rtl, DRC, LVS, IR, frozen placement, gatesim, mutants | signoff on slice-eco-4 and slice-eco-5 (by hand) |
+| Changed slice (cancel on disconnect) | every frozen target holds, signed off | signed off on rebuild 8: SIGNOFF PASS dcr_slice-eco, 28 checks, setup +31.8 ps, hold +7.3 ps, frozen placement but for four replaced spares, equiv, rtl, DRC, LVS, IR, gatesim, mutants (lock check N/A in the moved clone); earlier: slice ECO 4 and 5 on the old RTL | signoff on rebuild 8's changed slice, recorded |
 | Changed top | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_top-eco, 30 checks; setup +22.3 ps, hold +5.3 ps, power 151.7 mW with the slices, levels, DRC, LVS, IR | signoff on top-eco-2 (by hand) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 20; top 27 and 19 caught, 1 and 2 proved equivalent by signoff, survivors 5, 22, 30 and 105 (30 and 105 proved equivalent by `make mutant-proofs`) | signoff mutants |
