@@ -63,7 +63,7 @@ needs both changed levels signed off, then `make release`.
 | Changed top | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_top-eco, 30 checks; setup +22.3 ps, hold +5.3 ps, power 151.7 mW with the slices, levels, DRC, LVS, IR | signoff on top-eco-2 (by hand) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 20; top 27 and 19 caught, 1 and 2 proved equivalent by signoff, survivors 5, 22, 30 and 105 (30 and 105 proved equivalent by `make mutant-proofs`) | signoff mutants |
-| CI time | about 20 minutes | about 24 minutes in a clean clone with an empty HOME (commit 39bd477), 20 of 20 parts passed, at low priority beside a slice sign-off and the change's flow; 24.8 minutes for commit 2f88f8f | `.ci/run` |
+| CI time | about 20 minutes | 20.5 minutes in a clean clone with an empty HOME (commit f096010), 20 of 20 parts passed, on an otherwise idle machine | `.ci/run` |
 
 The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins on the south edge):
 
