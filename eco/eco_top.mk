@@ -76,7 +76,8 @@ eco-top-diff: $(ECO_TOP_RESULTS)/1_2_yosys.v
 	$(ECO_TOP_DIFF) --out $(ECO_TOP_EDIT) --netlist $(ECO_TOP_EDIT)/frozen.v --source $(ECO_TOP_SOURCE) \
 	  --dump $(ECO_TOP_EDIT)/frozen.tsv $(ECO_TOP_PROOF) | tee $(ECO_TOP_EDIT)/diff.log; exit $${PIPESTATUS[0]}
 
-# a patch source with the west cone's taps one bit off must fail the proof
+# a patch source with the west cone's taps one bit off must fail the proof, and the edit must stop where it would
+# leave a repair buffer between a moved register and its cone without loads
 eco-top-fault: SHELL = /bin/bash
 eco-top-fault: eco-top-diff
 	mkdir -p $(ECO_TOP_EDIT)/fault
@@ -89,6 +90,14 @@ eco-top-fault: eco-top-diff
 	fi
 	grep "points not proved equal" $(ECO_TOP_EDIT)/fault/shifted.log && \
 	  echo "PASS eco_top_shifted: the proof stops on a cone tapped one bit off"
+	sed -f tests/cases/eco_top_dangling.sed $(ECO_TOP_EDIT)/frozen.v > $(ECO_TOP_EDIT)/fault/dangling.v
+	! cmp -s $(ECO_TOP_EDIT)/frozen.v $(ECO_TOP_EDIT)/fault/dangling.v
+	if $(ECO_TOP_DIFF) --out $(ECO_TOP_EDIT)/fault --netlist $(ECO_TOP_EDIT)/fault/dangling.v \
+	    --source $(ECO_TOP_SOURCE) --dump $(ECO_TOP_EDIT)/frozen.tsv > $(ECO_TOP_EDIT)/fault/dangling.log 2>&1; then \
+	  echo "FAIL eco_top_dangling: an edit that leaves a repair buffer without loads passed"; exit 1; \
+	fi
+	grep "would be left without loads" $(ECO_TOP_EDIT)/fault/dangling.log && \
+	  echo "PASS eco_top_dangling: the edit stops where it would leave a repair buffer without loads"
 
 # The frozen top's routed database takes the edit in the flow's step ahead of the filler cells: new cells beside
 # what they connect to, legalized with every frozen cell locked, and only the changed nets routed again. The flow's

@@ -200,6 +200,7 @@ def write_patch(source, netlist, dump, path):
 
     moves = 0
     inverters = []
+    buffered = set()
     for where, registers, pairs in moved_cones:
         cone = resolver.cone(registers)
         moved = []
@@ -217,7 +218,10 @@ def write_patch(source, netlist, dump, path):
                     if cell not in cone:
                         continue
                     if netlist.role(cell) == "buffer":
-                        raise Failure(f"{where}: buffer {cell} of {source_name} sits in the cone")
+                        # a repair buffer between the register and the cone: the cone's loads behind it are
+                        # reached through the tree and move; the buffer keeps the loads outside the cone
+                        buffered.add(cell)
+                        continue
                     if not shared(cell, cone, registers):
                         taps.append((cell, pin, "old\t" + resolver.db_net(tap)))
                         continue
@@ -229,6 +233,10 @@ def write_patch(source, netlist, dump, path):
             if not taps:
                 raise Failure(f"{where}: the cone does not read {source_name}")
             moved.extend(taps)
+        for cell in sorted(buffered):
+            if all(load in cone for output in outputs_of(netlist, cell) for load, _ in netlist.loads.get(output, [])):
+                raise Failure(f"{where}: buffer {cell} would be left without loads")
+        buffered.clear()
         reading = {cell for cell, _, _ in moved}
         for cell in reading | downstream(netlist, cone, [net for cell in reading for net in outputs_of(netlist, cell)]):
             if shared(cell, cone, registers):
