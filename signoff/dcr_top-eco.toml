@@ -22,5 +22,5 @@ report = "build/signoff/dcr_slice-eco/report.json"
 [frozen]
 start = "$work/results/asap7/dcr_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_46220_", "_46221_", "_46241_", "_46242_"]
+except = ["_46112_", "_46113_", "_46133_", "_46134_"]
 reason = "the change is made on the signed-off top, which keeps its ports, pins, outline and every placed cell; the key restore's edit removes the four cells of the old half_valid logic, whose register now takes new logic"
