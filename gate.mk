@@ -19,6 +19,7 @@ GATE_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATE_SEQ_MODEL = asap7sc7p5t_SEQ_RVT_TT_220101.v
 GATE_MODELS = $(GATE_CELLS)/empty.v $(filter-out %/$(GATE_SEQ_MODEL),$(wildcard $(GATE_CELLS)/asap7sc7p5t_*_RVT_TT_*.v)) \
 	$(GATE_DIR)/$(GATE_SEQ_MODEL)
+GATE_MACROS = $(wildcard rtl/macros/*.v)
 GATE_BENCH_FILES = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))'
 
 .PHONY: gate-sim gate-sim-fault
@@ -27,6 +28,10 @@ GATE_BENCH_FILES = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open
 # Every sequential cell gets 10 ps from clock to output, since the zero-delay clock tree reaches the flops in
 # different delta cycles and a flop fed by one clocked earlier would take the new value. The timing-check gates of
 # these models are dropped, as they only feed the ignored specify blocks and slow the run.
+# The SRAM models on the netlist side start with every word at zero, as Verilator starts them in the RTL bench
+# (+verilator+rand+reset left at 0). Unwritten words are otherwise unknown in Icarus, and the netlist's logic spreads
+# an unknown that the RTL masks: in rebuild 8's changed top, a drop-copy session's first event reads its never written
+# last sequence number while its seen bit is 0, and the SRAM's chip enable went unknown, then both ready outputs.
 gate-sim:
 	mkdir -p $(GATE_DIR) $(GATE_BENCH_DIR)
 	test -f $(GATE_SLICE_DB) || { echo "FAIL gate: no slice database $(GATE_SLICE_DB)"; exit 1; }
@@ -45,8 +50,16 @@ gate-sim:
 	  -e '/^\s*(and|or|not) \((adacond[0-9]+|int_twire_[0-9]+|[A-Za-z]+__bar),/d' \
 	  $(GATE_CELLS)/$(GATE_SEQ_MODEL) > $(GATE_DIR)/$(GATE_SEQ_MODEL)
 	grep -q "buf #0.01 (QN, int_fwire_IQN);" $(GATE_DIR)/$(GATE_SEQ_MODEL) && ! grep -qE "buf \((QN?), int_fwire" $(GATE_DIR)/$(GATE_SEQ_MODEL)
+	mkdir -p $(GATE_DIR)/macros
+	for file in $(GATE_MACROS); do \
+	  sed -E 's/^(\s*)reg (\[[0-9]+:0\]) mem (\[0:([0-9]+)\]);/&\n\1integer gate_word;\n\1initial for (gate_word = 0; gate_word <= \4; gate_word = gate_word + 1) mem[gate_word] = 0;/' \
+	    $$file > $(GATE_DIR)/macros/$$(basename $$file); \
+	  grep -q "^ *initial for (gate_word = 0;" $(GATE_DIR)/macros/$$(basename $$file) || \
+	    { echo "FAIL gate: $$file has no memory that the zero start matches"; exit 1; }; \
+	done
 	iverilog -g2012 -I scripts -o $(GATE_DIR)/replay.vvp -s gate_replay_tb scripts/gate_replay_tb.sv $(GATE_DIR)/dcr_top_rvt.v \
-	  $(wildcard rtl/macros/*.v) $(GATE_MODELS) > $(GATE_DIR)/compile.log 2>&1 || (grep -v "sorry: ifnone" $(GATE_DIR)/compile.log; exit 1)
+	  $(addprefix $(GATE_DIR)/macros/,$(notdir $(GATE_MACROS))) $(GATE_MODELS) > $(GATE_DIR)/compile.log 2>&1 || \
+	  (grep -v "sorry: ifnone" $(GATE_DIR)/compile.log; exit 1)
 
 	# RTL side, built again only when its sources change
 	cd $(GATE_SRC) && files="$$($(GATE_BENCH_FILES) designs/dcr_top.json)" && [ -n "$$files" ] && \
@@ -67,8 +80,8 @@ gate-sim:
 	  status=$$?; cat $(GATE_DIR)/results.log; \
 	  test $$(grep -c "^PASS gate" $(GATE_DIR)/results.log) -eq $$(echo "$(GATE_TESTS)" | tr ',' '\n' | grep -c .) && [ $$status -eq 0 ]
 
-# Two exchanged alert code bits, an undriven gw_ready and an unknown test must each fail, and so must the frozen
-# netlists under the change's directed run, since they lack the change
+# Two exchanged alert code bits, an undriven gw_ready, an unknown test and an SRAM model that the zero start does not
+# match must each fail, and so must the frozen netlists under the change's directed run, since they lack the change
 GATE_FAULT_DIR ?= build/gate/fault
 gate-sim-fault:
 	mkdir -p $(GATE_FAULT_DIR)
@@ -92,3 +105,10 @@ gate-sim-fault:
 	fi
 	grep -m 3 "GATE ERROR" $(GATE_FAULT_DIR)/frozen_cod/run1/gate.log
 	echo "PASS gate_fault: the frozen netlists fail the change's directed run"
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gate-sim GATE_DIR=$(GATE_FAULT_DIR)/macro_form \
+	    GATE_MACROS="tests/cases/gate_macro_no_mem.v rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_128x64.v" \
+	    GATE_TESTS="+test=sequence +seed=6" > $(GATE_FAULT_DIR)/macro_form.log 2>&1; then \
+	  echo "FAIL gate_fault: gate-sim ran with an SRAM model whose memory the zero start does not match"; exit 1; \
+	fi
+	grep "^FAIL gate: tests/cases/gate_macro_no_mem.v has no memory that the zero start matches" $(GATE_FAULT_DIR)/macro_form.log
+	echo "PASS gate_fault: gate-sim stops on an SRAM model whose memory the zero start does not match"
