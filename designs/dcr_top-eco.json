@@ -88,7 +88,9 @@
       "+test=axi +seed=7",
       "+test=reset +seed=8",
       "+test=backpressure +seed=9",
-      "+test=cod +seed=15"
+      "+test=cod +seed=15",
+      "+test=hot_slice +seed=3",
+      "+test=hot_slice +seed=4"
     ],
     "seconds": 40
   },
