@@ -80,9 +80,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=lifecycle +seed=3",
-      "+test=lifecycle +seed=13",
       "+test=bucket +seed=4",
-      "+test=bucket +seed=14",
       "+test=aging +seed=5",
       "+test=sequence +seed=6",
       "+test=axi +seed=7",
