@@ -105,10 +105,13 @@ gate-sim-fault:
 	fi
 	grep -m 3 "GATE ERROR" $(GATE_FAULT_DIR)/frozen_cod/run1/gate.log
 	echo "PASS gate_fault: the frozen netlists fail the change's directed run"
+	mkdir -p $(GATE_FAULT_DIR)/macro_form_model
+	sed -f tests/cases/gate_macro_order.sed rtl/macros/fakeram7_64x28.v > $(GATE_FAULT_DIR)/macro_form_model/fakeram7_64x28.v
+	! cmp -s rtl/macros/fakeram7_64x28.v $(GATE_FAULT_DIR)/macro_form_model/fakeram7_64x28.v
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gate-sim GATE_DIR=$(GATE_FAULT_DIR)/macro_form \
-	    GATE_MACROS="tests/cases/gate_macro_no_mem.v rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_128x64.v" \
+	    GATE_MACROS="$(GATE_FAULT_DIR)/macro_form_model/fakeram7_64x28.v rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_128x64.v" \
 	    GATE_TESTS="+test=sequence +seed=6" > $(GATE_FAULT_DIR)/macro_form.log 2>&1; then \
 	  echo "FAIL gate_fault: gate-sim ran with an SRAM model whose memory the zero start does not match"; exit 1; \
 	fi
-	grep "^FAIL gate: tests/cases/gate_macro_no_mem.v has no memory that the zero start matches" $(GATE_FAULT_DIR)/macro_form.log
+	grep "^FAIL gate: $(GATE_FAULT_DIR)/macro_form_model/fakeram7_64x28.v has no memory that the zero start matches" $(GATE_FAULT_DIR)/macro_form.log
 	echo "PASS gate_fault: gate-sim stops on an SRAM model whose memory the zero start does not match"
