@@ -148,26 +148,28 @@ Results
        40 load pins and 50 D pins rewired, proved equal at 5,510 points, first under two properties of the table
        (slice ECO 3), then with every register free once the patched checker took the edit's form
    * - Slice layout change
-     - the patch written by hand routed in the frozen slice with no frozen cell moved, then two repair rounds, the
-       second by threshold-voltage swaps, buffers, splits and clones alone: 385 cells added, 5 removed (four spares
-       and one frozen buffer), 64 resized, 2,927 nets routed again, setup +3.5 ps and hold +8.1 ps on the flow's
-       extraction (slice ECO 4). The three earlier attempts (slice ECOs 1 and 2) did not close
+     - rebuild 8: the patch written by hand, its taps re-tapped to rebuild 8's nets and proved again, routed in the
+       frozen slice with no frozen cell moved and the router kept inside the frozen slice's occupied box, then two
+       repair rounds: 418 cells added, 4 removed (replaced spares), 53 resized, nine spare cells used, 2,076 nets
+       routed again, setup +31.8 ps and hold +7.9 ps on the flow's extraction. On the old RTL: slice ECO 4 (setup
+       +3.5 ps, hold +8.1 ps); the three earlier attempts (slice ECOs 1 and 2) did not close
    * - Top layout change
-     - the key restore's edit on clean rebuild 3's top with the changed slice's views, whose abstract equals the
-       frozen one: 6 cells added and 4 removed by the edit, 72 buffers by its repair, 1,351 nets routed again,
-       setup +22.3 ps and hold +5.3 ps on the flow's extraction, proved equal to the patched synthesis on the final
-       netlist (top ECO 2)
+     - rebuild 8: the key restore's edit on rebuild 8's routed top with the changed slice's views, whose abstract
+       lies within the frozen one: 240 cone inputs moved, 6 cells added and 4 removed by the edit, 52 cells by its
+       repair, no frozen cell moved, 1,205 nets routed again, setup +7.8 ps and hold +5.1 ps on the flow's
+       extraction, proved equal to the patched synthesis on the final netlist. On the old RTL: top ECO 2
    * - Gate-level replay of the bench
-     - the frozen netlists pass four short runs (gate-sim-1). ``make gate-sim`` on slice ECO 4's and top ECO 2's
-       final netlists passes ``+test=cod +seed=1`` (4,967 cycles) and ``+test=sequence +seed=6`` with no mismatch
-       (gate-sim-2). Sign-off's gatesim check ran the slice's twelve bench runs, ``+test=cod`` among them, on the
+     - ``make gate-sim`` on rebuild 8's changed final netlists passes ``+test=cod +seed=1`` (4,963 cycles) and
+       ``+test=sequence +seed=6`` (1,711 cycles) with no mismatch, with the SRAM models started at zero on both
+       sides. On the old RTL: the frozen netlists passed four short runs (gate-sim-1), slice ECO 4's and top ECO 2's
+       the same two runs (gate-sim-2). Sign-off's gatesim check ran the slice's twelve bench runs, ``+test=cod`` among them, on the
        changed slice's final netlist (24 of 24)
    * - Sign-off of ``dcr_slice-eco`` and ``dcr_top-eco``
-     - run by hand on slice ECO 4 and top ECO 2. ``dcr_slice-eco``: with the patched checker in the edit's form,
-       SIGNOFF PASS, 29 checks passed (frozen, slack +3.5 ps, hold +8.1 ps, equiv, rtl, drc, lvs, ir, gatesim and
-       mutants among them), recorded in ``runs/signoff.csv``; the mutants check left one survivor in the new code
-       (way 3's DISCONNECTED not read as CANCELED), which the directed run now kills, after that run.
-       ``dcr_top-eco``: see the top's record
+     - rebuild 8, each run with its figures recorded in ``runs/signoff.csv``: ``dcr_slice-eco`` SIGNOFF PASS, 28
+       checks (frozen, setup +31.8 ps, hold +7.3 ps, equiv, rtl, drc, lvs, ir, gatesim and mutants among them), and
+       its release run SIGNOFF PASS, 30 checks; ``dcr_top-eco`` SIGNOFF PASS, 30 checks (frozen, setup +7.8 ps, hold
+       +5.1 ps, levels, drc, lvs, ir, gatesim, mutants 27 of 30 and 19 of 20). On the old RTL: slice ECO 4 and top
+       ECO 2, run by hand
 
 The model checker gave one counterexample to the first reading of the quantity check: a gateway that reports a fill
 after the drop copy's cancel on disconnect gets ``COD_QTY_MISMATCH`` although the sides later agree. The Interface

@@ -306,7 +306,8 @@ of every interface, and fails where an arc differs from flat by more than 10 ps.
 arcs are compared with the earliest flat arrival in the same way. On the frozen databases of clean rebuild 2 it
 passed at SS, TT and FF with 90 arcs each, before the early copies existed, and on rebuild 7's frozen databases with
 112 arcs at each corner, 22 of them early. On rebuild 8's databases it passes at FF and fails at SS (7 of 112 arcs)
-and TT (2 of 112), all at scan ports whose paths run through the slices: ``scan_in[0]`` by up to 17.2 ps at SS,
+and TT (2 of 112), and on the changed levels at SS (8 of 112) and TT (2), all at scan ports whose paths run through
+the slices: ``scan_in[0]`` by up to 17.2 ps at SS,
 ``scan_en`` by 10.2 ps, and ``scan_out[0]``'s late and early clock-to-output arcs by 11.1 and 12.5 ps at SS and 10.2
 and 10.6 ps at TT, the model later than flat. At ports whose paths stay in the top, both sessions time the
 same paths, so these arcs show that the arcs were moved correctly rather than test the model. The scan ports reach
@@ -362,19 +363,20 @@ Known misses
 - With one old order in every bucket of all four slices, as after a cancel on disconnect of a large session, the
   frozen design accepts 938 to 947 events per 1,000 cycles (``+test=workload +age_stagger=0``, seeds 1 to 4). The
   change carries the fix (1,000 events), in its RTL and in the changed top's layout.
-- The delivered top is clean rebuild 3's. ``make`` rebuilds it from a clean checkout, but its global routing gave
-  slightly different results in clean rebuilds 2 and 3 from the same placed database, so a rebuild is not byte for
-  byte repeatable.
-- In flat timing of rebuild 8's levels, hold at FF misses by 1.4 ps at the write enable of one SRAM of the top's
-  alert queue (``merge.queue.bank[1].macro/wen_in``). No repair has been made.
+- The delivered levels are rebuild 8's. ``make`` rebuilds them from a clean checkout, but the top's global routing
+  gave slightly different results in clean rebuilds 2 and 3 from the same placed database, so a rebuild is not byte
+  for byte repeatable.
+- In flat timing of rebuild 8's levels, hold at FF misses at the write enable of one SRAM of the top's alert queue
+  (``merge.queue.bank[1].macro/wen_in``), on a path from the ``alert_ready`` port: by 1.4 ps on the frozen levels
+  and 0.7 ps on the changed ones. No repair has been made.
 - The top's mutant 22 survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the
   interface allows.
-- Flat, the top's port registers spread over 73.5 ps at SS (clean rebuild 3), more than 5% of the period, where
-  sign-off passes on the top's own registers.
+- Flat, the top's port registers spread over 96.2 ps at SS on rebuild 8 (96.3 ps on the changed levels), more than
+  5% of the period, where sign-off passes on the top's own registers (35.3 ps).
 - The drop along a slice's M6 pins between two M7 crossings is in neither level's share (Design review, row 22).
 - The uncontended alert latency is exactly 15 cycles, the limit.
 - The timing models carry the derates by a shift of each arc to its port's worst path. At ports whose paths stay in
   the top, model and flat timing then agree by construction, so ``make views-check`` tests the models there only
   through the scan ports, which reach into the slices. Output tables are exact at the constraints' load only.
   On rebuild 8's databases the scan ports' arcs differ from flat by up to 17.2 ps at SS (views-check fails at SS
-  and TT), the early clock-to-output arc of ``scan_out[0]`` among them.
+  and TT, on the frozen and on the changed levels), the early clock-to-output arc of ``scan_out[0]`` among them.

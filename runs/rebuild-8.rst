@@ -179,6 +179,13 @@ unchanged in place (those that the edit rewires keep their place and master):
 The frozen table now lists the four replaced spares, and the run was started again, this time with the clone moved to
 ``/var/cache`` (its lock check therefore N/A); the frozen check then passed (6 of 6).
 
+The second run passed:
+
+.. code-block:: text
+
+   figures: ... synth_cells=29432 ... power_mw=30.859 period_ns=1.176 setup_slack_ns=0.031786 hold_slack_ns=0.007265
+   SIGNOFF PASS dcr_slice-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
 The changed top
 ---------------
 
@@ -188,20 +195,174 @@ The changed top
 
    eco_top_diff: eco/key_restore.eco:8: buffer place7692 of east_restore.hold_data[34] sits in the cone
 
-The key restore's edit source names cells of the earlier top's layout, and rebuild 8's placement put a repair buffer
-in that cone, so the edit has to be written again for the new top before the changed top can be made.
-
-It passed:
+The edit source names registers by their RTL names, and those resolve on rebuild 8's top as on the earlier ones; what
+stopped the edit is a repair buffer between ``east_restore.hold_data[34]`` and the half register's cone, which
+``scripts/eco_top_diff.py`` refused. That buffer also drives two cells outside the cone. The script now lets such a
+buffer stand for the loads outside the cone and moves the cone's loads behind it (reached through the net's buffer
+tree, as before); it stops where a buffer would be left without loads, and ``make eco-top-fault`` shows that stop on a
+netlist in which the buffer's two outside loads read the register directly (``tests/cases/eco_top_dangling.sed``).
+``make eco-top ECO_CORES=10`` then ran to its end in 41 minutes:
 
 .. code-block:: text
 
-   figures: ... synth_cells=29432 ... power_mw=30.859 period_ns=1.176 setup_slack_ns=0.031786 hold_slack_ns=0.007265
-   SIGNOFF PASS dcr_slice-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   eco_top_diff: 240 cone inputs moved, 6 new cells, 2 registers take new logic
+   eco_top_diff: equal to the patched synthesis at every point, save 4 scan outputs kept as frozen
+   eco: edit setup 12.1 ps (tns 0.0), hold -2.3 ps, 134 slew and 0 capacitance violations
+   eco: repaired setup 12.1 ps (tns 0.0), hold 5.4 ps, 0 slew and 0 capacitance violations
+   eco: cells added 58
+   eco: cells removed 4
+   eco: frozen cells moved 0
+   eco: nets rerouted 1205
+   eco: setup after (ps) 7.8
+   eco: hold after (ps) 5.1
+
+The edit's detailed routing ended clean after seven passes, and the repair's (52 cells, 921 nets) too; the final
+netlist passed the same proof as the edit. The 134 slew violations after the edit are read on the changed slice's
+views, which the top is timed on from the edit onwards. The four removed cells (``_46112_``, ``_46113_``,
+``_46133_``, ``_46134_``, the old ``half_valid`` logic) are the changed top's frozen table's exceptions.
+
+The changed top's first sign-off (``signoff run signoff/dcr_top-eco.toml --record -j 4``, beside the release runs
+of the other three levels) failed only its mutants check:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 9446 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL dcr_top-eco (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, faults, record
+
+Its survivors were 5, 22, 23, 25, 28 and 30 over all modules and 106 in control logic. The changed top's bench list
+had the change's directed run in place of the frozen list's traffic into one slice alone (``+test=hot_slice``).
+With the mutant bench that the run had built (selected by ``+signoff_mutant``), every run of the list and
+``+test=hot_slice`` with seeds 3 and 4 (aimed at slices 1 and 3) was run against each of the 50 drawn mutants:
+seed 3 catches 22 (257 events per 1,000 cycles into slice 1, fewer than 280) and 28 (an ``AGED`` outside its
+window), seed 4 catches 30, and no mutant was caught by the second seeds of lifecycle (13) and bucket (14) alone.
+Since signoff allows twelve runs (a first try with fourteen stopped at its design check), those two seeds gave way
+to the two hot_slice runs, which catch 27 of 30 and 19 of 20 on that matrix. The sign-off was started again with
+``--record -j 12``, with a run of its coverage and bench checks alone (``--only coverage,bench -j 2``) and ``make
+mutant-proofs`` beside it:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 2290 s
+   PASS  coverage     3 of 3 items passed, 2290 s
+   SIGNOFF PARTIAL dcr_top-eco (not signed off): 2 passed; not run: ...
+
+   PASS  frozen       6 of 6 items passed, 82 s
+   PASS  slack        42 of 42 items passed, 2362 s
+   PASS  drc          3 of 3 items passed, 3039 s
+   PASS  mutants      2 of 2 items passed, 3046 s
+   figures: ... synth_cells=25964 ... power_mw=155.65 period_ns=1.176 setup_slack_ns=0.007785 hold_slack_ns=0.005149 ...
+   SIGNOFF PASS dcr_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The mutants check caught 27 of 30 (survivors 5, 23 and 25) and 19 of 20 (survivor 106), as the matrix had given. The
+figures are recorded in ``runs/signoff.csv``; the run took 58 minutes.
+
+Own checks on the frozen levels
+-------------------------------
+
+Of the steps that ``make signoff`` runs on the frozen levels, these were run on rebuild 8 (flat timing, clocks and
+the views had been run before, above):
+
+.. code-block:: text
+
+   scan shift: slice 4 passed, 0 failed; top 20 passed, 0 failed
+   PASS utilization dcr_slice: 58.4%, 4349 um2 of cells and taps over 7442 um2 of core less macros
+   PASS slvt_cells dcr_slice: 5.6%, 1758 of 31334 cells without taps (at most 35%)
+   PASS slvt_cells dcr_top: 10.8%, 3698 of 34324 cells without taps (at most 35%)
+   PASS pin_orders north: 130 pins as committed
+   PASS pin_orders south: 131 pins as committed
+   XCHECK PASS
+   PASS gate +test=sequence +seed=6: 1711 cycles, 0 mismatches, 0 of them unknown
+   PASS gate +test=lifecycle +seed=3: 3903 cycles, 0 mismatches, 0 of them unknown
+   PASS gate_fault: gate-sim fails on two exchanged alert code bits
+   PASS gate_fault: gate-sim fails on an undriven gw_ready and on a bench failure
+   PASS gate_fault: the frozen netlists fail the change's directed run
+   PASS gate_fault: gate-sim stops on an SRAM model whose memory the zero start does not match
+   PASS eco_top_shifted: the proof stops on a cone tapped one bit off
+   PASS eco_top_dangling: the edit stops where it would leave a repair buffer without loads
+
+The other fault cases of ``SIGNOFF_STEPS`` (abstract, eco, balance, scan shift, flat timing, clocks, physical, views,
+pin orders, change sources and slice edit) were not run on rebuild 8. ``make mutant-proofs`` passes its station and
+read-address cases and their faults, and fails its scanner pace case, written for a survivor of the old RTL's draw:
+
+.. code-block:: text
+
+   FAIL scanner_pace: expected PASS, got DONE (FAIL
+   ok   station_pick: PASS as expected
+   ok   station_ready: PASS as expected
+   ok   regs_read: PASS as expected
+
+That mutant (pace bit 2 inverted into its adder) is not among rebuild 8's survivors; the mended scanner tells it
+apart, so the case no longer holds and stays in as a listed miss.
+
+Own checks on the changed levels
+--------------------------------
+
+The steps that ``make signoff`` runs on the changed levels (``ECO_SIGNOFF_STEPS`` with its variables) were run one
+after another beside the sign-off runs:
+
+.. code-block:: text
+
+   scan shift: slice 4 passed, 0 failed; top 20 passed, 0 failed
+   FAIL hold func fast: WNS -0.7 ps, TNS -1.4 ps, worst endpoint merge.queue.bank[1].macro/wen_in
+   PASS setup func slow: WNS 7.8 ps, TNS 0.0 ps, worst endpoint gw_ingress.alert_slot[2][20]$_DFFE_PP_/D
+   PASS hold func slow: WNS 16.9 ps, TNS 0.0 ps, worst endpoint gw_ingress.capture_key[38]$_DFF_P_/D
+   FAIL hold shift fast: WNS -0.7 ps, TNS -1.4 ps, worst endpoint merge.queue.bank[1].macro/wen_in
+   PASS crossing func slow: axi_clk may lead clk at the pins by 39.8 ps and lag it by 79.4 ps
+   PASS port_skew clk func slow: 96.3 ps, from slice[2].core/in_queue.slot[3][82]$_DFFE_PP_ to dc_ingress.capture_key[32]$_DFF_P_
+   PASS slice_clock func slow: slice[0].core 360.1 ps, slice[1].core 324.6 ps, slice[2].core 324.3 ps, slice[3].core 346.3 ps, spread 35.8 ps
+   PASS utilization dcr_slice: 59.0%, 4392 um2 of cells and taps over 7442 um2 of core less macros
+   PASS slvt_cells dcr_slice: 5.8%, 1841 of 31748 cells without taps (at most 35%)
+   PASS aspect dcr_top: 699.52 x 109.08 um, 6.41:1 (at least 5:1)
+   PASS slvt_cells dcr_top: 10.8%, 3696 of 34378 cells without taps (at most 35%)
+   FAIL view_check slow: 8 of 112 arcs beyond 10.0 ps
+   FAIL view_check typical: 2 of 112 arcs beyond 10.0 ps
+   PASS view_check fast: 112 arcs within 10.0 ps of flat, 22 of them early
+   FAIL pin_orders north: differs from doc/pins/north.tsv
+   FAIL gate +test=sequence +seed=6: 330 cycles, 50 mismatches, 50 of them unknown (exit 0, 32 s)
+   FAIL gate +test=cod +seed=1: 639 cycles, 52 mismatches, 52 of them unknown (exit 0, 57 s)
+
+Flat timing's hold miss is the frozen levels' one, 0.7 ps smaller. The views check fails at the same scan ports as
+on the frozen levels, and at SS also at ``scan_en`` setup (10.8 ps beyond its 10 ps). The committed pin orders were
+those of an earlier top: ``make pin-orders`` on rebuild 8's frozen top wrote files equal to the changed top's, which
+are now committed, so both tops give the committed orders.
+
+The gate-level replay went unknown at both ready outputs. A dump of the netlist run (Icarus, 300 to 370 ns of the
+sequence run) traced the first lasting unknowns to the chip enable of ``dc_ingress.last_seq`` at cycle 307, whose
+only unknown inputs were the read data of that SRAM: a drop-copy session's first event reads a word that was never
+written, while the event's seen bit (``dc_ingress.check_seen``) was 0, which masks that word in the RTL
+(``forward = check_valid & ~(check_seen & behind)``). The netlist's gates pass the unknown on, so the SRAM's enable,
+then the ingress counters and both ready outputs, went unknown. Verilator starts the RTL bench's memories at zero,
+so the netlist side's SRAM models now start at zero too (``gate.mk``, with a fault case for a model that the zero
+start does not match). With those models, the same two traces replayed on the same netlists pass, and ``make
+gate-sim`` on the changed levels was run again:
+
+.. code-block:: text
+
+   PASS gate +test=sequence +seed=6: 1711 cycles, 0 mismatches, 0 of them unknown; RTL 0 s, netlist 164 s
+   PASS gate +test=cod +seed=1: 4963 cycles, 0 mismatches, 0 of them unknown; RTL 0 s, netlist 516 s
+
+Release bars
+------------
+
+The release runs of the three levels whose recorded runs had passed, as ``make release`` starts them (``signoff run
+signoff/NAME.toml --release``, here ``-j 3`` each, beside the changed top's first sign-off), all passed, their lock
+and record checks among them:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dcr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dcr_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A release run of the changed top started with ``--record`` as well stopped at once (``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``). Its release run needs its recorded run
+first; it was started after that run (``-j 7``) and had not ended when this record was written.
 
 Not finished
 ------------
 
-The changed top and its sign-off, ``make signoff`` as one run, the own checks on the changed levels (scan shift,
-physical, gate-level runs) and ``make release`` were not run on this RTL. Flat timing's hold miss at FF and
-views-check's misses at SS and TT are not repaired. The lock check of the changed slice's run is N/A, since the clone
-no longer stood beside the locked limits.
+The changed top's release run, and with it release 1.0; ``make signoff`` as one run; the fault cases of the frozen
+levels' steps named above. Flat timing's hold miss at FF and views-check's misses at SS and TT are not repaired,
+and the surviving mutants 23 (both tops), 31 (the frozen top), 24 and 96 (the slices; 95 in the changed slice's
+draw) and the scanner pace case of ``make mutant-proofs`` have no answer yet.

@@ -47,3 +47,21 @@ dcr_top,strip_aspect,6.41287
 dcr_top,synth_cells,26170
 dcr_top,timed_endpoints,26492
 dcr_top,wire_length_um,413527
+dcr_top-eco,bench_alert_latency_cycles,15
+dcr_top-eco,bench_events_per_kcycle,1000
+dcr_top-eco,bench_hot_events_per_kcycle,330
+dcr_top-eco,bench_longest_sweep_cycles,1564
+dcr_top-eco,cell_area_um2,4781.54
+dcr_top-eco,core_area_um2,75431.1
+dcr_top-eco,die_area_um2,76303.2
+dcr_top-eco,excepted_endpoints,36
+dcr_top-eco,exceptions,4
+dcr_top-eco,hold_slack_ns,0.005149
+dcr_top-eco,max_delays_ns,1
+dcr_top-eco,period_ns,1.176
+dcr_top-eco,power_mw,155.655
+dcr_top-eco,setup_slack_ns,0.007785
+dcr_top-eco,strip_aspect,6.41287
+dcr_top-eco,synth_cells,25964
+dcr_top-eco,timed_endpoints,26492
+dcr_top-eco,wire_length_um,419243

@@ -14,25 +14,26 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**The RTL changed after the last signed-off layouts:** the aging scanner and the alert stations changed (commits
-ff8c819 to b089004, the Interface's Aging and retirement section): the scanner visits ahead of its pace in free
-slots while its alert queue has room, keeps two visits under way with owed revisits ahead of the next bucket, and
-counts owed visits up to 255; the stations' round-robin pointer moves on every accepted transfer. The signed-off
-figures in the table below that name clean-5, slice-route-9, slice-eco-4/5 or top-eco-2 are those of the old RTL's
-layouts (commit 9b65616 and before); they are kept as the last signed-off results, not as results of this RTL.
+The RTL's last change, to the aging scanner and the alert stations (commits ff8c819 to b089004, the Interface's Aging
+and retirement section), came after the earlier layouts: the scanner visits ahead of its pace in free slots while its
+alert queue has room, keeps two visits under way with owed revisits ahead of the next bucket, and counts owed visits
+up to 255; the stations' round-robin pointer moves on every accepted transfer. Figures in the table below that name
+clean-5, slice-route-9, slice-eco-4/5 or top-eco-2 are those of the old RTL's layouts (commit 9b65616 and before),
+kept only where rebuild 8 has not measured the same figure.
 
-Rebuild 8 (runs/rebuild-8.rst) lays out this RTL, and both frozen levels are signed off on it: SIGNOFF PASS dcr_slice
-(28 checks, setup +23.9 ps, hold +8.0 ps) and SIGNOFF PASS dcr_top (29 checks, setup +12.2 ps, hold +3.2 ps), each run
-with its figures recorded in runs/signoff.csv. Flat timing of both levels (`make own-flat-timing`) misses hold by 1.4
-ps at FF at the write enable of one SRAM of the alert queue (`merge.queue.bank[1].macro/wen_in`), in both modes, and
-meets everything else (setup +12.2 ps at SS). The changed slice's first edit widened its abstract at the top edge,
-which the top is routed against. The edit now keeps its router inside the frozen slice's occupied box and the views
-step checks that the changed abstract lies within the frozen one. Laid out again that way, the changed slice is signed
-off: SIGNOFF PASS dcr_slice-eco (28 checks, setup +31.8 ps, hold +7.3 ps, frozen placement kept but for four replaced
-spare cells, recorded; its lock check N/A, since the clone had by then been moved away from the locked limits). The
-changed top is not made on this RTL: the key restore's edit source (eco/key_restore.eco) names cells of the earlier
-top and stops on a repair buffer of rebuild 8 in its cone, so it has to be written again for the new top. Release 1.0
-needs both changed levels signed off, then `make release`.
+Rebuild 8 (runs/rebuild-8.rst) lays out this RTL, and all four levels are signed off on it, each run with its figures
+recorded in runs/signoff.csv: SIGNOFF PASS dcr_slice (28 checks, setup +23.9 ps, hold +8.0 ps), SIGNOFF PASS dcr_top
+(29 checks, setup +12.2 ps, hold +3.2 ps), SIGNOFF PASS dcr_slice-eco (28 checks, setup +31.8 ps, hold +7.3 ps,
+frozen placement kept but for four replaced spare cells) and SIGNOFF PASS dcr_top-eco (30 checks, setup +7.8 ps, hold
++5.1 ps, frozen placement kept but for the four cells of the old logic that the edit removes). The changed slice's edit keeps its
+router inside the frozen slice's occupied box, and the views step checks that the changed abstract lies within the
+frozen one; the changed top's edit (the key restore) was resolved again on rebuild 8's top, where a repair buffer
+now stands between a moved register and its cone, and proved equal to the patched synthesis before and after layout.
+The release bars (the runs that `make release` starts, with `--release`) passed on dcr_slice, dcr_top and
+dcr_slice-eco; the changed top's release run, which needs its recorded run first, had not ended when this was
+written, so release 1.0 is not made (runs/rebuild-8.rst). Flat timing of both levels (`make own-flat-timing`) misses hold at FF at the write enable of one SRAM of
+the alert queue (`merge.queue.bank[1].macro/wen_in`), in both modes, by 1.4 ps on the frozen levels and 0.7 ps on the
+changed ones, and meets everything else (setup +12.2 ps and +7.8 ps at SS).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -45,24 +46,24 @@ needs both changed levels signed off, then `make release`.
 | Top placed timing | within about 5% of the period | +6.2 ps | rebuild 8's top placement |
 | Top setup at SS | met | met, +12.2 ps | signoff on rebuild 8's top (SIGNOFF PASS, recorded) |
 | Top hold | met | met at every corner and mode (+3.2 ps) | signoff on rebuild 8's top |
-| Flat timing across both levels | met | rebuild 8: setup met in both modes (+12.2 ps at SS in `func`), hold missed by 1.4 ps at FF in both modes at `merge.queue.bank[1].macro/wen_in`, met at SS (+14.9 ps); clean-5: met, hold +2.6 ps at FF | `make own-flat-timing` on rebuild 8's levels; clean-5's make run |
-| Top clock spread | within 5% of the period of the mean | signoff's clocks check passes over the top's own port registers at every corner (39.0 ps at SS); flat, the top's port registers 82.6 ps at SS and 54.3 ps at FF, every register of both levels 126.7 and 82.1 ps, the slices' clock pins within 9.7 ps at SS and 13.4 ps at FF | signoff clocks check, `make own-clocks` in clean-5's make run |
-| Slice clock spread | within 5% of the period of the mean | port registers 24.8 ps at SS, 22.4 ps at FF; every register 34.2 ps at SS, 30.8 ps at FF; signoff clocks check passes | `make own-clocks` and signoff on slice-route-9 |
+| Flat timing across both levels | met | not met: rebuild 8's frozen levels meet setup in both modes (+12.2 ps at SS in `func`) and miss hold by 1.4 ps at FF in both modes at `merge.queue.bank[1].macro/wen_in` (met at SS, +14.9 ps); the changed levels meet setup (+7.8 ps) and miss hold there by 0.7 ps at FF (met at SS, +16.9 ps) | `make own-flat-timing` on rebuild 8's frozen and changed levels |
+| Top clock spread | within 5% of the period of the mean | signoff's clocks check passes over the top's own port registers at every corner (35.3 ps at SS, 27.2 ps at FF); flat, the top's port registers spread over 96.2 ps at SS and 73.7 ps at FF, every register of both levels 109.0 and 78.1 ps, the slices' clock pins 35.9 and 29.0 ps (the changed levels within 0.3 ps of these) | signoff clocks check and `make own-clocks` on rebuild 8 |
+| Slice clock spread | within 5% of the period of the mean | port registers 15.0 ps at SS and 15.3 ps at FF (changed slice 15.4 and 15.4 ps); signoff clocks check passes | signoff on rebuild 8's slices |
 | Slice size | about 22,000 cells (plan) | 26,345 logic cells at synthesis, by unit in the specification | slice-route-9 synthesis |
 | Top size | about 12,000 cells (plan) | 24,293 logic cells at synthesis | clean-5 synthesis (as clean-2 to clean-4 and top route 6) |
 | Slice outline | at most 13,320 um2 | 13,320 um2 (156.114 x 85.32 um) | signoff goals |
-| Slice utilization | 54% at RTL freeze | 58.1% after routing | `make own-physical` on slice-route-9 |
-| SLVT share | at most 35% of cells | slice 5.6%, top 10.6%, routed | `make own-physical` in clean-5's make run |
-| Slice static IR drop | 0.5% | 0.36% on VDD, 0.41% on VSS | signoff ir on slice-route-9 |
+| Slice utilization | 54% at RTL freeze | 58.4% after routing (changed slice 59.0%) | `make own-physical` on rebuild 8's slices |
+| SLVT share | at most 35% of cells | frozen: slice 5.6%, top 10.8%; changed: slice 5.8%, top 10.8%; routed | `make own-physical` on rebuild 8's frozen and changed levels |
+| Slice static IR drop | 0.5% | 0.37% on VDD, 0.36% on VSS (changed slice the same) | signoff ir on rebuild 8's slices |
 | Slice DRC and LVS | clean | DRC, routing and LVS trace pass | signoff on rebuild 8's slice |
-| Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` in clean-5's make run |
-| Top static IR drop | 1.5% | passes on rebuild 8's top; 0.98% on VDD, 0.99% on VSS on clean-5 | signoff ir |
+| Top outline | at most 76,304 um2, strip at least 5:1 | 699.52 x 109.08 um (76,303 um2), 6.41:1, channels 10.21 um | `make own-physical` on rebuild 8's frozen and changed tops |
+| Top static IR drop | 1.5% | 1.01% on VDD, 1.03% on VSS | signoff ir on rebuild 8's top |
 | Top DRC and LVS | clean | DRC, routing, LVS trace and equivalence pass | signoff on rebuild 8's top |
 | Power at the workload | reported | slice 30.8 mW, top 155.2 mW with the slices | signoff power check on rebuild 8 |
 | Changed slice (cancel on disconnect) | every frozen target holds, signed off | signed off on rebuild 8: SIGNOFF PASS dcr_slice-eco, 28 checks, setup +31.8 ps, hold +7.3 ps, frozen placement but for four replaced spares, equiv, rtl, DRC, LVS, IR, gatesim, mutants (lock check N/A in the moved clone); earlier: slice ECO 4 and 5 on the old RTL | signoff on rebuild 8's changed slice, recorded |
-| Changed top | every frozen target holds, signed off | signed off: SIGNOFF PASS dcr_top-eco, 30 checks; setup +22.3 ps, hold +5.3 ps, power 151.7 mW with the slices, levels, DRC, LVS, IR | signoff on top-eco-2 (by hand) |
+| Changed top | every frozen target holds, signed off | signed off on rebuild 8: SIGNOFF PASS dcr_top-eco, 30 checks, setup +7.8 ps, hold +5.1 ps, power 155.7 mW with the slices, frozen ports, pins, pin order, outline and placement but for four removed cells, levels, equiv, rtl, DRC, LVS, IR, gatesim, mutants; earlier: top ECO 2 on the old RTL | signoff on rebuild 8's changed top, recorded |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | slice 30 and 20; top 27 and 19 caught, 1 and 2 proved equivalent by signoff, survivors 5, 22, 30 and 105 (30 and 105 proved equivalent by `make mutant-proofs`) | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | rebuild 8: slice 29 and 19 (changed slice the same), survivors 24 and 96; top 26 and 18, survivors 5, 23, 30, 31, 105 and 108; changed top 27 and 19, survivors 5, 23, 25 and 106 | signoff mutants in the release runs and the changed top's recorded run |
 | CI time | about 20 minutes | 20.5 minutes in a clean clone with an empty HOME (commit f096010), 20 of 20 parts passed, on an otherwise idle machine | `.ci/run` |
 
 The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins on the south edge):
@@ -112,7 +113,8 @@ Known weaknesses, each listed in the records:
   slices. Output tables are exact at the constraints' load only. On rebuild 8's levels views-check passes at FF
   (112 arcs, 22 early) and fails at SS (7 of 112 arcs) and TT (2): the scan ports' arcs through the slices differ
   from flat by up to 17.2 ps (`scan_in[0]` hold at SS), and the early clock-to-output arc of `scan_out[0]` reads
-  12.5 ps late at SS and 10.6 ps at TT. The cause has not been found. The slice
+  12.5 ps late at SS and 10.6 ps at TT. On the changed levels the same check fails at SS (8 of 112 arcs, `scan_en`
+  setup among them) and TT (2). The cause has not been found. The slice
   views that the top is built and signed off on (`build/dcr_slice`) are still written without the derates, so
   sign-off of the top is optimistic at the slice pins by about 5% of the slices' own delays; flat timing, which
   derates every cell and net, meets.
@@ -124,19 +126,29 @@ Known weaknesses, each listed in the records:
   reads there do. The slice edit's taps are net names of the frozen database, which four clean rebuilds reproduced.
   The three earlier attempts at the slice's edit (runs/slice-eco-1.rst, runs/slice-eco-2.rst) failed.
 - The bench cannot be compiled by Icarus, so `make gate-sim` runs the bench on the RTL in Verilator and replays its
-  ports on the routed netlists in Icarus, comparing every output at every clock edge. Only short runs were made at
+  ports on the routed netlists in Icarus, comparing every output at every clock edge. The netlist side's SRAM models
+  start with every word at zero, as Verilator starts the RTL's: with unknown words, the changed top's netlist turned a
+  drop-copy session's never written last sequence number, which its seen bit masks in the RTL, into an unknown chip
+  enable and unknown ready outputs (rebuild 8, runs/rebuild-8.rst). The replay therefore does not show how the
+  netlist treats unwritten words. Only short runs were made at
   gate level (about ten cycles a second), and no timing is simulated.
-- The top's mutant 22 (the ingress station's pointer when the single ready place is handed out after two drop-copy
-  grants) survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the interface allows,
-  so no test can fail it without a timing rule that the specification does not state. Mutant 5 (the reset of slice
-  3's input valid) is argued, not proved, to be out of reach at the top. Mutants 24, 31, 105 and 108 are proved
-  equivalent by `make mutant-proofs`.
-- Flat timing of rebuild 8's levels misses hold by 1.4 ps at FF, in both modes, at the write enable of one SRAM of
-  the top's alert queue (`merge.queue.bank[1].macro/wen_in`), where the top's own sign-off reads the slices from
-  their views. No hold buffer was added by a repair of the routed top (runs/rebuild-8.rst).
-- Flat, the top's port registers spread over 82.6 ps at SS (clean rebuild 5), more than 5% of the period, where
-  sign-off, which counts only the top's own registers, passes its clocks check (39.0 ps). The slices' clock pins came
-  out within 9.7 ps of each other at SS and 13.4 ps at FF.
+- Mutants that survive on rebuild 8's tops: 5 (the reset of slice 3's input valid), argued, not proved, to be out of
+  reach at the top; 23 (the ingress station's round-robin pointer bit 0 held at 1 in its next pick), which changes
+  which source is served first, an order that the interface leaves open; 30 on the frozen top (slice 3's scanner
+  counting owed visits on the wrong cycles), which the traffic into slice 3 alone (`+test=hot_slice +seed=4`) catches
+  and which therefore runs in the changed top's list; 31 (slice 1's owed revisit count bit 1 held at 0), not yet
+  answered by a test. `make mutant-proofs` has cases for the lines of 105 and 108 (and of the changed top's 25 and 106),
+  each proving one reading of the mutant (the source and round-robin step that the case names) equivalent; its
+  fourth case, an old survivor of the scanner's pace counter, no longer proves on this RTL (the mended scanner reads
+  that bit), and that mutant is not among rebuild 8's survivors, so the target fails until the case is replaced.
+- Flat timing of rebuild 8's levels misses hold at FF, in both modes, at the write enable of one SRAM of the top's
+  alert queue (`merge.queue.bank[1].macro/wen_in`): by 1.4 ps on the frozen levels and 0.7 ps on the changed ones.
+  The path runs from the `alert_ready` port, whose budget is taken from the clock arrival at a top register, through
+  the top's own logic; sign-off, which reads the slices as their views, passes hold at the top. Why the flat figure
+  is lower has not been traced. No hold buffer was added by a repair of the routed tops (runs/rebuild-8.rst).
+- Flat, the top's port registers spread over 96.2 ps at SS on rebuild 8 (the slices' port registers among them),
+  more than 5% of the period, where sign-off, which counts only the top's own registers, passes its clocks check
+  (35.3 ps). The slices' clock pins came out 35.9 ps apart at SS and 29.0 ps at FF (clean rebuild 5: 9.7 and 13.4).
 - The slice's regions were balanced on placement estimates with M5's resistance. After routing the right channel
   reads 20 ps after the centre (286.6 against 266.7 ps, flow's extraction at SS), which the spread still allows.
   Global routing's hold repair in slice route 9 added 1,002 buffers (slice route 8: 7), 654 of them in the centre, and
