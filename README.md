@@ -64,7 +64,7 @@ changed ones, and meets everything else (setup +12.2 ps and +7.8 ps at SS).
 | Changed top | every frozen target holds, signed off | signed off on rebuild 8: SIGNOFF PASS dcr_top-eco, 30 checks, setup +7.8 ps, hold +5.1 ps, power 155.7 mW with the slices, frozen ports, pins, pin order, outline and placement but for four removed cells, levels, equiv, rtl, DRC, LVS, IR, gatesim, mutants; earlier: top ECO 2 on the old RTL | signoff on rebuild 8's changed top, recorded |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | rebuild 8: slice 29 and 19 (changed slice the same), survivors 24 and 96; top 26 and 18, survivors 5, 23, 30, 31, 105 and 108; changed top 27 and 19, survivors 5, 23, 25 and 106 | signoff mutants in the release runs and the changed top's recorded run |
-| CI time | about 20 minutes | 20.5 minutes in a clean clone with an empty HOME (commit f096010), 20 of 20 parts passed, on an otherwise idle machine | `.ci/run` |
+| CI time | about 20 minutes | 22.8 minutes in a clean clone with an empty HOME (commit 0e6363c), 20 of 20 parts passed, beside a sign-off run of seven threads; 20.5 minutes on an otherwise idle machine (commit f096010) | `.ci/run` |
 
 The slice (way SRAMs in two mirrored pairs, logic between and beside them, pins on the south edge):
 
