@@ -357,12 +357,20 @@ and record checks among them:
 
 A release run of the changed top started with ``--record`` as well stopped at once (``SIGNOFF ERROR: CI and
 releases compare figures with the record; write it in a run of your own``). Its release run needs its recorded run
-first; it was started after that run (``-j 7``) and had not ended when this record was written.
+first; it was started after that run (``-j 7``, with the CI run of the clean clone beside it) and passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5102 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dcr_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+All four levels of rebuild 8 therefore pass the release bars.
 
 Not finished
 ------------
 
-The changed top's release run, and with it release 1.0; ``make signoff`` as one run; the fault cases of the frozen
+``make signoff`` and ``make release`` each as one run (their parts were run one by one, as above); the fault cases of the frozen
 levels' steps named above. Flat timing's hold miss at FF and views-check's misses at SS and TT are not repaired,
 and the surviving mutants 23 (both tops), 31 (the frozen top), 24 and 96 (the slices; 95 in the changed slice's
 draw) and the scanner pace case of ``make mutant-proofs`` have no answer yet.

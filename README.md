@@ -29,9 +29,9 @@ frozen placement kept but for four replaced spare cells) and SIGNOFF PASS dcr_to
 router inside the frozen slice's occupied box, and the views step checks that the changed abstract lies within the
 frozen one; the changed top's edit (the key restore) was resolved again on rebuild 8's top, where a repair buffer
 now stands between a moved register and its cone, and proved equal to the patched synthesis before and after layout.
-The release bars (the runs that `make release` starts, with `--release`) passed on dcr_slice, dcr_top and
-dcr_slice-eco; the changed top's release run, which needs its recorded run first, had not ended when this was
-written, so release 1.0 is not made (runs/rebuild-8.rst). Flat timing of both levels (`make own-flat-timing`) misses hold at FF at the write enable of one SRAM of
+The release bars (the runs that `make release` starts, with `--release`) pass on all four levels: SIGNOFF PASS
+dcr_slice, dcr_top, dcr_slice-eco and dcr_top-eco, the changed top's run made after its recorded run
+(runs/rebuild-8.rst). Flat timing of both levels (`make own-flat-timing`) misses hold at FF at the write enable of one SRAM of
 the alert queue (`merge.queue.bank[1].macro/wen_in`), in both modes, by 1.4 ps on the frozen levels and 0.7 ps on the
 changed ones, and meets everything else (setup +12.2 ps and +7.8 ps at SS).
 
