@@ -343,23 +343,25 @@ into the slices and test the slice's models as well.
      - 0.0 to +4.8
      - 0.0 to +6.6
 
-The scan differences come from the slice's boundary. Its model holds one transition for each input, while each
-slice sees its own: ``scan_in[0]`` enters slice 0 at 34 ps, against a mean of 60 ps over the slices at SS, which
-gives the 7 ps there. A slice's clock-to-output table is right at the slice constraints' load of 10 fF, and slice 3
-drives 16.4 fF at its ``scan_out[2]`` (``scan_out[14]``). A clock-to-output arc holds the late, derated figure for
-early analysis too, while flat timing puts the earliest arrival 83 to 135 ps before the latest at SS.
+The scan differences come from the slice's boundary. Its model holds one transition for each input, while each slice
+sees its own: ``scan_in[0]`` enters slice 0 at 34 ps, against a mean of 60 ps over the slices at SS, which gives the 7
+ps there. A slice's clock-to-output table is right at the slice constraints' load of 10 fF, and slice 3 drives 16.4 fF
+at its ``scan_out[2]`` (``scan_out[14]``). The setup models' clock-to-output arcs hold the late figure; the early
+copies hold the earliest.
 
 Known misses
 ------------
 
 - The aging sweep takes longer than 2,048 cycles, on the RTL testbench, where a slice's sweep raises more scanner
-  alerts than its bus's key restore passes in that time, and where both streams send into one slice. With 90 buckets
-  of four old orders in one slice the frozen restore takes 2,077 to 2,101 cycles at full load and 2,045 to 2,069
-  without traffic, and the change's restore meets the bound (at most 1,746). With two old orders in every bucket of
-  every slice the sweep takes 3,997 to 4,034 cycles and the block accepts 702 to 728 events per 1,000 cycles on the
-  frozen restore, 3,000 to 3,033 cycles and 836 to 856 events on the change's. When 1,024 orders of one slice age at
-  once it takes 4,054 cycles (the change's restore 3,040), and with both streams sending into one slice up to 2,214
-  on both. The Interface, section Aging and retirement, gives every case with its run.
+  alerts than its bus's key restore passes in that time, where a slice's sweep needs more visits than the slots that
+  events leave at full load carry (about one every four cycles), and where both streams send into one slice. With 90
+  buckets of four old orders in one slice the bound is missed at full load on both builds, since its 526 visits need
+  about 2,100 cycles; on the frozen restore, runs whose new orders' keys are drawn again until their bucket has room
+  take 2,077 to 2,101 cycles, and 2,045 to 2,069 without traffic. With two old orders in every bucket of every slice
+  the sweep takes 3,997 to 4,034 cycles and the block accepts 702 to 728 events per 1,000 cycles on the frozen
+  restore, 3,000 to 3,033 cycles and 836 to 856 events on the change's. When 1,024 orders of one slice age at once it
+  takes 4,054 cycles (the change's restore 3,040), and with both streams sending into one slice up to 2,214 on both.
+  The Interface, section Aging and retirement, gives every case with its run.
 - With one old order in every bucket of all four slices, as after a cancel on disconnect of a large session, the
   frozen design accepts 938 to 947 events per 1,000 cycles (``+test=workload +age_stagger=0``, seeds 1 to 4). The
   change carries the fix (1,000 events), in its RTL and in the changed top's layout.

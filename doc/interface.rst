@@ -622,14 +622,15 @@ stalled alert port delays aging but loses nothing. Once no alert has left the sl
 waited, no visit is counted beyond 15, so that a long stall leaves no long debt behind it.
 
 Every bucket is visited at least once every 2,048 cycles as long as the slots that events leave and the alert bus
-carry the sweep's visits and their alerts. The key restore of a half-strip alert bus passes a scanner alert every
-fourth cycle, shared by the bus's two slices, so a slice whose sweep raises more than about 512 alerts takes longer
-than 2,048 cycles, with or without traffic. A slice into which both streams send leaves the scanner only its visits
-due and the urgent visits' share of the slots, so there revisits lengthen the sweep beyond the bound. The testbench
-gives two measures: the longest time between two visits of one bucket, taken from the scanner's issue in the RTL, and
-the time from the moment every bucket holds an old order to the first ``AGED`` of the last bucket, taken at the alert
-port (an upper bound, since an alert that queued behind another reaches the port late). The figures below are those
-of this RTL, on the testbench's sweep build.
+carry the sweep's visits and their alerts. At full load events leave the scanner about one visit every four cycles, so
+a sweep of more than about 512 visits (buckets plus revisits) takes longer. The key restore of a half-strip alert bus
+passes a scanner alert every fourth cycle, shared by the bus's two slices, so a slice whose sweep raises more than
+about 512 alerts takes longer than 2,048 cycles, with or without traffic. A slice into which both streams send leaves
+the scanner only its visits due and the urgent visits' share of the slots, so there revisits lengthen the sweep beyond
+the bound. The testbench gives two measures: the longest time between two visits of one bucket, taken from the
+scanner's issue in the RTL, and the time from the moment every bucket holds an old order to the first ``AGED`` of the
+last bucket, taken at the alert port (an upper bound, since an alert that queued behind another reaches the port
+late). The figures below are those of this RTL, on the testbench's sweep build.
 
 .. list-table:: Sweeps of one slice
    :header-rows: 1
@@ -659,8 +660,8 @@ of this RTL, on the testbench's sweep build.
      - 1,898
      - 1,542
      - ``+test=sweep_full +seed=1``
-   * - four in each of buckets 0 to 89 and one in every other bucket (526 visits, 270 of them revisits), full load,
-       the crowded buckets first or last in the sweep
+   * - four in each of buckets 0 to 89 and one in every other bucket (526 visits, 270 of them revisits), full load
+       with new orders' keys drawn again until their bucket has room, the crowded buckets first or last in the sweep
      - 2,052 to 2,080
      - 2,077 to 2,101
      - ``+test=sweep_load +crowded=90 +phase=512``, ``+phase_bucket=252`` and ``86``, seeds 1 to 4
@@ -691,16 +692,17 @@ The orders of each case turn old at one instant. ``make sweep-phase`` moves that
 visits and 1,708 from turning old. ``+phase_bucket=N`` holds the instant until the scanner has visited bucket ``N``,
 and ``+phase=512`` adds one idle round of the scanner before it.
 
-The bound is missed where the bus cannot carry the sweep's alerts: with 90 buckets of four, whose 526 alerts take
-at least 2,104 cycles, with two old orders in every bucket of every slice, where each bus carries 1,024 scanner
-alerts, and in the retune case, whose slice raises 1,024 alerts at once. It is also missed in the slice of the hot
-case, where the sweep is longest with the crowded buckets last (``+phase_bucket=44``: 2,214 cycles between visits,
-2,209 from turning old) and stays within 2,048 cycles only where the scanner reaches them early in its round. In the
-dense case the block accepts 702 to 728 events per 1,000 cycles over the 8,192 cycles after the orders turn old, and
-refuses both streams for at most 8 cycles in a row. With one old order in every bucket of all four slices it accepts
-938 to 947 events per 1,000 cycles. In the hot case the slice takes 329 to 330 events per 1,000 cycles. In the retune
-case the last of the 1,024 ``AGED`` alerts leaves 4,102 cycles after the write, and the other three slices take 997
-events per 1,000 cycles at full load meanwhile.
+The bound is missed where the bus cannot carry the sweep's alerts: with 90 buckets of four, whose 526 alerts take at
+least 2,104 cycles on the bus and whose 526 visits take about 2,100 cycles of the slots at full load, with two old
+orders in every bucket of every slice, where each bus carries 1,024 scanner alerts, and in the retune case, whose
+slice raises 1,024 alerts at once. It is also missed in the slice of the hot case, where the sweep is longest with the
+crowded buckets last (``+phase_bucket=44``: 2,214 cycles between visits, 2,209 from turning old) and stays within
+2,048 cycles only where the scanner reaches them early in its round. In the dense case the block accepts 702 to 728
+events per 1,000 cycles over the 8,192 cycles after the orders turn old, and refuses both streams for at most 8 cycles
+in a row. With one old order in every bucket of all four slices it accepts 938 to 947 events per 1,000 cycles. In the
+hot case the slice takes 329 to 330 events per 1,000 cycles. In the retune case the last of the 1,024 ``AGED`` alerts
+leaves 4,102 cycles after the write, and the other three slices take 997 events per 1,000 cycles at full load
+meanwhile.
 
 For the age to be read correctly, ``AGE_THRESHOLD`` plus the number of coarse ticks in the longest time between two
 visits of a bucket must stay below 2\ :sup:`16`. That time is given above for the loads measured, and no bucket is

@@ -39,7 +39,7 @@ changed ones, and meets everything else (setup +12.2 ps and +7.8 ps at SS).
 |---|---|---|---|
 | Sustained throughput | at least 1,000 events per 1,000 cycles | 1,000 | testbench `+test=workload +seed=1`, signoff bench check |
 | Alert latency, uncontended | at most 15 cycles | 15 (no margin) | testbench `+test=latency +seed=2`, signoff bench check |
-| Aging sweep | the whole table every 2,048 cycles at full load | longest time between two visits of a bucket 1,224 cycles in the workload run, 1,988 after an alert stall, 1,946 to 1,996 with 135 revisits at full load, 2,002 with 180 revisits and no traffic, at most 2,002 over `make sweep-phase`, 2,032 with all four slices ageing at once; not met with 90 buckets of four old orders in one slice (2,052 to 2,080, the change's restore 1,746), two old orders in every bucket of every slice (4,034, changed 3,033), 1,024 orders of one slice aged at once (4,054, changed 3,040) or both streams sending into one slice (2,214) | `make sweep` (CI), `make sweep-phase` and the Interface's runs on the RTL testbench |
+| Aging sweep | the whole table every 2,048 cycles at full load | longest time between two visits of a bucket 1,224 cycles in the workload run, 1,988 after an alert stall, 1,946 to 1,996 with 135 revisits at full load, 2,002 with 180 revisits and no traffic, at most 2,002 over `make sweep-phase`, 2,032 with all four slices ageing at once; not met with 90 buckets of four old orders in one slice at full load on either build (its 526 visits need about 2,100 cycles; frozen 2,052 to 2,080 with new orders' keys drawn again until their bucket has room), two old orders in every bucket of every slice (4,034, changed 3,033), 1,024 orders of one slice aged at once (4,054, changed 3,040) or both streams sending into one slice (2,214) | `make sweep` (CI), `make sweep-phase` and the Interface's runs on the RTL testbench |
 | Slice setup at SS, 1.176 ns | met | met, +23.9 ps | signoff on rebuild 8's slice (SIGNOFF PASS, recorded) |
 | Slice hold | met | met at every corner and mode (+8.0 ps) | signoff on rebuild 8's slice |
 | Slice placed timing | within about 5% of the period | +100.9 ps | rebuild 8's slice placement |
@@ -84,17 +84,19 @@ Known weaknesses, each listed in the records:
   untouched pin after a repair or the change's edit (a scan-enable pin in clean rebuilds 4 and 5's repairs, a data
   pin in clean rebuild 5's edit) is not known; the step's second run in a fresh session routes it. In a clone, sign-off's lock check had no locked files beside it to compare (N/A);
   in this checkout it passes.
-- The aging sweep takes longer than 2,048 cycles where a slice's sweep raises more scanner alerts than its bus's
-  key restore passes in that time (one every fourth cycle frozen, every third cycle changed), and where both streams
-  send into one slice. On this RTL's testbench: 90 buckets of four old orders in one slice, 2,077 to 2,101 cycles
-  from turning old at full load and 2,045 to 2,069 without traffic on the frozen restore (the change's: at most
-  1,746); two old orders in every bucket of every slice, 3,997 to 4,034 cycles and 702 to 728 events per 1,000
-  cycles frozen, 3,000 to 3,033 cycles and 836 to 856 events changed, both streams refused for at most 8 and 5
-  cycles in a row (review row 45); 1,024 orders of one slice aged at once, 4,054 cycles (changed 3,040); both
-  streams sending into one slice, up to 2,214 cycles between visits on both, with the crowded buckets last in the
-  sweep. An alert port that drains slowly for long can still build a count of 255 owed visits, whose repayment holds
-  a slice at one event every four cycles (Design review, row 64). The Interface's Aging and retirement section gives
-  every case with its run, and the change's text gives the changed restore's.
+- The aging sweep takes longer than 2,048 cycles where a slice's sweep raises more scanner alerts than its bus's key
+  restore passes in that time (one every fourth cycle frozen, every third cycle changed), where a slice's sweep needs
+  more visits than the slots that events leave at full load carry (about one every four cycles), and where both
+  streams send into one slice. On this RTL's testbench: 90 buckets of four old orders in one slice at full load on
+  both builds, whose 526 visits need about 2,100 cycles (on the frozen restore 2,077 to 2,101 cycles from turning old
+  with new orders' keys drawn again until their bucket has room, and 2,045 to 2,069 without traffic); two old orders
+  in every bucket of every slice, 3,997 to 4,034 cycles and 702 to 728 events per 1,000 cycles frozen, 3,000 to 3,033
+  cycles and 836 to 856 events changed, both streams refused for at most 8 and 5 cycles in a row (review row 45);
+  1,024 orders of one slice aged at once, 4,054 cycles (changed 3,040); both streams sending into one slice, up to
+  2,214 cycles between visits on both, with the crowded buckets last in the sweep. An alert port that drains slowly
+  for long can still build a count of 255 owed visits, whose repayment holds a slice at one event every four cycles
+  (Design review, row 64). The Interface's Aging and retirement section gives every case with its run, and the
+  change's text gives the changed restore's.
 - With one old order in every bucket of all four slices (as after a cancel on disconnect of a large session), the
   frozen design accepts 938 to 947 events per 1,000 cycles, with sweeps of up to 2,016 cycles from turning old
   (`+test=workload +age_stagger=0`, seeds 1 to 4). The frozen bench's default workload ages the two slices of each
