@@ -164,8 +164,8 @@ top-%:
 # every level to GDS, the change included, then signoff's full run of each and the project's own checks, outside CI;
 # every step runs, and the target fails at the end if any of them failed
 SIGNOFF_STEPS = abstract-fault eco-fault balance-fault scan-shift-slice scan-shift-slice-fault scan-shift-top scan-shift-top-fault xcheck \
-	own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault \
-	views views-check views-check-fault views-derate-fault pin-orders-check pin-orders-fault eco-src-fault eco-slice-fault \
+	views own-flat-timing own-flat-timing-fault own-clocks own-clocks-fault own-physical own-physical-fault \
+	views-check views-check-fault views-derate-fault pin-orders-check pin-orders-fault eco-src-fault eco-slice-fault \
 	eco-slice-hand-fault eco-abstract-fault eco-top-fault eco-test-model eco-lint gate-sim gate-sim-fault
 SIGNOFF_FROZEN = SCAN_DB=$(SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb PIN_DB=$(TOP_RESULTS)/6_final.odb \
 	$(SIGNOFF_STEP_WORK)
@@ -173,7 +173,7 @@ SIGNOFF_FROZEN = SCAN_DB=$(SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(TOP_RESULTS)
 SIGNOFF_STEP_WORK = ECO_WORK=$(CURDIR)/build/eco_steps/slice ECO_TOP_WORK=$(CURDIR)/build/eco_steps/top \
 	ECO_SRC=build/eco_steps/src ECO_FAULT=build/eco_steps/fault
 # the changed levels, with folders of their own
-ECO_SIGNOFF_STEPS = scan-shift-slice scan-shift-top own-flat-timing own-clocks own-physical views views-check pin-orders-check gate-sim
+ECO_SIGNOFF_STEPS = scan-shift-slice scan-shift-top views own-flat-timing own-clocks own-physical views-check pin-orders-check gate-sim
 SIGNOFF_ECO = SCAN_DB=$(ECO_SLICE_RESULTS)/6_final.odb TOP_SCAN_DB=$(ECO_TOP_RESULTS)/6_final.odb \
 	SCAN_DIR=build/scan/eco_shift TOP_SCAN_DIR=build/scan/eco_top_shift OWN_DIR=build/own/eco \
 	OWN_SLICE_DB=$(ECO_SLICE_RESULTS)/6_final.odb OWN_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb \

@@ -27,6 +27,9 @@ OWN_SLICE_SPEF ?= $(OWN_DIR)/dcr_slice/parasitics.spef
 OWN_TOP_NETLIST ?= $(OWN_DIR)/dcr_top/netlist.v
 OWN_TOP_SPEF ?= $(OWN_DIR)/dcr_top/parasitics.spef
 OWN_SLICE_VIEW ?= build/dcr_slice/dcr_slice_slow.lib
+# the top's hand-off constraints, whose budgets flat timing of the built top reads (make views writes them)
+OWN_TOP_SDC_DIR ?= $(VIEWS_TOP_OUT)
+OWN_SLICE_SDC_DIR ?= $(VIEWS_SLICE_OUT)
 
 OWN_TOP_LEVEL = $(filter dcr_top,$(OWN_LEVEL))
 OWN_INPUTS = $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF) $(if $(OWN_TOP_LEVEL),$(OWN_TOP_NETLIST) $(OWN_TOP_SPEF))
@@ -35,7 +38,7 @@ OWN_OPENROAD = openroad -exit -no_init -threads 4
 OWN_STA = sta -no_init -no_splash -threads 4 -exit
 OWN_ENV = FLOW_HOME=$(FLOW_HOME) DCR_LEVEL=$(OWN_LEVEL) DCR_CLOCKS=$(OWN_CLOCKS) \
 	DCR_SLICE_NETLIST=$(OWN_SLICE_NETLIST) DCR_SLICE_SPEF=$(OWN_SLICE_SPEF) \
-	DCR_TOP_NETLIST=$(OWN_TOP_NETLIST) DCR_TOP_SPEF=$(OWN_TOP_SPEF)
+	DCR_TOP_NETLIST=$(OWN_TOP_NETLIST) DCR_TOP_SPEF=$(OWN_TOP_SPEF) DCR_TOP_SDC_DIR=$(OWN_TOP_SDC_DIR)
 
 # one session into its log; a session that stops without a verdict gets a FAIL line of its own
 # $(call own_session,LOG,COMMAND)
@@ -76,9 +79,10 @@ own-flat-timing: $(OWN_INPUTS)
 	done; \
 	$(call own_summary,flat_timing,$(OWN_DIR)/flat_timing/*.log)
 
-# the same with every capacitance of the slice twenty times too large, which must fail setup
+# the same with every capacitance of the slice twenty times too large, which must fail setup, and with the top's port
+# budgets counted from a register inside a slice, which must fail the budgets check
 own-flat-timing-fault: $(OWN_INPUTS)
-	mkdir -p $(OWN_DIR)/fault
+	mkdir -p $(OWN_DIR)/fault/reference
 	tclsh tests/cases/flat_timing_fault.tcl $(OWN_SLICE_SPEF) $(OWN_DIR)/fault/heavy_slice.spef
 	status=0; \
 	$(call own_session,$(OWN_DIR)/fault/flat_timing.log,$(OWN_ENV) DCR_SLICE_SPEF=$(OWN_DIR)/fault/heavy_slice.spef DCR_MODE=func DCR_CORNER=slow $(OWN_STA) scripts/flat_timing.tcl); \
@@ -86,6 +90,14 @@ own-flat-timing-fault: $(OWN_INPUTS)
 	  echo "FAIL flat_timing_fault: no setup failure on a slice with twenty times its capacitance" | tee $(OWN_DIR)/flat_timing_fault.summary; exit 1; \
 	fi; \
 	(grep "^FAIL setup" $(OWN_DIR)/fault/flat_timing.log; echo "PASS flat_timing_fault: the heavy slice fails setup") | tee $(OWN_DIR)/flat_timing_fault.summary
+	$(if $(OWN_TOP_LEVEL),tclsh tests/cases/flat_reference_fault.tcl $(OWN_TOP_SDC_DIR)/dcr_top_func.sdc $(OWN_SLICE_SDC_DIR)/dcr_slice_func.sdc \
+	  $(OWN_TOP_NETLIST) $(OWN_DIR)/fault/reference/dcr_top_func.sdc || exit 1; \
+	status=0; \
+	$(call own_session,$(OWN_DIR)/fault/flat_reference.log,$(OWN_ENV) DCR_TOP_SDC_DIR=$(OWN_DIR)/fault/reference DCR_MODE=func DCR_CORNER=fast $(OWN_STA) scripts/flat_timing.tcl); \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL budgets" $(OWN_DIR)/fault/flat_reference.log; then \
+	  echo "FAIL flat_reference_fault: no budgets failure with the port budgets counted inside a slice" | tee -a $(OWN_DIR)/flat_timing_fault.summary; exit 1; \
+	fi; \
+	(grep "^FAIL budgets" $(OWN_DIR)/fault/flat_reference.log; echo "PASS flat_reference_fault: budgets counted inside a slice fail") | tee -a $(OWN_DIR)/flat_timing_fault.summary)
 
 # clock insertion, skew and slew, one session a corner
 own-clocks: $(OWN_INPUTS)

@@ -1,5 +1,6 @@
 # flat timing of one mode and corner: sta -no_init -exit scripts/flat_timing.tcl
-# with DCR_LEVEL, DCR_MODE, DCR_CORNER, DCR_TOP_NETLIST, DCR_TOP_SPEF, DCR_SLICE_NETLIST, DCR_SLICE_SPEF
+# with DCR_LEVEL, DCR_MODE, DCR_CORNER, DCR_TOP_NETLIST, DCR_TOP_SPEF, DCR_SLICE_NETLIST, DCR_SLICE_SPEF and, for the
+# top with its clock tree, DCR_TOP_SDC_DIR
 set failures 0
 
 proc result {name ok detail} {
@@ -98,6 +99,24 @@ if {$level eq "dcr_top"} {
   set slices [get_cells -quiet -filter "ref_name == dcr_slice" *]
   result slices [expr {[llength $slices] == 4}] "[llength $slices] dcr_slice instances linked from $slice_netlist"
 }
+# Every port budget counts from the mean clock arrival at the level's own registers (Integration notes, Clocks and
+# Port budgets), which the constraints take as the register nearest that mean. Flat, the top's constraints would take
+# that mean over the slices' registers and the SRAMs' clock pins too, which neither the top's sign-off (the slices as
+# their views, macros left out) nor its hand-off views count, and so would time other budgets than the chip is given.
+# The flat top with its clock tree therefore reads the hand-off constraints of the mode (DCR_TOP_SDC_DIR/dcr_top_MODE.sdc,
+# written by make views from the same constraints on the top's database), which name the reference register of every
+# budget; those registers must be the top's own. They need no timing to be read, so they go in before the parasitics,
+# which are then read once: read again after them, every wire's capacitance would count twice.
+set ideal [expr {[setting DCR_CLOCKS propagated] eq "ideal"}]
+set handoff ""
+if {!$ideal && $level eq "dcr_top"} {
+  set handoff [file join [setting DCR_TOP_SDC_DIR] dcr_top_$mode.sdc]
+  if {![file readable $handoff] || [file size $handoff] == 0} {
+    stop inputs "no hand-off constraints $handoff (make views)"
+  }
+  read_sdc $handoff
+  set_propagated_clock [all_clocks]
+}
 read_parasitics
 
 # every net with a load must be annotated; a driver without a load, such as an unused input or a dummy load
@@ -146,24 +165,93 @@ if {$section ne "partial"} {
 result annotation [expr {[llength $missing] == 0}] \
   [string trim "[llength $unloaded] drivers without a load, [llength $missing] loaded drivers without full parasitics [lrange $missing 0 4]"]
 
-# constraints of the level, clocks propagated through the built tree; in the flat top the mean clock arrival
-# that the port budgets count from takes in the slices' registers too, unlike in signoff's top run
-set ::env(SIGNOFF_MODE) $mode
-set ideal [expr {[setting DCR_CLOCKS propagated] eq "ideal"}]
-if {$ideal} {
-  puts "note: development run with ideal clocks"
-} else {
-  set ::clock_tree_built 1
-}
-source $project/flow/$level/$level.sdc
-if {!$ideal} {
-  set_propagated_clock [all_clocks]
+# the level's own constraints elsewhere (the slice, or a development run with ideal clocks), clocks propagated through
+# the built tree; their budgets count from the register nearest the mean arrival, which needs the parasitics read
+if {$handoff eq ""} {
+  set ::env(SIGNOFF_MODE) $mode
+  if {$ideal} {
+    puts "note: development run with ideal clocks"
+  } else {
+    set ::clock_tree_built 1
+  }
+  source $project/flow/$level/$level.sdc
+  if {!$ideal} {
+    set_propagated_clock [all_clocks]
+  }
+  # port loads set by the SDC reach the reduced parasitics only when the SPEF is read again
+  read_parasitics
 }
 
-# port loads set by the SDC reach the reduced parasitics only when the SPEF is read again
-read_parasitics
+# the top's own register clock pins: kit cells outside the slices
+proc own_register {pin} {
+  set name [get_full_name $pin]
+  foreach instance $::slices {
+    if {[string first "[get_full_name $instance]/" $name] == 0} {
+      return 0
+    }
+  }
+  set cell [get_cells -quiet -of_objects $pin]
+  return [expr {[llength $cell] == 1 && [string match *_ASAP7_75t_* [get_property $cell ref_name]]}]
+}
+
+# every port budget of the hand-off constraints has a reference register of the top's own; each clock's reference
+# is reported against the mean late arrival at the top's own registers on that clock in this session
+proc check_budgets {handoff} {
+  set channel [open $handoff]
+  set sdc [regsub -all {\\\n\s*} [read $channel] " "]
+  close $channel
+  set budgets 0
+  set unreferenced {}
+  set references [dict create]
+  foreach line [split $sdc \n] {
+    if {![regexp {^set_(input|output)_delay } $line]} {
+      continue
+    }
+    incr budgets
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock reference]} {
+      lappend unreferenced [lindex $line end]
+      continue
+    }
+    dict set references $reference $clock
+  }
+  set foreign {}
+  set notes {}
+  dict for {reference clock} $references {
+    set pin [get_pins -quiet $reference]
+    if {[llength $pin] != 1 || ![get_property $pin is_register_clock] || ![own_register $pin]} {
+      lappend foreign $reference
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach register [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {[own_register $register]} {
+        set sum [expr {$sum + [get_property $register arrival_max_rise]}]
+        incr count
+      }
+    }
+    lappend notes [format "%s from %s, %.1f ps against a mean of %.1f ps over %d own registers" $clock $reference \
+      [get_property $pin arrival_max_rise] [expr {$count ? $sum / $count : 0.0}] $count]
+  }
+  set detail "$budgets port budgets of $handoff, [llength $unreferenced] without a reference register"
+  if {[llength $unreferenced]} {
+    append detail " ([lrange $unreferenced 0 2])"
+  }
+  append detail ", [llength $foreign] referenced outside the top's own registers"
+  if {[llength $foreign]} {
+    append detail " ([lrange $foreign 0 2])"
+  }
+  if {[llength $notes]} {
+    append detail "; [join $notes {; }]"
+  }
+  result budgets [expr {$budgets > 0 && ![llength $unreferenced] && ![llength $foreign] && [dict size $references]}] $detail
+}
+
 if {[info exists ::load_only]} {
   return
+}
+if {$handoff ne ""} {
+  check_budgets $handoff
 }
 
 # slack; a path found by find_timing_paths is freed by the next search, so its figures are read first
