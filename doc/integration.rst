@@ -24,7 +24,7 @@ Clocks
      - 1.176 ns
      - 35 ps
      - 8 ps
-     - 509.7 ps
+     - 517.6 ps
    * - ``axi_clk``
      - west edge
      - 2.352 ns
@@ -33,11 +33,14 @@ Clocks
      - 564.4 ps
 
 ``axi_clk`` must come from the chip clock controller as ``clk`` divided by two, with both rising together at time
-zero, because every path between them is timed as synchronous. The block contains no synchronizer between the two.
-The arrival given is the mean clock arrival at the top's own ``clk`` registers behind the pin, as the slow-corner
-views give it, and every ``clk`` budget below counts from that arrival rather than from the pin. ``axi_clk``
-budgets count likewise from its own registers' mean arrival (the figure above is that of rebuild 8's top in flat
-timing, ``make own-clocks``).
+zero, because every path between them is timed as synchronous. The block contains no synchronizer between the two. The
+arrival given for ``clk`` is the slow-corner view's insertion figure (``dcr_top_slow.insertion``, rebuild 8): the mean
+clock arrival at the top's own ``clk`` registers behind the pin, from an ideal edge at the pin. Every budget below
+counts from that arrival rather than from the pin, at the register nearest the mean of the top's own registers on its
+clock, as sign-off, the hand-off constraints and flat timing of both levels (which reads the hand-off constraints) all
+take it; the slices' registers and the SRAMs are not counted. The ``axi_clk`` figure is the mean over the top's own
+``axi_clk`` registers in flat timing of rebuild 8 (``make own-flat-timing``), where the constraints' driver stands
+before the pin; counted that way the ``clk`` registers' mean is 570.8 ps.
 
 Because the paths between the two clocks are timed with both pins in phase, the chip must deliver them within the
 slack of those paths. On rebuild 8's top in flat timing of both levels (``make own-flat-timing``), ``axi_clk`` may
@@ -368,9 +371,6 @@ Known misses
 - The delivered levels are rebuild 8's. ``make`` rebuilds them from a clean checkout, but the top's global routing
   gave slightly different results in clean rebuilds 2 and 3 from the same placed database, so a rebuild is not byte
   for byte repeatable.
-- In flat timing of rebuild 8's levels, hold at FF misses at the write enable of one SRAM of the top's alert queue
-  (``merge.queue.bank[1].macro/wen_in``), on a path from the ``alert_ready`` port: by 1.4 ps on the frozen levels
-  and 0.7 ps on the changed ones. No repair has been made.
 - The top's mutant 22 survives: it shifts an alert by a cycle or swaps a drop-copy and a slice alert, which the
   interface allows.
 - Flat, the top's port registers spread over 96.2 ps at SS on rebuild 8 (96.3 ps on the changed levels), more than

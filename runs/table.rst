@@ -431,3 +431,12 @@ placement violations otherwise.
      - 0 (slice and top after extra iterations)
      - 0 router (slice; top at the repair step's second run)
      - slice 29,012 cells; sign-off 27 passed, record failed (old layout's figures)
+   * - `flat-budgets-1 <flat-budgets-1.rst>`_
+     - rebuild 8 made again on a new machine (same flow figures), flat timing's port budgets counted from the top's
+       own registers
+     - +23.9 (slice, signoff), +12.2 and +7.8 (tops, flat)
+     - 0
+     - +8.0 (slice, signoff), +3.2 and +5.0 (tops, flat at FF)
+     - 0
+     - 0 router
+     - SIGNOFF PASS dcr_slice (29 checks, record compared); make own-flat-timing PASS on both builds
