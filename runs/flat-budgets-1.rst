@@ -137,6 +137,9 @@ On the remade changed levels (``make views own-flat-timing`` with the changed le
 Both flat figures now equal the tops' sign-off figures (setup +12.2 and +7.8 ps, hold +3.2 and +5.1 ps, the last
 within 0.1 ps).
 
-Not run in this record: the sign-offs of the tops (and the changed slice's to its end), the release runs, ``views-check`` and its faults, ``own-clocks``
-(whose figures do not read the budgets), the scan, physical, pin-order and gate-level steps, and the other fault
+``make own-clocks``, which loads the design through the same script, passes on the frozen levels with rebuild 8's
+figures (flat port registers 96.2 ps apart at SS, every register 109.0 ps, the slices' clock pins 35.9 ps).
+
+Not run in this record: the sign-offs of the tops (and the changed slice's to its end), the release runs,
+``views-check`` and its faults, ``own-clocks`` on the changed levels, the scan, physical, pin-order and gate-level steps, and the other fault
 cases of ``make signoff``.
